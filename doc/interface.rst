@@ -1,0 +1,299 @@
+Gardon-TOU interface
+====================
+
+Gardon-TOU is seen by seven AXI4 ports on the core clock, a four-phase register port on its own clock, a 264-bit stream bus on its own clock, and the scan ports. This document states what is visible at those ports. The testbench and the reference model are written from it.
+
+Ports
+-----
+
+Every upstream port (``ctl0_`` to ``ctl2_``, ``dma0_`` to ``dma2_``) is an AXI4 slave with 4-bit IDs, 32-bit address and data, and bursts of up to 16 beats. The downstream port ``mem_`` is the matching AXI4 master with 6-bit IDs. Region and user signals are absent.
+
+.. list-table:: Upstream port signals (direction at the block)
+   :header-rows: 1
+
+   * - Channel
+     - Inputs
+     - Outputs
+   * - AW
+     - ``awid[3:0] awaddr[31:0] awlen[7:0] awsize[2:0] awburst[1:0] awlock awcache[3:0] awprot[2:0] awqos[3:0] awvalid``
+     - ``awready``
+   * - W
+     - ``wdata[31:0] wstrb[3:0] wlast wvalid``
+     - ``wready``
+   * - B
+     - ``bready``
+     - ``bid[3:0] bresp[1:0] bvalid``
+   * - AR
+     - ``arid[3:0] araddr[31:0] arlen[7:0] arsize[2:0] arburst[1:0] arlock arcache[3:0] arprot[2:0] arqos[3:0] arvalid``
+     - ``arready``
+   * - R
+     - ``rready``
+     - ``rid[3:0] rdata[31:0] rresp[1:0] rlast rvalid``
+
+.. list-table:: Other ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - core reset, active low
+   * - ``mem_*``
+     - in/out
+     - ``clk``
+     - downstream AXI4 master, 6-bit IDs
+   * - ``reg_clk``
+     - in
+     -
+     - register port clock, 20 MHz
+   * - ``reg_rst_n``
+     - in
+     - asynchronous
+     - register port reset, active low
+   * - ``reg_req reg_we reg_addr[7:0] reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - four-phase request
+   * - ``reg_ack reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - four-phase acknowledge and read data
+   * - ``stream_clk``
+     - in
+     -
+     - stream bus clock, 62.5 MHz
+   * - ``stream_in[263:0]``, ``stream_out[263:0]``
+     - in, out
+     - ``stream_clk``
+     - sample bus, three register stages
+   * - ``scan_mode scan_en scan_in[7:0]``
+     - in
+     -
+     - test mode, shift enable, chain inputs (0 in functional mode)
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - chain outputs
+
+Triplets and the vote
+---------------------
+
+The three copies of a master (``ctl0_`` to ``ctl2_`` for the control master, ``dma0_`` to ``dma2_`` for the DMA master) are driven in lockstep. Every input of a triplet is voted bit by bit, 2 of 3, and the voted master is what the rest of the block sees. Every output of a master is driven identically on its three copies.
+
+A port disagrees when one of its inputs differs from the voted value. Valid and ready inputs (``awvalid wvalid arvalid bready rready``) are compared in every cycle. A channel's payload is compared only while that channel's voted valid is high. ``bready`` and ``rready`` are compared only while the block drives ``bvalid`` or ``rvalid``.
+
+* With no port masked, a disagreeing port is flagged in the VOTER register, counted and logged. With auto-mask on (CONTROL bit 0, reset 1) it is also masked from the second cycle after the disagreement: its inputs are then ignored and the vote is taken from the two other ports.
+* With one port masked, a disagreement between the two others fences the master (below). Voting continues on port-by-port AND of the two unmasked ports' valids and the lower-numbered unmasked port's payload.
+* A masked port stays masked until software writes 1 to its VOTER bit.
+
+A fenced master has its outstanding and later transactions answered SLVERR (read data zero), in stream order, until software writes 1 to its fence bit in VOTER. Each of its AWs already issued on ``mem_`` gets all its remaining W beats from the block, in downstream AW order, with ``wstrb`` 0 and ``wlast`` on the beat that AWLEN gives. W beats arriving from the fenced master are drained. A fenced master's AW that was not yet issued is never sent. The other master is not affected.
+
+Transactions
+------------
+
+A stream is one (master, direction, upstream ID). There are 64 streams. Reads of one stream return in AR acceptance order, and B responses of one stream in AW acceptance order. Nothing is ordered between streams, or between reads and writes: where a read and a write of the same address are both outstanding, the read may return either value.
+
+Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (64) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. A write takes a general entry only while at least three general entries are free, so two are always left for reads. A request that finds no entry waits with its ready low. One request is accepted per cycle over AR and AW of both masters.
+
+Reads are issued downstream with ``mem_arid`` equal to the entry index. Writes are issued with ``mem_awid`` equal to the stream number {0, master, AWID}, where master is 0 for control and 1 for DMA, so that the interconnect keeps a stream's writes and their B responses in order. ``mem_axlock`` is always 0. Other request fields pass unchanged. Each master's AWs are issued in its own acceptance order. Between the two masters the older waiting AW goes first, unless one master's queue holds an isochronous AW, which then wins. Isochronous reads are issued before general reads, and reissues before new reads of their class.
+
+A read is ordered when it is a Device read (AxCACHE[1] = 0) or when it may overlap an earlier read of its stream still in the tracker. Overlap is judged on the 64-byte block number (address bits [11:6]) of the first and the last byte of each burst, so it can report an overlap that is not real but never misses one. An ordered read is issued only when every earlier read of its stream has retired. This rule takes precedence over class priority.
+
+W beats are sent downstream in ``mem_`` AW issue order. Each master has a W FIFO of four beats behind its vote.
+
+Read data returns out of order on ``mem_`` and is stored in the reorder buffer. ``mem_rready`` is high outside reset and store initialisation. Beats are released to the master in stream order, one beat per cycle over both masters. A next-in-order beat without contention reaches the master's ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it (6 as built). A master must accept R and B without waiting for other responses, as AXI4 requires.
+
+Responses
+---------
+
+.. list-table:: Response codes
+   :header-rows: 1
+
+   * - Case
+     - Upstream response
+   * - normal read beat
+     - OKAY, data as read downstream (after correction of a single-bit error in the reorder buffer)
+   * - downstream beat with SLVERR or DECERR
+     - the first error code of the burst, on every beat of the burst that had an error
+   * - beat uncorrectable after two reissues
+     - SLVERR with data zero, that beat only; later beats continue
+   * - Device read with an uncorrectable beat
+     - SLVERR with data zero, at once and never reissued
+   * - AxLEN above 15 or AxSIZE above 2
+     - SLVERR, never forwarded: AxLEN+1 read beats with data zero, or one B after the write's W beats have been drained
+   * - fenced master
+     - SLVERR for every outstanding and later transaction, read data zero
+   * - write
+     - the downstream BRESP
+   * - exclusive access (AxLOCK = 1)
+     - forwarded as a normal access and answered OKAY, so the exclusive access fails
+
+Error correction and replay
+---------------------------
+
+Each request header is kept in the replay store, 56 bits under a SEC-DED code with 7 check bits. Each read beat is kept in the reorder buffer as 32 data bits and a poison bit (the beat had an error response) under a SEC-DED code with 7 check bits. A single-bit error is corrected on every read and counted. A beat found uncorrectable on release has its read issued again from the replay store, at most twice, with the same downstream ID. Release then resumes at the failed beat, so the master sees the burst once and in order. A header found uncorrectable when it is read for a reissue ends the burst's remaining beats with SLVERR.
+
+After a core reset both stores are written with the all-zero codeword for 1,024 cycles. No upstream port is ready and ``mem_rready`` is low until this ends (STATUS bit 0).
+
+The scrubber reads one row of each store in idle port slots, corrects a single-bit error by writing the row back, and counts uncorrectable rows without writing them. It never reads a row that is written in the same cycle, and a write to the row after the scrub read cancels the write-back. A full pass covers the 1,024 rows of the reorder buffer and the ``TRACKER_DEPTH`` rows of the replay store in use. CONTROL bits [23:16] give the number of idle cycles between two scrub steps.
+
+Register port
+-------------
+
+A transfer is four-phase. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The request signals must stay stable while ``reg_req`` is high, and ``reg_rdata`` stays stable from the rise of ``reg_ack`` until the next request. Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored. An address not in the map reads zero and ignores writes.
+
+The register port withholds ``reg_ack`` while the core is in reset and completes the transfer after the core reset ends. A register-port reset alone abandons a transfer in progress. A write that the core has already performed stays written.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x544F5501
+     - block identifier
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0x00000C03
+     - [0] auto-mask, [1] scrub enable, [11:8] isochronous QoS threshold, [23:16] scrub interval in idle cycles
+   * - 0x08
+     - VOTER
+     - RO, W1C
+     - 0
+     - [2:0] control ports masked, [3] control fenced, [6:4] DMA ports masked, [7] DMA fenced, [10:8] control ports flagged, [14:12] DMA ports flagged; writing 1 clears a bit, which unmasks the port or lifts the fence
+   * - 0x0C
+     - STATUS
+     - RO
+     - 0
+     - [0] store initialisation done, [15:8] tracker entries in use
+   * - 0x10
+     - ROB_CORRECTED
+     - RO, write clears
+     - 0
+     - single-bit errors corrected on release
+   * - 0x14
+     - ROB_UNCORRECTABLE
+     - RO, write clears
+     - 0
+     - beats uncorrectable on release
+   * - 0x18
+     - REISSUES
+     - RO, write clears
+     - 0
+     - reads issued again
+   * - 0x1C
+     - REPLAY_CORRECTED
+     - RO, write clears
+     - 0
+     - single-bit errors corrected in headers read for reissue
+   * - 0x20
+     - REPLAY_UNCORRECTABLE
+     - RO, write clears
+     - 0
+     - headers uncorrectable when read for reissue
+   * - 0x24
+     - SCRUB_CORRECTED
+     - RO, write clears
+     - 0
+     - rows written back by the scrubber
+   * - 0x28
+     - SCRUB_UNCORRECTABLE
+     - RO, write clears
+     - 0
+     - rows found uncorrectable by the scrubber
+   * - 0x2C
+     - VOTE_DISAGREEMENTS
+     - RO, write clears
+     - 0
+     - cycles in which some port disagreed
+   * - 0x30
+     - PROTOCOL_ERRORS
+     - RO, write clears
+     - 0
+     - requests answered SLVERR for AxLEN or AxSIZE
+   * - 0x34
+     - SCRUB_PASSES
+     - RO, write clears
+     - 0
+     - full scrub passes over both stores
+   * - 0x40
+     - INJECT
+     - RW
+     - 0
+     - [5:0] first bit, [13:8] second bit, [16] first bit enabled, [17] second bit enabled, [20] store (0 reorder buffer, 1 replay), [31] armed
+   * - 0x48
+     - LOG_STATUS
+     - RO, W1C
+     - 0
+     - [3:0] entries held (0 to 8), [8] overflow; writing 1 to bit 8 clears it
+   * - 0x4C
+     - LOG_INFO
+     - RO
+     - 0
+     - oldest entry: [3:0] cause, [4] master, [5] direction (1 write), [9:6] upstream ID, [15:10] tracker entry, [19:16] beat, [22:20] voter ports that disagreed
+   * - 0x50
+     - LOG_ADDRESS
+     - RO
+     - 0
+     - oldest entry's request address, or 0 where the cause has none
+   * - 0x54
+     - LOG_POP
+     - WO
+     -
+     - any write removes the oldest entry
+
+Counters are 16 bits wide in bits [15:0], saturate at 0xFFFF, and are cleared by any write. A counter event in the same cycle as the clearing write is lost.
+
+Error injection flips the chosen bits of the next write of a request header (store 1) or of a read beat (store 0) made by the normal path, not by initialisation or the scrubber. Bit numbers count within the stored word: for a beat, [31:0] data, [38:32] check bits, [39] poison; for a header, [55:0] header, [62:56] check bits, [63] zero. Numbers beyond the word flip nothing. The armed bit clears when the injection has been applied.
+
+.. list-table:: Error log causes
+   :header-rows: 1
+
+   * - Cause
+     - Event
+   * - 1
+     - reorder-buffer beat uncorrectable on release, read issued again
+   * - 2
+     - beat released SLVERR: uncorrectable after two reissues, or in a Device read
+   * - 3
+     - header uncorrectable when read for reissue
+   * - 4
+     - voter disagreement with no port masked (port flagged)
+   * - 5
+     - master fenced
+   * - 6
+     - protocol error (AxLEN above 15 or AxSIZE above 2)
+   * - 7
+     - scrubber found an uncorrectable row
+
+The log holds eight entries and takes one event a cycle. Events of one cycle are logged in cause order, lowest first. An event that finds the log full, or arrives while an earlier event of the same source still waits to be logged, is dropped and sets the overflow bit.
+
+Resets
+------
+
+``rst_n`` resets the core domain alone: all traffic state, configuration, counters and the log. It must be asserted together with the reset of both master triplets and of the downstream interconnect, because AXI4 cannot cancel transfers in flight. While it is low, and during store initialisation after it, no upstream port is ready, no ``mem_`` valid is high and ``mem_rready`` is low.
+
+``reg_rst_n`` resets the register port alone. The stream stages have no reset and run through both resets.
+
+Stream bus
+----------
+
+``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier, in every mode but shift.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1, every flop is on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, each chain on one clock, and the three clocks run at 20 MHz. In functional mode both are 0.

@@ -1,0 +1,155 @@
+Gardon-TOU specification
+========================
+
+Gardon-TOU is the transaction ordering unit of the payload processor. It sits between two triplicated masters (the control master and the DMA master) and the payload memory interconnect. Each master is a lockstep triplet on three AXI4 ports, voted 2 of 3 down to one logical master. Requests of both masters are tracked in a 64-entry table, remapped onto 6-bit IDs and issued on one downstream AXI4 port. Every request header is kept in an ECC-protected replay store, and read data returns through an ECC-protected reorder buffer, so that each master receives its read beats in per-ID issue order and a beat that is uncorrectable on release can be fetched again. A 264-bit sample bus of a neighbouring pipeline crosses the block on its own clock.
+
+The block is implemented flat on sky130_fd_sc_hd, restricted to the approved cell list, with seven SRAM macros. It runs at 80 MHz at ss_100C_1v60. What is visible at the ports and registers is specified in the Gardon-TOU interface document, and the microarchitecture of the transaction core in the Gardon-TOU microarchitecture document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - voter
+     - ``tou_voter`` (two)
+     - 2-of-3 vote of every input of a triplet, disagreement flags, auto-mask and fence, register slice on AW, W and AR
+   * - allocation
+     - ``tou_alloc``
+     - protocol check, class, one allocation a cycle over both masters' AR and AW, entry choice, header write, link behind the stream's tail
+   * - tracker
+     - ``tou_tracker``
+     - ``TRACKER_DEPTH`` entries of transaction state and the stream table (head and tail of each of 64 streams)
+   * - issue
+     - ``tou_issue``
+     - downstream AR and AW arbitration and the ``mem_`` request registers
+   * - write data
+     - ``tou_wdata``
+     - per-master W FIFOs and W steering in downstream AW order
+   * - write response
+     - ``tou_bresp``
+     - downstream B to the stream's head write entry and back upstream
+   * - reorder buffer
+     - ``tou_rob``
+     - beat encode and write into five 1024x8 macros at {entry, beat}
+   * - release
+     - ``tou_release``
+     - release scheduler and pipeline: read, decode, correct, send; reissue on an uncorrectable beat
+   * - replay store
+     - ``tou_replay``
+     - 56-bit headers under SEC-DED in two 256x32 macros
+   * - scrubber
+     - ``tou_scrub``
+     - background read, correct and write-back of both stores
+   * - registers
+     - ``tou_regs``, ``tou_reg_port``
+     - configuration, counters, error log and injection; four-phase port on ``reg_clk`` and its crossing
+   * - stream
+     - ``tou_stream``
+     - three stages of 264 flops on ``stream_clk``
+   * - wrappers
+     - ``tou_sram_1024x8``, ``tou_sram_256x32``, ``tou_clock_gate``, ``tou_sync``, ``tou_reset_sync``
+     - macros, clock gates, two-flop synchronizers, reset synchronizers
+
+Sizing
+------
+
+``TRACKER_DEPTH`` sets the size. Each entry owns 16 beat rows of the reorder buffer (1,024 rows at depth 64) and one row of the replay store. Entries 0 to 15 are kept for isochronous requests, so ``TRACKER_DEPTH`` - 16 entries serve general traffic. Two general entries are always left for reads.
+
+Sustained throughput is one read beat per cycle when enough 16-beat bursts are outstanding to cover the round trip. A read entry is held from allocation until its last beat is released, which is the downstream latency L plus about 10 cycles of issue and release pipeline, plus 16 cycles of streaming. By Little's law, a full read rate needs (L + 26) / 16 entries in flight, so the general pool sustains full rate up to a downstream latency of
+
+.. math::
+
+   L_{max} = 16 (D - 16) - 26
+
+cycles for depth D: 742 cycles at D = 64 and 230 at D = 32. Isochronous traffic adds its own 16 entries on top. Writes hold an entry from allocation to their B response, and share the general pool.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Contents
+   * - ``clk``
+     - 12.5 ns
+     - 50 ns
+     - everything but the two below
+   * - ``stream_clk``
+     - 16.0 ns
+     - 50 ns
+     - the three stream stages
+   * - ``reg_clk``
+     - 50 ns
+     - 50 ns
+     - the register port's handshake logic
+
+The three clocks are asynchronous to one another. The only crossings are between ``reg_clk`` and ``clk``: request and acknowledge as levels through two-flop synchronizers, and address, write data and read data held stable by the handshake. Every crossing is bounded by one core period (12.5 ns) in the constraints.
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a reset synchronizer in their own domain. In scan shift the synchronizers are bypassed, so that the test clock alone controls every flop. The stream stages have no reset.
+
+Timing budget
+-------------
+
+At ss_100C_1v60 a core cycle of 12.5 ns loses 0.4 ns to setup uncertainty and about 0.6 ns to the 5% derate on cells and wires, which leaves about 11.5 ns of logic and wire, or 25 to 30 gate levels of the approved list. Upstream inputs arrive 5.6 ns into the cycle, so the vote and the register slice take them straight into flops. Upstream outputs must be valid 5.0 ns before the edge, so every output leaves a flop through a buffer. The ``mem_`` port has 6.8 ns each way, so its requests leave the issue registers and its responses land in input registers.
+
+The SRAM macros have typical Liberty only, so every figure on an SRAM path is an estimate, carries a 10% derate and is marked as such in the run records. Their read data follows the falling edge of the clock, which leaves about half a period from the macro's output to the capture flops beside each macro. Their 0.04 ns slew limit on address and mask pins is met by no cell of the library, so the flow reads a run-time copy of their Liberty without that limit, and the pins are listed as macro pins with that reason in the sign-off configuration.
+
+Release latency
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - downstream R beat sampled into the input register
+   * - 1
+     - encode, write address, reorder-buffer write; beats received updated
+   * - 2
+     - read address registered, from the candidate entry's counter or the idle bypass
+   * - 3
+     - reorder-buffer read; data follows the falling edge and is captured beside each macro
+   * - 4
+     - decode and correct
+   * - 5
+     - upstream R output register loaded
+   * - 6
+     - ``rvalid`` at the master's ports
+
+The limit is seven cycles from the cycle in which the beat is accepted at ``mem_`` to the first cycle of ``rvalid``. The pipeline uses six and keeps one as margin. No 64-way selection lies between the tracker and the read address. A beat is never read in the cycle in which it is written.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.6:1, east to west, sized for 46% utilization (standard cells and macros over the core area). The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, north to south
+     - Contents
+   * - upstream band
+     - north pins, the voters under their pins (control west, DMA east), register slices, W FIFOs, release decode and the R output registers
+   * - upper macro row
+     - reorder-buffer lanes 0 to 2, R0, centred, with open columns at both ends for the control (west) and DMA (east) traffic
+   * - stream channel
+     - the stream bus across the full width on met3, stage 1 at the west edge, stage 2 at the centre, stage 3 at the east edge; tracker, allocation and release scheduler at low density
+   * - lower macro row
+     - replay halves 0 and 1 in the west half, mirrored so that the write face looks north to allocation; reorder-buffer lanes 3 and 4 in the east half, R0
+   * - downstream band
+     - ``mem_`` registers and issue queues, reissue read, register port and its crossing, south pins
+
+The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
+
+Test
+----
+
+Every flop is a scan flop on one of eight chains, which never mix clock domains, so no lockup latch is needed. Clock gates are opened by their test enable in shift. The SRAM chip selects are held inactive while ``scan_mode`` is high.
