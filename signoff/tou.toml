@@ -18,8 +18,8 @@ sdc = ["constraints/tou_shift.sdc"]
 # behavioural views with the kit's pin names; the kit's own print every access
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]

@@ -1,0 +1,295 @@
+Gardon-TOU microarchitecture
+============================
+
+The transaction core sits between the two voters and the ``mem_`` port. It accepts one request a cycle from the voted AR and AW channels of both masters, gives each request a tracker entry, keeps its header in the replay store, issues it downstream, and returns read data through the reorder buffer in stream order. All of it runs on ``clk`` and is reset by the synchronized core reset.
+
+.. list-table:: Units of the transaction core
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tou_alloc``
+     - protocol check, class, request arbitration, entry choice, second request stage (link, queue pushes, header write)
+   * - ``tou_tracker``
+     - per-entry state, stream table, overlap check of new reads
+   * - ``tou_issue``
+     - read and write issue queues, downstream arbitration, ``mem_`` AR and AW registers
+   * - ``tou_wdata``
+     - W FIFOs, burst descriptors, W steering in downstream AW order, ``mem_`` W registers
+   * - ``tou_bresp``
+     - downstream B to the stream head, B made by the block, upstream B registers
+   * - ``tou_rob``
+     - ``mem_`` R input register, beat encode, reorder-buffer macros, store initialisation
+   * - ``tou_release``
+     - release scheduler, release pipeline and upstream R registers
+   * - ``tou_replay``
+     - replay-store macros, header encode, reissue reads and log reads
+   * - ``tou_scrub``
+     - background scrub of both stores
+   * - ``tou_free_list``
+     - ring of free entries of one pool
+   * - ``tou_queue``, ``tou_output_queue``
+     - small FIFO, FIFO with an output register
+   * - ``tou_pick_first``, ``tou_pick_staged``
+     - first-one pick, and the same pick in two registered steps
+   * - ``tou_decode``, ``tou_secded_encode``, ``tou_secded_decode``
+     - 6-to-64 decoder, SEC-DED encoder and decoder
+
+Request path
+------------
+
+Allocation has two stages. In the first, each of the four requesters (control AR, control AW, DMA AR, DMA AW) is checked and a round-robin arbiter grants one of them. The grant is the voter's ready, so a voted request leaves the register slice in the cycle it is granted.
+
+A requester can be granted when store initialisation is done, an entry of the right pool is offered, and its queues have room:
+
+* Reads take the offered isochronous entry when they are isochronous and one is free, otherwise the offered general entry while at least one general entry is free.
+* Writes take the offered isochronous entry in the same way, otherwise the offered general entry while at least three general entries are free.
+* A read that is issued needs room in the read queue of its class, and a write that is issued needs room in its master's write queue. Every write of an unfenced master also needs room in its master's descriptor queue, and a rejected write room in its master's drain queue.
+
+The free entries of each pool (0 to 15, and the rest) wait in a ring, which holds every entry of the pool after reset. The ring's head is offered, and taken when the grant uses that pool. A retiring entry is returned at the tail, up to two a cycle (one read and one write). The number of free general entries is the ring's count, so the read-only reserve is exact, and no 64-way search lies on the allocation path.
+
+The second stage holds the granted request in registers. In this cycle the tracker entry is written, the header is written into the replay store at the entry's row, the entry is linked behind the tail of its stream, a read is compared with the earlier reads of its stream, and the request is pushed into its issue queue and, for a write, into its master's descriptor queue. A request with AxLEN above 15 or AxSIZE above 2 is logged here with its address and counted. A fence event in this cycle marks the new entry synthetic as well.
+
+A request is synthetic when it fails the protocol check or its master is fenced. It takes an entry and a place in its stream like any other, but is never queued for issue, and the block answers it itself.
+
+Tracker
+-------
+
+Every entry holds the state below. The request fields are written only at allocation, behind one clock gate per entry.
+
+.. list-table:: Tracker entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid, head
+     - 2
+     - entry in use, and entry at the head of its stream
+   * - write, master, iso, id
+     - 7
+     - stream and class, written at allocation
+   * - device, length
+     - 9
+     - AxCACHE[1] = 0, and AxLEN
+   * - block, spans
+     - 7
+     - 64-byte block number of the first byte, and whether the burst reaches the next block
+   * - successor, successor valid
+     - 7
+     - next entry of the stream
+   * - queued, issued
+     - 2
+     - waiting in an issue queue, and request on ``mem_`` with its response outstanding
+   * - synthetic, wdone
+     - 2
+     - answered by the block, and W beats of a rejected write drained
+   * - received
+     - 5
+     - beats of the current attempt written into the reorder buffer
+   * - sent, all sent
+     - 9
+     - beats launched into the release pipeline and not cancelled, and last beat launched
+   * - reissues, reissue pending
+     - 3
+     - reissues started, and reissue requested
+   * - resp
+     - 2
+     - first error code of the burst
+
+The stream table holds, for each of the 64 streams {write, master, ID}, its tail entry, a busy bit and its head entry. It is written in one block, which handles the link of a new entry and the retire of up to one read and one write entry in the same cycle. A retiring entry hands the head to its successor. When the retiring entry is the tail and a new entry of the same stream is linked in that cycle, the new entry becomes head directly.
+
+A read is ordered when it is a Device read or when an earlier read of its stream may overlap it. The second-stage request is compared with every valid read entry of the same stream. Each burst covers its first block and, when ``spans`` is set, the next one, so two bursts may overlap when one of three block numbers match. Only INCR bursts can span two blocks, because a burst carries at most 64 bytes and a WRAP or FIXED burst stays inside its own aligned region.
+
+Issue
+-----
+
+Reads wait in two queues, one for each class, in allocation order. Each cycle the issue logic takes, in this order, an isochronous reissue, the isochronous queue head, a general reissue, and the general queue head. A queue head whose entry has become synthetic is removed without being sent. An ordered head waits until its entry is the head of its stream, and holds its queue while it waits. The AR carries the entry index as ID.
+
+The read queues are short, so an isochronous read can still be on its way from the voter while general reads wait at their queue. General reads and reissues are therefore held while an isochronous read that has an entry is in the second allocation stage or waits at the allocator, unless the isochronous queue head is itself held by the ordering rule. This keeps the class order independent of the queue depth, and cannot hold general reads for longer than the isochronous queue moves.
+
+Writes wait in one queue per master, in that master's upstream order. When both heads can go, the master whose queue holds an isochronous write goes first, and otherwise the older head, by a 7-bit allocation sequence number. The AW carries {0, master, AWID} as ID.
+
+The choice of the next AR and AW is made without the downstream ready, which only gates the load of the single ``mem_`` request register. A request is therefore committed only when it can be seen on ``mem_`` in the next cycle, and a later isochronous request still overtakes every request not yet on the port. The W registers of ``mem_`` are a two-entry queue with an output register, because the W order is fixed.
+
+Write data
+----------
+
+Each master has a W FIFO behind its voter and a descriptor queue holding one bit per accepted write, drain or forward, in upstream AW order. The descriptor queues and the W order queue hold ``TRACKER_DEPTH`` bursts, so that every write in the tracker can wait for its W data. The tracker entries of rejected writes wait in a drain queue of four per master, and a rejected write waits at the allocator while that queue is full. A drain descriptor pops W beats until the one with ``wlast``, then marks the write's W as done. The W order queue holds {master, AWLEN} for every AW in downstream order, pushed at the AW handshake. Its head master's beats are sent when that master's descriptor head is a forward descriptor, and ``wlast`` is placed by count on the beat that AWLEN gives. W therefore never reaches ``mem_`` before its AW.
+
+On a fence event the master's W FIFO and descriptor queue are emptied, and while the master stays fenced its W beats are taken and dropped. Bursts of that master still in the W order queue, or whose AW is in the ``mem_`` register, are completed by the block with data zero and ``wstrb`` 0. This goes on after the fence is lifted until the last of them has left, and no new AW of the master is sent before.
+
+Write responses
+---------------
+
+A downstream B belongs to the head entry of its stream, because a stream's writes are issued and answered in order and entries answered by the block are never issued. Downstream B responses wait in a two-entry queue until the head of their stream is an issued write, and ``mem_bready`` falls while the queue is full. A fenced entry is answered SLVERR, any other with the downstream BRESP.
+
+Synthetic writes at the head of their stream are found by a two-step pick and answered SLVERR once their W beats are drained. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register. The entry retires in the tracker one cycle later, from a register, and is left out of both matches in that cycle.
+
+Reorder buffer
+--------------
+
+The reorder buffer is five ``tou_sram_1024x8`` lanes. Row {entry, beat} holds one beat as a 40-bit word: data in bits 31 to 0 (lanes 0 to 3), the check bits in bits 38 to 32 and the poison bit in bit 39 (lane 4). The poison bit is set when the downstream beat had an error response.
+
+The ``mem_`` R input register takes every beat while ``mem_rready`` is high. In the next cycle the beat is encoded and written on port 0 at its entry's received count, and the count is advanced. Port 0 also carries the scrub write-back when no beat is written. Port 1 is read by the release pipeline, and by the scrubber in cycles without a release read.
+
+SEC-DED code
+------------
+
+Both stores use the same Hsiao code with seven check bits. Data bit *i* is covered by the *i*-th column of odd weight, taking the weight-3 columns first in ascending order and then the weight-5 columns, and check bit *c* is the parity of the data bits whose column has bit *c* set. A syndrome equal to a column corrects that data bit, a syndrome of weight one is a check-bit error, and any other nonzero syndrome is uncorrectable. The all-zero word is a codeword. The beat code covers 33 bits (data and poison) and the header code 56 bits.
+
+Release
+-------
+
+Only the head entry of a stream may return data, so the release scheduler keeps a small set of entries whose beats are next in order, and one beat a cycle enters the release pipeline from one of them.
+
+* The candidate is the entry whose beats are being launched. It holds its own copies of the sent and received counts and launches its next beat whenever that beat has been written, or is written in the current cycle.
+* The standby is the next entry. It is loaded from the pick or, while the pick is empty, from the candidate's successor, which is looked up one cycle ahead. A successor loaded this way may launch only after the candidate has launched its last beat, which keeps the stream's beats in order before the candidate retires.
+* The pick is a round-robin choice among head read entries with a beat to launch and room at their master. It is made in two registered steps, first within groups of eight entries and then among the groups, so it is two cycles old when used and never sits between the tracker and the read address. A pick that meanwhile became the candidate or the standby is dropped, and a standby loaded from a pick whose beat is not there is replaced by the next pick.
+* The bypass launches a beat arriving at a head entry whose earlier beats have all been launched. Only that entry's state is looked up.
+
+When the candidate cannot launch, the standby launches and becomes the candidate, or else the bypass. A launched beat carries its entry, beat, stream and last flag down the pipeline.
+
+.. list-table:: Release pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - ``mem_`` R beat accepted into the input register
+   * - 1
+     - encode and reorder-buffer write, and the candidate launch or bypass loads the read address register
+   * - 2
+     - read address at port 1, sampled at the end of the cycle, and the launched beat counted in the tracker
+   * - 3
+     - array read after the falling edge, captured beside the macros at the end of the cycle
+   * - 4
+     - decode and correct, release decision, commit
+   * - 5
+     - committed beat loaded into the master's R register, and the entry retired after its last beat
+   * - 6
+     - ``rvalid`` at the master's ports
+
+A beat is read at the earliest one cycle after it is written, because the read address register is loaded in the cycle of the write. Each master has an R queue of six beats, the first of which is the R register. A beat is launched only while the master's free queue slots exceed its beats in the pipeline, so ``rready`` only moves the R queue. Six slots cover the loop from launch to the release of a slot, which sustains one beat a cycle for one master.
+
+Beats of a synthetic entry are launched without a reorder-buffer read and leave decode as SLVERR with data zero. The last one waits until the entry has no downstream burst outstanding.
+
+Uncorrectable beats and reissue
+-------------------------------
+
+A beat that decodes uncorrectable in a Device read, in an entry that has used two reissues, or in an entry that has become synthetic is committed as SLVERR with data zero and logged with cause 2. Any other uncorrectable beat cancels itself and every younger beat of its stream in the address and read stages, suppresses the launch of that cycle, and drops the candidate, standby and pick of the stream. The failing entry's sent count is set back to the failed beat, the sent counts of the other cancelled entries to zero, and a reissue is requested. The event is logged with cause 1.
+
+Once the last beat of the previous attempt has arrived, the replay unit picks the entry, reads its header on port 1 of the replay store, and resets its received count. A header that decodes uncorrectable makes the entry synthetic, so its remaining beats are released SLVERR, and is logged with cause 3. A good header goes to the issue unit with the entry's class and is sent with the same ID. The new attempt rewrites every beat, and release resumes at the failed beat when it arrives.
+
+Replay store
+------------
+
+The replay store is two ``tou_sram_256x32`` halves. Row *e* holds the 64-bit word of entry *e*, bits 31 to 0 in half 0.
+
+.. list-table:: Replay word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - AxADDR
+   * - 39:32
+     - AxLEN
+   * - 42:40
+     - AxSIZE
+   * - 44:43
+     - AxBURST
+   * - 48:45
+     - AxCACHE
+   * - 51:49
+     - AxPROT
+   * - 55:52
+     - AxQOS
+   * - 62:56
+     - check bits
+   * - 63
+     - zero
+
+Port 0 writes the header in the second allocation stage, and the scrub write-back. Port 1 serves, in this order of priority, the log reads, the reissue reads and the scrub reads. A log read fetches the request address of a release error (causes 1 and 2), and the event is logged two cycles after the read. The address is zero when the header itself is uncorrectable.
+
+Scrubber
+--------
+
+The scrubber walks reorder-buffer rows 0 to 1,023, and each reorder-buffer row below ``TRACKER_DEPTH`` is followed by the replay row of the same number. Every row is followed by a wait of the number of cycles in CONTROL bits [23:16]. A pass ends after reorder-buffer row 1,023.
+
+A scrub read waits for a free port-1 cycle. It is dropped and repeated when port 0 writes the same replay row, or any reorder-buffer row of the same entry, in the read cycle. A row with a single-bit error is written back on port 0 in a cycle without another write, and not while port 1 reads that row. A port-0 write to the row after the read cycle cancels the write-back. Uncorrectable rows are counted and logged with cause 7, the entry and beat fields giving the row, and are not written.
+
+Initialisation, injection and events
+------------------------------------
+
+After the core reset a counter writes the all-zero codeword into reorder-buffer rows 0 to 1,023 and replay rows 0 to 255 on port 0 (1,024 cycles), and ``mem_rready`` rises in the cycle after it ends.
+
+An armed injection is applied to the next beat write (store 0) or header write (store 1) of the normal path, and ``inject_done`` is raised in that cycle.
+
+.. list-table:: Log sources
+   :header-rows: 1
+
+   * - Source
+     - Unit
+     - Cause
+   * - 0
+     - release, after the log read of the header
+     - 1 or 2
+   * - 1
+     - reissue header read
+     - 3
+   * - 2, 3
+     - control and DMA voter flag
+     - 4
+   * - 4, 5
+     - control and DMA fence
+     - 5
+   * - 6
+     - second allocation stage
+     - 6
+   * - 7
+     - scrubber
+     - 7
+
+Fence
+-----
+
+A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent, reads already on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes already on ``mem_`` are answered SLVERR when their B arrives. Beats already in the release pipeline when the fence arrives are delivered as read. Requests of the master accepted while it stays fenced are synthetic.
+
+Test
+----
+
+The clock gates of the tracker entries are opened by ``scan_en``, so they follow their enables during capture. ``scan_mode`` holds the SRAM chip selects inactive and bypasses the reset synchronizer. ``scan_out`` is tied to zero in the RTL and the chains are stitched by the flow.
+
+Sizes
+-----
+
+.. list-table:: Queues
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+   * - read issue queue, each class
+     - 2
+   * - write issue queue, each master
+     - 2
+   * - ``mem_`` AR and AW registers
+     - 1
+   * - W FIFO, each master
+     - 4
+   * - descriptor queue, each master
+     - ``TRACKER_DEPTH``
+   * - drain queue, each master
+     - 4
+   * - W order queue
+     - ``TRACKER_DEPTH``
+   * - ``mem_`` W registers
+     - 2
+   * - downstream B queue
+     - 2
+   * - B queue, each master
+     - 2
+   * - R queue, each master
+     - 6
+   * - release log reads
+     - 2

@@ -1,0 +1,174 @@
+Gardon-TOU verification
+=======================
+
+The top-level testbench ``tou_tb`` drives the block only at its ports and compares every response with a reference model written from the Gardon-TOU interface document. It instantiates ``tou`` as ``dut`` with its default ``TRACKER_DEPTH`` and runs under Verilator (``--binary --timing``), once per test, on RTL and on netlists alike.
+
+Testbench
+---------
+
+The bench drives every core-domain input a fifth of a core period after the rising edge, changes ``rst_n`` at 0.45 of the period and reads every output at seven tenths, so that a zero-delay netlist sees the same stimulus as the RTL. Register-port inputs and ``reg_rst_n`` change 10 ns after the ``reg_clk`` edge and are read at 35 ns. The three clocks start at unrelated phases: ``clk`` from ``+period_ns`` (12.5 ns), ``stream_clk`` at 16.0 ns and ``reg_clk`` at 50.0 ns. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+The models and tests are classes, which compute every input value. The top module copies those values onto the pins at the fixed phases above, because under Verilator a write made from a class through a virtual interface does not reliably wake the combinational logic that reads it.
+
+.. list-table:: Testbench files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/tou_model.sv``
+     - reference model: register map and reset values, transaction records, and the scoreboard that holds each stream's order, the expected response and data of every beat, and the rules for ordered reads, AW order, W steering and fences
+   * - ``tb/tou_master_model.sv``
+     - bus functional model of one voted master: AR, AW and W queues with gaps, random ``rready`` and ``bready``, optional limits on outstanding requests
+   * - ``tb/tou_memory_model.sv``
+     - AXI4 downstream memory: random ready, latency and return order across IDs, in order within an ID, beat interleaving, and holds on chosen addresses
+   * - ``tb/tou_harness.sv``
+     - per-cycle work, copy and reset checks, disagreement injection, the four-phase register requester, resets and helpers
+   * - ``tb/tou_tests.sv``
+     - the twelve tests
+   * - ``tb/tou_stream_check.sv``
+     - random data on ``stream_in`` at every ``stream_clk`` edge and comparison of ``stream_out``
+   * - ``tb/tou_bench_if.sv``
+     - the block outputs, as the classes read them
+   * - ``tb/tou_tb.sv``
+     - clocks, pin copies, the block and the verdict
+
+Each master model drives the same value on its three ports. A test makes one port disagree by inverting chosen inputs of that copy for a given number of cycles in which its channel is active, or by driving random values on a masked copy.
+
+The memory model takes a snapshot of the read data when it accepts an AR and commits a write when it returns its B. Writes of different IDs therefore take effect in a random order, as an interconnect may apply them, and a read returns what memory held when the block issued it. The address space is divided as follows.
+
+.. list-table:: Memory model regions
+   :header-rows: 1
+
+   * - Address bits [31:28]
+     - Behaviour
+   * - 0x1, 0x2, 0x3
+     - memory, with a hashed value in each word never written
+   * - 0xE
+     - reads answer SLVERR on words 2, 6, 10 and 14 and DECERR on words 5 and 13 of each 64-byte block, writes answer SLVERR (or DECERR with bit 8 set)
+   * - 0xF
+     - FIFO: each beat read returns the next count of its word address in bits [15:0]
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - upstream read data
+     - each beat of a stream belongs to the oldest unanswered read of that stream, carries ``rlast`` on its last beat, and has the data and response that the memory model returned for that beat, with the first error code of the burst on every beat that had an error (data of such beats is not compared)
+   * - upstream write responses
+     - each B belongs to the oldest unanswered write of its stream and carries the downstream BRESP, never before the downstream B arrived
+   * - EXOKAY
+     - never returned
+   * - downstream AR
+     - matches an accepted read field for field with ``mem_arlock`` 0, uses an ID that no outstanding read holds, gives a general read an ID of 16 or more, and for a Device read, or a read that overlaps an earlier read of its stream, leaves only after every such earlier read has all its beats on ``mem_``
+   * - reissue
+     - the same ID and fields as the original, only after the last beat of the previous attempt, never for a Device read, at most twice, and only where a test injected an error
+   * - downstream AW and W
+     - ``mem_awid`` equals {0, master, AWID}; each master's AWs leave in acceptance order; W beats follow the ``mem_`` AW order with the master's data and strobes and ``wlast`` on the beat that AWLEN gives
+   * - AXI4 stability
+     - no valid drops and no payload changes before its ready, on ``mem_`` and on every upstream R and B
+   * - copies
+     - the three copies of every output of a master are equal (payload while its valid is high)
+   * - reset and initialisation
+     - while ``rst_n`` is low and for 1,024 cycles after it rises, no upstream ready and no ``mem_`` valid; ``mem_rready`` low until initialisation ends, rising between 1,024 and 1,064 cycles after ``rst_n`` rises, and high from then on
+   * - register port
+     - ``reg_ack`` rises only with ``reg_req``, falls only after ``reg_req`` falls, is low while either reset is low, and ``reg_rdata`` holds from the rise of ``reg_ack`` to the next request
+   * - stream bus
+     - ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier, in every cycle of every run, through both resets
+   * - end of a test
+     - every request answered, the memory model idle, and STATUS reads 0x0000_0001 (initialisation done, no entry in use)
+
+Runs
+----
+
+A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles and waits for store initialisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 40 10
+
+   * - Run
+     - Drives
+     - Checks
+     - Review cases
+   * - ``workload``
+     - 96 16-beat reads and 96 16-beat writes per master, six of each outstanding per master, fixed downstream latency (16 cycles for reads, 8 for B) and full readiness
+     - all responses and memory contents; at least 0.99 upstream R beats and 0.99 ``mem_`` W beats a cycle over 2,000 cycles from the 300th cycle of traffic, printed as ``FIGURE read_beats_per_cycle`` and ``FIGURE write_beats_per_cycle``; serves as the power workload
+     - R8
+   * - ``latency``
+     - 40 reads of 1, 4 and 16 beats, one at a time, alternating masters and class, with streaming and gapped downstream beats
+     - every beat reaches ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it; prints ``FIGURE release_latency_cycles`` (the worst)
+     - R11
+   * - ``order``
+     - 120 random reads and writes on six IDs per master (lengths 1 to 16, narrow, FIXED and WRAP bursts, exclusive, Device and isochronous requests), random downstream latency, ready and return order with interleaving, random ``rready`` and ``bready``; reads and writes in the error region; eight Device reads of one FIFO address on one ID with alternating class; three same-ID writes to one address; two overlapping same-ID reads with a write of the other master between them
+     - stream order, data and responses (SLVERR and DECERR beats, BRESP); the FIFO counts arrive in AR order; the last of the same-ID writes is left in memory; the overlapping isochronous read is not issued while the earlier read is outstanding and returns the new data while the earlier one returns the old; R and B held for 150 cycles by ``rready`` and ``bready`` low, then drained in order
+     - R2, S1, S2
+   * - ``iso``
+     - general reads until no entry is left, then isochronous reads; isochronous reads before general ones; general and isochronous reads with ``mem_arready`` stalled; an isochronous AW behind a general AW of the same master with ``mem_awready`` stalled, beside older DMA writes; 54 writes whose W data the master holds back, an isochronous write and two reads, then the W data with B returned out of order; 80 isochronous reads of random length beside six held ones, so that isochronous entries are freed and taken again
+     - 48 general reads and then 16 isochronous reads take entries (STATUS shows 48 and 64), and each port then holds its ready low; 20 isochronous reads accepted with exactly 16 in isochronous entries, then 44 general ones take entries; 30 cycles after the last request the stall ends and no isochronous read follows a general one; AWs leave in the order the rule gives (the control master, holding an isochronous AW, before the older DMA AW) and the bursts complete; 46 writes take entries while their W data waits (STATUS), the isochronous write is accepted and both reads complete
+     - R1, S4
+   * - ``voter``
+     - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master and with a read outstanding
+     - VOTER flag and mask bits, VOTE_DISAGREEMENTS (1 per cycle, none for idle channels, 2 for four cycles with auto-mask on), one log entry of cause 4 with the port, unmask and flag clear by writing 1; after the fence the burst's beats from the disagreeing one on carry ``wstrb`` 0 and leave memory unchanged, every response of the fenced master after the fence window is SLVERR with data zero, a later AW of it never reaches ``mem_``, VOTER bit 3 or 7 and a log entry of cause 5; the other master's data and responses are unaffected; after the fence is lifted the master is answered OKAY again
+     - R5, S3
+   * - ``ecc``
+     - injected single-bit errors in a data, a check and the poison bit; bits beyond the beat; double-bit errors on beat 5 reissued once, on beat 15 twice, on beat 7 and on beat 15 three times, and a Device read with a double-bit error, each with 0 to 30 held reads in the entries before it and 0 to 7 after it; single-bit and double-bit errors in the header of a read that is then reissued
+     - data corrected and ROB_CORRECTED, the armed bit cleared, the number of ``mem_`` attempts, REISSUES, ROB_UNCORRECTABLE, no reissue of any other read, the failing beat SLVERR with data zero when reissues are exhausted or the read is Device, log entries of cause 1 and 2 with master, ID, entry, beat and request address; REPLAY_CORRECTED and a correct reissue, or REPLAY_UNCORRECTABLE, no reissue, SLVERR from the failing beat on and a log entry of cause 3
+     - R4
+   * - ``scrub``
+     - 160 random requests with the scrubber at interval 0 (the reset value); then two header single-bit errors held outstanding and three beat single-bit errors held behind the earlier read of their stream, while 120 16-beat reads of other streams keep the release port busy; later a header double-bit error held outstanding
+     - data and memory after traffic; scrub counters 0 after the traffic; SCRUB_CORRECTED reaches exactly 5 (the injected errors) over at least one full pass, with SCRUB_UNCORRECTABLE 0; after release ROB_CORRECTED and REPLAY_CORRECTED stay 0 and the log is empty; SCRUB_UNCORRECTABLE and a log entry of cause 7 for the double-bit header, with SCRUB_CORRECTED unchanged
+     - R7, R9
+   * - ``regs``
+     - every register after reset, unmapped addresses, byte addresses, writes to every register, protocol errors and disagreements for the counters, ten protocol errors for the log, a core reset while a read waits for ``reg_ack`` (twice, at different delays), a read in the first ``reg_clk`` cycle after a core reset
+     - reset values and access types, CONTROL and INJECT unchanged by writes to every other address, counters count and clear on any write, log order with fields and address, overflow kept until bit 8 is written, pop of an empty log; the read across the reset returns the reset value unless it was acknowledged before the reset; the first read after the reset starts within one ``reg_clk`` cycle and returns STATUS 0 during initialisation
+     - R6
+   * - ``resets``
+     - random traffic, then a core reset in the middle of it with reads presented in the first cycle after it and a register read started in the first ``reg_clk`` cycle after it; more traffic, then a register reset after an acknowledged write and one during an unacknowledged write
+     - the reset and initialisation rules; the reads presented at once complete; configuration, counters, VOTER and log cleared by the core reset; traffic unaffected by the register reset; the acknowledged write stays written, the abandoned one is either written or not; the first read after the register reset starts within one ``reg_clk`` cycle
+     - R6
+   * - ``protocol``
+     - reads with AxLEN 16 and 255 and AxSIZE 3 and 7 between valid reads of the same stream, the first of them held downstream; writes with AxLEN 20 and 31 and AxSIZE 3 between valid writes of the same stream, one master sending its AWs before any W beat
+     - nothing rejected reaches ``mem_``; AxLEN+1 beats of SLVERR with data zero, or one SLVERR B after the last W beat, in stream order; the valid writes' data intact in memory; PROTOCOL_ERRORS and one log entry of cause 6 per rejected request, in acceptance order, with address
+     - R1
+   * - ``stream``
+     - random data on ``stream_in`` through a reset of both domains
+     - the stream check over at least 500 ``stream_clk`` cycles
+     -
+   * - ``tail``
+     - a one- or four-beat read held downstream, released 3 cycles before to 12 cycles after a same-ID read is presented; the same with a write whose B is held; twelve back-to-back same-ID reads and writes with immediate answers
+     - every linked request completes in order, over link times that span the tail's retire
+     - R3
+
+Readings of the interface document
+----------------------------------
+
+Where the interface document leaves a choice, the bench takes the reading below and accepts nothing else.
+
+* "Accepted" in the transaction rules means taken by the allocator. How many requests a port may hold ahead of the tracker is not stated, so a port may accept several requests in one cycle and a few beyond the free entries. Entry counts are checked exactly through STATUS, and a port must hold its ready low once the entries are taken.
+* Writes waiting for their W data are limited only by the rule that keeps two general entries for reads. A write whose W beats queue behind such writes on ``mem_`` need only be accepted.
+* A read becomes eligible for issue within 30 cycles of its acceptance, so that class priority is judged on reads that have all been allocated.
+* The sustained rate of one read beat and one write beat a cycle is not in the interface document, but the workload run holds the block to it (0.99) as it holds the release latency to 7 cycles.
+* The data of a read beat that carries an error response is not compared, since only the response is specified.
+* A fenced burst must carry ``wstrb`` 0 from the beat on which the disagreement occurred. Earlier beats of the burst may carry their data or ``wstrb`` 0.
+* Responses of the fenced master within 12 cycles of the disagreement may still be normal. Later ones must be SLVERR with data zero. Reads accepted while the master is fenced may be sent on ``mem_`` or not, but writes may not.
+* LOG_ADDRESS of causes 1, 2 and 6 is the request address (AxADDR), not the address of the failing beat. LOG_ADDRESS of causes 3, 4, 5 and 7, and the entry and beat fields of causes 4 to 7, are not compared.
+* A header found uncorrectable for a reissue may log cause 1 before cause 3, and REISSUES does not count it.
+* Bits of CONTROL and INJECT outside their fields are not compared.
+* The first issue of a read takes its fields from the request, not from the replay store, so an injected header error is seen only by a reissue or by the scrubber.
+* A register read still waiting for ``reg_ack`` when ``rst_n`` falls is performed after the reset and returns the reset value.
+* When both masters hold an isochronous AW, the older AW goes first.
+* The W FIFO depth and the number of log entries made by a disagreement that lasts several cycles are not observed.
+
+Not checked
+-----------
+
+Counter saturation at 0xFFFF needs 65,536 events and is not run. The order of one request accepted per cycle over both masters is not observable at the ports once a register slice stands in front of the allocator. A counter event in the cycle of a clearing write, two log events in one cycle and an event dropped because its source is still waiting are not produced. Reissues ahead of new reads of their class, the scrub interval other than 0 and the exact time a port is masked (other than through the disagreement count) are not observed. Scan is not exercised.
+
+Running
+-------
+
+``make bench`` builds the bench into ``build/bench/`` and runs every test, printing each verdict, time and figure. ``make bench-one TEST=name`` runs one. A run passes when its last line is ``BENCH PASS``. Known misses are listed in ``tb/pending``, one row each.

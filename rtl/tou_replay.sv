@@ -1,0 +1,327 @@
+module tou_replay (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  input  logic init_active,
+  input  logic [9:0] init_row,
+
+  // header write at allocation
+  input  logic header_write_valid,
+  input  logic [5:0] header_write_entry,
+  input  logic [55:0] header_write_data,
+  output logic [7:0] header_write_row,
+
+  // error injection
+  input  logic inject_armed,
+  input  logic inject_store,
+  input  logic [63:0] inject_flip,
+  output logic inject_done,
+
+  // tracker
+  input  logic [63:0] entry_valid,
+  input  logic [63:0] entry_master,
+  input  logic [63:0] entry_iso,
+  input  logic [63:0][3:0] entry_id,
+  input  logic [63:0] entry_synthetic,
+  input  logic [63:0] entry_issued,
+  input  logic [63:0][7:0] entry_sent,
+  input  logic [63:0] entry_reissue_pending,
+  output logic reissue_start_valid,
+  output logic [5:0] reissue_start_entry,
+  output logic header_fail_valid,
+  output logic [5:0] header_fail_entry,
+
+  // reissue to the issue unit
+  output logic reissue_valid,
+  output logic [5:0] reissue_entry,
+  output logic reissue_iso,
+  output logic [55:0] reissue_header,
+  input  logic reissue_accept,
+  output logic replay_corrected,
+  output logic replay_uncorrectable,
+
+  // release errors, logged with the request address
+  input  logic error_valid,
+  input  logic [3:0] error_cause,
+  input  logic [5:0] error_entry,
+  input  logic [3:0] error_beat,
+  input  logic error_master,
+  input  logic [3:0] error_id,
+  output logic [1:0] log_valid,
+  output logic [1:0][22:0] log_info,
+  output logic [1:0][31:0] log_address,
+
+  // scrub access
+  input  logic scrub_read_request,
+  input  logic [7:0] scrub_read_row,
+  output logic scrub_read_taken,
+  input  logic scrub_write_request,
+  input  logic [7:0] scrub_write_row,
+  input  logic [63:0] scrub_write_word,
+  output logic scrub_write_done,
+  output logic result_scrub,
+  output logic result_dropped,
+  output logic [63:0] result_word,
+  output logic result_single,
+  output logic result_double
+);
+
+  // header encode
+  logic [6:0] header_check;
+  logic header_inject;
+  logic [63:0] header_word;
+
+  tou_secded_encode #(
+    .DATA_BITS (tou_pkg::HEADER_BITS)
+  ) u_encode (
+    .data  (header_write_data),
+    .check (header_check)
+  );
+
+  assign header_inject = header_write_valid && inject_armed && inject_store;
+  assign header_word = {1'b0, header_check, header_write_data} ^ (header_inject ? inject_flip : 64'd0);
+  assign inject_done = header_inject;
+  assign header_write_row = {2'd0, header_write_entry};
+
+  // log requests wait for the header read
+  logic log_queue_valid;
+  logic [22:0] log_queue_head;
+  logic log_queue_pop;
+  logic [1:0] log_queue_free;
+
+  tou_queue #(
+    .WIDTH (23),
+    .DEPTH (2)
+  ) u_log_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (error_valid),
+    .push_data  ({3'd0, error_beat, error_entry, error_id, 1'b0, error_master, error_cause}),
+    .pop        (log_queue_pop),
+    .flush      (1'b0),
+    .head_valid (log_queue_valid),
+    .head_data  (log_queue_head),
+    .free       (log_queue_free)
+  );
+
+  // reissue pick: an entry whose previous attempt has fully arrived
+  logic [63:0] reissue_ready;
+  logic pick_valid;
+  logic [5:0] pick_entry;
+  logic next_valid;
+  logic [5:0] next_entry;
+  logic reissue_busy;
+
+  assign reissue_ready = entry_valid & entry_reissue_pending & ~entry_issued & ~entry_synthetic;
+
+  tou_pick_staged #(
+    .WIDTH (64)
+  ) u_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (reissue_ready),
+    .found   (next_valid),
+    .index   (next_entry)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_entry <= '0;
+    end else begin
+      pick_valid <= next_valid;
+      pick_entry <= next_entry;
+    end
+  end
+
+  // port 1 address register: log reads, then reissue reads, then scrub reads
+  logic read_log;
+  logic read_reissue;
+  logic read_scrub;
+  logic [7:0] read_row;
+  logic [22:0] read_info;
+  logic read_enable;
+  logic read_dropped;
+  logic start_reissue;
+
+  assign log_queue_pop = log_queue_valid && !init_active;
+  assign start_reissue = !log_queue_pop && pick_valid && !reissue_busy && reissue_ready[pick_entry] && !init_active;
+  assign scrub_read_taken = !log_queue_pop && !start_reissue && scrub_read_request && !init_active;
+  assign reissue_start_valid = start_reissue;
+  assign reissue_start_entry = pick_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_log     <= 1'b0;
+      read_reissue <= 1'b0;
+      read_scrub   <= 1'b0;
+      read_row     <= '0;
+      read_info    <= '0;
+    end else begin
+      read_log     <= log_queue_pop;
+      read_reissue <= start_reissue;
+      read_scrub   <= scrub_read_taken;
+      if (log_queue_pop) begin
+        read_row  <= {2'd0, log_queue_head[15:10]};
+        read_info <= log_queue_head;
+      end else if (start_reissue) begin
+        read_row  <= {2'd0, pick_entry};
+        read_info <= {3'd0, entry_sent[pick_entry][3:0], pick_entry, entry_id[pick_entry], 1'b0,
+                      entry_master[pick_entry], tou_pkg::CAUSE_HEADER};
+      end else if (scrub_read_taken) begin
+        read_row <= scrub_read_row;
+      end
+    end
+  end
+
+  // A scrub read is dropped when port 0 writes the same row in that cycle.
+  assign read_dropped = read_scrub && header_write_valid && header_write_row == read_row;
+  assign read_enable = read_log || read_reissue || (read_scrub && !read_dropped);
+
+  // port 0: initialisation, header writes, scrub write-back
+  logic write_enable;
+  logic [7:0] write_row;
+  logic [63:0] write_word;
+
+  assign scrub_write_done = scrub_write_request && !init_active && !header_write_valid &&
+                            !(read_enable && read_row == scrub_write_row);
+
+  always_comb begin
+    write_enable = 1'b1;
+    write_row = init_row[7:0];
+    write_word = '0;
+    if (!init_active) begin
+      write_enable = header_write_valid || scrub_write_done;
+      write_row = header_write_valid ? header_write_row : scrub_write_row;
+      write_word = header_write_valid ? header_word : scrub_write_word;
+    end
+  end
+
+  // macros
+  logic [1:0][31:0] half_read;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    tou_sram_256x32 u_replay (
+      .clk          (clk),
+      .scan_mode    (scan_mode),
+      .write_enable (write_enable),
+      .read_enable0 (1'b0),
+      .address0     (write_row),
+      .write_data   (write_word[half*32 +: 32]),
+      .read_data0   (),
+      .read_enable1 (read_enable),
+      .address1     (read_row),
+      .read_data1   (half_read[half])
+    );
+  end
+
+  // capture one cycle after the read
+  logic macro_log;
+  logic macro_reissue;
+  logic macro_scrub;
+  logic macro_dropped;
+  logic [5:0] macro_entry;
+  logic [22:0] macro_info;
+  logic captured_log;
+  logic captured_reissue;
+  logic [5:0] captured_entry;
+  logic [22:0] captured_info;
+  logic [63:0] captured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_log        <= 1'b0;
+      macro_reissue    <= 1'b0;
+      macro_scrub      <= 1'b0;
+      macro_dropped    <= 1'b0;
+      macro_entry      <= '0;
+      macro_info       <= '0;
+      captured_log     <= 1'b0;
+      captured_reissue <= 1'b0;
+      result_scrub     <= 1'b0;
+      result_dropped   <= 1'b0;
+      captured_entry   <= '0;
+      captured_info    <= '0;
+    end else begin
+      macro_log        <= read_log;
+      macro_reissue    <= read_reissue;
+      macro_scrub      <= read_scrub;
+      macro_dropped    <= read_dropped;
+      macro_entry      <= read_row[5:0];
+      macro_info       <= read_info;
+      captured_log     <= macro_log;
+      captured_reissue <= macro_reissue;
+      result_scrub     <= macro_scrub;
+      result_dropped   <= macro_dropped;
+      captured_entry   <= macro_entry;
+      captured_info    <= macro_info;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+    end else if (macro_log || macro_reissue || (macro_scrub && !macro_dropped)) begin
+      captured <= half_read;
+    end
+  end
+
+  // decode
+  logic [55:0] corrected_header;
+  logic [6:0] corrected_check;
+
+  tou_secded_decode #(
+    .DATA_BITS (tou_pkg::HEADER_BITS)
+  ) u_decode (
+    .data            (captured[55:0]),
+    .check           (captured[62:56]),
+    .corrected_data  (corrected_header),
+    .corrected_check (corrected_check),
+    .single_error    (result_single),
+    .double_error    (result_double)
+  );
+
+  assign result_word = {1'b0, corrected_check, corrected_header};
+
+  // reissue outcome
+  logic reissue_good;
+
+  assign reissue_good = captured_reissue && !result_double;
+  assign header_fail_valid = captured_reissue && result_double;
+  assign header_fail_entry = captured_entry;
+  assign replay_corrected = captured_reissue && result_single;
+  assign replay_uncorrectable = header_fail_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reissue_busy   <= 1'b0;
+      reissue_valid  <= 1'b0;
+      reissue_entry  <= '0;
+      reissue_iso    <= 1'b0;
+      reissue_header <= '0;
+    end else begin
+      if (start_reissue) begin
+        reissue_busy <= 1'b1;
+      end else if (header_fail_valid || (reissue_valid && reissue_accept)) begin
+        reissue_busy <= 1'b0;
+      end
+      if (reissue_good) begin
+        reissue_valid  <= 1'b1;
+        reissue_entry  <= captured_entry;
+        reissue_iso    <= entry_iso[captured_entry];
+        reissue_header <= corrected_header;
+      end else if (reissue_accept) begin
+        reissue_valid <= 1'b0;
+      end
+    end
+  end
+
+  // log sources: 0 release errors, 1 headers uncorrectable on reissue
+  assign log_valid[0] = captured_log;
+  assign log_info[0] = captured_info;
+  assign log_address[0] = result_double ? 32'd0 : corrected_header[31:0];
+  assign log_valid[1] = header_fail_valid;
+  assign log_info[1] = captured_info;
+  assign log_address[1] = '0;
+
+endmodule

@@ -1,0 +1,1249 @@
+package tou_tests;
+
+  import tou_model::*;
+  import tou_master_model::*;
+  import tou_memory_model::*;
+  import tou_harness::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  class tou_tests extends tou_harness;
+
+    function new(virtual tou_bench_if bus);
+      super.new(bus);
+    endfunction
+
+    task run();
+      int seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      if (test_name == "stream")
+        check_init_end = 0;
+      start_run();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "order": test_order();
+        "iso": test_iso();
+        "voter": test_voter();
+        "ecc": test_ecc();
+        "scrub": test_scrub();
+        "regs": test_regs();
+        "resets": test_resets();
+        "protocol": test_protocol();
+        "stream": test_stream();
+        "tail": test_tail();
+        default: board.error($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+    // sustained 16-beat reads and writes from both masters at full readiness
+    task test_workload();
+      write_txn writes [$];
+      int bursts = 96;
+      int window = 2000;
+      memory.read_latency_min = 16;
+      memory.read_latency_max = 16;
+      memory.write_latency_min = 8;
+      memory.write_latency_max = 8;
+      for (int m = 0; m < 2; m++) begin
+        masters[m].max_reads = 6;
+        masters[m].max_writes = 6;
+      end
+      for (int i = 0; i < bursts; i++)
+        for (int m = 0; m < 2; m++) begin
+          logic [3:0] id = 4'(i % 8);
+          void'(masters[m].read(make_request(id, {4'h1, 4'(m), 12'(i), 12'h0}, 15)));
+          writes.push_back(masters[m].write(make_request(id, {4'h2, 4'(m), 12'(i), 12'h0}, 15), $urandom()));
+        end
+      window_start = cycle + 300;
+      window_end = window_start + window;
+      wait_idle(10000, "workload");
+      check_memory(writes, "workload");
+      check_quiescent("workload");
+      $display("FIGURE read_beats_per_cycle %0.4f", real'(window_read_beats) / real'(window));
+      $display("FIGURE write_beats_per_cycle %0.4f", real'(window_write_beats) / real'(window));
+      if (window_read_beats < 0.99 * window || window_write_beats < 0.99 * window)
+        board.error($sformatf("sustained throughput %0d read and %0d write beats in %0d cycles, below 0.99 a cycle",
+                              window_read_beats, window_write_beats, window));
+    endtask
+
+    // one read at a time, so that every beat is next in order and meets no other
+    task test_latency();
+      int beats = 0;
+      for (int i = 0; i < 40; i++) begin
+        int master = i % 2;
+        int len = i % 3 == 0 ? 0 : (i % 3 == 1 ? 3 : 15);
+        read_txn txn;
+        memory.read_latency_min = 2 + $urandom_range(20);
+        memory.read_latency_max = memory.read_latency_min;
+        memory.r_gap_percent = i % 4 < 2 ? 0 : 60;
+        txn = masters[master].read(make_request(4'(i % 16), read_address(len, 2, 2'b01), len, 2,
+                                                i % 4 == 1 ? 4'd15 : 4'd0));
+        txn.measure = 1;
+        wait_done(txn, 400, "latency");
+        wait_cycles($urandom_range(4));
+        // kept after the waits: Verilator 5.046 reads a loop's results stale
+        // when the loop body ends in a call that waits
+        beats += len + 1;
+      end
+      if (board.latency_samples != beats)
+        board.error($sformatf("latency measured on %0d beats of %0d", board.latency_samples, beats));
+      if (board.latency_worst > RELEASE_LATENCY_LIMIT)
+        board.error($sformatf("release latency %0d cycles, limit %0d", board.latency_worst, RELEASE_LATENCY_LIMIT));
+      $display("FIGURE release_latency_cycles %0d", board.latency_worst);
+      check_quiescent("latency");
+    endtask
+
+    // per-stream order under random downstream reordering, and the ordered-read cases
+    task test_order();
+      write_txn writes [$];
+      write_txn same_address [$];
+      read_txn fifo_reads [$];
+      read_txn first;
+      read_txn second;
+      write_txn update;
+      int count = 0;
+      logic [31:0] shared = 32'h3000_0040;
+
+      memory.in_order = 0;
+      memory.interleave = 1;
+      memory.read_latency_min = 1;
+      memory.read_latency_max = 40;
+      memory.write_latency_min = 1;
+      memory.write_latency_max = 30;
+      memory.ar_ready_percent = 70;
+      memory.aw_ready_percent = 70;
+      memory.w_ready_percent = 70;
+      memory.r_gap_percent = 20;
+      for (int m = 0; m < 2; m++) begin
+        masters[m].ar_gap_percent = 30;
+        masters[m].aw_gap_percent = 30;
+        masters[m].w_gap_percent = 20;
+        masters[m].rready_percent = 70;
+        masters[m].bready_percent = 70;
+      end
+
+      // Device reads of one FIFO address from one stream, mixed class, among random traffic
+      for (int part = 0; part < 2; part++) begin
+        for (int m = 0; m < 2; m++)
+          random_traffic(m, 30, 55, 6, 10, 25, writes);
+        for (int i = 0; i < 4; i++)
+          fifo_reads.push_back(masters[CTL].read(make_request(4'd7, 32'hF000_0100, $urandom_range(3), 2,
+                                                              i % 2 == part ? 4'd15 : 4'd0, 4'b0000, 2'b00)));
+      end
+
+      // error responses: the first error code of a burst on each of its failing beats, and BRESP passed on
+      for (int m = 0; m < 2; m++) begin
+        void'(masters[m].read(make_request(4'd5, {4'hE, 12'(m), 16'h000C}, 15)));
+        void'(masters[m].read(make_request(4'd5, {4'hE, 12'(m), 16'h0100}, 7)));
+        writes.push_back(masters[m].write(make_request(4'd5, {4'hE, 12'(m), 16'h0000}, 3), $urandom()));
+        writes.push_back(masters[m].write(make_request(4'd5, {4'hE, 12'(m), 16'h0100}, 0), $urandom()));
+      end
+
+      // same-ID writes to one address; the memory model commits each write when it answers it
+      for (int i = 0; i < 3; i++)
+        same_address.push_back(masters[DMA].write(make_request(4'd9, 32'h3000_0100, 0), 32'hD0D0_0000 + i));
+      foreach (same_address[i])
+        writes.push_back(same_address[i]);
+
+      wait_idle(15000, "order traffic");
+      foreach (fifo_reads[i])
+        foreach (fifo_reads[i].up_data[b]) begin
+          if (fifo_reads[i].up_data[b][15:0] != 16'(count) || fifo_reads[i].up_resp[b] != OKAY)
+            board.error($sformatf("Device FIFO read %0d beat %0d returned %h, expected entry %0d", i, b,
+                                  fifo_reads[i].up_data[b], count));
+          count++;
+        end
+      check_memory(writes, "order");
+      if (memory.peek(32'h3000_0100) != same_address[2].beats[0].data)
+        board.error($sformatf("same-ID writes to one address left %h, expected the last write's %h",
+                              memory.peek(32'h3000_0100), same_address[2].beats[0].data));
+
+      // overlapping same-ID reads with a write of the other master between them
+      memory.read_hold_rule[shared] = 0;
+      first = masters[CTL].read(make_request(4'd8, shared, 3));
+      wait_issued(first, 400, "overlapping reads");
+      update = masters[DMA].write(make_request(4'd10, shared, 3), 32'h5EC0_0000);
+      wait_write_done(update, 800, "overlapping reads");
+      second = masters[CTL].read(make_request(4'd8, shared + 8, 1, 2, 4'd15));
+      wait_cycles(80);
+      if (second.issued)
+        board.error("overlapping isochronous read issued while the earlier read of its stream was outstanding");
+      memory.read_hold_rule.delete(shared);
+      memory.release_reads(shared);
+      wait_done(second, 800, "overlapping reads");
+      for (int b = 0; b < 4; b++)
+        if (first.up_data.size() == 4 && first.up_data[b] != initial_word(30'((shared >> 2) + b)))
+          board.error($sformatf("earlier read beat %0d returned %h, expected the value from before the write", b,
+                                first.up_data[b]));
+      for (int b = 0; b < 2; b++)
+        if (second.up_data.size() == 2 && second.up_data[b] != update.beats[2 + b].data)
+          board.error($sformatf("later overlapping read beat %0d returned %h, expected the written %h", b,
+                                second.up_data[b], update.beats[2 + b].data));
+
+      // responses held back: R beats and B responses queue while rready and bready stay low
+      for (int m = 0; m < 2; m++) begin
+        masters[m].rready_percent = 0;
+        masters[m].bready_percent = 0;
+        random_traffic(m, 12, 50, 6, 0, 25, writes);
+      end
+      wait_cycles(150);
+      for (int m = 0; m < 2; m++) begin
+        masters[m].rready_percent = 100;
+        masters[m].bready_percent = 100;
+      end
+      wait_idle(3000, "order");
+      check_memory(writes, "order, responses held back");
+      check_quiescent("order");
+    endtask
+
+    // requests beyond the free entries must end up waiting with ready low; how many a port
+    // holds ahead of the tracker is not stated, so STATUS gives the exact entry count
+    function void check_waiting(int accepted, int pushed, int entries, string what);
+      if (accepted < entries)
+        board.error($sformatf("%s: %0d accepted with %0d entries free", what, accepted, entries));
+      if (accepted >= pushed)
+        board.error($sformatf("%s: all %0d accepted for %0d entries, ready never held low", what, pushed, entries));
+    endfunction
+
+    task wait_accepted(int master, bit write, int count, int timeout, string what);
+      int waited = 0;
+      while ((write ? masters[master].aw_accepted : masters[master].ar_accepted) < count && waited < timeout) begin
+        @(cycle_end);
+        waited++;
+      end
+      if ((write ? masters[master].aw_accepted : masters[master].ar_accepted) < count)
+        board.error($sformatf("%s: %s accepted only %0d of %0d %s", what, master_name(master),
+                              write ? masters[master].aw_accepted : masters[master].ar_accepted, count,
+                              write ? "AWs" : "ARs"));
+    endtask
+
+    // isochronous reservation and priority, AW order with mem_awready stalled, and the read-only reserve
+    task test_iso();
+      read_txn reads [$];
+      write_txn stalled [4];
+      write_txn held [$];
+      read_txn late [2];
+      write_txn iso_write;
+      int base;
+      int start;
+      int iso_entries;
+      int accepted;
+      bit presented;
+      memory_request_t order [$];
+
+      // general reads fill the general entries only
+      memory.hold_all_reads = 1;
+      base = masters[CTL].ar_accepted;
+      for (int i = 0; i < GENERAL_ENTRIES + 8; i++)
+        void'(masters[CTL].read(make_request(4'(i % 16), 32'h1100_0000 + i * 64, 0)));
+      wait_cycles(150);
+      accepted = masters[CTL].ar_accepted - base;
+      check_waiting(accepted, GENERAL_ENTRIES + 8, GENERAL_ENTRIES, "general reads with every entry free");
+      reg_check(REG_STATUS, {16'h0, 8'(GENERAL_ENTRIES), 8'h01}, "general reads held", 32'h0000FF01);
+      if (masters[CTL].ar_accepted - base != accepted)
+        board.error("general reads: the port accepted more after the general entries were full");
+      base = masters[DMA].ar_accepted;
+      for (int i = 0; i < ISO_ENTRIES + 8; i++)
+        reads.push_back(masters[DMA].read(make_request(4'(i % 16), 32'h1200_0000 + i * 64, 0, 2, 4'd15)));
+      wait_cycles(150);
+      check_waiting(masters[DMA].ar_accepted - base, ISO_ENTRIES + 8, ISO_ENTRIES,
+                    "isochronous reads behind the general ones");
+      reg_check(REG_STATUS, {16'h0, 8'(TRACKER_DEPTH), 8'h01}, "every entry in use", 32'h0000FF01);
+      memory.hold_all_reads = 0;
+      wait_idle(2000, "isochronous reservation");
+
+      // isochronous reads take the isochronous entries first, then general ones
+      memory.hold_all_reads = 1;
+      reads.delete();
+      base = masters[DMA].ar_accepted;
+      for (int i = 0; i < ISO_ENTRIES + 4; i++)
+        reads.push_back(masters[DMA].read(make_request(4'(i % 16), 32'h1210_0000 + i * 64, 0, 2, 4'd13)));
+      wait_cycles(100);
+      iso_entries = 0;
+      foreach (reads[i])
+        iso_entries += int'(reads[i].issued && reads[i].arid < ISO_ENTRIES);
+      if (masters[DMA].ar_accepted - base != ISO_ENTRIES + 4 || iso_entries != ISO_ENTRIES)
+        board.error($sformatf("%0d isochronous reads accepted, %0d in isochronous entries; expected %0d and %0d",
+                              masters[DMA].ar_accepted - base, iso_entries, ISO_ENTRIES + 4, ISO_ENTRIES));
+      base = masters[CTL].ar_accepted;
+      for (int i = 0; i < GENERAL_ENTRIES + 4; i++)
+        void'(masters[CTL].read(make_request(4'(i % 16), 32'h1110_0000 + i * 64, 0)));
+      wait_cycles(120);
+      check_waiting(masters[CTL].ar_accepted - base, GENERAL_ENTRIES + 4, GENERAL_ENTRIES - 4,
+                    "general reads beside 4 isochronous reads in general entries");
+      reg_check(REG_STATUS, {16'h0, 8'(TRACKER_DEPTH), 8'h01}, "isochronous reads in general entries",
+                32'h0000FF01);
+      memory.hold_all_reads = 0;
+      wait_idle(2000, "isochronous entries");
+
+      // isochronous reads are issued before waiting general reads
+      memory.stall_ar = 1;
+      base = masters[CTL].ar_accepted;
+      for (int i = 0; i < 4; i++)
+        void'(masters[CTL].read(make_request(4'(i), 32'h1300_0000 + i * 64, 1)));
+      wait_accepted(CTL, 0, base + 4, 100, "general reads behind a stalled mem_arready");
+      base = masters[DMA].ar_accepted;
+      for (int i = 0; i < 4; i++)
+        void'(masters[DMA].read(make_request(4'(i), 32'h1300_1000 + i * 64, 1, 2, 4'd13)));
+      wait_accepted(DMA, 0, base + 4, 100, "isochronous reads behind a stalled mem_arready");
+      wait_cycles(30);
+      start = memory.ar_log.size();
+      memory.stall_ar = 0;
+      wait_idle(1000, "read priority");
+      for (int i = start + 1; i < memory.ar_log.size(); i++)
+        for (int j = start + 1; j < i; j++)
+          if (memory.ar_log[i].qos == 4'd13 && memory.ar_log[j].qos == 4'd0) begin
+            board.error($sformatf("isochronous read %h issued after general read %h", memory.ar_log[i].addr,
+                                  memory.ar_log[j].addr));
+            break;
+          end
+
+      // an isochronous AW behind a general one of the same master, with mem_awready stalled
+      memory.stall_aw = 1;
+      base = masters[DMA].aw_accepted;
+      stalled[2] = masters[DMA].write(make_request(4'd1, 32'h2100_0000, 7), $urandom());
+      stalled[3] = masters[DMA].write(make_request(4'd2, 32'h2100_1000, 3), $urandom());
+      wait_accepted(DMA, 1, base + 2, 100, "DMA writes behind a stalled mem_awready");
+      wait_cycles(8);
+      presented = vif.mem_out.awvalid && vif.mem_out.aw.addr == stalled[2].aw.addr;
+      base = masters[CTL].aw_accepted;
+      stalled[0] = masters[CTL].write(make_request(4'd3, 32'h2000_0000, 15), $urandom());
+      stalled[1] = masters[CTL].write(make_request(4'd4, 32'h2000_1000, 3, 2, 4'd14), $urandom());
+      wait_accepted(CTL, 1, base + 2, 100, "control writes behind a stalled mem_awready");
+      wait_cycles(10);
+      start = memory.aw_log.size();
+      memory.stall_aw = 0;
+      wait_idle(1500, "isochronous write behind a general write");
+      order = presented ? '{stalled[2].aw, stalled[0].aw, stalled[1].aw, stalled[3].aw}
+                        : '{stalled[0].aw, stalled[1].aw, stalled[2].aw, stalled[3].aw};
+      for (int i = 0; i < 4; i++)
+        if (memory.aw_log.size() < start + 4 || memory.aw_log[start + i].addr != order[i].addr) begin
+          board.error($sformatf("AW %0d after the stall went to %h, expected %h", i,
+                                memory.aw_log.size() > start + i ? memory.aw_log[start + i].addr : 32'h0,
+                                order[i].addr));
+          break;
+        end
+
+      // writes waiting for W data leave two general entries to reads
+      masters[CTL].hold_w = 1;
+      base = masters[CTL].aw_accepted;
+      for (int i = 0; i < GENERAL_ENTRIES + 6; i++)
+        held.push_back(masters[CTL].write(make_request(4'(i % 16), 32'h2200_0000 + i * 64, 0), $urandom()));
+      wait_cycles(150);
+      check_waiting(masters[CTL].aw_accepted - base, GENERAL_ENTRIES + 6, GENERAL_ENTRIES - 2,
+                    "writes waiting for their W data");
+      reg_check(REG_STATUS, {16'h0, 8'(GENERAL_ENTRIES - 2), 8'h01}, "writes waiting for W data", 32'h0000FF01);
+      // its W beats queue behind the held bursts on mem_, so only its acceptance is due now
+      base = masters[DMA].aw_accepted;
+      iso_write = masters[DMA].write(make_request(4'd5, 32'h2300_0000, 0, 2, 4'd15), $urandom());
+      wait_accepted(DMA, 1, base + 1, 100, "isochronous write beside writes waiting for W data");
+      late[0] = masters[CTL].read(make_request(4'd11, 32'h1400_0000, 3));
+      late[1] = masters[DMA].read(make_request(4'd12, 32'h1400_1000, 3));
+      wait_done(late[0], 400, "read while writes wait for W data");
+      wait_done(late[1], 400, "read while writes wait for W data");
+      memory.in_order = 0;
+      memory.write_latency_min = 1;
+      memory.write_latency_max = 40;
+      masters[CTL].hold_w = 0;
+      wait_idle(3000, "writes waiting for W data");
+
+      // isochronous entries freed and taken again many times, some held long
+      memory.read_latency_min = 1;
+      memory.read_latency_max = 30;
+      memory.interleave = 1;
+      for (int i = 0; i < 6; i++) begin
+        memory.read_hold_rule[32'h1500_0000 + i * 64] = 0;
+        void'(masters[i % 2].read(make_request(4'(10 + i), 32'h1500_0000 + i * 64, 3, 2, 4'd14)));
+      end
+      for (int m = 0; m < 2; m++)
+        for (int i = 0; i < 40; i++)
+          void'(masters[m].read(make_request(4'($urandom_range(7)), read_address(7, 2, 2'b01), $urandom_range(7), 2,
+                                             4'(12 + $urandom_range(3)))));
+      wait_cycles(400);
+      for (int i = 0; i < 6; i++) begin
+        memory.read_hold_rule.delete(32'h1500_0000 + i * 64);
+        memory.release_reads(32'h1500_0000 + i * 64);
+      end
+      wait_idle(3000, "isochronous entries reused");
+      check_quiescent("iso");
+    endtask
+
+    function logic [31:0] flag_bit(int master, int copy);
+      return 32'h1 << (master == CTL ? 8 + copy : 12 + copy);
+    endfunction
+
+    function logic [31:0] mask_bit(int master, int copy);
+      return 32'h1 << (master == CTL ? copy : 4 + copy);
+    endfunction
+
+    // one copy disagrees for one cycle with auto-mask off: flagged, counted, logged, not masked
+    task voter_case(string what, int master, int copy, channel_t channel, port_drive_t mask);
+      read_txn read;
+      write_txn write;
+      if (channel == ON_AR || channel == ON_R)
+        read = masters[master].read(make_request(4'd1, read_address(3, 2, 2'b01), 3));
+      if (channel == ON_AW || channel == ON_W || channel == ON_B)
+        write = masters[master].write(make_request(4'd1, 32'h2400_0000 + master * 4096 + copy * 64, 3), $urandom());
+      flip(master, copy, channel, mask);
+      wait_flip(master, copy, 400, what);
+      wait_idle(600, what);
+      reg_check(REG_VOTER, flag_bit(master, copy), what);
+      counter_check(REG_VOTE_DISAGREEMENTS, 1, what);
+      log_expect(what, CAUSE_VOTER, master, -1, -1, -1, -1, 1 << copy);
+      log_empty(what);
+      reg_write(REG_VOTER, flag_bit(master, copy));
+      reg_check(REG_VOTER, 32'h0, {what, ", flag cleared"});
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+    endtask
+
+    function logic [31:0] fence_bit(int master);
+      return master == CTL ? 32'h8 : 32'h80;
+    endfunction
+
+    // one copy masked, then the two others disagree in the middle of a write burst while the
+    // other master keeps traffic; the flipped copy is not the lower-numbered one, so that the
+    // payload still voted is the master's own
+    task fence_case(int master, int masked_copy, int flipped_copy);
+      int other = 1 - master;
+      logic [31:0] read_base = 32'h1500_0000 + master * 32'h0010_0000;
+      logic [31:0] write_base = 32'h2500_0000 + master * 32'h0010_0000;
+      string what = $sformatf("fence of %s", master_name(master));
+      port_drive_t mask = '0;
+      write_txn other_writes [$];
+      write_txn after_writes [$];
+      read_txn held;
+      write_txn open;
+      write_txn late_write;
+      int waited;
+
+      mask.awvalid = 1;
+      flip(master, masked_copy, ON_ANY, mask, 1);
+      wait_flip(master, masked_copy, 50, what);
+      wait_cycles(4);
+      reg_check(REG_VOTER, mask_bit(master, masked_copy) | flag_bit(master, masked_copy), {what, ", copy masked"});
+      reg_write(REG_VOTER, flag_bit(master, masked_copy));
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+      log_clear();
+
+      masters[other].ar_gap_percent = 40;
+      masters[other].aw_gap_percent = 40;
+      random_traffic(other, 40, 50, 4, 0, 20, other_writes);
+      memory.read_hold_rule[read_base] = 0;
+      held = masters[master].read(make_request(4'd2, read_base, 3));
+      wait_issued(held, 400, what);
+      masters[master].w_gap_percent = 40;
+      open = masters[master].write(make_request(4'd3, write_base, 15), $urandom());
+      waited = 0;
+      while (!(open.issued && open.w_accepted >= 3) && waited < 400) begin
+        @(cycle_end);
+        waited++;
+      end
+      flip(master, flipped_copy, ON_W, mask_of(ON_W, 9));
+      wait_flip(master, flipped_copy, 100, what);
+      board.fence(master, flip_first[master][flipped_copy], open, flip_beat[master][flipped_copy]);
+      void'(masters[master].read(make_request(4'd4, read_base + 32'h1000, 1)));
+      late_write = masters[master].write(make_request(4'd5, write_base + 32'h1000, 1), $urandom());
+      wait_cycles(40);
+      memory.read_hold_rule.delete(read_base);
+      memory.release_reads(read_base);
+      waited = 0;
+      while (!(masters[master].requests_sent() && board.outstanding(master) == 0) && waited < 1500) begin
+        @(cycle_end);
+        waited++;
+      end
+      if (board.outstanding(master) != 0) begin
+        board.error({what, ": transactions not answered"});
+        board.report_outstanding(what);
+      end
+      if (late_write.issued)
+        board.error({what, ": a write accepted after the fence was sent on mem_"});
+      reg_check(REG_VOTER, mask_bit(master, masked_copy) | fence_bit(master), what, 32'h0000_00FF);
+      counter_check(REG_VOTE_DISAGREEMENTS, 1, what);
+      log_expect(what, CAUSE_FENCE, master);
+      log_clear();
+      wait_idle(4000, {what, ", traffic of the other master"});
+      check_memory(other_writes, {what, ", writes of the other master"});
+      for (int b = flip_beat[master][flipped_copy]; b < 16; b++)
+        if (memory.peek(write_base + 4 * b) != initial_word(30'((write_base >> 2) + b)))
+          board.error($sformatf("%s: beat %0d of the fenced burst changed memory to %h", what, b,
+                                memory.peek(write_base + 4 * b)));
+
+      // lift the fence and unmask: the master works again
+      reg_write(REG_VOTER, fence_bit(master) | mask_bit(master, masked_copy));
+      board.lift_fence(master);
+      reg_check(REG_VOTER, 32'h0, {what, ", lifted"}, 32'h0000_00FF);
+      masters[master].w_gap_percent = 0;
+      masters[other].ar_gap_percent = 0;
+      masters[other].aw_gap_percent = 0;
+      void'(masters[master].read(make_request(4'd4, read_base + 32'h2000, 3)));
+      after_writes.push_back(masters[master].write(make_request(4'd5, write_base + 32'h2000, 3), $urandom()));
+      wait_idle(1000, {what, ", after the fence"});
+      check_memory(after_writes, {what, ", after the fence"});
+      if (after_writes[0].up_bresp != OKAY)
+        board.error({what, ": write after the fence was lifted not answered OKAY"});
+    endtask
+
+    task test_voter();
+      port_drive_t mask;
+      write_txn writes [$];
+
+      // auto-mask off: each channel of a port, alone
+      reg_write(REG_CONTROL, 32'h00000C02);
+      voter_case("AR payload", CTL, 2, ON_AR, mask_of(ON_AR, 5));
+      voter_case("AW payload", DMA, 0, ON_AW, mask_of(ON_AW, 30));
+      voter_case("W payload", CTL, 1, ON_W, mask_of(ON_W, 17));
+      voter_case("bready", DMA, 2, ON_B, mask_of(ON_B));
+      voter_case("rready", CTL, 0, ON_R, mask_of(ON_R));
+      mask = '0;
+      mask.arvalid = 1;
+      voter_case("arvalid", DMA, 1, ON_ANY, mask);
+      mask = '0;
+      mask.awvalid = 1;
+      voter_case("awvalid", CTL, 2, ON_ANY, mask);
+      mask = '0;
+      mask.wvalid = 1;
+      voter_case("wvalid", DMA, 0, ON_ANY, mask);
+
+      // payload and ready inputs are not compared while their channel is idle
+      mask = '0;
+      mask.ar.addr = 32'h0000_0F00;
+      mask.aw.len = 8'h03;
+      mask.w.data = 32'h8000_0001;
+      mask.bready = 1;
+      mask.rready = 1;
+      flip(CTL, 1, ON_ANY, mask, 6);
+      wait_flip(CTL, 1, 50, "idle channels");
+      wait_cycles(4);
+      reg_check(REG_VOTER, 32'h0, "payload and readies of idle channels");
+      counter_check(REG_VOTE_DISAGREEMENTS, 0, "payload and readies of idle channels");
+
+      // a disagreement lasting three cycles counts three
+      mask = '0;
+      mask.arvalid = 1;
+      flip(DMA, 0, ON_ANY, mask, 3);
+      wait_flip(DMA, 0, 50, "three-cycle disagreement");
+      wait_cycles(4);
+      counter_check(REG_VOTE_DISAGREEMENTS, 3, "three-cycle disagreement, auto-mask off");
+      reg_check(REG_VOTER, flag_bit(DMA, 0), "three-cycle disagreement, auto-mask off");
+      log_expect("three-cycle disagreement", CAUSE_VOTER, DMA, -1, -1, -1, -1, 3'b001);
+      log_clear();
+      reg_write(REG_VOTER, flag_bit(DMA, 0));
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+
+      // auto-mask on: masked from the second cycle after the disagreement
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      flip(DMA, 1, ON_ANY, mask, 4);
+      wait_flip(DMA, 1, 50, "auto-mask");
+      wait_cycles(4);
+      reg_check(REG_VOTER, mask_bit(DMA, 1) | flag_bit(DMA, 1), "auto-mask");
+      counter_check(REG_VOTE_DISAGREEMENTS, 2, "four-cycle disagreement with auto-mask on");
+      log_expect("auto-mask", CAUSE_VOTER, DMA, -1, -1, -1, -1, 3'b010);
+      log_clear();
+
+      // the masked copy is ignored while the other two carry traffic
+      garbage[DMA][1] = 1;
+      random_traffic(DMA, 16, 50, 4, 0, 20, writes);
+      wait_idle(3000, "traffic with a masked copy");
+      garbage[DMA][1] = 0;
+      wait_cycles(2);
+      counter_check(REG_VOTE_DISAGREEMENTS, 2, "masked copy ignored");
+      reg_check(REG_VOTER, mask_bit(DMA, 1) | flag_bit(DMA, 1), "masked copy stays masked");
+      reg_write(REG_VOTER, mask_bit(DMA, 1) | flag_bit(DMA, 1));
+      reg_check(REG_VOTER, 32'h0, "unmasked by software");
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+      flip(DMA, 1, ON_ANY, mask, 1);
+      wait_flip(DMA, 1, 50, "unmasked copy");
+      wait_cycles(4);
+      counter_check(REG_VOTE_DISAGREEMENTS, 1, "unmasked copy is voted again");
+      reg_check(REG_VOTER, mask_bit(DMA, 1) | flag_bit(DMA, 1), "unmasked copy is voted again");
+      reg_write(REG_VOTER, mask_bit(DMA, 1) | flag_bit(DMA, 1));
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+      log_clear();
+
+      fence_case(CTL, 2, 1);
+      fence_case(DMA, 0, 2);
+      check_quiescent("voter");
+    endtask
+
+    task inject(bit replay, int first, int second = -1);
+      logic [31:0] value = 32'h8001_0000 | (32'(replay) << 20) | 32'(first[5:0]);
+      if (second >= 0)
+        value |= 32'h0002_0000 | (32'(second[5:0]) << 8);
+      reg_write(REG_INJECT, value);
+    endtask
+
+    function logic [31:0] unique_address(int index);
+      return {4'h1, 4'hD, 8'(index), 16'h0};
+    endfunction
+
+    // held reads that occupy entries, so that a following read lands further up the tracker
+    task hold_fillers(int count, logic [31:0] base, ref read_txn fillers [$]);
+      int first = fillers.size();
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] address = base + i * 64;
+        memory.read_hold_rule[address] = 0;
+        fillers.push_back(masters[i % 2].read(make_request(4'(12 + i % 4), address, 0)));
+      end
+      for (int i = first; i < fillers.size(); i++)
+        wait_issued(fillers[i], 200, "held filler read");
+    endtask
+
+    task release_fillers(ref read_txn fillers [$]);
+      foreach (fillers[i]) begin
+        memory.read_hold_rule.delete(fillers[i].ar.addr);
+        memory.release_reads(fillers[i].ar.addr);
+      end
+      foreach (fillers[i])
+        wait_done(fillers[i], 400, "held filler read");
+      fillers.delete();
+    endtask
+
+    // a read whose beat fails failures times in a row; failures above two exhaust the reissues
+    task ecc_case(string what, int master, logic [3:0] id, int len, int beat, int failures, bit device,
+                  int index, int held_before, int held_after, inout int reissues, inout int uncorrectable);
+      logic [31:0] address = unique_address(index);
+      int attempts = device ? 1 : (failures > 2 ? 3 : failures + 1);
+      bit exhausted = device || failures > 2;
+      read_txn txn;
+      read_txn fillers [$];
+      hold_fillers(held_before, 32'h1F00_0000, fillers);
+      memory.read_hold_rule[address] = beat;
+      txn = masters[master].read(make_request(id, address, len, 2, 4'd0, device ? 4'b0000 : 4'b0011));
+      txn.expect_reissue = attempts > 1;
+      if (exhausted)
+        txn.slverr_beat[beat] = 1;
+      wait_issued(txn, 200, what);
+      hold_fillers(held_after, 32'h1F10_0800, fillers);
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        wait_held(address, 600, what);
+        if (attempt < failures)
+          inject(0, 3, 17);
+        if (attempt == attempts - 1)
+          memory.read_hold_rule.delete(address);
+        memory.release_reads(address);
+      end
+      wait_done(txn, 800, what);
+      release_fillers(fillers);
+      if (txn.attempts != attempts)
+        board.error($sformatf("%s: read issued %0d times on mem_, expected %0d", what, txn.attempts, attempts));
+      reissues += attempts - 1;
+      uncorrectable += device ? 1 : (failures > 3 ? 3 : failures);
+      counter_check(REG_REISSUES, reissues, what);
+      counter_check(REG_ROB_UNCORRECTABLE, uncorrectable, what);
+      for (int i = 0; i < attempts - 1; i++)
+        log_expect(what, CAUSE_ROB_REISSUE, master, 0, id, txn.arid, beat, 0, address, 1);
+      if (exhausted)
+        log_expect(what, CAUSE_ROB_SLVERR, master, 0, id, txn.arid, beat, 0, address, 1);
+      log_empty(what);
+    endtask
+
+    task test_ecc();
+      read_txn txn;
+      logic [31:0] address;
+      logic [31:0] info;
+      logic [31:0] status;
+      int reissues = 0;
+      int uncorrectable = 0;
+      int single_bits [3] = '{7, 35, 39};
+      bit found;
+
+      // scrubber off, so that an injected error waits for the path under test
+      reg_write(REG_CONTROL, 32'h00000C01);
+
+      // single-bit errors in a data, a check and the poison bit are corrected on release
+      foreach (single_bits[i]) begin
+        inject(0, single_bits[i]);
+        txn = masters[i % 2].read(make_request(4'd1, read_address(15, 2, 2'b01), 15));
+        wait_done(txn, 400, "single-bit error");
+        reg_check(REG_INJECT, 32'h0, "armed bit cleared after injection", 32'h8000_0000);
+      end
+      counter_check(REG_ROB_CORRECTED, 3, "single-bit errors");
+      inject(0, 45, 50);
+      txn = masters[CTL].read(make_request(4'd1, read_address(3, 2, 2'b01), 3));
+      wait_done(txn, 400, "bits beyond the beat");
+      reg_check(REG_INJECT, 32'h0, "armed bit cleared by an injection beyond the word", 32'h8000_0000);
+      counter_check(REG_ROB_CORRECTED, 3, "bits beyond the beat flip nothing");
+      counter_check(REG_ROB_UNCORRECTABLE, 0, "single-bit errors");
+      log_empty("single-bit errors");
+
+      // uncorrectable beats: reissued once, twice, then released SLVERR
+      ecc_case("one reissue, middle beat", CTL, 4'd3, 15, 5, 1, 0, 1, 0, 7, reissues, uncorrectable);
+      ecc_case("two reissues, last beat", DMA, 4'd4, 15, 15, 2, 0, 2, 1, 6, reissues, uncorrectable);
+      ecc_case("reissues exhausted, middle beat", CTL, 4'd5, 15, 7, 3, 0, 3, 23, 0, reissues, uncorrectable);
+      ecc_case("reissues exhausted, last beat", DMA, 4'd6, 15, 15, 3, 0, 4, 7, 4, reissues, uncorrectable);
+      ecc_case("uncorrectable Device read", DMA, 4'd2, 3, 2, 1, 1, 5, 30, 2, reissues, uncorrectable);
+
+      // single-bit header error, corrected when the header is read for the reissue
+      address = unique_address(6);
+      memory.read_hold_rule[address] = 3;
+      inject(1, 10);
+      txn = masters[CTL].read(make_request(4'd8, address, 7));
+      txn.expect_reissue = 1;
+      wait_held(address, 400, "header single-bit error");
+      inject(0, 3, 17);
+      memory.release_reads(address);
+      wait_held(address, 400, "header single-bit error");
+      memory.read_hold_rule.delete(address);
+      memory.release_reads(address);
+      wait_done(txn, 600, "header single-bit error");
+      if (txn.attempts != 2)
+        board.error($sformatf("header single-bit error: read issued %0d times, expected 2", txn.attempts));
+      reissues++;
+      uncorrectable++;
+      counter_check(REG_REPLAY_CORRECTED, 1, "header single-bit error");
+      counter_check(REG_REPLAY_UNCORRECTABLE, 0, "header single-bit error");
+      counter_check(REG_REISSUES, reissues, "header single-bit error");
+      log_expect("header single-bit error", CAUSE_ROB_REISSUE, CTL, 0, 8, txn.arid, 3, 0, address, 1);
+      log_empty("header single-bit error");
+
+      // double-bit header error: the rest of the burst is answered SLVERR
+      address = unique_address(7);
+      memory.read_hold_rule[address] = 3;
+      inject(1, 10, 40);
+      txn = masters[DMA].read(make_request(4'd9, address, 7));
+      txn.slverr_from = 3;
+      wait_held(address, 400, "header double-bit error");
+      inject(0, 3, 17);
+      memory.read_hold_rule.delete(address);
+      memory.release_reads(address);
+      wait_done(txn, 600, "header double-bit error");
+      if (txn.attempts != 1)
+        board.error($sformatf("header double-bit error: read issued %0d times, expected once", txn.attempts));
+      uncorrectable++;
+      counter_check(REG_REPLAY_UNCORRECTABLE, 1, "header double-bit error");
+      counter_check(REG_ROB_UNCORRECTABLE, uncorrectable, "header double-bit error");
+      counter_check(REG_REISSUES, reissues, "header double-bit error");
+      found = 0;
+      reg_read(REG_LOG_STATUS, status);
+      repeat (status[3:0]) begin
+        reg_read(REG_LOG_INFO, info);
+        reg_write(REG_LOG_POP, 32'h0);
+        if (info[3:0] == CAUSE_REPLAY && info[4] == DMA && info[9:6] == 4'd9)
+          found = 1;
+        else if (info[3:0] != CAUSE_ROB_REISSUE)
+          board.error($sformatf("header double-bit error: unexpected log entry %h", info));
+      end
+      if (!found)
+        board.error("header double-bit error: no log entry with cause 3");
+      counter_check(REG_ROB_CORRECTED, 3, "end of ecc");
+      check_quiescent("ecc");
+    endtask
+
+    task poll_counter(logic [7:0] address, int minimum, int timeout, string what);
+      logic [31:0] value;
+      int waited = 0;
+      forever begin
+        reg_read(address, value);
+        if (value[15:0] >= minimum || waited >= timeout)
+          break;
+        wait_cycles(100);
+        waited += 100;
+      end
+      if (value[15:0] < minimum)
+        board.error($sformatf("%s: %s still %0d after %0d cycles, expected at least %0d", what,
+                              register_name(address), value[15:0], timeout, minimum));
+    endtask
+
+    task test_scrub();
+      write_txn writes [$];
+      read_txn headers [$];
+      read_txn firsts [$];
+      read_txn waiting [$];
+      read_txn txn;
+      logic [31:0] address;
+      int waited;
+
+      reg_check(REG_CONTROL, CONTROL_RESET, "scrubber on at interval 0 after reset");
+      memory.in_order = 0;
+      memory.interleave = 1;
+      memory.read_latency_min = 4;
+      memory.read_latency_max = 24;
+      for (int m = 0; m < 2; m++)
+        random_traffic(m, 80, 50, 8, 0, 20, writes);
+      wait_idle(12000, "traffic under scrub");
+      check_memory(writes, "traffic under scrub");
+      counter_check(REG_SCRUB_UNCORRECTABLE, 0, "traffic under scrub");
+      counter_check(REG_SCRUB_CORRECTED, 0, "traffic under scrub");
+
+      // two header single-bit errors held outstanding
+      for (int i = 0; i < 2; i++) begin
+        memory.read_hold_rule[32'h1600_0000 + i * 64] = 0;
+        inject(1, 20 + i * 17);
+        headers.push_back(masters[i].read(make_request(4'd2, 32'h1600_0000 + i * 64, 3)));
+        wait_issued(headers[i], 200, "header scrub");
+      end
+
+      // three beat single-bit errors, each waiting in the reorder buffer behind the held first read of its stream
+      for (int i = 0; i < 3; i++) begin
+        logic [31:0] address = 32'h1600_1000 + i * 32'h1000;
+        memory.read_hold_rule[address] = 0;
+        firsts.push_back(masters[i % 2].read(make_request(4'(9 + i), address, 0)));
+        wait_issued(firsts[i], 200, "beat scrub");
+        inject(0, 5 + i * 9);
+        waiting.push_back(masters[i % 2].read(make_request(4'(9 + i), address + 32'h400, 3)));
+        waited = 0;
+        while (!waiting[i].down_complete && waited < 400) begin
+          @(cycle_end);
+          waited++;
+        end
+        if (!waiting[i].down_complete)
+          board.error("beat scrub: the read behind the held one did not receive its beats on mem_");
+      end
+
+      // other streams keep the release port busy while the scrubber looks for them
+      for (int m = 0; m < 2; m++) begin
+        masters[m].ar_gap_percent = 60;
+        for (int i = 0; i < 60; i++)
+          void'(masters[m].read(make_request(4'($urandom_range(5)), read_address(15, 2, 2'b01), 15)));
+      end
+      poll_counter(REG_SCRUB_CORRECTED, 5, 15000, "single-bit errors found by the scrubber");
+      poll_counter(REG_SCRUB_PASSES, 1, 6000, "scrub pass");
+      counter_check(REG_SCRUB_CORRECTED, 5, "clean stores apart from the five injected errors");
+      counter_check(REG_SCRUB_UNCORRECTABLE, 0, "clean stores");
+      foreach (headers[i]) begin
+        memory.read_hold_rule.delete(headers[i].ar.addr);
+        memory.release_reads(headers[i].ar.addr);
+      end
+      foreach (firsts[i]) begin
+        memory.read_hold_rule.delete(firsts[i].ar.addr);
+        memory.release_reads(firsts[i].ar.addr);
+      end
+      wait_idle(4000, "scrub");
+      counter_check(REG_ROB_CORRECTED, 0, "beats corrected by the scrubber before release");
+      counter_check(REG_ROB_UNCORRECTABLE, 0, "clean run");
+      counter_check(REG_REPLAY_CORRECTED, 0, "clean run");
+      log_empty("scrubber corrections are not logged");
+
+      // a double-bit header error is counted and logged, not written back
+      address = 32'h1600_8000;
+      memory.read_hold_rule[address] = 0;
+      inject(1, 4, 30);
+      txn = masters[CTL].read(make_request(4'd3, address, 0));
+      wait_issued(txn, 200, "header double-bit scrub");
+      poll_counter(REG_SCRUB_UNCORRECTABLE, 1, 6000, "header double-bit error found by the scrubber");
+      log_expect("header double-bit error found by the scrubber", CAUSE_SCRUB);
+      counter_check(REG_SCRUB_CORRECTED, 5, "uncorrectable row not written back");
+      memory.read_hold_rule.delete(address);
+      memory.release_reads(address);
+      wait_done(txn, 400, "header double-bit scrub");
+      check_quiescent("scrub");
+    endtask
+
+    task wait_reg_state(int state, int timeout, string what);
+      int waited = 0;
+      while (int'(transfer) != state && waited < timeout) begin
+        @(posedge vif.reg_clk);
+        waited++;
+      end
+      #36ns;
+      if (int'(transfer) != state)
+        board.error($sformatf("%s: register transfer did not reach state %0d", what, state));
+    endtask
+
+    task wait_reg_done(int timeout, string what);
+      int waited = 0;
+      while (!transfer_done && waited < timeout) begin
+        @(posedge vif.reg_clk);
+        waited++;
+      end
+      #1ns;
+      if (!transfer_done)
+        board.error($sformatf("%s: register transfer not completed within %0d reg_clk cycles", what, timeout));
+    endtask
+
+    task test_regs();
+      logic [7:0] unmapped [6] = '{8'h38, 8'h3C, 8'h44, 8'h58, 8'h80, 8'hFC};
+      logic [7:0] read_only [4] = '{REG_ID, REG_STATUS, REG_LOG_INFO, REG_LOG_ADDRESS};
+      logic [31:0] addresses [10];
+      bit waiting;
+      read_txn read;
+      write_txn write;
+
+      // reset values
+      for (int i = 0; i < REGISTER_COUNT; i++) begin
+        register_t entry = register_entry(i);
+        if (entry.access != ACCESS_WO)
+          reg_check(entry.address, entry.address == REG_STATUS ? 32'h1 : entry.reset, "reset value");
+      end
+      foreach (unmapped[i])
+        reg_check(unmapped[i], 32'h0, "unmapped address");
+      reg_check(8'h01, ID_VALUE, "byte address bits ignored");
+      reg_check(8'h03, ID_VALUE, "byte address bits ignored");
+      reg_check(8'h06, CONTROL_RESET, "byte address bits ignored");
+
+      // access types
+      foreach (read_only[i]) begin
+        reg_write(read_only[i], 32'hFFFF_FFFF);
+        reg_check(read_only[i], read_only[i] == REG_ID ? ID_VALUE : (read_only[i] == REG_STATUS ? 32'h1 : 32'h0),
+                  "read-only register written");
+      end
+      reg_write(8'h38, 32'hFFFF_FFFF);
+      reg_check(8'h38, 32'h0, "write to an unmapped address");
+      reg_write(REG_CONTROL, 32'h00AB_0A01);
+      reg_check(REG_CONTROL, 32'h00AB_0A01, "CONTROL read back", CONTROL_FIELDS);
+      reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+      reg_check(REG_CONTROL, CONTROL_FIELDS, "CONTROL all ones", CONTROL_FIELDS);
+      reg_write(8'h07, 32'h0005_0C03);
+      reg_check(REG_CONTROL, 32'h0005_0C03, "CONTROL written at byte address 7", CONTROL_FIELDS);
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      reg_write(REG_INJECT, 32'h0013_3F05);
+      reg_check(REG_INJECT, 32'h0013_3F05, "INJECT read back", INJECT_FIELDS);
+      reg_write(REG_INJECT, 32'h0);
+      reg_check(REG_INJECT, 32'h0, "INJECT cleared");
+      reg_write(REG_VOTER, 32'hFFFF_FFFF);
+      reg_check(REG_VOTER, 32'h0, "VOTER ones written over zeros");
+      for (logic [7:0] address = REG_ROB_CORRECTED; address <= REG_SCRUB_PASSES; address += 4) begin
+        reg_write(address, 32'hFFFF_FFFF);
+        reg_check(address, 32'h0, "counter written");
+      end
+      reg_write(REG_LOG_STATUS, 32'hFFFF_FFFF);
+      reg_check(REG_LOG_STATUS, 32'h0, "LOG_STATUS written");
+
+      // read-write registers keep their values while every other register is written
+      reg_write(REG_CONTROL, 32'h00AB_0A01);
+      reg_write(REG_INJECT, 32'h0013_3F05);
+      for (logic [7:0] address = REG_VOTER; address <= REG_LOG_POP; address += 4)
+        if (address != REG_INJECT)
+          reg_write(address, 32'hFFFF_FFFF);
+      reg_check(REG_CONTROL, 32'h00AB_0A01, "CONTROL after writes elsewhere", CONTROL_FIELDS);
+      reg_check(REG_INJECT, 32'h0013_3F05, "INJECT after writes elsewhere", INJECT_FIELDS);
+      reg_write(REG_INJECT, 32'h0);
+      reg_write(REG_CONTROL, CONTROL_RESET);
+
+      // counters count and clear on any write
+      for (int i = 0; i < 3; i++) begin
+        read = masters[i % 2].read(make_request(4'(i), 32'h0160_0000 + i * 256, 16));
+        wait_done(read, 400, "protocol error count");
+      end
+      counter_check(REG_PROTOCOL_ERRORS, 3, "three rejected reads");
+      reg_write(REG_PROTOCOL_ERRORS, 32'h0000_5A5A);
+      counter_check(REG_PROTOCOL_ERRORS, 0, "counter cleared by a write");
+      reg_write(REG_CONTROL, 32'h0000_0C02);
+      flip(CTL, 0, ON_ANY, mask_of(ON_ANY), 5);
+      wait_flip(CTL, 0, 50, "disagreement count");
+      wait_cycles(4);
+      counter_check(REG_VOTE_DISAGREEMENTS, 5, "five cycles of disagreement");
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h1);
+      counter_check(REG_VOTE_DISAGREEMENTS, 0, "counter cleared by a write");
+      reg_write(REG_VOTER, flag_bit(CTL, 0));
+      reg_check(REG_VOTER, 32'h0, "flag cleared by writing 1");
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      log_clear();
+
+      // log order, overflow and pop: ten protocol errors, one at a time
+      for (int i = 0; i < 10; i++)
+        addresses[i] = 32'h0170_0000 + i * 32'h100;
+      for (int i = 0; i < 10; i++) begin
+        if (i == 3) begin
+          write = masters[i % 2].write(make_request(4'(i), addresses[i], 20), $urandom());
+          wait_write_done(write, 400, "log order");
+        end else begin
+          read = masters[i % 2].read(make_request(4'(i), addresses[i], i == 6 ? 0 : 17, i == 6 ? 3 : 2));
+          wait_done(read, 400, "log order");
+        end
+      end
+      reg_check(REG_LOG_STATUS, 32'h108, "log full with overflow");
+      for (int i = 0; i < 8; i++)
+        log_expect($sformatf("log entry %0d", i), CAUSE_PROTOCOL, i % 2, i == 3, i, -1, -1, -1, addresses[i], 1);
+      reg_check(REG_LOG_STATUS, 32'h100, "overflow kept after the entries are popped");
+      reg_write(REG_LOG_POP, 32'h0);
+      reg_check(REG_LOG_STATUS, 32'h100, "pop of an empty log");
+      reg_write(REG_LOG_STATUS, 32'h0FF);
+      reg_check(REG_LOG_STATUS, 32'h100, "only bit 8 clears the overflow");
+      reg_write(REG_LOG_STATUS, 32'h100);
+      reg_check(REG_LOG_STATUS, 32'h0, "overflow cleared");
+      counter_check(REG_PROTOCOL_ERRORS, 10, "ten protocol errors");
+
+      // core reset while a register read waits for its acknowledge
+      for (int delay = 0; delay < 2; delay++) begin
+        reg_write(REG_CONTROL, 32'h0005_0C01);
+        post(0, REG_CONTROL, 32'h0);
+        wait_reg_state(TRANSFER_WAIT_ACK, 20, "read across a core reset");
+        repeat (delay) @(posedge vif.reg_clk);
+        assert_core_reset();
+        wait_cycles(20);
+        release_core_reset();
+        wait_reg_done(100, "read across a core reset");
+        waiting = acknowledge_time > core_assert_time;
+        if (transfer_result != (waiting ? CONTROL_RESET : 32'h0005_0C01))
+          board.error($sformatf("read across a core reset returned %h, expected %h", transfer_result,
+                                waiting ? CONTROL_RESET : 32'h0005_0C01));
+        wait_init();
+      end
+
+      // a read in the first reg_clk cycle after a core reset, during store initialisation
+      assert_core_reset();
+      wait_cycles(20);
+      post(0, REG_STATUS, 32'h0, 1, 1);
+      release_core_reset();
+      wait_reg_done(100, "read after a core reset");
+      if (request_time - core_release_time > REG_PERIOD)
+        board.error("register read after a core reset did not start in the first reg_clk cycle");
+      if (transfer_result != 32'h0)
+        board.error($sformatf("STATUS read during initialisation returned %h, expected 0", transfer_result));
+      wait_init();
+      reg_check(REG_STATUS, 32'h1, "initialisation done");
+      reg_check(REG_CONTROL, CONTROL_RESET, "CONTROL after a core reset");
+    endtask
+
+    task test_resets();
+      write_txn writes [$];
+      read_txn first [2];
+      logic [31:0] value;
+
+      reg_write(REG_CONTROL, 32'h0003_0A01);
+      for (int m = 0; m < 2; m++) begin
+        masters[m].ar_gap_percent = 20;
+        masters[m].aw_gap_percent = 20;
+        random_traffic(m, 40, 50, 4, 5, 20, writes);
+      end
+      wait_cycles(300);
+      reg_check(REG_ID, ID_VALUE, "register read during traffic");
+
+      // core reset in the middle of traffic, with an access in the first cycle after it
+      assert_core_reset();
+      wait_cycles(25);
+      for (int m = 0; m < 2; m++)
+        first[m] = masters[m].read(make_request(4'd1, 32'h1800_0000 + m * 4096, 3));
+      post(0, REG_STATUS, 32'h0, 1, 1);
+      release_core_reset();
+      wait_reg_done(100, "read after a core reset");
+      if (request_time - core_release_time > REG_PERIOD)
+        board.error("register read after a core reset did not start in the first reg_clk cycle");
+      if (transfer_result != 32'h0)
+        board.error($sformatf("STATUS read during initialisation returned %h, expected 0", transfer_result));
+      wait_init();
+      wait_done(first[CTL], 300, "read presented in the first cycle after a core reset");
+      wait_done(first[DMA], 300, "read presented in the first cycle after a core reset");
+      reg_check(REG_CONTROL, CONTROL_RESET, "CONTROL after a core reset");
+      reg_check(REG_VOTER, 32'h0, "VOTER after a core reset");
+      reg_check(REG_LOG_STATUS, 32'h0, "LOG_STATUS after a core reset");
+      for (logic [7:0] address = REG_ROB_CORRECTED; address <= REG_SCRUB_PASSES; address += 4)
+        if (address != REG_SCRUB_PASSES)
+          counter_check(address, 0, "counter after a core reset");
+      check_quiescent("after the core reset");
+
+      // register-port reset alone, in the middle of traffic
+      writes.delete();
+      write_region = 3'd1;
+      for (int m = 0; m < 2; m++)
+        random_traffic(m, 40, 50, 4, 5, 20, writes);
+      wait_cycles(100);
+      post(1, REG_CONTROL, 32'h0000_0A03);
+      wait_reg_state(TRANSFER_WAIT_RELEASE, 40, "write before a register reset");
+      reg_rst_n_value = 0;
+      repeat (3) @(posedge vif.reg_clk);
+      post(0, REG_CONTROL, 32'h0, 1, 0);
+      reg_rst_n_value = 1;
+      wait_reg_done(100, "read after a register reset");
+      if (request_time - reg_release_time > REG_PERIOD)
+        board.error("register read after a register reset did not start in the first reg_clk cycle");
+      if (transfer_result != 32'h0000_0A03)
+        board.error($sformatf("CONTROL reads %h after a register reset, expected the acknowledged write 00000a03",
+                              transfer_result));
+      board.iso_threshold = 4'd10;
+
+      // a write abandoned before its acknowledge is either taken or not
+      post(1, REG_CONTROL, 32'h0000_0B03);
+      wait_reg_state(TRANSFER_WAIT_ACK, 40, "write abandoned by a register reset");
+      reg_rst_n_value = 0;
+      repeat (3) @(posedge vif.reg_clk);
+      reg_rst_n_value = 1;
+      reg_read(REG_CONTROL, value);
+      if (value != 32'h0000_0A03 && value != 32'h0000_0B03)
+        board.error($sformatf("CONTROL reads %h after an abandoned write, expected 00000a03 or 00000b03", value));
+      board.iso_threshold = value[11:8];
+      wait_idle(8000, "traffic through a register reset");
+      check_memory(writes, "traffic through a register reset");
+      check_quiescent("resets");
+    endtask
+
+    task test_protocol();
+      read_txn reads [$];
+      write_txn writes [$];
+      write_txn writes_in_order [$];
+      read_txn rejected_reads [$];
+      write_txn rejected_writes [$];
+      logic [31:0] info;
+      logic [31:0] address;
+
+      // reads of one stream around rejected reads
+      memory.read_hold_rule[32'h1900_0000] = 0;
+      reads.push_back(masters[CTL].read(make_request(4'd3, 32'h1900_0000, 3)));
+      reads.push_back(masters[CTL].read(make_request(4'd3, 32'h1900_1000, 16)));
+      reads.push_back(masters[CTL].read(make_request(4'd3, 32'h1900_2000, 1)));
+      reads.push_back(masters[CTL].read(make_request(4'd3, 32'h1900_3000, 0, 3)));
+      reads.push_back(masters[CTL].read(make_request(4'd3, 32'h1900_4000, 0)));
+      reads.push_back(masters[DMA].read(make_request(4'd3, 32'h1A00_0000, 255)));
+      reads.push_back(masters[DMA].read(make_request(4'd3, 32'h1A00_1000, 15, 7)));
+      reads.push_back(masters[DMA].read(make_request(4'd3, 32'h1A00_2000, 2)));
+      wait_cycles(60);
+      if (reads[1].done || reads[2].done)
+        board.error("read answered ahead of an earlier read of its stream");
+      memory.read_hold_rule.delete(32'h1900_0000);
+      memory.release_reads(32'h1900_0000);
+
+      // W beats of rejected bursts are drained and never become the next burst's data
+      writes.push_back(masters[CTL].write(make_request(4'd2, 32'h2600_0000, 3), $urandom()));
+      writes.push_back(masters[CTL].write(make_request(4'd2, 32'h2600_1000, 20), $urandom()));
+      writes.push_back(masters[CTL].write(make_request(4'd2, 32'h2600_2000, 3), $urandom()));
+      writes.push_back(masters[CTL].write(make_request(4'd2, 32'h2600_3000, 1, 3), $urandom()));
+      writes.push_back(masters[CTL].write(make_request(4'd2, 32'h2600_4000, 0), $urandom()));
+      masters[DMA].hold_w = 1;
+      writes.push_back(masters[DMA].write(make_request(4'd5, 32'h2700_0000, 31), $urandom()));
+      writes.push_back(masters[DMA].write(make_request(4'd5, 32'h2700_1000, 3), $urandom()));
+      wait_accepted(DMA, 1, 2, 200, "rejected write ahead of its W data");
+      wait_cycles(10);
+      masters[DMA].hold_w = 0;
+      wait_idle(4000, "protocol errors");
+      check_memory(writes, "protocol errors");
+      foreach (writes[i])
+        if (!writes[i].rejected && writes[i].up_bresp != OKAY)
+          board.error($sformatf("%s answered %s", writes[i].name(), response_name(writes[i].up_bresp)));
+      counter_check(REG_PROTOCOL_ERRORS, board.protocol_errors, "protocol errors");
+
+      // one log entry per rejected request; the order is kept within each master and direction
+      foreach (reads[i])
+        if (reads[i].rejected)
+          rejected_reads.push_back(reads[i]);
+      foreach (writes[i])
+        if (writes[i].rejected)
+          rejected_writes.push_back(writes[i]);
+      repeat (rejected_reads.size() + rejected_writes.size()) begin
+        reg_read(REG_LOG_INFO, info);
+        reg_read(REG_LOG_ADDRESS, address);
+        reg_write(REG_LOG_POP, 32'h0);
+        match_rejected(info, address, rejected_reads, rejected_writes);
+      end
+      log_empty("protocol error log");
+      check_quiescent("protocol");
+    endtask
+
+    // a protocol-error log entry must be the oldest unlogged rejected request of its master and direction
+    function void match_rejected(logic [31:0] info, logic [31:0] address, ref read_txn reads [$],
+                                 ref write_txn writes [$]);
+      log_fields_t fields = decode_log(info);
+      bit matched = 0;
+      if (fields.cause != CAUSE_PROTOCOL) begin
+        board.error($sformatf("protocol error log: entry %h has cause %0d", info, fields.cause));
+        return;
+      end
+      if (fields.write) begin
+        foreach (writes[i])
+          if (writes[i].master == fields.master) begin
+            matched = writes[i].aw.id == fields.id && writes[i].aw.addr == address;
+            if (matched)
+              writes.delete(i);
+            break;
+          end
+      end else begin
+        foreach (reads[i])
+          if (reads[i].master == fields.master) begin
+            matched = reads[i].ar.id == fields.id && reads[i].ar.addr == address;
+            if (matched)
+              reads.delete(i);
+            break;
+          end
+      end
+      if (!matched)
+        board.error($sformatf("protocol error log: entry %h address %h is not the next rejected %s of %s", info,
+                              address, fields.write ? "write" : "read", master_name(fields.master)));
+    endfunction
+
+    // the stream bus alone, through both resets; the core is not needed
+    task test_stream();
+      int start = vif.stream_checked;
+      wait_cycles(300);
+      reg_rst_n_value = 0;
+      assert_core_reset();
+      wait_cycles(20);
+      reg_rst_n_value = 1;
+      release_core_reset();
+      wait_cycles(480);
+      if (vif.stream_checked - start < 500)
+        board.error($sformatf("stream bus checked on %0d cycles only", vif.stream_checked - start));
+    endtask
+
+    // a new request of a stream linked near the cycle in which the stream's only entry retires
+    task test_tail();
+      int lowest = 1000;
+      int highest = -1000;
+      memory.read_latency_min = 2;
+      memory.read_latency_max = 2;
+      memory.write_latency_min = 2;
+      memory.write_latency_max = 2;
+      for (int offset = -3; offset <= 12; offset++) begin
+        int master = (offset + 3) % 2;
+        logic [31:0] address = 32'h1B00_0000 + (offset + 3) * 4096;
+        read_txn tail;
+        read_txn linked;
+        write_txn tail_write;
+        write_txn linked_write;
+        string what = $sformatf("request linked %0d cycles from the tail's last beat", offset);
+
+        memory.read_hold_rule[address] = 0;
+        tail = masters[master].read(make_request(4'd7, address, offset % 3 == 0 ? 3 : 0));
+        wait_held(address, 200, what);
+        memory.read_hold_rule.delete(address);
+        if (offset < 0) begin
+          linked = masters[master].read(make_request(4'd7, address + 2048, 0));
+          wait_cycles(-offset);
+          memory.release_reads(address);
+        end else begin
+          memory.release_reads(address);
+          wait_cycles(offset);
+          linked = masters[master].read(make_request(4'd7, address + 2048, 0));
+        end
+        wait_done(linked, 300, what);
+
+        memory.write_hold_rule[address] = 1;
+        tail_write = masters[master].write(make_request(4'd8, address, 0), $urandom());
+        begin
+          int waited = 0;
+          while (!memory.response_held(address) && waited < 200) begin
+            @(cycle_end);
+            waited++;
+          end
+        end
+        memory.write_hold_rule.delete(address);
+        if (offset < 0) begin
+          linked_write = masters[master].write(make_request(4'd8, address + 2048, 0), $urandom());
+          wait_cycles(-offset);
+          memory.release_responses(address);
+        end else begin
+          memory.release_responses(address);
+          wait_cycles(offset);
+          linked_write = masters[master].write(make_request(4'd8, address + 2048, 0), $urandom());
+        end
+        wait_write_done(linked_write, 300, what);
+
+        // kept after the waits: Verilator 5.046 reads a loop's results stale
+        // when the loop body ends in a call that waits
+        if (tail.done && linked.done) begin
+          int spread = linked.accept_cycle - tail.down_cycle[tail.ar.len];
+          lowest = spread < lowest ? spread : lowest;
+          highest = spread > highest ? spread : highest;
+        end
+      end
+      if (lowest > 0 || highest < 8)
+        board.error($sformatf("linked reads accepted %0d to %0d cycles from the tail's last beat, expected 0 to 8 covered",
+                              lowest, highest));
+
+      // back-to-back same-ID requests with immediate answers
+      memory.read_latency_min = 0;
+      memory.read_latency_max = 1;
+      memory.write_latency_min = 0;
+      memory.write_latency_max = 1;
+      for (int i = 0; i < 12; i++) begin
+        void'(masters[CTL].read(make_request(4'd6, 32'h1C00_0000 + i * 64, i % 3 == 0 ? 2 : 0)));
+        void'(masters[DMA].write(make_request(4'd6, 32'h2C00_0000 + i * 64, i % 2), $urandom()));
+      end
+      wait_idle(2000, "back-to-back same-ID requests");
+      check_quiescent("tail");
+    endtask
+  endclass
+
+endpackage
