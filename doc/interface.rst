@@ -100,7 +100,7 @@ Transactions
 
 A stream is one (master, direction, upstream ID). There are 64 streams. Reads of one stream return in AR acceptance order, and B responses of one stream in AW acceptance order. Nothing is ordered between streams, or between reads and writes: where a read and a write of the same address are both outstanding, the read may return either value.
 
-Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (64) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. A write takes a general entry only while at least three general entries are free, so two are always left for reads. A request that finds no entry waits with its ready low. One request is accepted per cycle over AR and AW of both masters.
+Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (64) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. A write takes a general entry only while at least three general entries are free, so two are always left for reads. A request that finds no entry waits. The register slice behind the vote holds up to two requests of each channel, so a port's ready falls at most two requests after the last entry has been taken. One request is accepted per cycle over AR and AW of both masters.
 
 Reads are issued downstream with ``mem_arid`` equal to the entry index. Writes are issued with ``mem_awid`` equal to the stream number {0, master, AWID}, where master is 0 for control and 1 for DMA, so that the interconnect keeps a stream's writes and their B responses in order. ``mem_axlock`` is always 0. Other request fields pass unchanged. Each master's AWs are issued in its own acceptance order. Between the two masters the older waiting AW goes first, unless one master's queue holds an isochronous AW, which then wins. Isochronous reads are issued before general reads, and reissues before new reads of their class.
 
@@ -178,7 +178,7 @@ The register port withholds ``reg_ack`` while the core is in reset and completes
      - STATUS
      - RO
      - 0
-     - [0] store initialisation done, [15:8] tracker entries in use
+     - [0] store initialisation done, [15:8] tracker entries in use, [23:16] ``TRACKER_DEPTH``
    * - 0x10
      - ROB_CORRECTED
      - RO, write clears

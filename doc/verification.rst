@@ -79,7 +79,7 @@ Checks in every run
    * - stream bus
      - ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier, in every cycle of every run, through both resets
    * - end of a test
-     - every request answered, the memory model idle, and STATUS reads 0x0000_0001 (initialisation done, no entry in use)
+     - every request answered, the memory model idle, and STATUS reads 0x0040_0001 (initialisation done, no entry in use, depth 64)
 
 Runs
 ----
@@ -107,8 +107,8 @@ A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg
      - stream order, data and responses (SLVERR and DECERR beats, BRESP); the FIFO counts arrive in AR order; the last of the same-ID writes is left in memory; the overlapping isochronous read is not issued while the earlier read is outstanding and returns the new data while the earlier one returns the old; R and B held for 150 cycles by ``rready`` and ``bready`` low, then drained in order
      - R2, S1, S2
    * - ``iso``
-     - general reads until no entry is left, then isochronous reads; isochronous reads before general ones; general and isochronous reads with ``mem_arready`` stalled; an isochronous AW behind a general AW of the same master with ``mem_awready`` stalled, beside older DMA writes; 54 writes whose W data the master holds back, an isochronous write and two reads, then the W data with B returned out of order; 80 isochronous reads of random length beside six held ones, so that isochronous entries are freed and taken again
-     - 48 general reads and then 16 isochronous reads take entries (STATUS shows 48 and 64), and each port then holds its ready low; 20 isochronous reads accepted with exactly 16 in isochronous entries, then 44 general ones take entries; 30 cycles after the last request the stall ends and no isochronous read follows a general one; AWs leave in the order the rule gives (the control master, holding an isochronous AW, before the older DMA AW) and the bursts complete; 46 writes take entries while their W data waits (STATUS), the isochronous write is accepted and both reads complete
+     - general reads until no entry is left, then isochronous reads; isochronous reads before general ones; general and isochronous reads with ``mem_arready`` stalled; an isochronous AW behind a general AW of the same master with ``mem_awready`` stalled, beside older DMA writes; 54 writes whose W data the master holds back, an isochronous write and two reads, then the W data with B returned out of order; 68 isochronous writes whose W data is held back, and a read; 80 isochronous reads of random length beside six held ones, so that isochronous entries are freed and taken again
+     - 48 general reads and then 16 isochronous reads take entries (STATUS shows 48 and 64), and each port then holds its ready low; 20 isochronous reads accepted with exactly 16 in isochronous entries, then 44 general ones take entries; 30 cycles after the last request the stall ends and no isochronous read follows a general one; AWs leave in the order the rule gives (the control master, holding an isochronous AW, before the older DMA AW) and the bursts complete; 46 writes take entries while their W data waits (STATUS), the isochronous write is accepted and both reads complete; 62 isochronous writes take entries (16 isochronous, 46 general) and the read still completes
      - R1, S4
    * - ``voter``
      - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master and with a read outstanding
@@ -124,7 +124,7 @@ A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg
      - R7, R9
    * - ``regs``
      - every register after reset, unmapped addresses, byte addresses, writes to every register, protocol errors and disagreements for the counters, ten protocol errors for the log, a core reset while a read waits for ``reg_ack`` (twice, at different delays), a read in the first ``reg_clk`` cycle after a core reset
-     - reset values and access types, CONTROL and INJECT unchanged by writes to every other address, counters count and clear on any write, log order with fields and address, overflow kept until bit 8 is written, pop of an empty log; the read across the reset returns the reset value unless it was acknowledged before the reset; the first read after the reset starts within one ``reg_clk`` cycle and returns STATUS 0 during initialisation
+     - reset values and access types, CONTROL and INJECT unchanged by writes to every other address, counters count and clear on any write, log order with fields and address, overflow kept until bit 8 is written, pop of an empty log; the read across the reset returns the reset value unless it was acknowledged before the reset; the first read after the reset starts within one ``reg_clk`` cycle and returns STATUS 0x0040_0000 during initialisation
      - R6
    * - ``resets``
      - random traffic, then a core reset in the middle of it with reads presented in the first cycle after it and a register read started in the first ``reg_clk`` cycle after it; more traffic, then a register reset after an acknowledged write and one during an unacknowledged write

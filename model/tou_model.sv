@@ -40,6 +40,10 @@ package tou_model;
   localparam logic [31:0] CONTROL_FIELDS = 32'h00FF0F03;
   localparam logic [31:0] INJECT_FIELDS = 32'h80133F3F;
 
+  function automatic logic [31:0] status_value(bit init_done, int entries);
+    return {8'h0, 8'(TRACKER_DEPTH), 8'(entries), 7'h0, init_done};
+  endfunction
+
   // log causes
   localparam int CAUSE_ROB_REISSUE = 1;
   localparam int CAUSE_ROB_SLVERR = 2;
@@ -65,7 +69,7 @@ package tou_model;
       '{REG_ID, "ID", ACCESS_RO, ID_VALUE},
       '{REG_CONTROL, "CONTROL", ACCESS_RW, CONTROL_RESET},
       '{REG_VOTER, "VOTER", ACCESS_W1C, 32'h0},
-      '{REG_STATUS, "STATUS", ACCESS_RO, 32'h0},
+      '{REG_STATUS, "STATUS", ACCESS_RO, status_value(0, 0)},
       '{REG_ROB_CORRECTED, "ROB_CORRECTED", ACCESS_COUNTER, 32'h0},
       '{REG_ROB_UNCORRECTABLE, "ROB_UNCORRECTABLE", ACCESS_COUNTER, 32'h0},
       '{REG_REISSUES, "REISSUES", ACCESS_COUNTER, 32'h0},

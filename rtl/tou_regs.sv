@@ -1,4 +1,6 @@
-module tou_regs (
+module tou_regs #(
+  parameter int TRACKER_DEPTH = 64
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -276,7 +278,7 @@ module tou_regs (
         read_value = {17'd0, dma_flagged, 1'b0, ctl_flagged, dma_fenced, dma_masked, ctl_fenced, ctl_masked};
       end
       WORD_STATUS: begin
-        read_value = {16'd0, 1'b0, entries_in_use, 7'd0, init_done};
+        read_value = {8'd0, 8'(TRACKER_DEPTH), 1'b0, entries_in_use, 7'd0, init_done};
       end
       WORD_INJECT: begin
         read_value = {inject_armed, 10'd0, inject_store, 2'd0, inject_second_enable, inject_first_enable,

@@ -598,7 +598,7 @@ package tou_harness;
     endtask
 
     task check_quiescent(string what);
-      reg_check(REG_STATUS, 32'h00000001, $sformatf("%s, idle", what), 32'h0000FF01);
+      reg_check(REG_STATUS, status_value(1, 0), $sformatf("%s, idle", what));
     endtask
 
     // one disagreement of one copy, applied for count cycles in which its channel is active

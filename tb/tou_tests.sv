@@ -242,7 +242,7 @@ package tou_tests;
       wait_cycles(150);
       accepted = masters[CTL].ar_accepted - base;
       check_waiting(accepted, GENERAL_ENTRIES + 8, GENERAL_ENTRIES, "general reads with every entry free");
-      reg_check(REG_STATUS, {16'h0, 8'(GENERAL_ENTRIES), 8'h01}, "general reads held", 32'h0000FF01);
+      reg_check(REG_STATUS, status_value(1, GENERAL_ENTRIES), "general reads held");
       if (masters[CTL].ar_accepted - base != accepted)
         board.error("general reads: the port accepted more after the general entries were full");
       base = masters[DMA].ar_accepted;
@@ -251,7 +251,7 @@ package tou_tests;
       wait_cycles(150);
       check_waiting(masters[DMA].ar_accepted - base, ISO_ENTRIES + 8, ISO_ENTRIES,
                     "isochronous reads behind the general ones");
-      reg_check(REG_STATUS, {16'h0, 8'(TRACKER_DEPTH), 8'h01}, "every entry in use", 32'h0000FF01);
+      reg_check(REG_STATUS, status_value(1, TRACKER_DEPTH), "every entry in use");
       memory.hold_all_reads = 0;
       wait_idle(2000, "isochronous reservation");
 
@@ -274,8 +274,7 @@ package tou_tests;
       wait_cycles(120);
       check_waiting(masters[CTL].ar_accepted - base, GENERAL_ENTRIES + 4, GENERAL_ENTRIES - 4,
                     "general reads beside 4 isochronous reads in general entries");
-      reg_check(REG_STATUS, {16'h0, 8'(TRACKER_DEPTH), 8'h01}, "isochronous reads in general entries",
-                32'h0000FF01);
+      reg_check(REG_STATUS, status_value(1, TRACKER_DEPTH), "isochronous reads in general entries");
       memory.hold_all_reads = 0;
       wait_idle(2000, "isochronous entries");
 
@@ -335,7 +334,7 @@ package tou_tests;
       wait_cycles(150);
       check_waiting(masters[CTL].aw_accepted - base, GENERAL_ENTRIES + 6, GENERAL_ENTRIES - 2,
                     "writes waiting for their W data");
-      reg_check(REG_STATUS, {16'h0, 8'(GENERAL_ENTRIES - 2), 8'h01}, "writes waiting for W data", 32'h0000FF01);
+      reg_check(REG_STATUS, status_value(1, GENERAL_ENTRIES - 2), "writes waiting for W data");
       // its W beats queue behind the held bursts on mem_, so only its acceptance is due now
       base = masters[DMA].aw_accepted;
       iso_write = masters[DMA].write(make_request(4'd5, 32'h2300_0000, 0, 2, 4'd15), $urandom());
@@ -349,6 +348,20 @@ package tou_tests;
       memory.write_latency_max = 40;
       masters[CTL].hold_w = 0;
       wait_idle(3000, "writes waiting for W data");
+
+      // isochronous writes waiting for their W data take the isochronous entries, then general ones
+      masters[CTL].hold_w = 1;
+      base = masters[CTL].aw_accepted;
+      for (int i = 0; i < TRACKER_DEPTH + 4; i++)
+        held.push_back(masters[CTL].write(make_request(4'(i % 16), 32'h2210_0000 + i * 64, 0, 2, 4'd15), $urandom()));
+      wait_cycles(150);
+      check_waiting(masters[CTL].aw_accepted - base, TRACKER_DEPTH + 4, TRACKER_DEPTH - 2,
+                    "isochronous writes waiting for their W data");
+      reg_check(REG_STATUS, status_value(1, TRACKER_DEPTH - 2), "isochronous writes waiting for W data");
+      late[0] = masters[DMA].read(make_request(4'd11, 32'h1400_2000, 3));
+      wait_done(late[0], 400, "read beside isochronous writes waiting for W data");
+      masters[CTL].hold_w = 0;
+      wait_idle(3000, "isochronous writes waiting for W data");
 
       // isochronous entries freed and taken again many times, some held long
       memory.read_latency_min = 1;
@@ -866,7 +879,7 @@ package tou_tests;
       for (int i = 0; i < REGISTER_COUNT; i++) begin
         register_t entry = register_entry(i);
         if (entry.access != ACCESS_WO)
-          reg_check(entry.address, entry.address == REG_STATUS ? 32'h1 : entry.reset, "reset value");
+          reg_check(entry.address, entry.address == REG_STATUS ? status_value(1, 0) : entry.reset, "reset value");
       end
       foreach (unmapped[i])
         reg_check(unmapped[i], 32'h0, "unmapped address");
@@ -877,7 +890,7 @@ package tou_tests;
       // access types
       foreach (read_only[i]) begin
         reg_write(read_only[i], 32'hFFFF_FFFF);
-        reg_check(read_only[i], read_only[i] == REG_ID ? ID_VALUE : (read_only[i] == REG_STATUS ? 32'h1 : 32'h0),
+        reg_check(read_only[i], read_only[i] == REG_ID ? ID_VALUE : (read_only[i] == REG_STATUS ? status_value(1, 0) : 32'h0),
                   "read-only register written");
       end
       reg_write(8'h38, 32'hFFFF_FFFF);
@@ -982,10 +995,11 @@ package tou_tests;
       wait_reg_done(100, "read after a core reset");
       if (request_time - core_release_time > REG_PERIOD)
         board.error("register read after a core reset did not start in the first reg_clk cycle");
-      if (transfer_result != 32'h0)
-        board.error($sformatf("STATUS read during initialisation returned %h, expected 0", transfer_result));
+      if (transfer_result != status_value(0, 0))
+        board.error($sformatf("STATUS read during initialisation returned %h, expected %h", transfer_result,
+                              status_value(0, 0)));
       wait_init();
-      reg_check(REG_STATUS, 32'h1, "initialisation done");
+      reg_check(REG_STATUS, status_value(1, 0), "initialisation done");
       reg_check(REG_CONTROL, CONTROL_RESET, "CONTROL after a core reset");
     endtask
 
@@ -1013,8 +1027,9 @@ package tou_tests;
       wait_reg_done(100, "read after a core reset");
       if (request_time - core_release_time > REG_PERIOD)
         board.error("register read after a core reset did not start in the first reg_clk cycle");
-      if (transfer_result != 32'h0)
-        board.error($sformatf("STATUS read during initialisation returned %h, expected 0", transfer_result));
+      if (transfer_result != status_value(0, 0))
+        board.error($sformatf("STATUS read during initialisation returned %h, expected %h", transfer_result,
+                              status_value(0, 0)));
       wait_init();
       wait_done(first[CTL], 300, "read presented in the first cycle after a core reset");
       wait_done(first[DMA], 300, "read presented in the first cycle after a core reset");
