@@ -1,0 +1,82 @@
+export PLATFORM = sky130hd
+export DESIGN_NAME = tou
+export DESIGN_NICKNAME = tou
+
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_THREADS ?= 8
+export FLOW_BUILD FLOW_THREADS
+
+# views
+LIBERTY_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEWS = build/flow/views
+SRAM_LEFS = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef \
+            $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+SRAM_LIBS = $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
+            $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export CORNERS = slow fast
+
+# approved cells
+CELL_LISTS = build/flow/cells
+export DONT_USE_CELLS = $(shell cat $(CELL_LISTS)/dont_use.txt)
+export APPROVED_CELLS = $(CELL_LISTS)/approved.txt
+export DONT_USE_TCL = $(CELL_LISTS)/dont_use.tcl
+
+# synthesis
+export VERILOG_FILES = $(FLOW_RTL)
+export SDC_FILE = constraints/tou_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# ABC_AREA selects ORFS's delay-mapping script, and leaving out Yosys's own ABC pass and the
+# adder map keeps carry chains for ABC to restructure, which is faster at the slow corner.
+# FSM extraction is left out: it ran for minutes without end on the full design, and the
+# state registers keep their RTL names and encodings.
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc -nofsm
+export ADDER_MAP_FILE =
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 10
+export UPSTREAM_BAND = 130
+export DOWNSTREAM_BAND = 130
+export MACRO_CHANNEL = 60
+export MACRO_HALO = 10
+export STREAM_CHANNEL_MIN = 380
+
+# pins
+export PIN_LAYER_NORTH_SOUTH = met2
+export PIN_LAYER_EAST_WEST = met3
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# taps
+export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE = 14
+
+# scan
+export SCAN_CORE_CHAINS = 6
+export SCAN_STREAM_CHAIN = 6
+export SCAN_REGISTER_CHAIN = 7
+
+# placement
+export MAX_FANOUT = 40
+export PLACE_DENSITY = 0.50
+export PLACE_PAD = 1
+export PLACE_TIMING_OVERFLOW = 30
+
+# timing report
+export REPORT_CORNER = slow
+
+# global routing
+export ROUTING_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.1 met4 0.1

@@ -1,0 +1,31 @@
+set block [ord::get_db_block]
+
+# a replay half turned to R0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $left $bottom
+    break
+  }
+}
+
+# one upstream input moved to the south edge
+set pin [lindex [[$block findBTerm ctl1_awvalid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer $x 0 [expr {$x + 140}] 1000
+
+# the scan input of the register chain joined to the first core chain
+set first [[$block findBTerm {scan_in[0]}] getNet]
+foreach iterm [[[$block findBTerm {scan_in[7]}] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $first
+  }
+}
