@@ -110,6 +110,7 @@ module tou_regs_tb;
     case (address[7:2])
       6'h00: return 32'h544F5501;
       6'h01: return 32'h00000C03;
+      6'h03: return 32'h00400000;
       default: return 32'h0;
     endcase
   endfunction
@@ -282,9 +283,9 @@ module tou_regs_tb;
     // status
     init_done = 1'b1;
     entries_in_use = 7'd64;
-    check_register(STATUS, 32'h0000_4001, "status");
+    check_register(STATUS, 32'h0040_4001, "status");
     entries_in_use = 7'd37;
-    check_register(STATUS, 32'h0000_2501, "status");
+    check_register(STATUS, 32'h0040_2501, "status");
 
     // each counter counts its own event
     for (int i = 0; i < 10; i++) begin
