@@ -1,8 +1,9 @@
 package tou_model;
 
-  localparam int TRACKER_DEPTH = 64;
+  // the tracker depth is read from STATUS at the start of a run; these do not depend on it
   localparam int ISO_ENTRIES = 16;
-  localparam int GENERAL_ENTRIES = TRACKER_DEPTH - ISO_ENTRIES;
+  localparam int READ_RESERVE = 2;
+  localparam int MAX_TRACKER_DEPTH = 64;
   localparam int INIT_CYCLES = 1024;
   localparam int RELEASE_LATENCY_LIMIT = 7;
 
@@ -40,8 +41,8 @@ package tou_model;
   localparam logic [31:0] CONTROL_FIELDS = 32'h00FF0F03;
   localparam logic [31:0] INJECT_FIELDS = 32'h80133F3F;
 
-  function automatic logic [31:0] status_value(bit init_done, int entries);
-    return {8'h0, 8'(TRACKER_DEPTH), 8'(entries), 7'h0, init_done};
+  function automatic logic [31:0] status_value(bit init_done, int entries, int depth);
+    return {8'h0, 8'(depth), 8'(entries), 7'h0, init_done};
   endfunction
 
   // log causes
@@ -69,7 +70,8 @@ package tou_model;
       '{REG_ID, "ID", ACCESS_RO, ID_VALUE},
       '{REG_CONTROL, "CONTROL", ACCESS_RW, CONTROL_RESET},
       '{REG_VOTER, "VOTER", ACCESS_W1C, 32'h0},
-      '{REG_STATUS, "STATUS", ACCESS_RO, status_value(0, 0)},
+      // STATUS holds the depth, so its expected value comes from status_value
+      '{REG_STATUS, "STATUS", ACCESS_RO, 32'h0},
       '{REG_ROB_CORRECTED, "ROB_CORRECTED", ACCESS_COUNTER, 32'h0},
       '{REG_ROB_UNCORRECTABLE, "ROB_UNCORRECTABLE", ACCESS_COUNTER, 32'h0},
       '{REG_REISSUES, "REISSUES", ACCESS_COUNTER, 32'h0},
@@ -285,10 +287,14 @@ package tou_model;
     int serial;
     logic [3:0] iso_threshold = 4'd12;
 
+    // entry counts, from the depth in STATUS
+    int tracker_depth = MAX_TRACKER_DEPTH;
+    int general_entries = MAX_TRACKER_DEPTH - ISO_ENTRIES;
+
     read_txn read_stream [2][16][$];
     write_txn write_stream [2][16][$];
     read_txn read_unissued [$];
-    read_txn read_by_id [64];
+    read_txn read_by_id [MAX_TRACKER_DEPTH];
     write_txn write_unissued [2][$];
     write_txn write_data_order [$];
     write_beat_t early_w [$];
@@ -309,6 +315,11 @@ package tou_model;
       errors++;
       if (errors <= 6)
         $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    endfunction
+
+    function void set_depth(int depth);
+      tracker_depth = depth;
+      general_entries = depth - ISO_ENTRIES;
     endfunction
 
     function void reset();
@@ -493,6 +504,8 @@ package tou_model;
           found = i;
           break;
         end
+      if (request.id >= tracker_depth)
+        error($sformatf("mem_arid %0d beyond the %0d tracker entries", request.id, tracker_depth));
       previous = read_by_id[request.id];
       if (found < 0) begin
         if (previous != null && !previous.done && previous.down_complete && same_request(previous.ar, request)) begin

@@ -137,7 +137,7 @@ var
   fences_used: 0..FENCE_BUDGET;
   other_writes_used: 0..OTHER_WRITES;
 
--- helpers
+-- common functions
 
 function owner(t: txn_t): master_t;
 begin
@@ -852,8 +852,8 @@ ruleset e: entry_t do
   end;
 end;
 
--- every rule above moves some request forward, so the state graph has no
--- cycles and a state without an enabled rule is the only way to stop short
+-- every rule above moves a request forward or uses up a budget, so the graph
+-- has no cycles and a state without an enabled rule is the only way to stop short
 
 rule "quiescent"
   forall t: txn_t do !is_open(t) end

@@ -1,13 +1,24 @@
 # top-level testbench, built once with Verilator and run once per test
 ROOT ?= $(abspath .)
 BUILD ?= $(ROOT)/build
-BENCH_DIR := $(BUILD)/bench
+BENCH_DEPTH ?=
 BENCH_TESTS := workload latency order iso voter ecc scrub regs resets protocol stream tail
 BENCH_PERIOD_NS := 12.5
 BENCH_THREADS := 4
 TEST ?= workload
 
-BENCH_RTL := $(sort $(wildcard $(ROOT)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+# BENCH_DEPTH builds the bench against a copy of tou.sv with that default TRACKER_DEPTH, in a folder of its own
+ifeq ($(BENCH_DEPTH),)
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_TOP_RTL := $(ROOT)/rtl/tou.sv
+else
+BENCH_DIR ?= $(BUILD)/bench$(BENCH_DEPTH)
+BENCH_TOP_RTL := $(BENCH_DIR)/rtl/tou.sv
+endif
+
+BENCH_RTL := $(sort $(wildcard $(ROOT)/rtl/*_pkg.sv)) \
+             $(filter-out %_pkg.sv $(ROOT)/rtl/tou.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))) \
+             $(BENCH_TOP_RTL)
 BENCH_MODELS := $(sort $(wildcard $(ROOT)/tb/models/*.v $(ROOT)/tb/models/*.sv))
 BENCH_SOURCES := $(ROOT)/model/tou_model.sv \
                  $(ROOT)/tb/tou_master_model.sv \
@@ -22,6 +33,12 @@ BENCH_PROGRAM := $(BENCH_DIR)/obj/tou_tb
 .PHONY: bench bench-one bench-build
 
 bench-build: $(BENCH_PROGRAM)
+
+$(BENCH_DIR)/rtl/tou.sv: $(ROOT)/rtl/tou.sv
+	@mkdir -p $(dir $@)
+	sed -E 's/^( *parameter int TRACKER_DEPTH = )[0-9]+/\1$(BENCH_DEPTH)/' $< > $@
+	@grep -q '^ *parameter int TRACKER_DEPTH = $(BENCH_DEPTH)$$' $@ \
+	  || { echo "TRACKER_DEPTH default not found in rtl/tou.sv"; rm -f $@; exit 1; }
 
 # same options as the sign-off build: X values start unique, cell models functional
 $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)

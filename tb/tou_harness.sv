@@ -445,7 +445,28 @@ package tou_harness;
       reg_rst_n_value = 1;
       release_core_reset();
       wait_init();
+      learn_depth();
     endtask
+
+    // Every entry count follows from the depth in STATUS. A depth that leaves no general
+    // entry to a write, or needs more than six ID bits, cannot be the design's.
+    task learn_depth();
+      logic [31:0] status;
+      int depth;
+      reg_read(REG_STATUS, status);
+      depth = int'(status[23:16]);
+      if (depth < ISO_ENTRIES + READ_RESERVE + 1 || depth > MAX_TRACKER_DEPTH) begin
+        board.error($sformatf("STATUS %h gives tracker depth %0d, outside %0d to %0d", status, depth,
+                              ISO_ENTRIES + READ_RESERVE + 1, MAX_TRACKER_DEPTH));
+        return;
+      end
+      board.set_depth(depth);
+      $display("- tracker depth %0d from STATUS", depth);
+    endtask
+
+    function logic [31:0] expected_status(bit init_done, int entries);
+      return status_value(init_done, entries, board.tracker_depth);
+    endfunction
 
     // register port
 
@@ -598,7 +619,7 @@ package tou_harness;
     endtask
 
     task check_quiescent(string what);
-      reg_check(REG_STATUS, status_value(1, 0), $sformatf("%s, idle", what));
+      reg_check(REG_STATUS, expected_status(1, 0), $sformatf("%s, idle", what));
     endtask
 
     // one disagreement of one copy, applied for count cycles in which its channel is active

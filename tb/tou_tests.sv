@@ -233,16 +233,20 @@ package tou_tests;
       int accepted;
       bit presented;
       memory_request_t order [$];
+      int depth = board.tracker_depth;
+      int general = board.general_entries;
+      bit entry_used [MAX_TRACKER_DEPTH];
+      int entries_seen;
 
       // general reads fill the general entries only
       memory.hold_all_reads = 1;
       base = masters[CTL].ar_accepted;
-      for (int i = 0; i < GENERAL_ENTRIES + 8; i++)
-        void'(masters[CTL].read(make_request(4'(i % 16), 32'h1100_0000 + i * 64, 0)));
+      for (int i = 0; i < general + 8; i++)
+        reads.push_back(masters[CTL].read(make_request(4'(i % 16), 32'h1100_0000 + i * 64, 0)));
       wait_cycles(150);
       accepted = masters[CTL].ar_accepted - base;
-      check_waiting(accepted, GENERAL_ENTRIES + 8, GENERAL_ENTRIES, "general reads with every entry free");
-      reg_check(REG_STATUS, status_value(1, GENERAL_ENTRIES), "general reads held");
+      check_waiting(accepted, general + 8, general, "general reads with every entry free");
+      reg_check(REG_STATUS, expected_status(1, general), "general reads held");
       if (masters[CTL].ar_accepted - base != accepted)
         board.error("general reads: the port accepted more after the general entries were full");
       base = masters[DMA].ar_accepted;
@@ -251,7 +255,17 @@ package tou_tests;
       wait_cycles(150);
       check_waiting(masters[DMA].ar_accepted - base, ISO_ENTRIES + 8, ISO_ENTRIES,
                     "isochronous reads behind the general ones");
-      reg_check(REG_STATUS, status_value(1, TRACKER_DEPTH), "every entry in use");
+      reg_check(REG_STATUS, expected_status(1, depth), "every entry in use");
+
+      // every ARID is below the depth (scoreboard), so this many distinct ones are all the entries
+      entries_seen = 0;
+      foreach (reads[i])
+        if (reads[i].issued && reads[i].arid < MAX_TRACKER_DEPTH && !entry_used[reads[i].arid]) begin
+          entry_used[reads[i].arid] = 1;
+          entries_seen++;
+        end
+      if (entries_seen != depth)
+        board.error($sformatf("held reads used %0d distinct entries, STATUS gives depth %0d", entries_seen, depth));
       memory.hold_all_reads = 0;
       wait_idle(2000, "isochronous reservation");
 
@@ -269,12 +283,12 @@ package tou_tests;
         board.error($sformatf("%0d isochronous reads accepted, %0d in isochronous entries; expected %0d and %0d",
                               masters[DMA].ar_accepted - base, iso_entries, ISO_ENTRIES + 4, ISO_ENTRIES));
       base = masters[CTL].ar_accepted;
-      for (int i = 0; i < GENERAL_ENTRIES + 4; i++)
+      for (int i = 0; i < general + 4; i++)
         void'(masters[CTL].read(make_request(4'(i % 16), 32'h1110_0000 + i * 64, 0)));
       wait_cycles(120);
-      check_waiting(masters[CTL].ar_accepted - base, GENERAL_ENTRIES + 4, GENERAL_ENTRIES - 4,
+      check_waiting(masters[CTL].ar_accepted - base, general + 4, general - 4,
                     "general reads beside 4 isochronous reads in general entries");
-      reg_check(REG_STATUS, status_value(1, TRACKER_DEPTH), "isochronous reads in general entries");
+      reg_check(REG_STATUS, expected_status(1, depth), "isochronous reads in general entries");
       memory.hold_all_reads = 0;
       wait_idle(2000, "isochronous entries");
 
@@ -329,12 +343,12 @@ package tou_tests;
       // writes waiting for W data leave two general entries to reads
       masters[CTL].hold_w = 1;
       base = masters[CTL].aw_accepted;
-      for (int i = 0; i < GENERAL_ENTRIES + 6; i++)
+      for (int i = 0; i < general + 6; i++)
         held.push_back(masters[CTL].write(make_request(4'(i % 16), 32'h2200_0000 + i * 64, 0), $urandom()));
       wait_cycles(150);
-      check_waiting(masters[CTL].aw_accepted - base, GENERAL_ENTRIES + 6, GENERAL_ENTRIES - 2,
+      check_waiting(masters[CTL].aw_accepted - base, general + 6, general - READ_RESERVE,
                     "writes waiting for their W data");
-      reg_check(REG_STATUS, status_value(1, GENERAL_ENTRIES - 2), "writes waiting for W data");
+      reg_check(REG_STATUS, expected_status(1, general - READ_RESERVE), "writes waiting for W data");
       // its W beats queue behind the held bursts on mem_, so only its acceptance is due now
       base = masters[DMA].aw_accepted;
       iso_write = masters[DMA].write(make_request(4'd5, 32'h2300_0000, 0, 2, 4'd15), $urandom());
@@ -352,12 +366,12 @@ package tou_tests;
       // isochronous writes waiting for their W data take the isochronous entries, then general ones
       masters[CTL].hold_w = 1;
       base = masters[CTL].aw_accepted;
-      for (int i = 0; i < TRACKER_DEPTH + 4; i++)
+      for (int i = 0; i < depth + 4; i++)
         held.push_back(masters[CTL].write(make_request(4'(i % 16), 32'h2210_0000 + i * 64, 0, 2, 4'd15), $urandom()));
       wait_cycles(150);
-      check_waiting(masters[CTL].aw_accepted - base, TRACKER_DEPTH + 4, TRACKER_DEPTH - 2,
+      check_waiting(masters[CTL].aw_accepted - base, depth + 4, depth - READ_RESERVE,
                     "isochronous writes waiting for their W data");
-      reg_check(REG_STATUS, status_value(1, TRACKER_DEPTH - 2), "isochronous writes waiting for W data");
+      reg_check(REG_STATUS, expected_status(1, depth - READ_RESERVE), "isochronous writes waiting for W data");
       late[0] = masters[DMA].read(make_request(4'd11, 32'h1400_2000, 3));
       wait_done(late[0], 400, "read beside isochronous writes waiting for W data");
       masters[CTL].hold_w = 0;
@@ -661,6 +675,7 @@ package tou_tests;
       int reissues = 0;
       int uncorrectable = 0;
       int single_bits [3] = '{7, 35, 39};
+      int general = board.general_entries;
       bit found;
 
       // scrubber off, so that an injected error waits for the path under test
@@ -685,9 +700,11 @@ package tou_tests;
       // uncorrectable beats: reissued once, twice, then released SLVERR
       ecc_case("one reissue, middle beat", CTL, 4'd3, 15, 5, 1, 0, 1, 0, 7, reissues, uncorrectable);
       ecc_case("two reissues, last beat", DMA, 4'd4, 15, 15, 2, 0, 2, 1, 6, reissues, uncorrectable);
-      ecc_case("reissues exhausted, middle beat", CTL, 4'd5, 15, 7, 3, 0, 3, 23, 0, reissues, uncorrectable);
+      ecc_case("reissues exhausted, middle beat", CTL, 4'd5, 15, 7, 3, 0, 3, general / 2 - 1, 0, reissues,
+               uncorrectable);
       ecc_case("reissues exhausted, last beat", DMA, 4'd6, 15, 15, 3, 0, 4, 7, 4, reissues, uncorrectable);
-      ecc_case("uncorrectable Device read", DMA, 4'd2, 3, 2, 1, 1, 5, 30, 2, reissues, uncorrectable);
+      // with the fillers every general entry is taken, so the read sits in one of the last
+      ecc_case("uncorrectable Device read", DMA, 4'd2, 3, 2, 1, 1, 5, general - 3, 2, reissues, uncorrectable);
 
       // single-bit header error, corrected when the header is read for the reissue
       address = unique_address(6);
@@ -879,7 +896,7 @@ package tou_tests;
       for (int i = 0; i < REGISTER_COUNT; i++) begin
         register_t entry = register_entry(i);
         if (entry.access != ACCESS_WO)
-          reg_check(entry.address, entry.address == REG_STATUS ? status_value(1, 0) : entry.reset, "reset value");
+          reg_check(entry.address, entry.address == REG_STATUS ? expected_status(1, 0) : entry.reset, "reset value");
       end
       foreach (unmapped[i])
         reg_check(unmapped[i], 32'h0, "unmapped address");
@@ -890,7 +907,7 @@ package tou_tests;
       // access types
       foreach (read_only[i]) begin
         reg_write(read_only[i], 32'hFFFF_FFFF);
-        reg_check(read_only[i], read_only[i] == REG_ID ? ID_VALUE : (read_only[i] == REG_STATUS ? status_value(1, 0) : 32'h0),
+        reg_check(read_only[i], read_only[i] == REG_ID ? ID_VALUE : (read_only[i] == REG_STATUS ? expected_status(1, 0) : 32'h0),
                   "read-only register written");
       end
       reg_write(8'h38, 32'hFFFF_FFFF);
@@ -995,11 +1012,11 @@ package tou_tests;
       wait_reg_done(100, "read after a core reset");
       if (request_time - core_release_time > REG_PERIOD)
         board.error("register read after a core reset did not start in the first reg_clk cycle");
-      if (transfer_result != status_value(0, 0))
+      if (transfer_result != expected_status(0, 0))
         board.error($sformatf("STATUS read during initialisation returned %h, expected %h", transfer_result,
-                              status_value(0, 0)));
+                              expected_status(0, 0)));
       wait_init();
-      reg_check(REG_STATUS, status_value(1, 0), "initialisation done");
+      reg_check(REG_STATUS, expected_status(1, 0), "initialisation done");
       reg_check(REG_CONTROL, CONTROL_RESET, "CONTROL after a core reset");
     endtask
 
@@ -1027,9 +1044,9 @@ package tou_tests;
       wait_reg_done(100, "read after a core reset");
       if (request_time - core_release_time > REG_PERIOD)
         board.error("register read after a core reset did not start in the first reg_clk cycle");
-      if (transfer_result != status_value(0, 0))
+      if (transfer_result != expected_status(0, 0))
         board.error($sformatf("STATUS read during initialisation returned %h, expected %h", transfer_result,
-                              status_value(0, 0)));
+                              expected_status(0, 0)));
       wait_init();
       wait_done(first[CTL], 300, "read presented in the first cycle after a core reset");
       wait_done(first[DMA], 300, "read presented in the first cycle after a core reset");
