@@ -16,7 +16,7 @@ function:
 
 # what every landing runs: function checks, unit benches, the cell list, placement and its checks,
 # the scan and reset simulations of the placed netlist, and the early sign-off checks
-ci: function unit cells-check
+ci: function unit cells-check place place-check gate-checks early
 
 # every level to the last stage built so far, then the whole sign-off
 signoff: place gate-checks

@@ -22,7 +22,7 @@ export CORNERS = slow fast
 
 # approved cells
 CELL_LISTS = build/flow/cells
-export DONT_USE_CELLS = $(shell cat $(CELL_LISTS)/dont_use.txt)
+export DONT_USE_CELLS = $(if $(wildcard $(CELL_LISTS)/dont_use.txt),$(shell cat $(CELL_LISTS)/dont_use.txt))
 export APPROVED_CELLS = $(CELL_LISTS)/approved.txt
 export DONT_USE_TCL = $(CELL_LISTS)/dont_use.tcl
 

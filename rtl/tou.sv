@@ -1,5 +1,5 @@
 module tou #(
-  parameter int TRACKER_DEPTH = 64
+  parameter int TRACKER_DEPTH = 32
 ) (
   // core clock and reset
   input  logic clk,
@@ -689,9 +689,14 @@ module tou #(
   logic [7:0] alloc_length;
   logic [5:0] alloc_block;
   logic alloc_spans;
+  logic [3:0][3:0] lookup_id;
+  logic [3:0][5:0] lookup_tail;
+  logic [3:0] lookup_busy;
   logic link_valid;
   logic [5:0] link_entry;
   logic [5:0] link_stream;
+  logic [5:0] link_tail;
+  logic link_busy;
   logic [5:0] link_block;
   logic link_spans;
   logic link_overlap;
@@ -713,8 +718,10 @@ module tou #(
   // retires and progress
   logic read_retire_valid;
   logic [5:0] read_retire_entry;
+  logic [4:0] read_retire_stream;
   logic write_retire_valid;
   logic [5:0] write_retire_entry;
+  logic [4:0] write_retire_stream;
   logic ar_issue_valid;
   logic [5:0] ar_issue_entry;
   logic ar_issue_sent;
@@ -792,9 +799,14 @@ module tou #(
     .alloc_length         (alloc_length),
     .alloc_block          (alloc_block),
     .alloc_spans          (alloc_spans),
+    .lookup_id            (lookup_id),
+    .lookup_tail          (lookup_tail),
+    .lookup_busy          (lookup_busy),
     .link_valid           (link_valid),
     .link_entry           (link_entry),
     .link_stream          (link_stream),
+    .link_tail            (link_tail),
+    .link_busy            (link_busy),
     .link_block           (link_block),
     .link_spans           (link_spans),
     .link_overlap         (link_overlap),
@@ -833,9 +845,14 @@ module tou #(
     .alloc_length          (alloc_length),
     .alloc_block           (alloc_block),
     .alloc_spans           (alloc_spans),
+    .lookup_id             (lookup_id),
+    .lookup_tail           (lookup_tail),
+    .lookup_busy           (lookup_busy),
     .link_valid            (link_valid),
     .link_entry            (link_entry),
     .link_stream           (link_stream),
+    .link_tail             (link_tail),
+    .link_busy             (link_busy),
     .link_block            (link_block),
     .link_spans            (link_spans),
     .link_overlap          (link_overlap),
@@ -861,6 +878,7 @@ module tou #(
     .reissue_request_entry (reissue_request_entry),
     .read_retire_valid     (read_retire_valid),
     .read_retire_entry     (read_retire_entry),
+    .read_retire_stream    (read_retire_stream),
     .reissue_start_valid   (reissue_start_valid),
     .reissue_start_entry   (reissue_start_entry),
     .header_fail_valid     (header_fail_valid),
@@ -869,6 +887,7 @@ module tou #(
     .wdone_entry           (wdone_entry),
     .write_retire_valid    (write_retire_valid),
     .write_retire_entry    (write_retire_entry),
+    .write_retire_stream   (write_retire_stream),
     .fence_event           (fence_event),
     .entry_valid           (entry_valid),
     .entry_write           (entry_write),
@@ -899,6 +918,7 @@ module tou #(
   logic reissue_iso;
   logic [55:0] reissue_header;
   logic reissue_accept;
+  logic reissue_sent;
   logic [6:0] order_free;
   logic [1:0] generating;
   logic [1:0] aw_waiting;
@@ -909,12 +929,14 @@ module tou #(
   tou_issue u_issue (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .fence_event          (fence_event),
     .read_queue_push      (read_queue_push),
     .read_queue_ordered   (read_queue_ordered),
     .write_queue_push     (write_queue_push),
     .write_queue_iso      (write_queue_iso),
     .write_queue_sequence (write_queue_sequence),
     .request_entry        (link_entry),
+    .request_master       (alloc_master),
     .request_id           (request_id),
     .request_header       (request_header),
     .read_queue_free      (read_queue_free),
@@ -925,7 +947,7 @@ module tou #(
     .reissue_iso          (reissue_iso),
     .reissue_header       (reissue_header),
     .reissue_accept       (reissue_accept),
-    .entry_synthetic      (entry_synthetic),
+    .reissue_sent         (reissue_sent),
     .entry_head           (entry_head),
     .ar_issue_valid       (ar_issue_valid),
     .ar_issue_entry       (ar_issue_entry),
@@ -998,29 +1020,31 @@ module tou #(
   );
 
   tou_bresp u_bresp (
-    .clk                (clk),
-    .rst_n              (core_rst_n),
-    .init_done          (init_done),
-    .mem_bid            (mem_bid),
-    .mem_bresp          (mem_bresp),
-    .mem_bvalid         (mem_bvalid),
-    .mem_bready         (mem_bready),
-    .entry_valid        (entry_valid),
-    .entry_write        (entry_write),
-    .entry_master       (entry_master),
-    .entry_id           (entry_id),
-    .entry_head         (entry_head),
-    .entry_synthetic    (entry_synthetic),
-    .entry_wdone        (entry_wdone),
-    .entry_queued       (entry_queued),
-    .entry_issued       (entry_issued),
-    .stream_head        (stream_head),
-    .write_retire_valid (write_retire_valid),
-    .write_retire_entry (write_retire_entry),
-    .b_valid            (b_valid),
-    .b_id               (b_id),
-    .b_resp             (b_resp),
-    .b_ready            (b_ready)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .init_done           (init_done),
+    .fence_event         (fence_event),
+    .mem_bid             (mem_bid),
+    .mem_bresp           (mem_bresp),
+    .mem_bvalid          (mem_bvalid),
+    .mem_bready          (mem_bready),
+    .entry_valid         (entry_valid),
+    .entry_write         (entry_write),
+    .entry_master        (entry_master),
+    .entry_id            (entry_id),
+    .entry_head          (entry_head),
+    .entry_synthetic     (entry_synthetic),
+    .entry_wdone         (entry_wdone),
+    .entry_queued        (entry_queued),
+    .entry_issued        (entry_issued),
+    .stream_head         (stream_head),
+    .write_retire_valid  (write_retire_valid),
+    .write_retire_entry  (write_retire_entry),
+    .write_retire_stream (write_retire_stream),
+    .b_valid             (b_valid),
+    .b_id                (b_id),
+    .b_resp              (b_resp),
+    .b_ready             (b_ready)
   );
 
   // reorder buffer
@@ -1140,6 +1164,7 @@ module tou #(
     .reissue_request_entry (reissue_request_entry),
     .read_retire_valid     (read_retire_valid),
     .read_retire_entry     (read_retire_entry),
+    .read_retire_stream    (read_retire_stream),
     .release_read          (release_read),
     .release_row           (release_row),
     .result_data           (rob_result_data),
@@ -1235,7 +1260,7 @@ module tou #(
   );
 
   assign inject_done = rob_inject_done || replay_inject_done;
-  assign reissue_event = reissue_accept;
+  assign reissue_event = reissue_sent;
 
   // scrubber
   tou_scrub #(

@@ -58,10 +58,17 @@ module tou_alloc #(
   output logic [5:0] alloc_block,
   output logic alloc_spans,
 
+  // stream tails looked up for every requester
+  output logic [3:0][3:0] lookup_id,
+  input  logic [3:0][5:0] lookup_tail,
+  input  logic [3:0] lookup_busy,
+
   // second stage: link, queues, header
   output logic link_valid,
   output logic [5:0] link_entry,
   output logic [5:0] link_stream,
+  output logic [5:0] link_tail,
+  output logic link_busy,
   output logic [5:0] link_block,
   output logic link_spans,
   input  logic link_overlap,
@@ -176,11 +183,87 @@ module tou_alloc #(
     .free       (general_free)
   );
 
-  assign entries_in_use = 7'(DEPTH) - iso_free - general_free;
+  // status only, so one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entries_in_use <= '0;
+    end else begin
+      entries_in_use <= 7'(DEPTH) - iso_free - general_free;
+    end
+  end
 
-  // request checks
-  logic general_read_ok;
-  logic general_write_ok;
+  // The class threshold is copied beside the allocator, so that the compare starts from a local flop.
+  logic [3:0] threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= '0;
+    end else begin
+      threshold <= iso_threshold;
+    end
+  end
+
+  // The grant is decided one cycle ahead and held in a register, which is the voters' ready. A
+  // request stays at the slice output until it is taken, so the request judged in the cycle before
+  // is the one taken, unless its requester was granted in that cycle, which is therefore left out.
+  // Entries and queue room are judged as they will be after the grant of the current cycle and the
+  // push of the second stage; retires and queue pops of the current cycle are not counted, which
+  // only delays a grant.
+  logic [3:0] grant;
+  logic granted;
+  logic granted_iso;
+  logic granted_check_error;
+  logic granted_uses_iso;
+
+  assign granted = |grant;
+  assign granted_uses_iso = granted_iso && iso_pick_valid;
+  assign take_iso = granted && granted_uses_iso;
+  assign take_general = granted && !granted_uses_iso;
+
+  logic general_left;
+  logic general_three_left;
+  logic iso_left;
+
+  assign general_left = general_free > 7'(take_general);
+  assign general_three_left = general_free >= 7'd3 + 7'(take_general);
+  assign iso_left = iso_free > 7'(take_iso);
+
+  // Queue room after the pushes of the second stage and of the granted request. The pushes of the
+  // second stage have their own flops, apart from those that fan out to the tracker.
+  logic [1:0] read_room;
+  logic [1:0] write_room;
+  logic [1:0] descriptor_room;
+  logic [1:0] drain_room;
+  logic [1:0] granted_read;
+  logic [1:0] granted_write;
+  logic [1:0] granted_descriptor;
+  logic [1:0] granted_drain;
+  logic [1:0] second_read;
+  logic [1:0] second_write_queue;
+  logic [1:0] second_descriptor;
+  logic [1:0] second_drain;
+  logic [1:0] next_read;
+  logic [1:0] next_write_queue;
+  logic [1:0] next_descriptor;
+  logic [1:0] next_drain;
+
+  for (genvar q = 0; q < 2; q++) begin : g_room
+    assign granted_read[q] = (grant[0] || grant[2]) && !granted_check_error && granted_iso == 1'(q);
+    assign granted_write[q] = grant[2*q+1] && !granted_check_error;
+    assign granted_descriptor[q] = grant[2*q+1];
+    assign granted_drain[q] = grant[2*q+1] && granted_check_error;
+    assign next_read[q] = granted_read[q] && !next_fenced;
+    assign next_write_queue[q] = granted_write[q] && !next_fenced;
+    assign next_descriptor[q] = granted_descriptor[q] && !next_fenced;
+    assign next_drain[q] = granted_drain[q] && !next_fenced;
+    assign read_room[q] = read_queue_free[q] > 3'(second_read[q]) + 3'(granted_read[q]);
+    assign write_room[q] = write_queue_free[q] > 3'(second_write_queue[q]) + 3'(granted_write[q]);
+    assign descriptor_room[q] = descriptor_free[q] > 7'(second_descriptor[q]) + 7'(granted_descriptor[q]);
+    assign drain_room[q] = drain_free[q] > 3'(second_drain[q]) + 3'(granted_drain[q]);
+  end
+
+  // request checks; a fenced request is only known as such when it is taken, so it needs room like
+  // any other
   logic [3:0] iso;
   logic [3:0] check_error;
   logic [3:0] synthetic;
@@ -188,106 +271,137 @@ module tou_alloc #(
   logic [3:0] can_allocate;
   logic [3:0] entry_available;
 
-  assign general_read_ok = general_pick_valid && general_free >= 7'd1;
-  assign general_write_ok = general_pick_valid && general_free >= 7'd3;
-
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       logic write;
       logic master;
-      logic entry_ok;
       logic queue_ok;
       logic descriptor_ok;
-      logic [2:0] queue_pending;
-      logic [6:0] descriptor_pending;
-      logic [2:0] drain_pending;
       write = r[0];
       master = r[1];
-      iso[r] = qos[r] >= iso_threshold;
+      iso[r] = qos[r] >= threshold;
       check_error[r] = len[r] > 8'd15 || size[r] > 3'd2;
       request_fenced[r] = fenced[master];
       synthetic[r] = check_error[r] || request_fenced[r];
-      entry_ok = write ? (general_write_ok || (iso[r] && iso_pick_valid))
-                       : (general_read_ok || (iso[r] && iso_pick_valid));
-      entry_available[r] = entry_ok;
+      // a write leaves two general entries for reads
+      entry_available[r] = (write ? general_three_left : general_left) || (iso[r] && iso_left);
       if (write) begin
-        queue_pending = {2'd0, second_valid && second_write && !second_synthetic && second_master == master};
-        queue_ok = synthetic[r] || write_queue_free[master] > queue_pending;
-        descriptor_pending = {6'd0, second_valid && second_write && !second_fenced && second_master == master};
+        queue_ok = check_error[r] || write_room[master];
         // a rejected write also needs room for its entry among the drains
-        drain_pending = {2'd0, second_valid && second_write && !second_fenced && second_check_error &&
-                        second_master == master};
-        descriptor_ok = request_fenced[r] ||
-                        (descriptor_free[master] > descriptor_pending &&
-                         (!check_error[r] || drain_free[master] > drain_pending));
+        descriptor_ok = descriptor_room[master] && (!check_error[r] || drain_room[master]);
       end else begin
-        queue_pending = {2'd0, second_valid && !second_write && !second_synthetic && second_iso == iso[r]};
-        queue_ok = synthetic[r] || read_queue_free[iso[r]] > queue_pending;
+        queue_ok = check_error[r] || (iso[r] ? read_room[1] : read_room[0]);
         descriptor_ok = 1'b1;
       end
-      can_allocate[r] = init_done && entry_ok && queue_ok && descriptor_ok;
+      can_allocate[r] = init_done && valid[r] && !grant[r] && entry_available[r] && queue_ok && descriptor_ok;
     end
   end
 
-  // round-robin grant over the four requesters
+  // round-robin choice over the four requesters for the next cycle
   logic [1:0] priority_pointer;
-  logic [3:0] ready;
-  logic [3:0] grant;
-  logic granted;
-  logic [1:0] winner;
+  logic [3:0] next_grant;
+  logic [1:0] next_winner;
 
   always_comb begin
-    logic [3:0] contending;
-    contending = valid & can_allocate;
-    ready = '0;
     for (int r = 0; r < 4; r++) begin
       logic blocked;
       blocked = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (2'(other - int'(priority_pointer)) < 2'(r - int'(priority_pointer))) begin
-          blocked = blocked | contending[other];
+          blocked = blocked | can_allocate[other];
         end
       end
-      ready[r] = can_allocate[r] && !blocked;
+      next_grant[r] = can_allocate[r] && !blocked;
     end
-    grant = valid & ready;
-    granted = |grant;
-    winner = '0;
-    for (int r = 0; r < 4; r++) begin
-      if (grant[r]) begin
-        winner = 2'(r);
-      end
-    end
+    next_winner = {next_grant[2] | next_grant[3], next_grant[1] | next_grant[3]};
   end
-
-  assign ar_ready = {ready[2], ready[0]};
-  assign aw_ready = {ready[3], ready[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      priority_pointer <= '0;
-    end else if (granted) begin
-      priority_pointer <= winner + 2'd1;
+      grant               <= '0;
+      granted_iso         <= 1'b0;
+      granted_check_error <= 1'b0;
+      priority_pointer    <= '0;
+    end else begin
+      grant               <= next_grant;
+      granted_iso         <= |(next_grant & iso);
+      granted_check_error <= |(next_grant & check_error);
+      if (|next_grant) begin
+        priority_pointer <= next_winner + 2'd1;
+      end
     end
   end
 
-  // entry and tracker fields
-  logic use_iso_entry;
-  logic [6:0] blocks;
+  // The voters' slices accept nothing until they have seen ready once, which a pulse at the end of
+  // store initialisation gives while they are still empty.
+  logic started;
+  logic wake;
 
-  assign use_iso_entry = iso[winner] && iso_pick_valid;
-  assign blocks = tou_pkg::burst_blocks(addr[winner][11:0], len[winner][3:0], size[winner][1:0], burst[winner]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= init_done;
+    end
+  end
 
+  assign wake = init_done && !started;
+  assign ar_ready = {grant[2] || wake, grant[0] || wake};
+  assign aw_ready = {grant[3] || wake, grant[1] || wake};
+
+  // stream tails, and a link of the same stream in the second stage that the table does not show yet
+  logic [3:0] same_stream;
+
+  for (genvar r = 0; r < 4; r++) begin : g_lookup
+    assign lookup_id[r] = id[r];
+    assign same_stream[r] = second_valid && second_write == 1'(r % 2) && second_master == 1'(r / 2) &&
+                            request_id == id[r];
+  end
+
+  // The granted request is selected by AND-OR with the one-hot grant, and the second stage loads
+  // every cycle.
   logic [5:0] grant_entry;
+  logic [55:0] next_header;
+  logic [3:0] next_id;
+  logic [7:0] next_len;
+  logic [2:0] next_size;
+  logic [1:0] next_burst;
+  logic [5:0] next_tail;
+  logic next_busy;
+  logic next_write;
+  logic next_master;
+  logic next_fenced;
+  logic next_device;
+  logic [6:0] next_blocks;
 
-  assign grant_entry = use_iso_entry ? iso_pick : general_pick;
-
-  assign take_iso = granted && use_iso_entry;
-  assign take_general = granted && !use_iso_entry;
+  always_comb begin
+    next_header = '0;
+    next_id = '0;
+    next_len = '0;
+    next_size = '0;
+    next_burst = '0;
+    next_tail = '0;
+    next_busy = 1'b0;
+    next_fenced = 1'b0;
+    next_device = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      next_header |= {56{grant[r]}} & {qos[r], prot[r], cache[r], burst[r], size[r], len[r], addr[r]};
+      next_id |= {4{grant[r]}} & id[r];
+      next_len |= {8{grant[r]}} & len[r];
+      next_size |= {3{grant[r]}} & size[r];
+      next_burst |= {2{grant[r]}} & burst[r];
+      next_tail |= {6{grant[r]}} & (same_stream[r] ? second_entry : lookup_tail[r]);
+      next_busy |= grant[r] && (same_stream[r] || lookup_busy[r]);
+      next_fenced |= grant[r] && request_fenced[r];
+      next_device |= grant[r] && !cache[r][1];
+    end
+    next_write = grant[1] || grant[3];
+    next_master = grant[2] || grant[3];
+    next_blocks = tou_pkg::burst_blocks(next_header[11:0], next_len[3:0], next_size[1:0], next_burst);
+    grant_entry = granted_uses_iso ? iso_pick : general_pick;
+  end
 
   // second stage
-  logic [6:0] write_sequence;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_valid       <= 1'b0;
@@ -304,32 +418,48 @@ module tou_alloc #(
       request_header     <= '0;
       link_block         <= '0;
       link_spans         <= 1'b0;
-      write_sequence     <= '0;
+      link_tail          <= '0;
+      link_busy          <= 1'b0;
+      second_read        <= '0;
+      second_write_queue <= '0;
+      second_descriptor  <= '0;
+      second_drain       <= '0;
     end else begin
-      second_valid <= granted;
-      if (granted) begin
-        second_write       <= winner[0];
-        second_master      <= winner[1];
-        second_synthetic   <= synthetic[winner];
-        second_fenced      <= request_fenced[winner];
-        second_check_error <= check_error[winner];
-        second_iso         <= iso[winner];
-        second_device      <= !cache[winner][1];
-        second_entry       <= grant_entry;
-        second_addr        <= addr[winner];
-        request_id         <= id[winner];
-        request_header     <= {qos[winner], prot[winner], cache[winner], burst[winner], size[winner], len[winner],
-                               addr[winner]};
-        link_block         <= blocks[6:1];
-        link_spans         <= blocks[0];
-      end
-      if (granted && winner[0] && !synthetic[winner]) begin
-        write_sequence <= write_sequence + 7'd1;
-      end
+      second_valid       <= granted;
+      second_write       <= next_write;
+      second_master      <= next_master;
+      second_synthetic   <= granted_check_error || next_fenced;
+      second_fenced      <= next_fenced;
+      second_check_error <= granted_check_error;
+      second_iso         <= granted_iso;
+      second_device      <= next_device;
+      second_entry       <= grant_entry;
+      second_addr        <= next_header[31:0];
+      request_id         <= next_id;
+      request_header     <= next_header;
+      link_block         <= next_blocks[6:1];
+      link_spans         <= next_blocks[0];
+      link_tail          <= next_tail;
+      link_busy          <= next_busy;
+      second_read        <= next_read;
+      second_write_queue <= next_write_queue;
+      second_descriptor  <= next_descriptor;
+      second_drain       <= next_drain;
     end
   end
 
-  assign write_queue_sequence = write_sequence - 7'd1;
+  // sequence numbers of the writes that are issued, counted as they enter their queue
+  logic [6:0] write_sequence;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_sequence <= '0;
+    end else if (second_valid && second_write && !second_synthetic) begin
+      write_sequence <= write_sequence + 7'd1;
+    end
+  end
+
+  assign write_queue_sequence = write_sequence;
 
   // the tracker entry is written from the second stage
   assign alloc_valid = second_valid;
@@ -361,10 +491,19 @@ module tou_alloc #(
   assign descriptor_drain = second_check_error;
 
   // An isochronous read that has an entry but is still on its way to its queue holds back general
-  // reads, so that the queue depth does not change the issue order of the classes.
-  assign iso_read_coming = (second_valid && !second_write && second_iso && !second_synthetic) ||
-                           (init_done && ar_valid[0] && iso[0] && !synthetic[0] && entry_available[0]) ||
-                           (init_done && ar_valid[1] && iso[2] && !synthetic[2] && entry_available[2]);
+  // reads, so that the queue depth does not change the issue order of the classes. The hold is
+  // registered and so starts one cycle after the read reaches the allocator, which is no later
+  // than the read could reach its queue, because the grant is decided a cycle ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iso_read_coming <= 1'b0;
+    end else begin
+      iso_read_coming <= (second_valid && !second_write && second_iso && !second_synthetic) ||
+                         (granted && !next_write && granted_iso && !granted_check_error && !next_fenced) ||
+                         (init_done && ar_valid[0] && iso[0] && !synthetic[0] && entry_available[0]) ||
+                         (init_done && ar_valid[1] && iso[2] && !synthetic[2] && entry_available[2]);
+    end
+  end
 
   // protocol errors are logged with the request address
   assign protocol_error = second_valid && second_check_error;

@@ -2,6 +2,7 @@ module tou_bresp (
   input  logic clk,
   input  logic rst_n,
   input  logic init_done,
+  input  logic [1:0] fence_event,
 
   // downstream B
   input  logic [5:0] mem_bid,
@@ -22,6 +23,7 @@ module tou_bresp (
   input  logic [63:0][5:0] stream_head,
   output logic write_retire_valid,
   output logic [5:0] write_retire_entry,
+  output logic [4:0] write_retire_stream,
 
   // upstream B, index 0 control, 1 DMA
   output logic [1:0] b_valid,
@@ -30,46 +32,77 @@ module tou_bresp (
   input  logic [1:0] b_ready
 );
 
-  // Bit 5 of the downstream ID is always zero for writes.
-  // downstream responses wait here until their stream's head write can take them
-  logic response_valid;
-  logic [6:0] response_head;
+  // Downstream responses wait in two slots until their stream's head write can take them. Bit 5
+  // of the downstream ID is always zero for writes.
+  logic [1:0] slot_valid;
+  logic [1:0][6:0] slot_data;
+  logic read_slot;
+  logic write_slot;
+  logic response_push;
   logic response_pop;
-  logic [1:0] response_free;
 
-  assign mem_bready = init_done && response_free != '0;
+  assign mem_bready = init_done && !(slot_valid[0] && slot_valid[1]);
+  assign response_push = mem_bvalid && mem_bready;
 
-  tou_queue #(
-    .WIDTH (7),
-    .DEPTH (2)
-  ) u_responses (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (mem_bvalid && mem_bready),
-    .push_data  ({mem_bid[4:0], mem_bresp}),
-    .pop        (response_pop),
-    .flush      (1'b0),
-    .head_valid (response_valid),
-    .head_data  (response_head),
-    .free       (response_free)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_data  <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+    end else begin
+      if (response_push) begin
+        slot_valid[write_slot] <= 1'b1;
+        slot_data[write_slot]  <= {mem_bid[4:0], mem_bresp};
+        write_slot             <= !write_slot;
+      end
+      if (response_pop) begin
+        slot_valid[read_slot] <= 1'b0;
+        read_slot             <= !read_slot;
+      end
+    end
+  end
 
-  // B of a write that was issued: the stream's head entry
-  logic [5:0] stream;
-  logic [5:0] match_entry;
-  logic response_master;
-  logic match;
-
-  assign stream = {1'b1, response_head[6:2]};
-  assign match_entry = stream_head[stream];
-  assign response_master = response_head[6];
-  // The retire reaches the tracker one cycle later, so the entry retiring now is left out.
+  // The stream head of each waiting response and that entry's state are registered and used in
+  // the next cycle. An entry answered in the last two cycles still looks ready in them, because
+  // its retire reaches the tracker one cycle after the answer, so it is left out.
   logic retiring;
   logic [5:0] retiring_entry;
+  logic retired;
+  logic [5:0] retired_entry;
+  logic [1:0] match_ready;
+  logic [1:0][5:0] match_entry;
+  logic [1:0] match_synthetic;
 
-  assign match = response_valid && entry_valid[match_entry] && entry_write[match_entry] &&
-                 entry_head[match_entry] && entry_issued[match_entry] && !entry_queued[match_entry] &&
-                 !(retiring && retiring_entry == match_entry);
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [5:0] head_entry;
+    logic head_ready;
+
+    assign head_entry = stream_head[{1'b1, slot_data[slot][6:2]}];
+    assign head_ready = entry_valid[head_entry] && entry_write[head_entry] && entry_head[head_entry] &&
+                        entry_issued[head_entry] && !entry_queued[head_entry];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        match_ready[slot]     <= 1'b0;
+        match_entry[slot]     <= '0;
+        match_synthetic[slot] <= 1'b0;
+      end else begin
+        match_ready[slot]     <= slot_valid[slot] && !(response_pop && read_slot == 1'(slot)) && head_ready;
+        match_entry[slot]     <= head_entry;
+        match_synthetic[slot] <= entry_synthetic[head_entry] || fence_event[slot_data[slot][6]];
+      end
+    end
+  end
+
+  logic [5:0] head_match_entry;
+  logic head_match;
+  logic response_master;
+
+  assign head_match_entry = match_entry[read_slot];
+  assign response_master = slot_data[read_slot][6];
+  assign head_match = match_ready[read_slot] && !(retiring && retiring_entry == head_match_entry) &&
+                      !(retired && retired_entry == head_match_entry);
 
   // B made here for writes never issued (rejected or fenced)
   logic [63:0] made_ready;
@@ -77,6 +110,10 @@ module tou_bresp (
   logic [5:0] pick;
   logic next_pick_valid;
   logic [5:0] next_pick;
+  logic chosen_valid;
+  logic [5:0] chosen;
+  logic chosen_master;
+  logic [3:0] chosen_id;
 
   always_comb begin
     made_ready = entry_valid & entry_write & entry_head & entry_synthetic & entry_wdone & ~entry_queued &
@@ -86,8 +123,11 @@ module tou_bresp (
     end
   end
 
-  // the staged pick returns the choice over the vector of the previous cycle
+  // The staged pick returns the choice over the vector of the previous cycle, and the chosen
+  // entry's state is registered once more before it is answered. Entries in both registers are
+  // left out of the vector.
   logic [63:0] pick_select;
+  logic [63:0] chosen_select;
   logic [63:0] pickable;
 
   tou_decode u_pick_decode (
@@ -96,7 +136,13 @@ module tou_bresp (
     .select (pick_select)
   );
 
-  assign pickable = made_ready & ~pick_select;
+  tou_decode u_chosen_decode (
+    .enable (chosen_valid),
+    .index  (chosen),
+    .select (chosen_select)
+  );
+
+  assign pickable = made_ready & ~pick_select & ~chosen_select;
 
   tou_pick_staged #(
     .WIDTH (64)
@@ -108,13 +154,27 @@ module tou_bresp (
     .index   (next_pick)
   );
 
+  logic take_match;
+  logic take_pick;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick       <= '0;
+      pick_valid    <= 1'b0;
+      pick          <= '0;
+      chosen_valid  <= 1'b0;
+      chosen        <= '0;
+      chosen_master <= 1'b0;
+      chosen_id     <= '0;
     end else begin
       pick_valid <= next_pick_valid;
       pick       <= next_pick;
+      // the pick may repeat the entry being answered, whose retire is not seen yet
+      if (!chosen_valid || take_pick) begin
+        chosen_valid  <= pick_valid && made_ready[pick] && !(chosen_valid && pick == chosen);
+        chosen        <= pick;
+        chosen_master <= entry_master[pick];
+        chosen_id     <= entry_id[pick];
+      end
     end
   end
 
@@ -122,13 +182,9 @@ module tou_bresp (
   logic [1:0][1:0] queue_free;
   logic [1:0] push;
   logic [5:0] push_data;
-  logic take_match;
-  logic take_pick;
-  logic pick_master;
 
-  assign pick_master = entry_master[pick];
-  assign take_match = match && queue_free[response_master] != '0;
-  assign take_pick = !take_match && pick_valid && made_ready[pick] && queue_free[pick_master] != '0;
+  assign take_match = head_match && queue_free[response_master] != '0;
+  assign take_pick = !take_match && chosen_valid && queue_free[chosen_master] != '0;
   assign response_pop = take_match;
 
   always_comb begin
@@ -136,20 +192,26 @@ module tou_bresp (
     push_data = '0;
     if (take_match) begin
       push[response_master] = 1'b1;
-      push_data = {response_head[5:2], entry_synthetic[match_entry] ? tou_pkg::RESP_SLVERR : response_head[1:0]};
+      push_data = {slot_data[read_slot][5:2], match_synthetic[read_slot] ? tou_pkg::RESP_SLVERR : slot_data[read_slot][1:0]};
     end else if (take_pick) begin
-      push[pick_master] = 1'b1;
-      push_data = {entry_id[pick], tou_pkg::RESP_SLVERR};
+      push[chosen_master] = 1'b1;
+      push_data = {chosen_id, tou_pkg::RESP_SLVERR};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      retiring       <= 1'b0;
-      retiring_entry <= '0;
+      retiring            <= 1'b0;
+      retiring_entry      <= '0;
+      write_retire_stream <= '0;
+      retired             <= 1'b0;
+      retired_entry       <= '0;
     end else begin
-      retiring       <= take_match || take_pick;
-      retiring_entry <= take_match ? match_entry : pick;
+      retiring            <= take_match || take_pick;
+      retiring_entry      <= take_match ? head_match_entry : chosen;
+      write_retire_stream <= take_match ? slot_data[read_slot][6:2] : {chosen_master, chosen_id};
+      retired             <= retiring;
+      retired_entry       <= retiring_entry;
     end
   end
 

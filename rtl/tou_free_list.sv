@@ -24,11 +24,12 @@ module tou_free_list #(
     return pointer == POINTER_BITS'(COUNT - 1) ? '0 : POINTER_BITS'(pointer + 1'b1);
   endfunction
 
-  // the count with the returned entries is ready before the late take selects it
+  // the count and its flag are formed for both outcomes of the take, which only selects among them
   logic [6:0] returned;
+  logic [6:0] returned_less_one;
 
   assign returned = free + 7'(give[0]) + 7'(give[1]);
-  assign head_valid = free != '0;
+  assign returned_less_one = returned - 7'd1;
   assign head = ring[read_pointer];
   assign second_pointer = give[0] ? next(write_pointer) : write_pointer;
 
@@ -37,6 +38,7 @@ module tou_free_list #(
       read_pointer  <= '0;
       write_pointer <= '0;
       free          <= 7'(COUNT);
+      head_valid    <= COUNT > 0;
     end else begin
       if (take && head_valid) begin
         read_pointer <= next(read_pointer);
@@ -46,7 +48,13 @@ module tou_free_list #(
       end else if (give[0] || give[1]) begin
         write_pointer <= next(write_pointer);
       end
-      free <= take && head_valid ? returned - 7'd1 : returned;
+      if (take && head_valid) begin
+        free       <= returned_less_one;
+        head_valid <= returned > 7'd1;
+      end else begin
+        free       <= returned;
+        head_valid <= returned != 7'd0;
+      end
     end
   end
 

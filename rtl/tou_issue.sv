@@ -3,6 +3,7 @@ module tou_issue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic [1:0] fence_event,
 
   // new requests from allocation, read queues by class (1 isochronous)
   input  logic [1:0] read_queue_push,
@@ -11,6 +12,7 @@ module tou_issue #(
   input  logic write_queue_iso,
   input  logic [6:0] write_queue_sequence,
   input  logic [5:0] request_entry,
+  input  logic request_master,
   input  logic [3:0] request_id,
   input  logic [55:0] request_header,
   output logic [1:0][2:0] read_queue_free,
@@ -23,9 +25,9 @@ module tou_issue #(
   input  logic reissue_iso,
   input  logic [55:0] reissue_header,
   output logic reissue_accept,
+  output logic reissue_sent,
 
   // tracker
-  input  logic [63:0] entry_synthetic,
   input  logic [63:0] entry_head,
   output logic ar_issue_valid,
   output logic [5:0] ar_issue_entry,
@@ -67,82 +69,196 @@ module tou_issue #(
   input  logic mem_awready
 );
 
-  // read queues: entry, ordered, header
-  localparam int READ_WIDTH = 6 + 1 + 56;
-  // write queues: entry, id, isochronous, sequence, header
-  localparam int WRITE_WIDTH = 6 + 4 + 1 + 7 + 56;
+  // The issue queues are short FIFOs whose slots carry their own state, so that the heads are
+  // judged from flops. A slot is marked when its master is fenced, which is the only way a queued
+  // entry becomes synthetic, and a read slot keeps a copy of its entry's head bit, one cycle old.
+  // The copy only delays an ordered read, because a queued entry never loses the head.
+  localparam int POINTER_BITS = tou_pkg::index_bits(QUEUE_DEPTH);
+  localparam int FREE_BITS = tou_pkg::index_bits(QUEUE_DEPTH + 1);
+
+  function automatic logic [POINTER_BITS-1:0] next(logic [POINTER_BITS-1:0] pointer);
+    return pointer == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : POINTER_BITS'(pointer + 1'b1);
+  endfunction
 
   logic [1:0] read_pop;
   logic [1:0] read_valid;
-  logic [1:0][READ_WIDTH-1:0] read_head;
+  logic [1:0] read_fenced;
+  logic [1:0] read_is_head;
   logic [1:0][5:0] read_entry;
   logic [1:0] read_ordered;
   logic [1:0][55:0] read_header;
   logic [1:0] write_pop;
   logic [1:0] write_valid;
-  logic [1:0][WRITE_WIDTH-1:0] write_head;
-  logic [1:0][2:0] iso_count;
+  logic [1:0] write_fenced;
   logic [1:0][5:0] write_entry;
   logic [1:0][3:0] write_id;
   logic [1:0][6:0] write_sequence;
   logic [1:0][55:0] write_header;
   logic [1:0] holds_iso;
 
-  localparam int FREE_BITS = tou_pkg::index_bits(QUEUE_DEPTH + 1);
+  // read queues by class
+  for (genvar q = 0; q < 2; q++) begin : g_read_queue
+    logic [QUEUE_DEPTH-1:0] slot_valid;
+    logic [QUEUE_DEPTH-1:0] slot_fenced;
+    logic [QUEUE_DEPTH-1:0] slot_is_head;
+    logic [QUEUE_DEPTH-1:0] slot_master;
+    logic [QUEUE_DEPTH-1:0] slot_ordered;
+    logic [QUEUE_DEPTH-1:0][5:0] slot_entry;
+    logic [QUEUE_DEPTH-1:0][55:0] slot_header;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [FREE_BITS-1:0] used;
+    logic popped;
 
-  for (genvar q = 0; q < 2; q++) begin : g_queue
-    logic [FREE_BITS-1:0] read_free;
-    logic [FREE_BITS-1:0] write_free;
+    assign popped = read_pop[q] && read_valid[q];
 
-    tou_queue #(
-      .WIDTH (READ_WIDTH),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_read_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (read_queue_push[q]),
-      .push_data  ({request_entry, read_queue_ordered, request_header}),
-      .pop        (read_pop[q]),
-      .flush      (1'b0),
-      .head_valid (read_valid[q]),
-      .head_data  (read_head[q]),
-      .free       (read_free)
-    );
-
-    tou_queue #(
-      .WIDTH (WRITE_WIDTH),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_write_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (write_queue_push[q]),
-      .push_data  ({request_entry, request_id, write_queue_iso, write_queue_sequence, request_header}),
-      .pop        (write_pop[q]),
-      .flush      (1'b0),
-      .head_valid (write_valid[q]),
-      .head_data  (write_head[q]),
-      .free       (write_free)
-    );
-
-    assign read_queue_free[q] = 3'(read_free);
-    assign write_queue_free[q] = 3'(write_free);
-    assign {read_entry[q], read_ordered[q], read_header[q]} = read_head[q];
-    assign write_entry[q] = write_head[q][WRITE_WIDTH-1 -: 6];
-    assign write_id[q] = write_head[q][WRITE_WIDTH-7 -: 4];
-    assign write_sequence[q] = write_head[q][62:56];
-    assign write_header[q] = write_head[q][55:0];
-
-    // isochronous writes waiting in the queue
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        iso_count[q] <= '0;
+        read_pointer  <= '0;
+        write_pointer <= '0;
       end else begin
-        iso_count[q] <= iso_count[q] + 3'(write_queue_push[q] && write_queue_iso) -
-                        3'(write_pop[q] && write_valid[q] && write_head[q][63]);
+        if (popped) begin
+          read_pointer <= next(read_pointer);
+        end
+        if (read_queue_push[q]) begin
+          write_pointer <= next(write_pointer);
+        end
       end
     end
 
-    assign holds_iso[q] = iso_count[q] != '0;
+    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+      logic write;
+      logic read;
+
+      assign write = read_queue_push[q] && write_pointer == POINTER_BITS'(slot);
+      assign read = popped && read_pointer == POINTER_BITS'(slot);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_valid[slot]   <= 1'b0;
+          slot_fenced[slot]  <= 1'b0;
+          slot_is_head[slot] <= 1'b0;
+          slot_master[slot]  <= 1'b0;
+          slot_ordered[slot] <= 1'b0;
+          slot_entry[slot]   <= '0;
+          slot_header[slot]  <= '0;
+        end else if (write) begin
+          slot_valid[slot]   <= 1'b1;
+          slot_fenced[slot]  <= fence_event[request_master];
+          slot_is_head[slot] <= 1'b0;
+          slot_master[slot]  <= request_master;
+          slot_ordered[slot] <= read_queue_ordered;
+          slot_entry[slot]   <= request_entry;
+          slot_header[slot]  <= request_header;
+        end else begin
+          if (read) begin
+            slot_valid[slot] <= 1'b0;
+          end
+          if (fence_event[slot_master[slot]]) begin
+            slot_fenced[slot] <= 1'b1;
+          end
+          slot_is_head[slot] <= entry_head[slot_entry[slot]];
+        end
+      end
+    end
+
+    // the fill level is counted from the slot flags, so that a pop moves only the pointer and a flag
+    always_comb begin
+      used = '0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        used += FREE_BITS'(slot_valid[slot]);
+      end
+    end
+
+    assign read_queue_free[q] = 3'(FREE_BITS'(QUEUE_DEPTH) - used);
+    assign read_valid[q] = slot_valid[read_pointer];
+    assign read_fenced[q] = slot_fenced[read_pointer];
+    assign read_is_head[q] = slot_is_head[read_pointer];
+    assign read_entry[q] = slot_entry[read_pointer];
+    assign read_ordered[q] = slot_ordered[read_pointer];
+    assign read_header[q] = slot_header[read_pointer];
+  end
+
+  // write queues by master
+  for (genvar q = 0; q < 2; q++) begin : g_write_queue
+    logic [QUEUE_DEPTH-1:0] slot_valid;
+    logic [QUEUE_DEPTH-1:0] slot_fenced;
+    logic [QUEUE_DEPTH-1:0] slot_iso;
+    logic [QUEUE_DEPTH-1:0][5:0] slot_entry;
+    logic [QUEUE_DEPTH-1:0][3:0] slot_id;
+    logic [QUEUE_DEPTH-1:0][6:0] slot_sequence;
+    logic [QUEUE_DEPTH-1:0][55:0] slot_header;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [FREE_BITS-1:0] used;
+    logic popped;
+
+    assign popped = write_pop[q] && write_valid[q];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pointer  <= '0;
+        write_pointer <= '0;
+      end else begin
+        if (popped) begin
+          read_pointer <= next(read_pointer);
+        end
+        if (write_queue_push[q]) begin
+          write_pointer <= next(write_pointer);
+        end
+      end
+    end
+
+    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+      logic write;
+      logic read;
+
+      assign write = write_queue_push[q] && write_pointer == POINTER_BITS'(slot);
+      assign read = popped && read_pointer == POINTER_BITS'(slot);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_valid[slot]    <= 1'b0;
+          slot_fenced[slot]   <= 1'b0;
+          slot_iso[slot]      <= 1'b0;
+          slot_entry[slot]    <= '0;
+          slot_id[slot]       <= '0;
+          slot_sequence[slot] <= '0;
+          slot_header[slot]   <= '0;
+        end else if (write) begin
+          slot_valid[slot]    <= 1'b1;
+          slot_fenced[slot]   <= fence_event[q];
+          slot_iso[slot]      <= write_queue_iso;
+          slot_entry[slot]    <= request_entry;
+          slot_id[slot]       <= request_id;
+          slot_sequence[slot] <= write_queue_sequence;
+          slot_header[slot]   <= request_header;
+        end else begin
+          if (read) begin
+            slot_valid[slot] <= 1'b0;
+          end
+          if (fence_event[q]) begin
+            slot_fenced[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      used = '0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        used += FREE_BITS'(slot_valid[slot]);
+      end
+    end
+
+    assign write_queue_free[q] = 3'(FREE_BITS'(QUEUE_DEPTH) - used);
+    assign write_valid[q] = slot_valid[read_pointer];
+    assign write_fenced[q] = slot_fenced[read_pointer];
+    assign write_entry[q] = slot_entry[read_pointer];
+    assign write_id[q] = slot_id[read_pointer];
+    assign write_sequence[q] = slot_sequence[read_pointer];
+    assign write_header[q] = slot_header[read_pointer];
+    assign holds_iso[q] = |(slot_valid & slot_iso);
   end
 
   // read selection: isochronous before general, reissues before new reads of their class
@@ -150,9 +266,8 @@ module tou_issue #(
   logic [1:0] read_go;
 
   for (genvar q = 0; q < 2; q++) begin : g_read_check
-    assign read_skip[q] = read_valid[q] && entry_synthetic[read_entry[q]];
-    assign read_go[q] = read_valid[q] && !entry_synthetic[read_entry[q]] &&
-                        (!read_ordered[q] || entry_head[read_entry[q]]);
+    assign read_skip[q] = read_valid[q] && read_fenced[q];
+    assign read_go[q] = read_valid[q] && !read_fenced[q] && (!read_ordered[q] || read_is_head[q]);
   end
 
   // The choice is made without the downstream ready, which only gates the load at the end, so a
@@ -233,11 +348,11 @@ module tou_issue #(
   // the AW in the register still takes an order slot at its handshake
   logic order_space;
 
-  assign order_space = order_free > {6'd0, mem_awvalid};
+  assign order_space = order_free > 7'(mem_awvalid) + 7'(order_push);
 
   for (genvar q = 0; q < 2; q++) begin : g_write_check
-    assign write_skip[q] = write_valid[q] && entry_synthetic[write_entry[q]];
-    assign write_go[q] = write_valid[q] && !entry_synthetic[write_entry[q]];
+    assign write_skip[q] = write_valid[q] && write_fenced[q];
+    assign write_go[q] = write_valid[q] && !write_fenced[q];
   end
 
   logic [6:0] age;
@@ -270,13 +385,32 @@ module tou_issue #(
     end
   end
 
-  assign aw_waiting[0] = mem_awvalid && !issued_master;
-  assign aw_waiting[1] = mem_awvalid && issued_master;
+  // the AW handshake reaches the W path one cycle later, and the AW counts as waiting until then
+  assign aw_waiting[0] = (mem_awvalid && !issued_master) || (order_push && !order_master);
+  assign aw_waiting[1] = (mem_awvalid && issued_master) || (order_push && order_master);
 
-  // W follows the AW downstream only after the AW handshake
-  assign order_push = mem_awvalid && mem_awready;
-  assign order_master = issued_master;
-  assign order_length = mem_awlen[3:0];
+  // W follows the AW downstream only after the AW handshake, which is registered here so that
+  // mem_awready drives no enable in the W order queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_push   <= 1'b0;
+      order_master <= 1'b0;
+      order_length <= '0;
+    end else begin
+      order_push   <= mem_awvalid && mem_awready;
+      order_master <= issued_master;
+      order_length <= mem_awlen[3:0];
+    end
+  end
+
+  // reissues counted for the registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reissue_sent <= 1'b0;
+    end else begin
+      reissue_sent <= reissue_accept;
+    end
+  end
 
   assign mem_awlock = 1'b0;
 

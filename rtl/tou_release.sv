@@ -1,5 +1,5 @@
 module tou_release #(
-  parameter int OUTPUT_DEPTH = 6
+  parameter int OUTPUT_DEPTH = 7
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -41,6 +41,7 @@ module tou_release #(
   output logic [5:0] reissue_request_entry,
   output logic read_retire_valid,
   output logic [5:0] read_retire_entry,
+  output logic [4:0] read_retire_stream,
 
   // reorder buffer read and decoded result
   output logic release_read,
@@ -72,7 +73,8 @@ module tou_release #(
   localparam int CREDIT_BITS = tou_pkg::index_bits(OUTPUT_DEPTH + 1);
 
   // A beat is launched only when its master's output queue has room for it and for every beat
-  // of that master still in the pipe.
+  // of that master still in the pipe. The check is registered and looks one launch ahead, which
+  // costs the queue one slot.
   logic [1:0][CREDIT_BITS-1:0] queue_free;
   logic [1:0][2:0] in_flight;
   logic [1:0] credit_ok;
@@ -103,8 +105,22 @@ module tou_release #(
   logic [1:0] s4_reissues;
   logic [1:0] s4_resp;
   logic s4_fenced;
+  logic s5_valid;
+  logic [5:0] s5_entry;
+  logic [3:0] s5_beat;
+  logic s5_master;
+  logic [3:0] s5_id;
+  logic s5_last;
+  logic s5_synthetic;
+  logic s5_retry;
+  logic [1:0] s5_resp;
+  logic [31:0] s5_data;
+  logic s5_poison;
+  logic s5_single;
+  logic s5_double;
   logic s2_killed;
   logic s3_killed;
+  logic s4_killed;
 
   // candidate and standby
   logic cand_valid;
@@ -129,7 +145,7 @@ module tou_release #(
   logic pick_valid;
   logic [5:0] pick_entry;
 
-  // cancel from the decode stage
+  // cancel from the stage after decode
   logic cancel;
   logic [4:0] cancel_stream;
 
@@ -403,8 +419,9 @@ module tou_release #(
   end
 
   // The staged pick returns the choice over the vector of the previous cycle. Entries held now,
-  // and beats still in the address and read stages, are left out of the vector.
+  // and beats still in the address, read and decode stages, are left out of the vector.
   logic [63:0] read_select;
+  logic [63:0] decode_select;
   logic [63:0] pickable;
 
   tou_decode u_read_decode (
@@ -413,7 +430,14 @@ module tou_release #(
     .select (read_select)
   );
 
-  assign pickable = eligible & ~cand_select & ~standby_select & ~pick_select & ~address_select & ~read_select;
+  tou_decode u_decode_decode (
+    .enable (s4_valid),
+    .index  (s4_entry),
+    .select (decode_select)
+  );
+
+  assign pickable = eligible & ~cand_select & ~standby_select & ~pick_select & ~address_select & ~read_select &
+                    ~decode_select;
 
   logic [63:0] above_pointer;
   logic above_valid;
@@ -469,9 +493,10 @@ module tou_release #(
     end
   end
 
-  // pipe: address, read, decode, output
+  // pipe: address, read, decode, result
   assign s2_killed = cancel && cancel_stream == {s2_master, s2_id};
   assign s3_killed = cancel && cancel_stream == {s3_master, s3_id};
+  assign s4_killed = cancel && cancel_stream == {s4_master, s4_id};
 
   // the tracker counts a launched beat one cycle later, from the address stage
   assign launch_valid = s2_valid && !s2_killed;
@@ -535,84 +560,100 @@ module tou_release #(
     end
   end
 
-  // decode stage decision
-  logic s4_read;
-  logic s4_failed;
-  logic s4_final;
+  // The decoded beat is registered before the release decision, so that the syndrome never
+  // reaches the rewind and the tracker in the cycle it is formed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_valid     <= 1'b0;
+      s5_entry     <= '0;
+      s5_beat      <= '0;
+      s5_master    <= 1'b0;
+      s5_id        <= '0;
+      s5_last      <= 1'b0;
+      s5_synthetic <= 1'b0;
+      s5_retry     <= 1'b0;
+      s5_resp      <= '0;
+      s5_data      <= '0;
+      s5_poison    <= 1'b0;
+      s5_single    <= 1'b0;
+      s5_double    <= 1'b0;
+    end else begin
+      s5_valid     <= s4_valid && !s4_killed;
+      s5_entry     <= s4_entry;
+      s5_beat      <= s4_beat;
+      s5_master    <= s4_master;
+      s5_id        <= s4_id;
+      s5_last      <= s4_last;
+      s5_synthetic <= s4_synthetic;
+      // Device reads, beats past two reissues and fenced entries take SLVERR at once
+      s5_retry     <= !s4_synthetic && !s4_device && s4_reissues != 2'd2 && !s4_fenced && !fence_event[s4_master];
+      s5_resp      <= s4_resp;
+      s5_data      <= result_data;
+      s5_poison    <= result_poison;
+      s5_single    <= result_single;
+      s5_double    <= result_double;
+    end
+  end
+
+  // release decision
+  logic s5_read;
+  logic s5_failed;
   logic commit;
   logic [31:0] commit_data;
   logic [1:0] commit_resp;
 
-  assign s4_read = s4_valid && !s4_synthetic;
-  assign s4_failed = s4_read && result_double;
-  // Device reads, beats past two reissues and fenced entries take SLVERR at once
-  assign s4_final = s4_device || s4_reissues == 2'd2 || s4_fenced;
-  assign cancel = s4_failed && !s4_final;
-  assign cancel_stream = {s4_master, s4_id};
-  assign commit = s4_valid && !cancel;
+  assign s5_read = s5_valid && !s5_synthetic;
+  assign s5_failed = s5_read && s5_double;
+  assign cancel = s5_valid && s5_retry && s5_double;
+  assign cancel_stream = {s5_master, s5_id};
+  assign commit = s5_valid && !cancel;
 
   always_comb begin
-    if (s4_synthetic || s4_failed) begin
+    if (s5_synthetic || s5_failed) begin
       commit_data = '0;
       commit_resp = tou_pkg::RESP_SLVERR;
     end else begin
-      commit_data = result_data;
-      commit_resp = result_poison ? s4_resp : tou_pkg::RESP_OKAY;
+      commit_data = s5_data;
+      commit_resp = s5_poison ? s5_resp : tou_pkg::RESP_OKAY;
     end
   end
 
-  assign rob_corrected = s4_read && result_single;
-  assign rob_uncorrectable = s4_failed;
+  assign rob_corrected = s5_read && s5_single;
+  assign rob_uncorrectable = s5_failed;
 
   assign rewind_valid = cancel;
-  assign rewind_entry = s4_entry;
-  assign rewind_beat = s4_beat;
+  assign rewind_entry = s5_entry;
+  assign rewind_beat = s5_beat;
   assign reissue_request_valid = cancel;
-  assign reissue_request_entry = s4_entry;
+  assign reissue_request_entry = s5_entry;
 
   always_comb begin
     restart_mask = '0;
     if (cancel) begin
+      if (s4_valid && s4_killed) begin
+        restart_mask[s4_entry] = 1'b1;
+      end
       if (s3_valid && s3_killed) begin
         restart_mask[s3_entry] = 1'b1;
       end
       if (s2_valid && s2_killed) begin
         restart_mask[s2_entry] = 1'b1;
       end
-      restart_mask[s4_entry] = 1'b0;
+      restart_mask[s5_entry] = 1'b0;
     end
   end
 
-  assign error_valid = s4_failed;
+  assign error_valid = s5_failed;
   assign error_cause = cancel ? tou_pkg::CAUSE_REISSUE : tou_pkg::CAUSE_RELEASE_ERROR;
-  assign error_entry = s4_entry;
-  assign error_beat = s4_beat;
-  assign error_master = s4_master;
-  assign error_id = s4_id;
+  assign error_entry = s5_entry;
+  assign error_beat = s5_beat;
+  assign error_master = s5_master;
+  assign error_id = s5_id;
 
-  // output stage
-  logic s5_valid;
-  logic s5_master;
-  logic [5:0] s5_entry;
-  logic [38:0] s5_beat;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s5_valid  <= 1'b0;
-      s5_master <= 1'b0;
-      s5_entry  <= '0;
-      s5_beat   <= '0;
-    end else begin
-      s5_valid  <= commit;
-      s5_master <= s4_master;
-      s5_entry  <= s4_entry;
-      s5_beat   <= {s4_id, commit_data, commit_resp, s4_last};
-    end
-  end
-
-  // the entry retires once its last beat has left decode
-  assign read_retire_valid = s5_valid && s5_beat[0];
+  // the entry retires once its last beat has left decode correctable, or as SLVERR
+  assign read_retire_valid = commit && s5_last;
   assign read_retire_entry = s5_entry;
+  assign read_retire_stream = {s5_master, s5_id};
 
   for (genvar m = 0; m < 2; m++) begin : g_master
     tou_output_queue #(
@@ -622,17 +663,26 @@ module tou_release #(
       .clk       (clk),
       .rst_n     (rst_n),
       .flush     (1'b0),
-      .push      (s5_valid && s5_master == 1'(m)),
-      .push_data (s5_beat),
+      .push      (commit && s5_master == 1'(m)),
+      .push_data ({s5_id, commit_data, commit_resp, s5_last}),
       .free      (queue_free[m]),
       .out_valid (r_valid[m]),
       .out_data  ({r_id[m], r_data[m], r_resp[m], r_last[m]}),
       .out_ready (r_ready[m])
     );
 
+    // A launch adds at most one beat to the pipe, so room for two more a cycle ahead is room
+    // for one now.
     assign in_flight[m] = 3'(s2_valid && s2_master == 1'(m)) + 3'(s3_valid && s3_master == 1'(m)) +
                           3'(s4_valid && s4_master == 1'(m)) + 3'(s5_valid && s5_master == 1'(m));
-    assign credit_ok[m] = queue_free[m] > CREDIT_BITS'(in_flight[m]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_ok[m] <= 1'b0;
+      end else begin
+        credit_ok[m] <= queue_free[m] >= CREDIT_BITS'(in_flight[m]) + CREDIT_BITS'(2);
+      end
+    end
   end
 
 endmodule

@@ -224,6 +224,8 @@ module tou_replay (
   logic [22:0] macro_info;
   logic captured_log;
   logic captured_reissue;
+  logic captured_scrub;
+  logic captured_dropped;
   logic [5:0] captured_entry;
   logic [22:0] captured_info;
   logic [63:0] captured;
@@ -238,8 +240,8 @@ module tou_replay (
       macro_info       <= '0;
       captured_log     <= 1'b0;
       captured_reissue <= 1'b0;
-      result_scrub     <= 1'b0;
-      result_dropped   <= 1'b0;
+      captured_scrub   <= 1'b0;
+      captured_dropped <= 1'b0;
       captured_entry   <= '0;
       captured_info    <= '0;
     end else begin
@@ -251,8 +253,8 @@ module tou_replay (
       macro_info       <= read_info;
       captured_log     <= macro_log;
       captured_reissue <= macro_reissue;
-      result_scrub     <= macro_scrub;
-      result_dropped   <= macro_dropped;
+      captured_scrub   <= macro_scrub;
+      captured_dropped <= macro_dropped;
       captured_entry   <= macro_entry;
       captured_info    <= macro_info;
     end
@@ -266,9 +268,11 @@ module tou_replay (
     end
   end
 
-  // decode
+  // The 63-bit decode takes most of a cycle, so its result is registered before any use.
   logic [55:0] corrected_header;
   logic [6:0] corrected_check;
+  logic single_error;
+  logic double_error;
 
   tou_secded_decode #(
     .DATA_BITS (tou_pkg::HEADER_BITS)
@@ -277,19 +281,52 @@ module tou_replay (
     .check           (captured[62:56]),
     .corrected_data  (corrected_header),
     .corrected_check (corrected_check),
-    .single_error    (result_single),
-    .double_error    (result_double)
+    .single_error    (single_error),
+    .double_error    (double_error)
   );
 
-  assign result_word = {1'b0, corrected_check, corrected_header};
+  logic decoded_log;
+  logic decoded_reissue;
+  logic [5:0] decoded_entry;
+  logic [22:0] decoded_info;
+  logic [55:0] decoded_header;
+  logic [6:0] decoded_check;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded_log     <= 1'b0;
+      decoded_reissue <= 1'b0;
+      decoded_entry   <= '0;
+      decoded_info    <= '0;
+      decoded_header  <= '0;
+      decoded_check   <= '0;
+      result_scrub    <= 1'b0;
+      result_dropped  <= 1'b0;
+      result_single   <= 1'b0;
+      result_double   <= 1'b0;
+    end else begin
+      decoded_log     <= captured_log;
+      decoded_reissue <= captured_reissue;
+      decoded_entry   <= captured_entry;
+      decoded_info    <= captured_info;
+      decoded_header  <= corrected_header;
+      decoded_check   <= corrected_check;
+      result_scrub    <= captured_scrub;
+      result_dropped  <= captured_dropped;
+      result_single   <= single_error;
+      result_double   <= double_error;
+    end
+  end
+
+  assign result_word = {1'b0, decoded_check, decoded_header};
 
   // reissue outcome
   logic reissue_good;
 
-  assign reissue_good = captured_reissue && !result_double;
-  assign header_fail_valid = captured_reissue && result_double;
-  assign header_fail_entry = captured_entry;
-  assign replay_corrected = captured_reissue && result_single;
+  assign reissue_good = decoded_reissue && !result_double;
+  assign header_fail_valid = decoded_reissue && result_double;
+  assign header_fail_entry = decoded_entry;
+  assign replay_corrected = decoded_reissue && result_single;
   assign replay_uncorrectable = header_fail_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -307,9 +344,9 @@ module tou_replay (
       end
       if (reissue_good) begin
         reissue_valid  <= 1'b1;
-        reissue_entry  <= captured_entry;
-        reissue_iso    <= entry_iso[captured_entry];
-        reissue_header <= corrected_header;
+        reissue_entry  <= decoded_entry;
+        reissue_iso    <= entry_iso[decoded_entry];
+        reissue_header <= decoded_header;
       end else if (reissue_accept) begin
         reissue_valid <= 1'b0;
       end
@@ -317,11 +354,11 @@ module tou_replay (
   end
 
   // log sources: 0 release errors, 1 headers uncorrectable on reissue
-  assign log_valid[0] = captured_log;
-  assign log_info[0] = captured_info;
-  assign log_address[0] = result_double ? 32'd0 : corrected_header[31:0];
+  assign log_valid[0] = decoded_log;
+  assign log_info[0] = decoded_info;
+  assign log_address[0] = result_double ? 32'd0 : decoded_header[31:0];
   assign log_valid[1] = header_fail_valid;
-  assign log_info[1] = captured_info;
+  assign log_info[1] = decoded_info;
   assign log_address[1] = '0;
 
 endmodule

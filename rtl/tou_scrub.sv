@@ -52,6 +52,7 @@ module tou_scrub #(
     READ,
     READ_CYCLE,
     CAPTURE_CYCLE,
+    DECODE_CYCLE,
     RESULT,
     WRITE_BACK
   } state_t;
@@ -126,7 +127,11 @@ module tou_scrub #(
         READ_CYCLE: begin
           state <= CAPTURE_CYCLE;
         end
+        // the replay store registers its decode, one cycle more than the reorder buffer
         CAPTURE_CYCLE: begin
+          state <= store ? DECODE_CYCLE : RESULT;
+        end
+        DECODE_CYCLE: begin
           state <= RESULT;
         end
         RESULT: begin
@@ -149,7 +154,7 @@ module tou_scrub #(
         end
       endcase
       // a row written after the scrub read keeps the newer data
-      if ((state == CAPTURE_CYCLE || state == RESULT || state == WRITE_BACK) && port0_hit) begin
+      if ((state == CAPTURE_CYCLE || state == DECODE_CYCLE || state == RESULT || state == WRITE_BACK) && port0_hit) begin
         rewritten <= 1'b1;
       end
       if (step_end) begin

@@ -20,10 +20,18 @@ module tou_tracker #(
   input  logic [5:0] alloc_block,
   input  logic alloc_spans,
 
+  // stream tails of the four requesters at the allocator: 0 control read, 1 control write,
+  // 2 DMA read, 3 DMA write
+  input  logic [3:0][3:0] lookup_id,
+  output logic [3:0][5:0] lookup_tail,
+  output logic [3:0] lookup_busy,
+
   // link behind the stream tail and overlap check
   input  logic link_valid,
   input  logic [5:0] link_entry,
   input  logic [5:0] link_stream,
+  input  logic [5:0] link_tail,
+  input  logic link_busy,
   input  logic [5:0] link_block,
   input  logic link_spans,
   output logic link_overlap,
@@ -55,6 +63,7 @@ module tou_tracker #(
   input  logic [5:0] reissue_request_entry,
   input  logic read_retire_valid,
   input  logic [5:0] read_retire_entry,
+  input  logic [4:0] read_retire_stream,
 
   // reissue
   input  logic reissue_start_valid,
@@ -67,6 +76,7 @@ module tou_tracker #(
   input  logic [5:0] wdone_entry,
   input  logic write_retire_valid,
   input  logic [5:0] write_retire_entry,
+  input  logic [4:0] write_retire_stream,
 
   // fence
   input  logic [1:0] fence_event,
@@ -102,24 +112,24 @@ module tou_tracker #(
   logic [63:0] head_set;
   logic [63:0] successor_set;
 
-  logic [5:0] read_retire_stream;
-  logic [5:0] write_retire_stream;
+  // The allocator looks up the tail in its grant cycle, one stage ahead of the link. A tail that
+  // retired since then is no longer valid, and one that retires now has no successor yet, so in
+  // both cases the new entry becomes head.
+  for (genvar r = 0; r < 4; r++) begin : g_lookup
+    assign lookup_tail[r] = stream_tail[{1'(r % 2), 1'(r / 2), lookup_id[r]}];
+    assign lookup_busy[r] = stream_busy[{1'(r % 2), 1'(r / 2), lookup_id[r]}];
+  end
+
   logic read_retire_has_successor;
   logic write_retire_has_successor;
-  logic [5:0] link_tail;
   logic link_tail_retires;
   logic link_becomes_head;
 
-  assign read_retire_stream = {1'b0, entry_master[read_retire_entry], entry_id[read_retire_entry]};
-  assign write_retire_stream = {1'b1, entry_master[write_retire_entry], entry_id[write_retire_entry]};
   assign read_retire_has_successor = entry_successor_valid[read_retire_entry];
   assign write_retire_has_successor = entry_successor_valid[write_retire_entry];
-  assign link_tail = stream_tail[link_stream];
-
-  // A tail that retires in the cycle of the link has no successor yet, so the new entry becomes head.
   assign link_tail_retires = (read_retire_valid && read_retire_entry == link_tail) ||
                              (write_retire_valid && write_retire_entry == link_tail);
-  assign link_becomes_head = !stream_busy[link_stream] || link_tail_retires;
+  assign link_becomes_head = !link_busy || !entry_valid[link_tail] || link_tail_retires;
 
   logic [63:0] read_successor_select;
   logic [63:0] write_successor_select;
@@ -161,16 +171,16 @@ module tou_tracker #(
     end else begin
       if (read_retire_valid) begin
         if (read_retire_has_successor) begin
-          stream_head[read_retire_stream] <= entry_successor[read_retire_entry];
+          stream_head[{1'b0, read_retire_stream}] <= entry_successor[read_retire_entry];
         end else begin
-          stream_busy[read_retire_stream] <= 1'b0;
+          stream_busy[{1'b0, read_retire_stream}] <= 1'b0;
         end
       end
       if (write_retire_valid) begin
         if (write_retire_has_successor) begin
-          stream_head[write_retire_stream] <= entry_successor[write_retire_entry];
+          stream_head[{1'b1, write_retire_stream}] <= entry_successor[write_retire_entry];
         end else begin
-          stream_busy[write_retire_stream] <= 1'b0;
+          stream_busy[{1'b1, write_retire_stream}] <= 1'b0;
         end
       end
       if (link_valid) begin
@@ -191,12 +201,32 @@ module tou_tracker #(
   assign block_below = link_block - 6'd1;
   assign block_above = link_block + 6'd1;
 
-  // counts updated for one entry at a time
-  logic [4:0] beat_received;
-  logic [1:0] reissue_count;
+  // Issue decisions wait on the queue heads and the downstream ready, so they reach the entries
+  // one cycle later. A response can arrive no earlier than two cycles after the issue.
+  logic read_issue_valid;
+  logic [5:0] read_issue_entry;
+  logic read_issue_sent;
+  logic write_issue_valid;
+  logic [5:0] write_issue_entry;
+  logic write_issue_sent;
 
-  assign beat_received = entry_received[beat_entry] + 5'd1;
-  assign reissue_count = entry_reissues[reissue_start_entry] + 2'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issue_valid  <= 1'b0;
+      read_issue_entry  <= '0;
+      read_issue_sent   <= 1'b0;
+      write_issue_valid <= 1'b0;
+      write_issue_entry <= '0;
+      write_issue_sent  <= 1'b0;
+    end else begin
+      read_issue_valid  <= ar_issue_valid;
+      read_issue_entry  <= ar_issue_entry;
+      read_issue_sent   <= ar_issue_sent;
+      write_issue_valid <= aw_issue_valid;
+      write_issue_entry <= aw_issue_entry;
+      write_issue_sent  <= aw_issue_sent;
+    end
+  end
 
   // event decoders
   logic [63:0] allocate_select;
@@ -231,14 +261,14 @@ module tou_tracker #(
   );
 
   tou_decode u_read_issue_decode (
-    .enable (ar_issue_valid),
-    .index  (ar_issue_entry),
+    .enable (read_issue_valid),
+    .index  (read_issue_entry),
     .select (read_issue_select)
   );
 
   tou_decode u_write_issue_decode (
-    .enable (aw_issue_valid),
-    .index  (aw_issue_entry),
+    .enable (write_issue_valid),
+    .index  (write_issue_entry),
     .select (write_issue_select)
   );
 
@@ -398,7 +428,7 @@ module tou_tracker #(
           if (read_issue || write_issue) begin
             entry_queued[e] <= 1'b0;
           end
-          if ((read_issue && ar_issue_sent) || (write_issue && aw_issue_sent) || reissue_start) begin
+          if ((read_issue && read_issue_sent) || (write_issue && write_issue_sent) || reissue_start) begin
             entry_issued[e] <= 1'b1;
           end else if ((beat && beat_last) || header_fail || write_retire) begin
             entry_issued[e] <= 1'b0;
@@ -432,7 +462,7 @@ module tou_tracker #(
           if (read_issue || reissue_start) begin
             entry_received[e] <= '0;
           end else if (beat) begin
-            entry_received[e] <= beat_received;
+            entry_received[e] <= entry_received[e] + 5'd1;
           end
           if (rewind) begin
             entry_sent[e]     <= {4'd0, rewind_beat};
@@ -445,11 +475,14 @@ module tou_tracker #(
             entry_all_sent[e] <= launch_last;
           end
           if (reissue_start) begin
-            entry_reissues[e] <= reissue_count;
+            entry_reissues[e] <= entry_reissues[e] + 2'd1;
           end
-          if (reissue_request) begin
+          // a fenced entry is released SLVERR, also when its beat failed in the cycle of the fence
+          if (fence) begin
+            entry_reissue_pending[e] <= 1'b0;
+          end else if (reissue_request) begin
             entry_reissue_pending[e] <= 1'b1;
-          end else if (reissue_start || fence) begin
+          end else if (reissue_start) begin
             entry_reissue_pending[e] <= 1'b0;
           end
           if (beat && beat_resp[1] && entry_resp[e] == tou_pkg::RESP_OKAY) begin

@@ -28,10 +28,12 @@ expect {$::env(CORE_ASPECT_RATIO) == 1.6} "CORE_ASPECT_RATIO is $::env(CORE_ASPE
 expect {$::env(MIN_ROUTING_LAYER) eq "met1"} "signals start on $::env(MIN_ROUTING_LAYER), not met1"
 expect {$::env(MAX_ROUTING_LAYER) eq "met4"} "signals end on $::env(MAX_ROUTING_LAYER), not met4"
 expect {$::env(MACRO_CHANNEL) >= 60} "macro channels of $::env(MACRO_CHANNEL) um, under 60"
+set top_level [[$tech findLayer met4] getRoutingLevel]
 foreach layer [list $::env(PIN_LAYER_NORTH_SOUTH) $::env(PIN_LAYER_EAST_WEST) $::env(MIN_CLK_ROUTING_LAYER)] {
-  expect {[[$tech findLayer $layer] getRoutingLevel] <= 4} "$layer is above met4"
+  expect {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} "$layer is above met4"
 }
-expect {[$block getMaxRoutingLayer] == 4} "the database routes signals up to level [$block getMaxRoutingLayer]"
+expect {[$block getMaxRoutingLayer] == $top_level} \
+  "the database routes signals up to [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 
 # utilization at the floorplan: cells and macros over the core
 set floorplan [odb::dbDatabase_create]
@@ -140,7 +142,7 @@ foreach bterm [$block getBTerms] {
     expect {$layer eq "met5"} "supply pin $name is on $layer"
     continue
   }
-  expect {[[$tech findLayer $layer] getRoutingLevel] <= 4} "$name is on $layer"
+  expect {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} "$name is on $layer"
   dict lappend edges $edge [list $name $x $y]
 
   if {[regexp {^ctl} $name]} {

@@ -16,6 +16,17 @@ name = ["u_rob.g_lane*.u_rob.u_macro/addr0*", "u_rob.g_lane*.u_rob.u_macro/addr1
         "u_replay.g_half*.u_replay.u_macro/wmask0*"]
 reason = "the Liberty asks a 0.04 ns transition at address and mask pins, which no cell drives; they are held to the SDC's 1.5 ns, and to 0.5 ns in the flow by the Liberty's default"
 
+# scan ports in functional mode keep the shift budget's share of their chain clock's period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
 # scan flops, chains and their ports come in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

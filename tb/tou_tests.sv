@@ -643,7 +643,9 @@ package tou_tests;
       if (exhausted)
         txn.slverr_beat[beat] = 1;
       wait_issued(txn, 200, what);
-      hold_fillers(held_after, 32'h1F10_0800, fillers);
+      // 64-byte blocks 46 and up, above those of the first fillers (at most 45 of them),
+      // so that no later filler is ordered behind an earlier one of its stream
+      hold_fillers(held_after, 32'h1F10_0B80, fillers);
       for (int attempt = 0; attempt < attempts; attempt++) begin
         wait_held(address, 600, what);
         if (attempt < failures)
