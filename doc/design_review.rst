@@ -154,7 +154,8 @@ Bench runs are named by their ``test`` argument. Model runs are those of
      - Ordered reads, which include every Device read, are issued only as the
        head entry of their stream, after every earlier read of the stream has
        retired. This stands above class priority.
-     - ``test=order``, model run ``messages-reads``, case ``case-s1``
+     - ``test=order`` (same-ID Device reads of mixed class), model run
+       ``messages-reads``, case ``case-s1``
    * - S2
      - high
      - Two same-ID reads of one address are both issued. The interconnect
@@ -164,8 +165,8 @@ Bench runs are named by their ``test`` argument. Model runs are those of
      - A read that may overlap an earlier read of its stream still in the
        tracker (64-byte block numbers of the first and last bytes) is an
        ordered read.
-     - ``test=order``, ``test=ecc``, model run ``messages-reads``, case
-       ``case-s2``
+     - ``test=order`` (same-ID overlapping reads with a write of the other
+       master between them), model run ``messages-reads``, case ``case-s2``
    * - S3
      - high
      - A fenced master's issued AWs are left without W data, so the
@@ -175,8 +176,9 @@ Bench runs are named by their ``test`` argument. Model runs are those of
        remaining W beats in downstream AW order with ``wstrb`` 0 and
        ``wlast`` on the beat given by AWLEN. Bursts not yet issued are never
        sent.
-     - ``test=voter``, model run ``messages-writes``, cases ``case-s3``,
-       ``case-fenced-read`` and ``case-fenced-write``
+     - ``test=voter`` (fence in the middle of an issued burst while the
+       other master writes), model run ``messages-writes``, cases
+       ``case-s3``, ``case-fenced-read`` and ``case-fenced-write``
    * - S4
      - high
      - A DMA master presents a read and then writes whose W data come from
@@ -185,5 +187,6 @@ Bench runs are named by their ``test`` argument. Model runs are those of
      - A write is allocated a general entry only while at least three general
        entries are free, which leaves two to reads. An isochronous write may
        also take a free isochronous entry.
-     - ``test=order`` (writes whose data wait for a read, with the tracker
-       full of writes), model run ``messages-reserve``, case ``case-s4``
+     - ``test=iso`` (writes held without their W data fill the general
+       entries, and reads of both masters still complete), model run
+       ``messages-reserve``, case ``case-s4``

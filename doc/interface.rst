@@ -89,22 +89,24 @@ The three copies of a master (``ctl0_`` to ``ctl2_`` for the control master, ``d
 
 A port disagrees when one of its inputs differs from the voted value. Valid and ready inputs (``awvalid wvalid arvalid bready rready``) are compared in every cycle. A channel's payload is compared only while that channel's voted valid is high. ``bready`` and ``rready`` are compared only while the block drives ``bvalid`` or ``rvalid``.
 
-* With no port masked, a disagreeing port is flagged in the VOTER register, counted and logged. With auto-mask on (CONTROL bit 0, reset 1) it is also masked from the second cycle after the disagreement: its inputs are then ignored and the vote is taken from the two other ports.
+* With no port masked, every disagreeing port is flagged in the VOTER register, and the cycle is counted and logged. With auto-mask on (CONTROL bit 0, reset 1), a port that disagrees alone is also masked from the second cycle after the disagreement. Its inputs are then ignored and the vote is taken from the two other ports. Ports that disagree together in one cycle are flagged and stay in the vote.
 * With one port masked, a disagreement between the two others fences the master (below). Voting continues on port-by-port AND of the two unmasked ports' valids and the lower-numbered unmasked port's payload.
 * A masked port stays masked until software writes 1 to its VOTER bit.
 
-A fenced master has its outstanding and later transactions answered SLVERR (read data zero), in stream order, until software writes 1 to its fence bit in VOTER. Each of its AWs already issued on ``mem_`` gets all its remaining W beats from the block, in downstream AW order, with ``wstrb`` 0 and ``wlast`` on the beat that AWLEN gives. W beats arriving from the fenced master are drained. A fenced master's AW that was not yet issued is never sent. The other master is not affected.
+The fence takes effect in the second cycle after the disagreement and lasts until software writes 1 to the master's fence bit in VOTER. The master's outstanding and later transactions are then answered SLVERR (read data zero) in stream order, except read beats already launched towards its R channel, which keep the data read. Its ARs and AWs not yet presented on ``mem_`` are never sent, apart from a reissue already under way, whose data the block awaits before it frees the entry. The other master is not affected.
+
+Each AW of the fenced master already presented on ``mem_`` gets its remaining W beats from the block, in downstream AW order, with data zero, ``wstrb`` 0 and ``wlast`` on the beat that AWLEN gives. No new AW of the master is sent until these bursts are complete, even when the fence is lifted earlier. W beats arriving from the fenced master are drained, and each B of the master waits until the W beats of its burst have been drained.
 
 Transactions
 ------------
 
 A stream is one (master, direction, upstream ID). There are 64 streams. Reads of one stream return in AR acceptance order, and B responses of one stream in AW acceptance order. Nothing is ordered between streams, or between reads and writes: where a read and a write of the same address are both outstanding, the read may return either value.
 
-Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (64) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. A write takes a general entry only while at least three general entries are free, so two are always left for reads. A request that finds no entry waits. The register slice behind the vote holds up to two requests of each channel, so a port's ready falls at most two requests after the last entry has been taken. One request is accepted per cycle over AR and AW of both masters.
+Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (32 as built) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. A write takes a general entry only while at least three general entries are free, so two are always left for reads. A request that finds no entry waits in the register slice behind the vote, which holds two requests of each channel. A port therefore holds at most two accepted requests without an entry, and its ready stays low until an entry is free. One request is allocated per cycle over AR and AW of both masters, and one channel at most every second cycle.
 
 Reads are issued downstream with ``mem_arid`` equal to the entry index. Writes are issued with ``mem_awid`` equal to the stream number {0, master, AWID}, where master is 0 for control and 1 for DMA, so that the interconnect keeps a stream's writes and their B responses in order. ``mem_axlock`` is always 0. Other request fields pass unchanged. Each master's AWs are issued in its own acceptance order. Between the two masters the older waiting AW goes first, unless one master's queue holds an isochronous AW, which then wins. Isochronous reads are issued before general reads, and reissues before new reads of their class.
 
-A read is ordered when it is a Device read (AxCACHE[1] = 0) or when it may overlap an earlier read of its stream still in the tracker. Overlap is judged on the 64-byte block number (address bits [11:6]) of the first and the last byte of each burst, so it can report an overlap that is not real but never misses one. An ordered read is issued only when every earlier read of its stream has retired. This rule takes precedence over class priority.
+A read is ordered when it is a Device read (AxCACHE[1] = 0) or when it may overlap an earlier read of its stream still in the tracker. Overlap is judged on the 64-byte block number (address bits [11:6]) of the first and the last byte of each burst, so it can report an overlap that is not real but never misses one. An ordered read is issued only after every earlier read of its stream has retired, that is, has released its last beat towards the master. This rule takes precedence over class priority.
 
 W beats are sent downstream in ``mem_`` AW issue order. Each master has a W FIFO of four beats behind its vote.
 
@@ -129,7 +131,7 @@ Responses
    * - AxLEN above 15 or AxSIZE above 2
      - SLVERR, never forwarded: AxLEN+1 read beats with data zero, or one B after the write's W beats have been drained
    * - fenced master
-     - SLVERR for every outstanding and later transaction, read data zero
+     - SLVERR from the fence on, read data zero
    * - write
      - the downstream BRESP
    * - exclusive access (AxLOCK = 1)
@@ -177,8 +179,8 @@ The register port withholds ``reg_ack`` while the core is in reset and completes
    * - 0x0C
      - STATUS
      - RO
-     - 0
-     - [0] store initialisation done, [15:8] tracker entries in use, [23:16] ``TRACKER_DEPTH``
+     - 0x00200000
+     - [0] store initialisation done, [15:8] tracker entries in use, [23:16] ``TRACKER_DEPTH`` (32 as built)
    * - 0x10
      - ROB_CORRECTED
      - RO, write clears

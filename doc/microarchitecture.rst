@@ -38,17 +38,19 @@ The transaction core sits between the two voters and the ``mem_`` port. It accep
 Request path
 ------------
 
-Allocation has two stages. In the first, each of the four requesters (control AR, control AW, DMA AR, DMA AW) is checked and a round-robin arbiter grants one of them. The grant is the voter's ready, so a voted request leaves the register slice in the cycle it is granted.
+Allocation chooses a request one cycle ahead, grants it, and completes it in a second stage. In the choice cycle each of the four requesters (control AR, control AW, DMA AR, DMA AW) is checked on the request at its register slice output, and a round-robin arbiter chooses one of them. The choice is registered as the grant, which is the voter's ready, so the granted request leaves the slice in the grant cycle. A requester granted in the current cycle is left out of the next choice, because its slice shows the old request until the grant has taken it. One channel is therefore granted at most every second cycle.
 
-A requester can be granted when store initialisation is done, an entry of the right pool is offered, and its queues have room:
+A requester can be chosen when store initialisation is done, an entry of the right pool is offered, and its queues have room. Entries and queue room are judged as they will be after the grant of the current cycle and the pushes of the second stage. Retires and queue pops of the current cycle are not counted, which can only delay a grant.
 
 * Reads take the offered isochronous entry when they are isochronous and one is free, otherwise the offered general entry while at least one general entry is free.
 * Writes take the offered isochronous entry in the same way, otherwise the offered general entry while at least three general entries are free.
-* A read that is issued needs room in the read queue of its class, and a write that is issued needs room in its master's write queue. Every write of an unfenced master also needs room in its master's descriptor queue, and a rejected write room in its master's drain queue.
+* A read that passes the protocol check needs room in the read queue of its class, and such a write needs room in its master's write queue. Every write needs room in its master's descriptor queue, and a rejected write also room in its master's drain queue. A fence is only seen when the request is taken, so a request of a fenced master needs the same room.
 
-The free entries of each pool (0 to 15, and the rest) wait in a ring, which holds every entry of the pool after reset. The ring's head is offered, and taken when the grant uses that pool. A retiring entry is returned at the tail, up to two a cycle (one read and one write). The number of free general entries is the ring's count, so the read-only reserve is exact, and no 64-way search lies on the allocation path.
+The free entries of each pool (0 to 15, and the rest) wait in a ring, which holds every entry of the pool after reset. The ring's head is offered, and taken in the grant cycle when the grant uses that pool. A retiring entry is returned at the tail, up to two a cycle (one read and one write). The number of free general entries is the ring's count, so the read-only reserve is exact, and no 64-way search lies on the allocation path.
 
-The second stage holds the granted request in registers. In this cycle the tracker entry is written, the header is written into the replay store at the entry's row, the entry is linked behind the tail of its stream, a read is compared with the earlier reads of its stream, and the request is pushed into its issue queue and, for a write, into its master's descriptor queue. A request with AxLEN above 15 or AxSIZE above 2 is logged here with its address and counted. A fence event in this cycle marks the new entry synthetic as well.
+In the grant cycle the tail of each requester's stream is looked up in the stream table by its ID, and the granted request's tail is registered with it. When the request in the second stage belongs to the same stream, it is taken as the tail instead, because the table does not show it yet.
+
+The second stage holds the granted request in registers. In this cycle the tracker entry is written, the header is written into the replay store at the entry's row, the entry is linked behind the registered tail, a read is compared with the earlier reads of its stream, and the request is pushed into its issue queue and, for a write, into its master's descriptor queue. When the tail has retired since the lookup, or retires in this cycle, the new entry becomes head of its stream. A request with AxLEN above 15 or AxSIZE above 2 is logged here with its address and counted. A fence event in this cycle marks the new entry synthetic as well.
 
 A request is synthetic when it fails the protocol check or its master is fenced. It takes an entry and a place in its stream like any other, but is never queued for issue, and the block answers it itself.
 
@@ -97,34 +99,34 @@ Every entry holds the state below. The request fields are written only at alloca
      - 2
      - first error code of the burst
 
-The stream table holds, for each of the 64 streams {write, master, ID}, its tail entry, a busy bit and its head entry. It is written in one block, which handles the link of a new entry and the retire of up to one read and one write entry in the same cycle. A retiring entry hands the head to its successor. When the retiring entry is the tail and a new entry of the same stream is linked in that cycle, the new entry becomes head directly.
+The stream table holds, for each of the 64 streams {write, master, ID}, its tail entry, a busy bit and its head entry. It is written in one block, which handles the link of a new entry and the retire of up to one read and one write entry in the same cycle. Each retire carries its stream number, so the table is indexed without reading the retiring entry. A retiring entry hands the head to its successor. When the retiring entry is the tail and a new entry of the same stream is linked in that cycle, the new entry becomes head directly.
 
 A read is ordered when it is a Device read or when an earlier read of its stream may overlap it. The second-stage request is compared with every valid read entry of the same stream. Each burst covers its first block and, when ``spans`` is set, the next one, so two bursts may overlap when one of three block numbers match. Only INCR bursts can span two blocks, because a burst carries at most 64 bytes and a WRAP or FIXED burst stays inside its own aligned region.
 
 Issue
 -----
 
-Reads wait in two queues, one for each class, in allocation order. Each cycle the issue logic takes, in this order, an isochronous reissue, the isochronous queue head, a general reissue, and the general queue head. A queue head whose entry has become synthetic is removed without being sent. An ordered head waits until its entry is the head of its stream, and holds its queue while it waits. The AR carries the entry index as ID.
+Reads wait in two queues of two entries, one for each class, in allocation order. Each cycle the issue logic takes, in this order, an isochronous reissue, the isochronous queue head, a general reissue, and the general queue head. Each queue slot is marked at a fence event of its master, which is the only way a queued entry becomes synthetic, and a marked head is removed without being sent. An ordered head waits until its entry is the head of its stream, judged from a copy of the head bit kept in the slot one cycle old, and holds its queue while it waits. The AR carries the entry index as ID. The tracker records an issue one cycle after the choice.
 
 The read queues are short, so an isochronous read can still be on its way from the voter while general reads wait at their queue. General reads and reissues are therefore held while an isochronous read that has an entry is in the second allocation stage or waits at the allocator, unless the isochronous queue head is itself held by the ordering rule. This keeps the class order independent of the queue depth, and cannot hold general reads for longer than the isochronous queue moves.
 
-Writes wait in one queue per master, in that master's upstream order. When both heads can go, the master whose queue holds an isochronous write goes first, and otherwise the older head, by a 7-bit allocation sequence number. The AW carries {0, master, AWID} as ID.
+Writes wait in one queue of two entries per master, in that master's upstream order. When both heads can go, the master whose queue holds an isochronous write goes first, and otherwise the older head, by a 7-bit allocation sequence number. The AW carries {0, master, AWID} as ID.
 
 The choice of the next AR and AW is made without the downstream ready, which only gates the load of the single ``mem_`` request register. A request is therefore committed only when it can be seen on ``mem_`` in the next cycle, and a later isochronous request still overtakes every request not yet on the port. The W registers of ``mem_`` are a two-entry queue with an output register, because the W order is fixed.
 
 Write data
 ----------
 
-Each master has a W FIFO behind its voter and a descriptor queue holding one bit per accepted write, drain or forward, in upstream AW order. The descriptor queues and the W order queue hold ``TRACKER_DEPTH`` bursts, so that every write in the tracker can wait for its W data. The tracker entries of rejected writes wait in a drain queue of four per master, and a rejected write waits at the allocator while that queue is full. A drain descriptor pops W beats until the one with ``wlast``, then marks the write's W as done. The W order queue holds {master, AWLEN} for every AW in downstream order, pushed at the AW handshake. Its head master's beats are sent when that master's descriptor head is a forward descriptor, and ``wlast`` is placed by count on the beat that AWLEN gives. W therefore never reaches ``mem_`` before its AW.
+Each master has a W FIFO behind its voter and a descriptor queue holding one bit per accepted write, drain or forward, in upstream AW order. The descriptor queues and the W order queue hold ``TRACKER_DEPTH`` bursts, so that every write in the tracker can wait for its W data. The tracker entries of rejected writes wait in a drain queue of four per master, and a rejected write waits at the allocator while that queue is full. A drain descriptor pops W beats until the one with ``wlast``, then marks the write's W as done. The W order queue holds {master, AWLEN} for every AW in downstream order, pushed in the cycle after the AW handshake. Its head master's beats are sent when that master's descriptor head is a forward descriptor, and ``wlast`` is placed by count on the beat that AWLEN gives. W therefore never reaches ``mem_`` before its AW.
 
 On a fence event the master's W FIFO and descriptor queue are emptied, and while the master stays fenced its W beats are taken and dropped. Bursts of that master still in the W order queue, or whose AW is in the ``mem_`` register, are completed by the block with data zero and ``wstrb`` 0. This goes on after the fence is lifted until the last of them has left, and no new AW of the master is sent before.
 
 Write responses
 ---------------
 
-A downstream B belongs to the head entry of its stream, because a stream's writes are issued and answered in order and entries answered by the block are never issued. Downstream B responses wait in a two-entry queue until the head of their stream is an issued write, and ``mem_bready`` falls while the queue is full. A fenced entry is answered SLVERR, any other with the downstream BRESP.
+A downstream B belongs to the head entry of its stream, because a stream's writes are issued and answered in order and entries answered by the block are never issued. Downstream B responses wait in a two-entry queue until the head of their stream is an issued write, and ``mem_bready`` falls while the queue is full. The head entry's state is registered before the match is used. A fenced entry is answered SLVERR, as is an entry whose master has a fence event in the match cycle, and any other with the downstream BRESP.
 
-Synthetic writes at the head of their stream are found by a two-step pick and answered SLVERR once their W beats are drained. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register. The entry retires in the tracker one cycle later, from a register, and is left out of both matches in that cycle.
+Synthetic writes at the head of their stream are found by a two-step pick and answered SLVERR once their W beats are drained. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register, and a downstream B goes before a B made by the block. The entry retires in the tracker one cycle later, from a register. It still looks ready in the two cycles after its answer, so it is left out of both matches in them, and one stream receives at most one B every three cycles.
 
 Reorder buffer
 --------------
@@ -164,22 +166,22 @@ When the candidate cannot launch, the standby launches and becomes the candidate
    * - 3
      - array read after the falling edge, captured beside the macros at the end of the cycle
    * - 4
-     - decode and correct, release decision, commit
+     - decode and correct, result registered
    * - 5
-     - committed beat loaded into the master's R register, and the entry retired after its last beat
+     - release decision, commit into the master's R queue, which loads its R register, and the entry retired after its last beat
    * - 6
      - ``rvalid`` at the master's ports
 
-A beat is read at the earliest one cycle after it is written, because the read address register is loaded in the cycle of the write. Each master has an R queue of six beats, the first of which is the R register. A beat is launched only while the master's free queue slots exceed its beats in the pipeline, so ``rready`` only moves the R queue. Six slots cover the loop from launch to the release of a slot, which sustains one beat a cycle for one master.
+A beat is read at the earliest one cycle after it is written, because the read address register is loaded in the cycle of the write. The decode result is registered before the release decision, so that the syndrome never reaches the rewind and the tracker in the cycle in which it is formed. Each master has an R queue of seven beats, the first of which is the R register. A beat is launched only when, one cycle earlier, the master's free queue slots were at least its beats in the pipeline plus two, so ``rready`` only moves the R queue. The check looks one launch ahead from registered state, which costs the queue one slot.
 
 Beats of a synthetic entry are launched without a reorder-buffer read and leave decode as SLVERR with data zero. The last one waits until the entry has no downstream burst outstanding.
 
 Uncorrectable beats and reissue
 -------------------------------
 
-A beat that decodes uncorrectable in a Device read, in an entry that has used two reissues, or in an entry that has become synthetic is committed as SLVERR with data zero and logged with cause 2. Any other uncorrectable beat cancels itself and every younger beat of its stream in the address and read stages, suppresses the launch of that cycle, and drops the candidate, standby and pick of the stream. The failing entry's sent count is set back to the failed beat, the sent counts of the other cancelled entries to zero, and a reissue is requested. The event is logged with cause 1.
+A beat that decodes uncorrectable in a Device read, in an entry that has used two reissues, or in an entry that has become synthetic is committed as SLVERR with data zero and logged with cause 2. Any other uncorrectable beat cancels itself and every younger beat of its stream in the address, read and decode stages, suppresses the launch of that cycle, and drops the candidate, standby and pick of the stream. The failing entry's sent count is set back to the failed beat, the sent counts of the other cancelled entries to zero, and a reissue is requested. The event is logged with cause 1.
 
-Once the last beat of the previous attempt has arrived, the replay unit picks the entry, reads its header on port 1 of the replay store, and resets its received count. A header that decodes uncorrectable makes the entry synthetic, so its remaining beats are released SLVERR, and is logged with cause 3. A good header goes to the issue unit with the entry's class and is sent with the same ID. The new attempt rewrites every beat, and release resumes at the failed beat when it arrives.
+The entry waits until the last beat of the previous attempt has been written into the reorder buffer, which clears its issued bit. Only then can the replay unit pick it, by a two-step pick, read its header on port 1 of the replay store, and clear its received count in the same cycle as the header read starts. The count is therefore cleared at the earliest three cycles after the last old beat is written, and no beat of the old attempt can be counted against the new one. A header that decodes uncorrectable makes the entry synthetic, so its remaining beats are released SLVERR, and is logged with cause 3. A good header goes to the issue unit with the entry's class and is sent with the same ID. REISSUES counts it in the cycle after it is loaded into the ``mem_`` AR register. The new attempt rewrites every beat, and release resumes at the failed beat when it arrives.
 
 Replay store
 ------------
@@ -254,7 +256,7 @@ An armed injection is applied to the next beat write (store 0) or header write (
 Fence
 -----
 
-A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent, reads already on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes already on ``mem_`` are answered SLVERR when their B arrives. Beats already in the release pipeline when the fence arrives are delivered as read. Requests of the master accepted while it stays fenced are synthetic.
+A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent, reads already on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes already on ``mem_`` are answered SLVERR when their B arrives. A reissue whose header read has already started is still sent, and its entry retires only after that burst has completed. Beats already in the release pipeline when the fence arrives are delivered as read. Requests of the master accepted while it stays fenced are synthetic.
 
 Test
 ----
@@ -290,6 +292,6 @@ Sizes
    * - B queue, each master
      - 2
    * - R queue, each master
-     - 6
+     - 7
    * - release log reads
      - 2

@@ -349,6 +349,9 @@ The RTL refines this pipeline. It launches in cycle 1, holds a standby entry
 beside the candidate, makes a two-step round-robin pick that is two cycles
 old when used, launches only while the master's R queue has room, and
 suppresses the launch of the failing cycle instead of marking it cancelled.
+It also registers the decode result and makes the release decision, with its
+cancel, rewind and retire, one cycle later, together with the load of the R
+register, so that the cancel covers the address, read and decode stages.
 These refinements are not in the model.
 
 .. list-table:: Release pipeline model runs

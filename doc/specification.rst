@@ -1,7 +1,7 @@
 Gardon-TOU specification
 ========================
 
-Gardon-TOU is the transaction ordering unit of the payload processor. It sits between two triplicated masters (the control master and the DMA master) and the payload memory interconnect. Each master is a lockstep triplet on three AXI4 ports, voted 2 of 3 down to one logical master. Requests of both masters are tracked in a 64-entry table, remapped onto 6-bit IDs and issued on one downstream AXI4 port. Every request header is kept in an ECC-protected replay store, and read data returns through an ECC-protected reorder buffer, so that each master receives its read beats in per-ID issue order and a beat that is uncorrectable on release can be fetched again. A 264-bit sample bus of a neighbouring pipeline crosses the block on its own clock.
+Gardon-TOU is the transaction ordering unit of the payload processor. It sits between two triplicated masters (the control master and the DMA master) and the payload memory interconnect. Each master is a lockstep triplet on three AXI4 ports, voted 2 of 3 down to one logical master. Requests of both masters are tracked in a table of ``TRACKER_DEPTH`` entries, remapped onto 6-bit IDs and issued on one downstream AXI4 port. Every request header is kept in an ECC-protected replay store, and read data returns through an ECC-protected reorder buffer, so that each master receives its read beats in per-ID issue order and a beat that is uncorrectable on release can be fetched again. A 264-bit sample bus of a neighbouring pipeline crosses the block on its own clock.
 
 The block is implemented flat on sky130_fd_sc_hd, restricted to the approved cell list, with seven SRAM macros. It runs at 80 MHz at ss_100C_1v60. What is visible at the ports and registers is specified in the Gardon-TOU interface document, and the microarchitecture of the transaction core in the Gardon-TOU microarchitecture document.
 
@@ -57,7 +57,7 @@ Units
 Sizing
 ------
 
-``TRACKER_DEPTH`` sets the size. Each entry owns 16 beat rows of the reorder buffer (1,024 rows at depth 64) and one row of the replay store. Entries 0 to 15 are kept for isochronous requests, so ``TRACKER_DEPTH`` - 16 entries serve general traffic. Two general entries are always left for reads.
+``TRACKER_DEPTH`` sets the size. The plan accepts 32 to 64 entries, and the block is built with 32, the default of the parameter. Each entry owns 16 beat rows of the reorder buffer (512 rows used at depth 32, all 1,024 at depth 64) and one row of the replay store. Entries 0 to 15 are kept for isochronous requests, so ``TRACKER_DEPTH`` - 16 entries serve general traffic, 16 as built. Two general entries are always left for reads.
 
 Sustained throughput is one read beat per cycle when enough 16-beat bursts are outstanding to cover the round trip. A read entry is held from allocation until its last beat is released, which is the downstream latency L plus about 10 cycles of issue and release pipeline, plus 16 cycles of streaming. By Little's law, a full read rate needs (L + 26) / 16 entries in flight, so the general pool sustains full rate up to a downstream latency of
 
@@ -118,9 +118,9 @@ Release latency
    * - 3
      - reorder-buffer read; data follows the falling edge and is captured beside each macro
    * - 4
-     - decode and correct
+     - decode and correct, result registered
    * - 5
-     - upstream R output register loaded
+     - release decision, upstream R output register loaded
    * - 6
      - ``rvalid`` at the master's ports
 
