@@ -74,6 +74,7 @@ export MAX_FANOUT = 40
 export PLACE_DENSITY = 0.50
 export PLACE_PAD = 1
 export PLACE_TIMING_OVERFLOW = 30
+export PLACE_SETUP_MARGIN = 0.1
 
 # timing report
 export REPORT_CORNER = slow
