@@ -1,59 +1,0 @@
-# tables that follow the flow, for signoff/tou.toml
-
-# run-time copies of the SRAM views: input antenna gate areas added to the LEF
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_rob.g_lane*.u_rob.u_macro/addr0*", "u_rob.g_lane*.u_rob.u_macro/addr1*",
-        "u_rob.g_lane*.u_rob.u_macro/wmask0*",
-        "u_replay.g_half*.u_replay.u_macro/addr0*", "u_replay.g_half*.u_replay.u_macro/addr1*",
-        "u_replay.g_half*.u_replay.u_macro/wmask0*"]
-reason = "the Liberty asks a 0.04 ns transition at address and mask pins, which no cell drives; they are held to the SDC's 1.5 ns, and to 0.5 ns in the flow by the Liberty's default"
-
-# scan ports in functional mode keep the shift budget's share of their chain clock's period
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_pct = [0.0, 40.0]
-
-# scan flops, chains and their ports come in after synthesis
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "every flop is swapped for its scan twin and stitched into eight chains after global placement"
-
-# register port handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.core_ack"]
-reason = "request and acknowledge levels of the four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_regs.access_rdata"]
-reason = "held stable by the handshake while the other side samples them"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through a synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the shift clock alone controls every flop"
