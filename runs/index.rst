@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constraints (12.5 ns, 0.4 ns setup uncertainty, 5% derate, 10% on the SRAMs). Slack is from the placement estimate until routing. The record beside each row gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - depth 64
+     - 693f51b
+     - detailed placement
+     - -3.99
+     - -4,492
+     - not run
+     - not run
+     - not run
+     - 61,933 at synthesis
+     - placement.rst
+   * - depth 32
+     - 693f51b
+     - detailed placement
+     - -4.00
+     - -2,350
+     - not run
+     - not run
+     - not run
+     - 54,922, 51.1%
+     - placement.rst
+   * - restructured core
+     - 6759dd0
+     - detailed placement
+     - -1.01
+     - -32.2
+     - not run
+     - not run
+     - not run
+     - 55,573, 51.0%
+     - placement_repair.rst
+   * - setup repair at placement
+     - b934e18
+     - detailed placement
+     - +0.08
+     - 0
+     - not run
+     - not run
+     - not run
+     - 55,573, 51.0%
+     - placement_repair.rst
