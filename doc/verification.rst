@@ -79,12 +79,12 @@ Checks in every run
    * - stream bus
      - ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier, in every cycle of every run, through both resets
    * - end of a test
-     - every request answered, the memory model idle, and STATUS reads 0x0040_0001 (initialisation done, no entry in use, depth 64)
+     - every request answered, the memory model idle, and STATUS shows initialisation done, no entry in use and the depth read at the start of the run
 
 Runs
 ----
 
-A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles and waits for store initialisation.
+A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
 
 .. list-table::
    :header-rows: 1
@@ -103,35 +103,35 @@ A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg
      - every beat reaches ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it; prints ``FIGURE release_latency_cycles`` (the worst)
      - R11
    * - ``order``
-     - 120 random reads and writes on six IDs per master (lengths 1 to 16, narrow, FIXED and WRAP bursts, exclusive, Device and isochronous requests), random downstream latency, ready and return order with interleaving, random ``rready`` and ``bready``; reads and writes in the error region; eight Device reads of one FIFO address on one ID with alternating class; three same-ID writes to one address; two overlapping same-ID reads with a write of the other master between them
-     - stream order, data and responses (SLVERR and DECERR beats, BRESP); the FIFO counts arrive in AR order; the last of the same-ID writes is left in memory; the overlapping isochronous read is not issued while the earlier read is outstanding and returns the new data while the earlier one returns the old; R and B held for 150 cycles by ``rready`` and ``bready`` low, then drained in order
+     - 120 random reads and writes on six IDs per master (lengths 1 to 16, narrow, FIXED and WRAP bursts, exclusive, Device and isochronous requests), random downstream latency, ready and return order with interleaving, random ``rready`` and ``bready``; reads and writes in the error region; eight Device reads of one FIFO address on one ID with alternating class; three same-ID writes to one address; two overlapping same-ID reads with a write of the other master between them; for each size, a burst from an unaligned address that ends on the last byte of its 64-byte block and one that ends in the first bytes of the next block, each behind a held read of that next block
+     - stream order, data and responses (SLVERR and DECERR beats, BRESP); the FIFO counts arrive in AR order; the last of the same-ID writes is left in memory; the overlapping isochronous read is not issued while the earlier read is outstanding and returns the new data while the earlier one returns the old; the burst ending in its own block is issued within 60 cycles, the one reaching into the held block not before the held read retires; R and B held for 150 cycles by ``rready`` and ``bready`` low, then drained in order
      - R2, S1, S2
    * - ``iso``
      - general reads until no entry is left, then isochronous reads; isochronous reads before general ones; general and isochronous reads with ``mem_arready`` stalled; an isochronous AW behind a general AW of the same master with ``mem_awready`` stalled, beside older DMA writes; 54 writes whose W data the master holds back, an isochronous write and two reads, then the W data with B returned out of order; 68 isochronous writes whose W data is held back, and a read; 80 isochronous reads of random length beside six held ones, so that isochronous entries are freed and taken again
      - 48 general reads and then 16 isochronous reads take entries (STATUS shows 48 and 64), and each port then holds its ready low; 20 isochronous reads accepted with exactly 16 in isochronous entries, then 44 general ones take entries; 30 cycles after the last request the stall ends and no isochronous read follows a general one; AWs leave in the order the rule gives (the control master, holding an isochronous AW, before the older DMA AW) and the bursts complete; 46 writes take entries while their W data waits (STATUS), the isochronous write is accepted and both reads complete; 62 isochronous writes take entries (16 isochronous, 46 general) and the read still completes
      - R1, S4
    * - ``voter``
-     - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master and with a read outstanding
-     - VOTER flag and mask bits, VOTE_DISAGREEMENTS (1 per cycle, none for idle channels, 2 for four cycles with auto-mask on), one log entry of cause 4 with the port, unmask and flag clear by writing 1; after the fence the burst's beats from the disagreeing one on carry ``wstrb`` 0 and leave memory unchanged, every response of the fenced master after the fence window is SLVERR with data zero, a later AW of it never reaches ``mem_``, VOTER bit 3 or 7 and a log entry of cause 5; the other master's data and responses are unaffected; after the fence is lifted the master is answered OKAY again
+     - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master, with a read outstanding, two reads ordered behind it and two isochronous writes behind a stalled ``mem_awready``; eight writes taken while the DMA master is fenced, the fence lifted and eight more writes taken before any of their W data is sent
+     - VOTER flag and mask bits, VOTE_DISAGREEMENTS (1 per cycle, none for idle channels, 2 for four cycles with auto-mask on), one log entry of cause 4 with the port, unmask and flag clear by writing 1; after the fence the burst's beats from the disagreeing one on carry ``wstrb`` 0 and leave memory unchanged, every response of the fenced master after the fence window is SLVERR with data zero, a later AW of it never reaches ``mem_``, VOTER bit 3 or 7 and a log entry of cause 5; the other master's data and responses are unaffected; after the fence is lifted the master is answered OKAY again; the writes taken while fenced never reach ``mem_`` and the later writes get their own data
      - R5, S3
    * - ``ecc``
-     - injected single-bit errors in a data, a check and the poison bit; bits beyond the beat; double-bit errors on beat 5 reissued once, on beat 15 twice, on beat 7 and on beat 15 three times, and a Device read with a double-bit error, each with 0 to 30 held reads in the entries before it and 0 to 7 after it; single-bit and double-bit errors in the header of a read that is then reissued
-     - data corrected and ROB_CORRECTED, the armed bit cleared, the number of ``mem_`` attempts, REISSUES, ROB_UNCORRECTABLE, no reissue of any other read, the failing beat SLVERR with data zero when reissues are exhausted or the read is Device, log entries of cause 1 and 2 with master, ID, entry, beat and request address; REPLAY_CORRECTED and a correct reissue, or REPLAY_UNCORRECTABLE, no reissue, SLVERR from the failing beat on and a log entry of cause 3
+     - injected single-bit errors in a data, a check and the poison bit; bits beyond the beat; double-bit errors on beat 5 reissued once, on beat 15 twice, on beat 7 and on beat 15 three times, and a Device read with a double-bit error, each with 0 to 30 held reads in the entries before it and 0 to 7 after it; single-bit and double-bit errors in the header of a read that is then reissued; a double-bit error on the last beat of a read whose successor in the stream already holds its beats; a one-beat read with a double-bit error in each tracker entry, twice per entry with the failing beat released an even and an odd number of cycles after the issue
+     - data corrected and ROB_CORRECTED, the armed bit cleared, the number of ``mem_`` attempts, REISSUES, ROB_UNCORRECTABLE, no reissue of any other read, the failing beat SLVERR with data zero when reissues are exhausted or the read is Device, log entries of cause 1 and 2 with master, ID, entry, beat and request address; REPLAY_CORRECTED and a correct reissue, or REPLAY_UNCORRECTABLE, no reissue, SLVERR from the failing beat on and a log entry of cause 3; two attempts for every read reissued once, with a log entry of cause 1 naming its entry
      - R4
    * - ``scrub``
-     - 160 random requests with the scrubber at interval 0 (the reset value); then two header single-bit errors held outstanding and three beat single-bit errors held behind the earlier read of their stream, while 120 16-beat reads of other streams keep the release port busy; later a header double-bit error held outstanding
-     - data and memory after traffic; scrub counters 0 after the traffic; SCRUB_CORRECTED reaches exactly 5 (the injected errors) over at least one full pass, with SCRUB_UNCORRECTABLE 0; after release ROB_CORRECTED and REPLAY_CORRECTED stay 0 and the log is empty; SCRUB_UNCORRECTABLE and a log entry of cause 7 for the double-bit header, with SCRUB_CORRECTED unchanged
+     - 160 random requests with the scrubber at interval 0 (the reset value); then two header single-bit errors held outstanding and three beat single-bit errors held behind the earlier read of their stream, while 120 16-beat reads of other streams keep the release port busy; later a header double-bit error held outstanding; a single-bit error in each of the seven check bits of beats held behind a held read; twice, a single-bit error left in the first row of every entry with the scrubber off, then a 16-beat read in every entry streamed into the reorder buffer without a gap while ``rready`` is low, with the scrubber on
+     - data and memory after traffic; scrub counters 0 after the traffic; SCRUB_CORRECTED reaches exactly 5 (the injected errors) over at least one full pass, with SCRUB_UNCORRECTABLE 0; after release ROB_CORRECTED and REPLAY_CORRECTED stay 0 and the log is empty; SCRUB_UNCORRECTABLE and a log entry of cause 7 for the double-bit header, with SCRUB_CORRECTED unchanged; SCRUB_CORRECTED rises by exactly seven for the check bits and no further over two more passes, and their release counts nothing in ROB_CORRECTED; the streamed reads return their own data and count nothing in ROB_CORRECTED
      - R7, R9
    * - ``regs``
      - every register after reset, unmapped addresses, byte addresses, writes to every register, protocol errors and disagreements for the counters, ten protocol errors for the log, a core reset while a read waits for ``reg_ack`` (twice, at different delays), a read in the first ``reg_clk`` cycle after a core reset
-     - reset values and access types, CONTROL and INJECT unchanged by writes to every other address, counters count and clear on any write, log order with fields and address, overflow kept until bit 8 is written, pop of an empty log; the read across the reset returns the reset value unless it was acknowledged before the reset; the first read after the reset starts within one ``reg_clk`` cycle and returns STATUS 0x0040_0000 during initialisation
+     - reset values and access types, CONTROL and INJECT unchanged by writes to every other address, counters count and clear on any write, log order with fields and address, overflow kept until bit 8 is written, pop of an empty log; the read across the reset returns the reset value unless it was acknowledged before the reset; the first read after the reset starts within one ``reg_clk`` cycle and returns STATUS with initialisation not done and no entry in use
      - R6
    * - ``resets``
      - random traffic, then a core reset in the middle of it with reads presented in the first cycle after it and a register read started in the first ``reg_clk`` cycle after it; more traffic, then a register reset after an acknowledged write and one during an unacknowledged write
      - the reset and initialisation rules; the reads presented at once complete; configuration, counters, VOTER and log cleared by the core reset; traffic unaffected by the register reset; the acknowledged write stays written, the abandoned one is either written or not; the first read after the register reset starts within one ``reg_clk`` cycle
      - R6
    * - ``protocol``
-     - reads with AxLEN 16 and 255 and AxSIZE 3 and 7 between valid reads of the same stream, the first of them held downstream; writes with AxLEN 20 and 31 and AxSIZE 3 between valid writes of the same stream, one master sending its AWs before any W beat
+     - reads with AxLEN 16 and 255 and AxSIZE 3 and 7 between valid reads of the same stream, the first of them held downstream; writes with AxLEN 20 and 31 and AxSIZE 3 between valid writes of the same stream, one master sending its AWs before any W beat; a rejected write of each master as its first write after reset and again alone after the other writes, followed by a valid write; rejected writes between valid writes while ``bready`` is low
      - nothing rejected reaches ``mem_``; AxLEN+1 beats of SLVERR with data zero, or one SLVERR B after the last W beat, in stream order; the valid writes' data intact in memory; PROTOCOL_ERRORS and one log entry of cause 6 per rejected request, in acceptance order, with address
      - R1
    * - ``stream``
@@ -161,6 +161,8 @@ Where the interface document leaves a choice, the bench takes the reading below 
 * The first issue of a read takes its fields from the request, not from the replay store, so an injected header error is seen only by a reissue or by the scrubber.
 * A register read still waiting for ``reg_ack`` when ``rst_n`` falls is performed after the reset and returns the reset value.
 * When both masters hold an isochronous AW, the older AW goes first.
+* The issue order within a class is not stated, so a read that is not ordered may wait behind an ordered read of its class. A read with no ordered read ahead of it, whose blocks meet none of an earlier outstanding read of its stream, leaves within 60 cycles while that earlier read is held downstream.
+* The scrubber counts and logs a row that it finds uncorrectable again in each pass until the row is written.
 * The W FIFO depth and the number of log entries made by a disagreement that lasts several cycles are not observed.
 
 Not checked
@@ -171,4 +173,4 @@ Counter saturation at 0xFFFF needs 65,536 events and is not run. The order of on
 Running
 -------
 
-``make bench`` builds the bench into ``build/bench/`` and runs every test, printing each verdict, time and figure. ``make bench-one TEST=name`` runs one. A run passes when its last line is ``BENCH PASS``. Known misses are listed in ``tb/pending``, one row each.
+``make bench`` builds the bench into ``build/bench/`` and runs every test, printing each verdict, time and figure. ``make bench-one TEST=name`` runs one. A run passes when its last line is ``BENCH PASS``. Known misses are listed in ``signoff/pending``, one row each.

@@ -685,7 +685,6 @@ module tou #(
   logic alloc_device;
   logic alloc_synthetic;
   logic alloc_queued;
-  logic alloc_wdone;
   logic [7:0] alloc_length;
   logic [5:0] alloc_block;
   logic alloc_spans;
@@ -708,12 +707,12 @@ module tou #(
   logic [6:0] write_queue_sequence;
   logic [1:0] descriptor_push;
   logic descriptor_drain;
+  logic descriptor_fenced;
   logic [3:0] request_id;
   logic [55:0] request_header;
   logic [1:0][2:0] read_queue_free;
   logic [1:0][2:0] write_queue_free;
   logic [1:0][6:0] descriptor_free;
-  logic [1:0][2:0] drain_free;
 
   // retires and progress
   logic read_retire_valid;
@@ -742,12 +741,13 @@ module tou #(
   logic [63:0] restart_mask;
   logic reissue_request_valid;
   logic [5:0] reissue_request_entry;
-  logic reissue_start_valid;
-  logic [5:0] reissue_start_entry;
+  logic [63:0] reissue_start_select;
   logic header_fail_valid;
   logic [5:0] header_fail_entry;
-  logic wdone_valid;
-  logic [5:0] wdone_entry;
+  logic [1:0] wdone_valid;
+  logic [1:0][5:0] wdone_entry;
+  logic fenced_b_valid;
+  logic [5:0] fenced_b_entry;
 
   tou_alloc #(
     .DEPTH (TRACKER_DEPTH)
@@ -785,7 +785,6 @@ module tou #(
     .read_queue_free      (read_queue_free),
     .write_queue_free     (write_queue_free),
     .descriptor_free      (descriptor_free),
-    .drain_free           (drain_free),
     .alloc_valid          (alloc_valid),
     .alloc_entry          (alloc_entry),
     .alloc_write          (alloc_write),
@@ -795,7 +794,6 @@ module tou #(
     .alloc_device         (alloc_device),
     .alloc_synthetic      (alloc_synthetic),
     .alloc_queued         (alloc_queued),
-    .alloc_wdone          (alloc_wdone),
     .alloc_length         (alloc_length),
     .alloc_block          (alloc_block),
     .alloc_spans          (alloc_spans),
@@ -818,6 +816,7 @@ module tou #(
     .write_queue_sequence (write_queue_sequence),
     .descriptor_push      (descriptor_push),
     .descriptor_drain     (descriptor_drain),
+    .descriptor_fenced    (descriptor_fenced),
     .request_id           (request_id),
     .request_header       (request_header),
     .protocol_error       (protocol_error),
@@ -841,7 +840,6 @@ module tou #(
     .alloc_device          (alloc_device),
     .alloc_synthetic       (alloc_synthetic),
     .alloc_queued          (alloc_queued),
-    .alloc_wdone           (alloc_wdone),
     .alloc_length          (alloc_length),
     .alloc_block           (alloc_block),
     .alloc_spans           (alloc_spans),
@@ -879,12 +877,13 @@ module tou #(
     .read_retire_valid     (read_retire_valid),
     .read_retire_entry     (read_retire_entry),
     .read_retire_stream    (read_retire_stream),
-    .reissue_start_valid   (reissue_start_valid),
-    .reissue_start_entry   (reissue_start_entry),
+    .reissue_start_select  (reissue_start_select),
     .header_fail_valid     (header_fail_valid),
     .header_fail_entry     (header_fail_entry),
     .wdone_valid           (wdone_valid),
     .wdone_entry           (wdone_entry),
+    .fenced_b_valid        (fenced_b_valid),
+    .fenced_b_entry        (fenced_b_entry),
     .write_retire_valid    (write_retire_valid),
     .write_retire_entry    (write_retire_entry),
     .write_retire_stream   (write_retire_stream),
@@ -989,34 +988,35 @@ module tou #(
   tou_wdata #(
     .DEPTH (TRACKER_DEPTH)
   ) u_wdata (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .init_done        (init_done),
-    .fenced           (fenced),
-    .fence_event      (fence_event),
-    .w_valid          (w_valid),
-    .w_ready          (w_ready),
-    .w_data           (w_data),
-    .w_strb           (w_strb),
-    .w_last           (w_last),
-    .descriptor_push  (descriptor_push),
-    .descriptor_drain (descriptor_drain),
-    .descriptor_entry (link_entry),
-    .descriptor_free  (descriptor_free),
-    .drain_free       (drain_free),
-    .order_push       (order_push),
-    .order_master     (order_master),
-    .order_length     (order_length),
-    .order_free       (order_free),
-    .aw_waiting       (aw_waiting),
-    .generating       (generating),
-    .wdone_valid      (wdone_valid),
-    .wdone_entry      (wdone_entry),
-    .mem_wdata        (mem_wdata),
-    .mem_wstrb        (mem_wstrb),
-    .mem_wlast        (mem_wlast),
-    .mem_wvalid       (mem_wvalid),
-    .mem_wready       (mem_wready)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .init_done         (init_done),
+    .fenced            (fenced),
+    .fence_event       (fence_event),
+    .w_valid           (w_valid),
+    .w_ready           (w_ready),
+    .w_data            (w_data),
+    .w_strb            (w_strb),
+    .w_last            (w_last),
+    .descriptor_push   (descriptor_push),
+    .descriptor_drain  (descriptor_drain),
+    .descriptor_fenced (descriptor_fenced),
+    .descriptor_entry  (link_entry),
+    .descriptor_free   (descriptor_free),
+    .entry_length      (entry_length),
+    .order_push        (order_push),
+    .order_master      (order_master),
+    .order_length      (order_length),
+    .order_free        (order_free),
+    .aw_waiting        (aw_waiting),
+    .generating        (generating),
+    .wdone_valid       (wdone_valid),
+    .wdone_entry       (wdone_entry),
+    .mem_wdata         (mem_wdata),
+    .mem_wstrb         (mem_wstrb),
+    .mem_wlast         (mem_wlast),
+    .mem_wvalid        (mem_wvalid),
+    .mem_wready        (mem_wready)
   );
 
   tou_bresp u_bresp (
@@ -1041,6 +1041,8 @@ module tou #(
     .write_retire_valid  (write_retire_valid),
     .write_retire_entry  (write_retire_entry),
     .write_retire_stream (write_retire_stream),
+    .fenced_b_valid      (fenced_b_valid),
+    .fenced_b_entry      (fenced_b_entry),
     .b_valid             (b_valid),
     .b_id                (b_id),
     .b_resp              (b_resp),
@@ -1225,8 +1227,7 @@ module tou #(
     .entry_issued          (entry_issued),
     .entry_sent            (entry_sent),
     .entry_reissue_pending (entry_reissue_pending),
-    .reissue_start_valid   (reissue_start_valid),
-    .reissue_start_entry   (reissue_start_entry),
+    .reissue_start_select  (reissue_start_select),
     .header_fail_valid     (header_fail_valid),
     .header_fail_entry     (header_fail_entry),
     .reissue_valid         (reissue_valid),

@@ -41,7 +41,6 @@ module tou_alloc #(
   input  logic [1:0][2:0] read_queue_free,
   input  logic [1:0][2:0] write_queue_free,
   input  logic [1:0][6:0] descriptor_free,
-  input  logic [1:0][2:0] drain_free,
 
   // tracker entry
   output logic alloc_valid,
@@ -53,7 +52,6 @@ module tou_alloc #(
   output logic alloc_device,
   output logic alloc_synthetic,
   output logic alloc_queued,
-  output logic alloc_wdone,
   output logic [7:0] alloc_length,
   output logic [5:0] alloc_block,
   output logic alloc_spans,
@@ -80,6 +78,7 @@ module tou_alloc #(
   output logic [6:0] write_queue_sequence,
   output logic [1:0] descriptor_push,
   output logic descriptor_drain,
+  output logic descriptor_fenced,
   output logic [3:0] request_id,
   output logic [55:0] request_header,
 
@@ -233,33 +232,25 @@ module tou_alloc #(
   logic [1:0] read_room;
   logic [1:0] write_room;
   logic [1:0] descriptor_room;
-  logic [1:0] drain_room;
   logic [1:0] granted_read;
   logic [1:0] granted_write;
   logic [1:0] granted_descriptor;
-  logic [1:0] granted_drain;
   logic [1:0] second_read;
   logic [1:0] second_write_queue;
   logic [1:0] second_descriptor;
-  logic [1:0] second_drain;
   logic [1:0] next_read;
   logic [1:0] next_write_queue;
-  logic [1:0] next_descriptor;
-  logic [1:0] next_drain;
+  logic next_fenced;
 
   for (genvar q = 0; q < 2; q++) begin : g_room
     assign granted_read[q] = (grant[0] || grant[2]) && !granted_check_error && granted_iso == 1'(q);
     assign granted_write[q] = grant[2*q+1] && !granted_check_error;
     assign granted_descriptor[q] = grant[2*q+1];
-    assign granted_drain[q] = grant[2*q+1] && granted_check_error;
     assign next_read[q] = granted_read[q] && !next_fenced;
     assign next_write_queue[q] = granted_write[q] && !next_fenced;
-    assign next_descriptor[q] = granted_descriptor[q] && !next_fenced;
-    assign next_drain[q] = granted_drain[q] && !next_fenced;
     assign read_room[q] = read_queue_free[q] > 3'(second_read[q]) + 3'(granted_read[q]);
     assign write_room[q] = write_queue_free[q] > 3'(second_write_queue[q]) + 3'(granted_write[q]);
     assign descriptor_room[q] = descriptor_free[q] > 7'(second_descriptor[q]) + 7'(granted_descriptor[q]);
-    assign drain_room[q] = drain_free[q] > 3'(second_drain[q]) + 3'(granted_drain[q]);
   end
 
   // request checks; a fenced request is only known as such when it is taken, so it needs room like
@@ -287,8 +278,7 @@ module tou_alloc #(
       entry_available[r] = (write ? general_three_left : general_left) || (iso[r] && iso_left);
       if (write) begin
         queue_ok = check_error[r] || write_room[master];
-        // a rejected write also needs room for its entry among the drains
-        descriptor_ok = descriptor_room[master] && (!check_error[r] || drain_room[master]);
+        descriptor_ok = descriptor_room[master];
       end else begin
         queue_ok = check_error[r] || (iso[r] ? read_room[1] : read_room[0]);
         descriptor_ok = 1'b1;
@@ -370,7 +360,6 @@ module tou_alloc #(
   logic next_busy;
   logic next_write;
   logic next_master;
-  logic next_fenced;
   logic next_device;
   logic [6:0] next_blocks;
 
@@ -423,7 +412,6 @@ module tou_alloc #(
       second_read        <= '0;
       second_write_queue <= '0;
       second_descriptor  <= '0;
-      second_drain       <= '0;
     end else begin
       second_valid       <= granted;
       second_write       <= next_write;
@@ -443,8 +431,7 @@ module tou_alloc #(
       link_busy          <= next_busy;
       second_read        <= next_read;
       second_write_queue <= next_write_queue;
-      second_descriptor  <= next_descriptor;
-      second_drain       <= next_drain;
+      second_descriptor  <= granted_descriptor;
     end
   end
 
@@ -471,7 +458,6 @@ module tou_alloc #(
   assign alloc_device = second_device;
   assign alloc_synthetic = second_synthetic;
   assign alloc_queued = !second_synthetic;
-  assign alloc_wdone = !(second_write && second_check_error && !second_fenced);
   assign alloc_length = request_header[39:32];
   assign alloc_block = link_block;
   assign alloc_spans = link_spans;
@@ -486,9 +472,10 @@ module tou_alloc #(
   assign write_queue_push[0] = second_valid && second_write && !second_synthetic && !second_master;
   assign write_queue_push[1] = second_valid && second_write && !second_synthetic && second_master;
   assign write_queue_iso = second_iso;
-  assign descriptor_push[0] = second_valid && second_write && !second_fenced && !second_master;
-  assign descriptor_push[1] = second_valid && second_write && !second_fenced && second_master;
+  assign descriptor_push[0] = second_valid && second_write && !second_master;
+  assign descriptor_push[1] = second_valid && second_write && second_master;
   assign descriptor_drain = second_check_error;
+  assign descriptor_fenced = second_fenced;
 
   // An isochronous read that has an entry but is still on its way to its queue holds back general
   // reads, so that the queue depth does not change the issue order of the classes. The hold is

@@ -24,6 +24,8 @@ module tou_bresp (
   output logic write_retire_valid,
   output logic [5:0] write_retire_entry,
   output logic [4:0] write_retire_stream,
+  output logic fenced_b_valid,
+  output logic [5:0] fenced_b_entry,
 
   // upstream B, index 0 control, 1 DMA
   output logic [1:0] b_valid,
@@ -33,7 +35,8 @@ module tou_bresp (
 );
 
   // Downstream responses wait in two slots until their stream's head write can take them. Bit 5
-  // of the downstream ID is always zero for writes.
+  // of the downstream ID is always zero for writes. An empty slot loads the B channel in every
+  // cycle, so that mem_bvalid reaches only the slot flags.
   logic [1:0] slot_valid;
   logic [1:0][6:0] slot_data;
   logic read_slot;
@@ -51,9 +54,13 @@ module tou_bresp (
       read_slot  <= 1'b0;
       write_slot <= 1'b0;
     end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (!slot_valid[slot]) begin
+          slot_data[slot] <= {mem_bid[4:0], mem_bresp};
+        end
+      end
       if (response_push) begin
         slot_valid[write_slot] <= 1'b1;
-        slot_data[write_slot]  <= {mem_bid[4:0], mem_bresp};
         write_slot             <= !write_slot;
       end
       if (response_pop) begin
@@ -73,6 +80,7 @@ module tou_bresp (
   logic [1:0] match_ready;
   logic [1:0][5:0] match_entry;
   logic [1:0] match_synthetic;
+  logic [1:0] match_wdone;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [5:0] head_entry;
@@ -87,16 +95,19 @@ module tou_bresp (
         match_ready[slot]     <= 1'b0;
         match_entry[slot]     <= '0;
         match_synthetic[slot] <= 1'b0;
+        match_wdone[slot]     <= 1'b0;
       end else begin
         match_ready[slot]     <= slot_valid[slot] && !(response_pop && read_slot == 1'(slot)) && head_ready;
         match_entry[slot]     <= head_entry;
         match_synthetic[slot] <= entry_synthetic[head_entry] || fence_event[slot_data[slot][6]];
+        match_wdone[slot]     <= entry_wdone[head_entry];
       end
     end
   end
 
   logic [5:0] head_match_entry;
   logic head_match;
+  logic head_held;
   logic response_master;
 
   assign head_match_entry = match_entry[read_slot];
@@ -104,7 +115,13 @@ module tou_bresp (
   assign head_match = match_ready[read_slot] && !(retiring && retiring_entry == head_match_entry) &&
                       !(retired && retired_entry == head_match_entry);
 
-  // B made here for writes never issued (rejected or fenced)
+  // A fenced write whose W beats are still being drained takes its downstream B without an answer.
+  // Its issued bit clears, and the B made here follows once the beats are drained, so the slot is
+  // not held for the master.
+  assign head_held = match_synthetic[read_slot] && !match_wdone[read_slot];
+
+  // B made here for writes never issued (rejected or fenced), and for fenced writes whose
+  // downstream B was taken early
   logic [63:0] made_ready;
   logic pick_valid;
   logic [5:0] pick;
@@ -183,7 +200,7 @@ module tou_bresp (
   logic [1:0] push;
   logic [5:0] push_data;
 
-  assign take_match = head_match && queue_free[response_master] != '0;
+  assign take_match = head_match && (head_held || queue_free[response_master] != '0);
   assign take_pick = !take_match && chosen_valid && queue_free[chosen_master] != '0;
   assign response_pop = take_match;
 
@@ -191,7 +208,7 @@ module tou_bresp (
     push = '0;
     push_data = '0;
     if (take_match) begin
-      push[response_master] = 1'b1;
+      push[response_master] = !head_held;
       push_data = {slot_data[read_slot][5:2], match_synthetic[read_slot] ? tou_pkg::RESP_SLVERR : slot_data[read_slot][1:0]};
     end else if (take_pick) begin
       push[chosen_master] = 1'b1;
@@ -199,15 +216,20 @@ module tou_bresp (
     end
   end
 
+  // a held entry is left out of the matches like a retiring one, since its issued bit clears as late
+  logic retiring_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retiring            <= 1'b0;
+      retiring_held       <= 1'b0;
       retiring_entry      <= '0;
       write_retire_stream <= '0;
       retired             <= 1'b0;
       retired_entry       <= '0;
     end else begin
       retiring            <= take_match || take_pick;
+      retiring_held       <= take_match && head_held;
       retiring_entry      <= take_match ? head_match_entry : chosen;
       write_retire_stream <= take_match ? slot_data[read_slot][6:2] : {chosen_master, chosen_id};
       retired             <= retiring;
@@ -215,8 +237,10 @@ module tou_bresp (
     end
   end
 
-  assign write_retire_valid = retiring;
+  assign write_retire_valid = retiring && !retiring_held;
   assign write_retire_entry = retiring_entry;
+  assign fenced_b_valid = retiring && retiring_held;
+  assign fenced_b_entry = retiring_entry;
 
   for (genvar m = 0; m < 2; m++) begin : g_master
     tou_output_queue #(

@@ -556,7 +556,7 @@ module tou_release #(
       s4_device    <= entry_device[s3_entry];
       s4_reissues  <= entry_reissues[s3_entry];
       s4_resp      <= entry_resp[s3_entry];
-      s4_fenced    <= entry_synthetic[s3_entry];
+      s4_fenced    <= entry_synthetic[s3_entry] || fence_event[s3_master];
     end
   end
 
@@ -585,7 +585,9 @@ module tou_release #(
       s5_id        <= s4_id;
       s5_last      <= s4_last;
       s5_synthetic <= s4_synthetic;
-      // Device reads, beats past two reissues and fenced entries take SLVERR at once
+      // Device reads, beats past two reissues and fenced entries take SLVERR at once. A fence event
+      // is taken from the read stage on, because the entry's synthetic bit is sampled there and a
+      // reissue requested after the fence would never start.
       s5_retry     <= !s4_synthetic && !s4_device && s4_reissues != 2'd2 && !s4_fenced && !fence_event[s4_master];
       s5_resp      <= s4_resp;
       s5_data      <= result_data;

@@ -26,8 +26,7 @@ module tou_replay (
   input  logic [63:0] entry_issued,
   input  logic [63:0][7:0] entry_sent,
   input  logic [63:0] entry_reissue_pending,
-  output logic reissue_start_valid,
-  output logic [5:0] reissue_start_entry,
+  output logic [63:0] reissue_start_select,
   output logic header_fail_valid,
   output logic [5:0] header_fail_entry,
 
@@ -106,10 +105,11 @@ module tou_replay (
 
   // reissue pick: an entry whose previous attempt has fully arrived
   logic [63:0] reissue_ready;
-  logic pick_valid;
+  logic [63:0] pick_select;
   logic [5:0] pick_entry;
   logic next_valid;
   logic [5:0] next_entry;
+  logic [63:0] next_select;
   logic reissue_busy;
 
   assign reissue_ready = entry_valid & entry_reissue_pending & ~entry_issued & ~entry_synthetic;
@@ -124,13 +124,21 @@ module tou_replay (
     .index   (next_entry)
   );
 
+  // The pick is also kept decoded, so that a start reaches each tracker entry through a few gates
+  // rather than through a decoder of the entry number.
+  tou_decode u_pick_decode (
+    .enable (next_valid),
+    .index  (next_entry),
+    .select (next_select)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_entry <= '0;
+      pick_select <= '0;
+      pick_entry  <= '0;
     end else begin
-      pick_valid <= next_valid;
-      pick_entry <= next_entry;
+      pick_select <= next_select;
+      pick_entry  <= next_entry;
     end
   end
 
@@ -142,13 +150,14 @@ module tou_replay (
   logic [22:0] read_info;
   logic read_enable;
   logic read_dropped;
+  logic start_allowed;
   logic start_reissue;
 
   assign log_queue_pop = log_queue_valid && !init_active;
-  assign start_reissue = !log_queue_pop && pick_valid && !reissue_busy && reissue_ready[pick_entry] && !init_active;
+  assign start_allowed = !log_queue_pop && !reissue_busy && !init_active;
+  assign reissue_start_select = {64{start_allowed}} & pick_select & reissue_ready;
+  assign start_reissue = |reissue_start_select;
   assign scrub_read_taken = !log_queue_pop && !start_reissue && scrub_read_request && !init_active;
-  assign reissue_start_valid = start_reissue;
-  assign reissue_start_entry = pick_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

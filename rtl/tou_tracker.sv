@@ -15,7 +15,6 @@ module tou_tracker #(
   input  logic alloc_device,
   input  logic alloc_synthetic,
   input  logic alloc_queued,
-  input  logic alloc_wdone,
   input  logic [7:0] alloc_length,
   input  logic [5:0] alloc_block,
   input  logic alloc_spans,
@@ -66,14 +65,15 @@ module tou_tracker #(
   input  logic [4:0] read_retire_stream,
 
   // reissue
-  input  logic reissue_start_valid,
-  input  logic [5:0] reissue_start_entry,
+  input  logic [63:0] reissue_start_select,
   input  logic header_fail_valid,
   input  logic [5:0] header_fail_entry,
 
   // writes
-  input  logic wdone_valid,
-  input  logic [5:0] wdone_entry,
+  input  logic [1:0] wdone_valid,
+  input  logic [1:0][5:0] wdone_entry,
+  input  logic fenced_b_valid,
+  input  logic [5:0] fenced_b_entry,
   input  logic write_retire_valid,
   input  logic [5:0] write_retire_entry,
   input  logic [4:0] write_retire_stream,
@@ -238,9 +238,9 @@ module tou_tracker #(
   logic [63:0] launch_select;
   logic [63:0] rewind_select;
   logic [63:0] reissue_request_select;
-  logic [63:0] reissue_start_select;
   logic [63:0] header_fail_select;
-  logic [63:0] wdone_select;
+  logic [1:0][63:0] wdone_select;
+  logic [63:0] fenced_b_select;
 
   tou_decode u_allocate_decode (
     .enable (alloc_valid),
@@ -296,22 +296,24 @@ module tou_tracker #(
     .select (reissue_request_select)
   );
 
-  tou_decode u_reissue_start_decode (
-    .enable (reissue_start_valid),
-    .index  (reissue_start_entry),
-    .select (reissue_start_select)
-  );
-
   tou_decode u_header_fail_decode (
     .enable (header_fail_valid),
     .index  (header_fail_entry),
     .select (header_fail_select)
   );
 
-  tou_decode u_wdone_decode (
-    .enable (wdone_valid),
-    .index  (wdone_entry),
-    .select (wdone_select)
+  for (genvar m = 0; m < 2; m++) begin : g_wdone
+    tou_decode u_wdone_decode (
+      .enable (wdone_valid[m]),
+      .index  (wdone_entry[m]),
+      .select (wdone_select[m])
+    );
+  end
+
+  tou_decode u_fenced_b_decode (
+    .enable (fenced_b_valid),
+    .index  (fenced_b_entry),
+    .select (fenced_b_select)
   );
 
   // entries
@@ -413,7 +415,7 @@ module tou_tracker #(
           entry_queued[e]          <= alloc_queued;
           entry_issued[e]          <= 1'b0;
           entry_synthetic[e]       <= alloc_synthetic || fence_event[alloc_master];
-          entry_wdone[e]           <= alloc_wdone || fence_event[alloc_master];
+          entry_wdone[e]           <= 1'b0;
         end else begin
           if (read_retire || write_retire) begin
             entry_valid[e] <= 1'b0;
@@ -430,13 +432,13 @@ module tou_tracker #(
           end
           if ((read_issue && read_issue_sent) || (write_issue && write_issue_sent) || reissue_start) begin
             entry_issued[e] <= 1'b1;
-          end else if ((beat && beat_last) || header_fail || write_retire) begin
+          end else if ((beat && beat_last) || header_fail || write_retire || fenced_b_select[e]) begin
             entry_issued[e] <= 1'b0;
           end
           if (fence || header_fail) begin
             entry_synthetic[e] <= 1'b1;
           end
-          if (fence || wdone_select[e]) begin
+          if (wdone_select[0][e] || wdone_select[1][e]) begin
             entry_wdone[e] <= 1'b1;
           end
         end

@@ -18,9 +18,10 @@ module tou_wdata #(
   // bursts in upstream order, per master
   input  logic [1:0] descriptor_push,
   input  logic descriptor_drain,
+  input  logic descriptor_fenced,
   input  logic [5:0] descriptor_entry,
   output logic [1:0][6:0] descriptor_free,
-  output logic [1:0][2:0] drain_free,
+  input  logic [63:0][7:0] entry_length,
 
   // bursts in downstream AW order
   input  logic [1:0] aw_waiting,
@@ -30,9 +31,9 @@ module tou_wdata #(
   input  logic [3:0] order_length,
   output logic [6:0] order_free,
 
-  // drained bursts
-  output logic wdone_valid,
-  output logic [5:0] wdone_entry,
+  // bursts whose W beats have all been taken, one a master
+  output logic [1:0] wdone_valid,
+  output logic [1:0][5:0] wdone_entry,
 
   // downstream W
   output logic [31:0] mem_wdata,
@@ -58,17 +59,20 @@ module tou_wdata #(
   logic [1:0] fifo_pop;
   logic [1:0][2:0] fifo_free;
   logic [1:0] descriptor_valid;
-  logic [1:0] descriptor_head;
-  logic [1:0] drain_valid;
-  logic [1:0][5:0] drain_entry;
+  logic [1:0][6:0] descriptor_head;
   logic [1:0] descriptor_pop;
+  logic [1:0] head_drain;
+  logic [1:0][5:0] head_entry;
+  logic [1:0] head_fenced;
+  logic [1:0] head_settled;
+  logic [1:0][3:0] head_length;
+  logic [1:0][3:0] taken;
   logic order_valid;
   logic [4:0] order_head;
   logic order_pop;
 
   for (genvar m = 0; m < 2; m++) begin : g_master
-    // a fenced master has every W beat drained
-    assign w_ready[m] = init_done && (fenced[m] || fifo_free[m] != '0);
+    assign w_ready[m] = init_done && fifo_free[m] != '0;
 
     tou_queue #(
       .WIDTH (37),
@@ -76,46 +80,73 @@ module tou_wdata #(
     ) u_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
-      .push       (w_valid[m] && w_ready[m] && !fenced[m]),
+      .push       (w_valid[m] && w_ready[m]),
       .push_data  ({w_data[m], w_strb[m], w_last[m]}),
       .pop        (fifo_pop[m]),
-      .flush      (fence_event[m]),
+      .flush      (1'b0),
       .head_valid (fifo_valid[m]),
       .head_data  (fifo_head[m]),
       .free       (fifo_free[m])
     );
 
-    // One bit a burst gives drain or forward in upstream order, and rejected bursts keep their
-    // entry in a short queue of their own. The deep queue keeps its head in a flop.
+    // One descriptor a burst in upstream order gives its entry and whether it is drained as a
+    // rejected burst. The deep queue keeps its head in a flop.
     tou_output_queue #(
-      .WIDTH (1),
+      .WIDTH (7),
       .DEPTH (DEPTH)
     ) u_descriptors (
       .clk       (clk),
       .rst_n     (rst_n),
-      .flush     (fence_event[m]),
+      .flush     (1'b0),
       .push      (descriptor_push[m]),
-      .push_data (descriptor_drain),
+      .push_data ({descriptor_drain, descriptor_entry}),
       .free      (descriptor_count[m]),
       .out_valid (descriptor_valid[m]),
       .out_data  (descriptor_head[m]),
       .out_ready (descriptor_pop[m])
     );
 
-    tou_queue #(
-      .WIDTH (6),
-      .DEPTH (4)
-    ) u_drains (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (descriptor_push[m] && descriptor_drain),
-      .push_data  (descriptor_entry),
-      .pop        (descriptor_pop[m] && descriptor_head[m]),
-      .flush      (fence_event[m]),
-      .head_valid (drain_valid[m]),
-      .head_data  (drain_entry[m]),
-      .free       (drain_free[m])
-    );
+    // The bursts queued at a fence event and those taken while the master was fenced lead the
+    // queue, and their beats are dropped by count. Counting them, rather than emptying the queue,
+    // keeps the master's later W beats on their own bursts when the fence is lifted.
+    logic [COUNT_BITS-1:0] fenced_count;
+    logic [COUNT_BITS-1:0] queued;
+
+    assign queued = COUNT_BITS'(DEPTH) - descriptor_count[m];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fenced_count <= '0;
+      end else if (fence_event[m]) begin
+        fenced_count <= queued + COUNT_BITS'(descriptor_push[m]) - COUNT_BITS'(descriptor_pop[m]);
+      end else begin
+        fenced_count <= fenced_count + COUNT_BITS'(descriptor_push[m] && descriptor_fenced) -
+                        COUNT_BITS'(descriptor_pop[m] && head_fenced[m]);
+      end
+    end
+
+    assign head_drain[m] = descriptor_head[m][6];
+    assign head_entry[m] = descriptor_head[m][5:0];
+    assign head_fenced[m] = fenced_count != '0;
+
+    // The head's length is looked up in the tracker and registered, so a fenced head drops beats
+    // from its second cycle at the head on. Only fenced bursts wait for it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_settled[m] <= 1'b0;
+        head_length[m]  <= '0;
+        taken[m]        <= '0;
+      end else begin
+        head_settled[m] <= descriptor_valid[m] && !descriptor_pop[m];
+        head_length[m]  <= entry_length[head_entry[m]][3:0];
+        // beats of the head burst taken out of the FIFO so far
+        if (descriptor_pop[m]) begin
+          taken[m] <= '0;
+        end else if (fifo_pop[m]) begin
+          taken[m] <= taken[m] + 4'd1;
+        end
+      end
+    end
   end
 
   tou_output_queue #(
@@ -133,20 +164,20 @@ module tou_wdata #(
     .out_ready (order_pop)
   );
 
-  // drain of rejected bursts, control first when both end together
+  // rejected bursts drain to wlast, fenced bursts drop the beats their length gives
   logic [1:0] draining;
-  logic [1:0] drain_end;
+  logic [1:0] drop_end;
+  logic [1:0] forwardable;
 
   for (genvar m = 0; m < 2; m++) begin : g_drain
-    assign draining[m] = descriptor_valid[m] && descriptor_head[m] && drain_valid[m] && !fenced[m] && fifo_valid[m];
-    assign drain_end[m] = draining[m] && fifo_head[m][0];
+    assign draining[m] = descriptor_valid[m] && fifo_valid[m] &&
+                         (head_drain[m] || (head_fenced[m] && head_settled[m]));
+    assign drop_end[m] = head_drain[m] ? fifo_head[m][0] : taken[m] == head_length[m];
+    assign forwardable[m] = descriptor_valid[m] && fifo_valid[m] && !head_drain[m] && !head_fenced[m];
   end
 
-  logic drain_hold;
-
-  assign drain_hold = drain_end[0] && drain_end[1];
-  assign wdone_valid = drain_end[0] || drain_end[1];
-  assign wdone_entry = drain_end[0] ? drain_entry[0] : drain_entry[1];
+  assign wdone_valid = descriptor_pop;
+  assign wdone_entry = head_entry;
 
   // steering in downstream order
   logic [3:0] beat_count;
@@ -166,26 +197,20 @@ module tou_wdata #(
   assign forward_fenced = generating[forward_master];
 
   // beats of a fenced master's issued bursts are made here with no byte enabled
-  assign forward_ready = order_valid && (forward_fenced ||
-                         (descriptor_valid[forward_master] && !descriptor_head[forward_master] &&
-                          fifo_valid[forward_master]));
+  assign forward_ready = order_valid && (forward_fenced || forwardable[forward_master]);
   assign forward = forward_ready && w_load_ok;
   assign forward_last = beat_count == forward_length;
   assign order_pop = forward && forward_last;
 
-  always_comb begin
-    fifo_pop = '0;
-    descriptor_pop = '0;
-    for (int m = 0; m < 2; m++) begin
-      if (draining[m] && !(m == 1 && drain_hold)) begin
-        fifo_pop[m] = 1'b1;
-        descriptor_pop[m] = drain_end[m];
-      end
-    end
-    if (forward && !forward_fenced) begin
-      fifo_pop[forward_master] = 1'b1;
-      descriptor_pop[forward_master] = forward_last;
-    end
+  // The pops are formed per master rather than through the choice of the forward master, because
+  // they drive the write enables of the wide descriptor queues.
+  logic [1:0] forward_here;
+
+  for (genvar m = 0; m < 2; m++) begin : g_pop
+    assign forward_here[m] = order_valid && forward_master == 1'(m) && !generating[m] && forwardable[m] &&
+                             w_load_ok;
+    assign fifo_pop[m] = draining[m] || forward_here[m];
+    assign descriptor_pop[m] = (draining[m] && drop_end[m]) || (forward_here[m] && forward_last);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -96,6 +96,52 @@ package tou_tests;
       check_quiescent("latency");
     endtask
 
+    // A burst from an unaligned address with bit 3 set whose last byte is among the first bytes of
+    // the next block must wait for a held read of that block. One with bit 3 clear that ends on the
+    // last byte of its block meets no block of the held read and leaves at once.
+    task block_edge_case(int size, logic [31:0] block);
+      logic [31:0] crossing_offset [3] = '{32'h3F, 32'h3E, 32'h3A};
+      int crossing_len [3] = '{1, 1, 2};
+      logic [31:0] ending_offset [3] = '{32'h37, 32'h36, 32'h32};
+      int ending_len [3] = '{8, 4, 3};
+      string what = $sformatf("burst of size %0d at a block end", size);
+      read_txn held [2];
+      read_txn crossing;
+      read_txn ending;
+      int crossing_accepted;
+      int waited;
+
+      for (int i = 0; i < 2; i++) begin
+        memory.read_hold_rule[block + i * 256 + 64] = 0;
+        held[i] = masters[CTL].read(make_request(4'(11 + i), block + i * 256 + 64, 0));
+        wait_issued(held[i], 200, what);
+      end
+      ending = masters[CTL].read(make_request(4'd12, block + 256 + ending_offset[size], ending_len[size], size));
+      waited = 0;
+      while (!ending.issued && waited < 60) begin
+        @(cycle_end);
+        waited++;
+      end
+      if (!ending.issued)
+        board.error($sformatf("%s: read ending on the block's last byte waited for the held read of the next block",
+                              what));
+      memory.read_hold_rule.delete(held[1].ar.addr);
+      memory.release_reads(held[1].ar.addr);
+      wait_done(ending, 400, what);
+
+      // an ordered read may hold back later reads of its class, so this one comes alone
+      crossing_accepted = masters[CTL].ar_accepted;
+      crossing = masters[CTL].read(make_request(4'd11, block + crossing_offset[size], crossing_len[size], size));
+      wait_accepted(CTL, 0, crossing_accepted + 1, 100, what);
+      wait_cycles(40);
+      if (crossing.issued)
+        board.error($sformatf("%s: read reaching into the next block issued while the read of that block was held",
+                              what));
+      memory.read_hold_rule.delete(held[0].ar.addr);
+      memory.release_reads(held[0].ar.addr);
+      wait_done(crossing, 400, what);
+    endtask
+
     // per-stream order under random downstream reordering, and the ordered-read cases
     task test_order();
       write_txn writes [$];
@@ -182,6 +228,10 @@ package tou_tests;
         if (second.up_data.size() == 2 && second.up_data[b] != update.beats[2 + b].data)
           board.error($sformatf("later overlapping read beat %0d returned %h, expected the written %h", b,
                                 second.up_data[b], update.beats[2 + b].data));
+
+      // unaligned bursts at the end of a 64-byte block, for each size
+      for (int size = 0; size < 3; size++)
+        block_edge_case(size, 32'h3100_0000 + size * 32'h1000);
 
       // responses held back: R beats and B responses queue while rready and bready stay low
       for (int m = 0; m < 2; m++) begin
@@ -468,9 +518,23 @@ package tou_tests;
         @(cycle_end);
         waited++;
       end
+      // a general and an isochronous read ordered behind the held read, and isochronous writes behind
+      // a stalled mem_awready, still queued for issue at the fence; isochronous writes find free entries
+      waited = masters[master].ar_accepted;
+      void'(masters[master].read(make_request(4'd2, read_base + 32'h8, 1)));
+      void'(masters[master].read(make_request(4'd2, read_base + 32'h10, 1, 2, 4'd15)));
+      wait_accepted(master, 0, waited + 2, 100, what);
+      memory.stall_aw = 1;
+      for (int i = 0; i < 2; i++)
+        void'(masters[master].write(make_request(4'd8, write_base + 32'h3000 + i * 256, 1, 2, 4'd15), $urandom()));
+      wait_cycles(10);
+
       flip(master, flipped_copy, ON_W, mask_of(ON_W, 9));
       wait_flip(master, flipped_copy, 100, what);
       board.fence(master, flip_first[master][flipped_copy], open, flip_beat[master][flipped_copy]);
+      // an AW already presented completes inside the fence window
+      wait_cycles(2);
+      memory.stall_aw = 0;
       void'(masters[master].read(make_request(4'd4, read_base + 32'h1000, 1)));
       late_write = masters[master].write(make_request(4'd5, write_base + 32'h1000, 1), $urandom());
       wait_cycles(40);
@@ -592,7 +656,54 @@ package tou_tests;
 
       fence_case(CTL, 2, 1);
       fence_case(DMA, 0, 2);
+      lift_with_waiting_writes(DMA, 1, 2);
       check_quiescent("voter");
+    endtask
+
+    // Write bursts taken while the master is fenced still wait for their W data when the fence is
+    // lifted. Their beats must be drained, and the beats of the bursts taken afterwards must reach
+    // their own bursts.
+    task lift_with_waiting_writes(int master, int masked_copy, int flipped_copy);
+      string what = $sformatf("fence of %s lifted before its W data", master_name(master));
+      port_drive_t mask = '0;
+      write_txn writes [$];
+      int base;
+
+      mask.awvalid = 1;
+      flip(master, masked_copy, ON_ANY, mask, 1);
+      wait_flip(master, masked_copy, 50, what);
+      wait_cycles(4);
+      mask = '0;
+      mask.arvalid = 1;
+      flip(master, flipped_copy, ON_ANY, mask, 1);
+      wait_flip(master, flipped_copy, 50, what);
+      board.fence(master, flip_first[master][flipped_copy], null, 0);
+      wait_cycles(4);
+      reg_check(REG_VOTER, mask_bit(master, masked_copy) | fence_bit(master), what, 32'h0000_00FF);
+
+      masters[master].hold_w = 1;
+      base = masters[master].aw_accepted;
+      for (int i = 0; i < 8; i++)
+        writes.push_back(masters[master].write(make_request(4'(i), 32'h2900_0000 + i * 64, i % 4), $urandom()));
+      wait_accepted(master, 1, base + 8, 100, what);
+      wait_cycles(20);
+      reg_write(REG_VOTER, fence_bit(master));
+      board.lift_fence(master);
+      for (int i = 0; i < 8; i++)
+        writes.push_back(masters[master].write(make_request(4'(i), 32'h2900_1000 + i * 64, 3 - i % 4), $urandom()));
+      wait_accepted(master, 1, base + 16, 100, what);
+      wait_cycles(20);
+      masters[master].hold_w = 0;
+      wait_idle(2000, what);
+      foreach (writes[i])
+        if (writes[i].fenced && writes[i].issued)
+          board.error($sformatf("%s: %s sent on mem_", what, writes[i].name()));
+      check_memory(writes, what);
+
+      reg_write(REG_VOTER, mask_bit(master, masked_copy) | flag_bit(master, masked_copy) | flag_bit(master, flipped_copy));
+      reg_check(REG_VOTER, 32'h0, {what, ", lifted"}, 32'h0000_00FF);
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+      log_clear();
     endtask
 
     task inject(bit replay, int first, int second = -1);
@@ -669,6 +780,57 @@ package tou_tests;
       log_empty(what);
     endtask
 
+    // An uncorrectable beat in a read of each tracker entry, reissued once. Each entry is visited twice,
+    // with the failing beat released at an even and at an odd cycle count from the issue, so that a
+    // reissue count that changes while it should hold shows in one of the visits.
+    task reissue_every_entry(inout int reissues, inout int uncorrectable);
+      int pools [2] = '{ISO_ENTRIES, board.general_entries};
+      bit visited [MAX_TRACKER_DEPTH][2];
+      int covered = 0;
+      int serial = 0;
+      for (int pool = 0; pool < 2; pool++)
+        for (int i = 0; i < 2 * pools[pool]; i++) begin
+          int master = i % 2;
+          int parity = i / pools[pool];
+          logic [3:0] id = 4'(13 + master);
+          logic [31:0] address = {4'h1, 4'hE, 8'(serial), 16'h0040};
+          string what = $sformatf("reissue in every entry, %s read %0d", pool == 0 ? "isochronous" : "general", i);
+          read_txn txn;
+          int release_at;
+          memory.read_hold_rule[address] = 0;
+          txn = masters[master].read(make_request(id, address, 0, 2, pool == 0 ? 4'd15 : 4'd0));
+          txn.expect_reissue = 1;
+          wait_held(address, 200, what);
+          release_at = txn.issue_cycle + 120 + parity;
+          inject(0, 3, 17);
+          if (cycle >= release_at)
+            board.error($sformatf("%s: injection ended %0d cycles after the issue, later than the planned release",
+                                  what, cycle - txn.issue_cycle));
+          while (cycle < release_at)
+            @(cycle_end);
+          memory.release_reads(address);
+          wait_held(address, 200, what);
+          memory.read_hold_rule.delete(address);
+          memory.release_reads(address);
+          wait_done(txn, 400, what);
+          if (txn.attempts != 2)
+            board.error($sformatf("%s: read issued %0d times on mem_, expected 2", what, txn.attempts));
+          log_expect(what, CAUSE_ROB_REISSUE, master, 0, id, txn.arid, 0, 0, address, 1);
+          if (txn.arid >= 0 && txn.arid < MAX_TRACKER_DEPTH && !visited[txn.arid][parity]) begin
+            visited[txn.arid][parity] = 1;
+            covered++;
+          end
+          reissues++;
+          uncorrectable++;
+          serial++;
+        end
+      counter_check(REG_REISSUES, reissues, "reissue in every entry");
+      counter_check(REG_ROB_UNCORRECTABLE, uncorrectable, "reissue in every entry");
+      log_empty("reissue in every entry");
+      $display("- reissue in every entry: %0d of %0d entry and parity pairs visited", covered,
+               2 * board.tracker_depth);
+    endtask
+
     task test_ecc();
       read_txn txn;
       logic [31:0] address;
@@ -679,6 +841,8 @@ package tou_tests;
       int single_bits [3] = '{7, 35, 39};
       int general = board.general_entries;
       bit found;
+      read_txn following;
+      int waited;
 
       // scrubber off, so that an injected error waits for the path under test
       reg_write(REG_CONTROL, 32'h00000C01);
@@ -760,6 +924,37 @@ package tou_tests;
       end
       if (!found)
         board.error("header double-bit error: no log entry with cause 3");
+      // an uncorrectable last beat with the next read of its stream already in the reorder buffer,
+      // so that the next read's first beats are in release behind it
+      address = unique_address(8);
+      memory.read_hold_rule[address] = 3;
+      txn = masters[CTL].read(make_request(4'd10, address, 3));
+      txn.expect_reissue = 1;
+      following = masters[CTL].read(make_request(4'd10, unique_address(9) + 32'h100, 7));
+      wait_held(address, 400, "failing last beat before the next read");
+      waited = 0;
+      while (!following.down_complete && waited < 400) begin
+        @(cycle_end);
+        waited++;
+      end
+      if (!following.down_complete)
+        board.error("failing last beat before the next read: the next read did not receive its beats on mem_");
+      inject(0, 3, 17);
+      memory.release_reads(address);
+      wait_held(address, 400, "failing last beat before the next read");
+      memory.read_hold_rule.delete(address);
+      memory.release_reads(address);
+      wait_done(following, 600, "failing last beat before the next read");
+      if (txn.attempts != 2)
+        board.error($sformatf("failing last beat before the next read: read issued %0d times, expected 2",
+                              txn.attempts));
+      reissues++;
+      uncorrectable++;
+      counter_check(REG_REISSUES, reissues, "failing last beat before the next read");
+      log_expect("failing last beat before the next read", CAUSE_ROB_REISSUE, CTL, 0, 10, txn.arid, 3, 0, address, 1);
+      log_empty("failing last beat before the next read");
+
+      reissue_every_entry(reissues, uncorrectable);
       counter_check(REG_ROB_CORRECTED, 3, "end of ecc");
       check_quiescent("ecc");
     endtask
@@ -779,6 +974,65 @@ package tou_tests;
                               register_name(address), value[15:0], timeout, minimum));
     endtask
 
+    // A single-bit error is left in the first row of every entry with the scrubber off. With the scrubber
+    // on again, a 16-beat read in every entry then streams into the reorder buffer without a gap while
+    // rready is low, so the scrubber meets a row with an error while its beat is still to come, and
+    // cannot write it back before that beat. The write-back must then be cancelled.
+    task scrub_collision(int round);
+      int pools [2] = '{ISO_ENTRIES, board.general_entries};
+      logic [31:0] base = 32'h1700_0000 + round * 32'h0020_0000;
+      read_txn stream_reads [$];
+      int planted = 0;
+      int waited;
+
+      reg_write(REG_CONTROL, 32'h0000_0C01);
+      for (int pool = 0; pool < 2; pool++)
+        for (int i = 0; i < pools[pool]; i++) begin
+          read_txn txn;
+          inject(0, (i * 7) % 32);
+          txn = masters[i % 2].read(make_request(4'(i % 16), base + (pool * 64 + i) * 64, 0, 2,
+                                                 pool == 0 ? 4'd15 : 4'd0));
+          wait_done(txn, 200, "error left in the first row of an entry");
+          planted++;
+        end
+      counter_check(REG_ROB_CORRECTED, planted, "errors left in the first rows, corrected on release");
+      reg_write(REG_ROB_CORRECTED, 32'h0);
+
+      // bursts one after another, so that the first rows are written across the whole stream
+      memory.in_order = 1;
+      memory.interleave = 0;
+      for (int m = 0; m < 2; m++)
+        masters[m].rready_percent = 0;
+      for (int pool = 0; pool < 2; pool++)
+        for (int i = 0; i < pools[pool]; i++) begin
+          logic [31:0] address = base + 32'h0010_0000 + (pool * ISO_ENTRIES + i) * 64;
+          memory.read_hold_rule[address] = 0;
+          stream_reads.push_back(masters[i % 2].read(make_request(4'(i % 16), address, 15, 2,
+                                                                  pool == 0 ? 4'd15 : 4'd0)));
+        end
+      foreach (stream_reads[i])
+        wait_issued(stream_reads[i], 400, "read of the scrub collision");
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      foreach (stream_reads[i]) begin
+        memory.read_hold_rule.delete(stream_reads[i].ar.addr);
+        memory.release_reads(stream_reads[i].ar.addr);
+      end
+      waited = 0;
+      foreach (stream_reads[i])
+        while (!stream_reads[i].down_complete && waited < 2000) begin
+          @(cycle_end);
+          waited++;
+        end
+      if (waited >= 2000)
+        board.error("scrub collision: the reads did not receive their beats on mem_ within 2000 cycles");
+      wait_cycles(20);
+      for (int m = 0; m < 2; m++)
+        masters[m].rready_percent = 100;
+      wait_idle(3000, "scrub collision");
+      counter_check(REG_ROB_CORRECTED, 0, "rows written after the scrub read hold the new beats");
+      counter_check(REG_ROB_UNCORRECTABLE, 0, "scrub collision");
+    endtask
+
     task test_scrub();
       write_txn writes [$];
       read_txn headers [$];
@@ -786,6 +1040,9 @@ package tou_tests;
       read_txn waiting [$];
       read_txn txn;
       logic [31:0] address;
+      logic [31:0] passes;
+      logic [31:0] status;
+      logic [31:0] info;
       int waited;
 
       reg_check(REG_CONTROL, CONTROL_RESET, "scrubber on at interval 0 after reset");
@@ -861,6 +1118,47 @@ package tou_tests;
       memory.read_hold_rule.delete(address);
       memory.release_reads(address);
       wait_done(txn, 400, "header double-bit scrub");
+
+      // a single-bit error in each check bit of beats held behind a held read, each row written back
+      // once, so that two further passes and the release find the rows clean
+      address = 32'h1600_9000;
+      memory.read_hold_rule[address] = 0;
+      txn = masters[DMA].read(make_request(4'd14, address, 0));
+      wait_issued(txn, 200, "check-bit scrub");
+      for (int bit_index = 32; bit_index < 39; bit_index++) begin
+        read_txn behind;
+        inject(0, bit_index);
+        behind = masters[DMA].read(make_request(4'd14, address + 32'h40 * (bit_index - 31), 0));
+        waited = 0;
+        while (!behind.down_complete && waited < 400) begin
+          @(cycle_end);
+          waited++;
+        end
+        if (!behind.down_complete)
+          board.error("check-bit scrub: the read behind the held one did not receive its beat on mem_");
+        reg_check(REG_INJECT, 32'h0, "check-bit scrub, injection applied", 32'h8000_0000);
+      end
+      poll_counter(REG_SCRUB_CORRECTED, 12, 15000, "check-bit errors found by the scrubber");
+      reg_read(REG_SCRUB_PASSES, passes);
+      poll_counter(REG_SCRUB_PASSES, passes[15:0] + 2, 15000, "two passes after the check-bit write-backs");
+      counter_check(REG_SCRUB_CORRECTED, 12, "each check-bit error written back once");
+      memory.read_hold_rule.delete(address);
+      memory.release_reads(address);
+      wait_idle(1000, "check-bit scrub");
+      counter_check(REG_ROB_CORRECTED, 0, "check-bit errors written back before release");
+      counter_check(REG_ROB_UNCORRECTABLE, 0, "check-bit errors written back before release");
+      // the header row with the double-bit error is found again in each pass until its entry is reused
+      reg_read(REG_LOG_STATUS, status);
+      repeat (status[3:0]) begin
+        reg_read(REG_LOG_INFO, info);
+        reg_write(REG_LOG_POP, 32'h0);
+        if (info[3:0] != CAUSE_SCRUB)
+          board.error($sformatf("check-bit scrub: log entry %h, expected only cause %0d", info, CAUSE_SCRUB));
+      end
+
+      // twice, so that the scrubber starts from two places
+      for (int round = 0; round < 2; round++)
+        scrub_collision(round);
       check_quiescent("scrub");
     endtask
 
@@ -1095,14 +1393,27 @@ package tou_tests;
       check_quiescent("resets");
     endtask
 
+    // a rejected write with no other write of its master outstanding, answered after its W beats
+    task lone_rejected_write(int master, request_t request, string what);
+      write_txn txn = masters[master].write(request, $urandom());
+      wait_write_done(txn, 400, what);
+      log_expect(what, CAUSE_PROTOCOL, master, 1, request.id, -1, -1, -1, request.addr, 1);
+      log_empty(what);
+    endtask
+
     task test_protocol();
       read_txn reads [$];
       write_txn writes [$];
       write_txn writes_in_order [$];
       read_txn rejected_reads [$];
       write_txn rejected_writes [$];
+      write_txn held_rejected [$];
       logic [31:0] info;
       logic [31:0] address;
+
+      // rejected writes as the first writes of each master after reset
+      lone_rejected_write(CTL, make_request(4'd6, 32'h2800_0000, 20), "rejected write first after reset");
+      lone_rejected_write(DMA, make_request(4'd6, 32'h2800_1000, 2, 3), "rejected write first after reset");
 
       // reads of one stream around rejected reads
       memory.read_hold_rule[32'h1900_0000] = 0;
@@ -1153,6 +1464,34 @@ package tou_tests;
         match_rejected(info, address, rejected_reads, rejected_writes);
       end
       log_empty("protocol error log");
+
+      // rejected writes alone again, now that valid and rejected writes have gone before them
+      for (int m = 0; m < 2; m++) begin
+        lone_rejected_write(m, make_request(4'd7, 32'h2800_2000 + m * 32'h1000, m == CTL ? 3 : 17, m == CTL ? 4 : 2),
+                            "rejected write after earlier writes");
+        writes.push_back(masters[m].write(make_request(4'd7, 32'h2800_4000 + m * 32'h1000, 1), $urandom()));
+        wait_idle(400, "valid write after a lone rejected write");
+      end
+      check_memory(writes, "writes after lone rejected writes");
+
+      // responses of rejected writes waiting while bready is low behind responses of valid writes
+      masters[CTL].bready_percent = 0;
+      for (int i = 0; i < 6; i++) begin
+        request_t request = make_request(4'(8 + i), 32'h2800_8000 + i * 64, i % 2 == 0 ? 1 : 18);
+        write_txn txn = masters[CTL].write(request, $urandom());
+        writes.push_back(txn);
+        if (i % 2 == 1)
+          held_rejected.push_back(txn);
+      end
+      wait_cycles(150);
+      masters[CTL].bready_percent = 100;
+      wait_idle(1000, "rejected writes behind held responses");
+      check_memory(writes, "rejected writes behind held responses");
+      foreach (held_rejected[i])
+        log_expect("rejected writes behind held responses", CAUSE_PROTOCOL, CTL, 1, held_rejected[i].aw.id, -1, -1, -1,
+                   held_rejected[i].aw.addr, 1);
+      log_empty("rejected writes behind held responses");
+      counter_check(REG_PROTOCOL_ERRORS, board.protocol_errors, "protocol errors at the end");
       check_quiescent("protocol");
     endtask
 
