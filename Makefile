@@ -12,7 +12,7 @@ include tests/tests.mk
 
 # sign-off's function checks with the locked limits
 function:
-	signoff run signoff/tou.toml --only lock,design,bench,mutants -j 8 --out build/signoff-function
+	signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-function
 
 # what every landing runs: function checks, unit benches, the cell list, placement and its checks,
 # the scan and reset simulations of the placed netlist, and the early sign-off checks

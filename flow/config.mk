@@ -73,6 +73,7 @@ export SCAN_REGISTER_CHAIN = 7
 export MAX_FANOUT = 40
 export PLACE_DENSITY = 0.50
 export PLACE_PAD = 1
+export PLACE_ROUTABILITY = 0
 export PLACE_TIMING_OVERFLOW = 30
 export PLACE_SETUP_MARGIN = 0.1
 
@@ -80,4 +81,4 @@ export PLACE_SETUP_MARGIN = 0.1
 export REPORT_CORNER = slow
 
 # global routing
-export ROUTING_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export ROUTING_ADJUSTMENT = met1 0.2 met2 0.2 met3 0.1 met4 0.1

@@ -2,10 +2,13 @@ include = "signoff/tou.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -75,3 +78,14 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the shift clock alone controls every flop"
+
+# code that no functional input reaches
+[[coverage.exclude]]
+module = "tou_reset_sync"
+text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2"]
+reason = "scan_mode is 0 in functional mode; the bypass is exercised by the scan shift simulation of the placed netlist"
+
+[[coverage.exclude]]
+module = "tou_scrub"
+text = ["default: begin"]
+reason = "the 3-bit state is only ever given its seven named codes, so no input reaches the default item"
