@@ -8,6 +8,7 @@ include proto/proto.mk
 include tb/bench.mk
 include tb/unit/unit.mk
 include flow/flow.mk
+include flow/route.mk
 include tests/tests.mk
 
 # sign-off's function checks with the locked limits
@@ -18,8 +19,11 @@ function:
 # the scan and reset simulations of the placed netlist, and the early sign-off checks
 ci: function unit cells-check place place-check gate-checks early
 
-# every level to the last stage built so far, then the whole sign-off
-signoff: place gate-checks
+# every stage to GDS and the hand-off views, the project's own checks of the final database, then the whole sign-off
+signoff: route views
+	$(MAKE) place-check
+	$(MAKE) gate-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) clock-report
 	signoff run signoff/tou.toml
 
 clean:

@@ -95,7 +95,9 @@ A port disagrees when one of its inputs differs from the voted value. Valid and 
 
 The fence takes effect in the second cycle after the disagreement and lasts until software writes 1 to the master's fence bit in VOTER. The master's outstanding and later transactions are then answered SLVERR (read data zero) in stream order, except read beats already launched towards its R channel, which keep the data read. Its ARs and AWs not yet presented on ``mem_`` are never sent, apart from a reissue already under way, whose data the block awaits before it frees the entry. The other master is not affected.
 
-Each AW of the fenced master already presented on ``mem_`` gets its remaining W beats from the block, in downstream AW order, with data zero, ``wstrb`` 0 and ``wlast`` on the beat that AWLEN gives. No new AW of the master is sent until these bursts are complete, even when the fence is lifted earlier. W beats arriving from the fenced master are drained, and each B of the master waits until the W beats of its burst have been drained.
+Each burst of the fenced master whose AW is already presented on ``mem_`` is completed in downstream AW order. Its W beats taken from the vote before the disagreement cycle go out with their data, or with data zero and ``wstrb`` 0 where they are still in the W FIFO when the fence takes effect. The beat taken in the disagreement cycle and every later beat of the burst go out with data zero and ``wstrb`` 0, and ``wlast`` is on the beat that AWLEN gives. The block supplies the beats that the master has not sent yet. No new AW of the master is sent until these bursts are complete, even when the fence is lifted earlier.
+
+The fenced master must still send every W beat of the bursts accepted from it. Beats that are not forwarded are taken at the rate of its W FIFO and drained. A burst is counted as AWLEN+1 beats, including those taken before the fence, and a rejected burst ends at ``wlast``. The master's later beats therefore belong to their own bursts when the fence is lifted. Each B of the master waits until the W beats of its burst have been drained.
 
 Transactions
 ------------

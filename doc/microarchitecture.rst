@@ -44,7 +44,7 @@ A requester can be chosen when store initialisation is done, an entry of the rig
 
 * Reads take the offered isochronous entry when they are isochronous and one is free, otherwise the offered general entry while at least one general entry is free.
 * Writes take the offered isochronous entry in the same way, otherwise the offered general entry while at least three general entries are free.
-* A read that passes the protocol check needs room in the read queue of its class, and such a write needs room in its master's write queue. Every write needs room in its master's descriptor queue, and a rejected write also room in its master's drain queue. A fence is only seen when the request is taken, so a request of a fenced master needs the same room.
+* A read that passes the protocol check needs room in the read queue of its class, and such a write needs room in its master's write queue. Every write, rejected and fenced ones included, needs room in its master's descriptor queue. A fence is only seen when the request is taken, so a request of a fenced master needs room in the issue queues as well, although it is never pushed there.
 
 The free entries of each pool (0 to 15, and the rest) wait in a ring, which holds every entry of the pool after reset. The ring's head is offered, and taken in the grant cycle when the grant uses that pool. A retiring entry is returned at the tail, up to two a cycle (one read and one write). The number of free general entries is the ring's count, so the read-only reserve is exact, and no 64-way search lies on the allocation path.
 
@@ -85,7 +85,7 @@ Every entry holds the state below. The request fields are written only at alloca
      - waiting in an issue queue, and request on ``mem_`` with its response outstanding
    * - synthetic, wdone
      - 2
-     - answered by the block, and W beats of a rejected write drained
+     - answered by the block, and every W beat of the write taken from its master's FIFO
    * - received
      - 5
      - beats of the current attempt written into the reorder buffer
@@ -117,16 +117,24 @@ The choice of the next AR and AW is made without the downstream ready, which onl
 Write data
 ----------
 
-Each master has a W FIFO behind its voter and a descriptor queue holding one bit per accepted write, drain or forward, in upstream AW order. The descriptor queues and the W order queue hold ``TRACKER_DEPTH`` bursts, so that every write in the tracker can wait for its W data. The tracker entries of rejected writes wait in a drain queue of four per master, and a rejected write waits at the allocator while that queue is full. A drain descriptor pops W beats until the one with ``wlast``, then marks the write's W as done. The W order queue holds {master, AWLEN} for every AW in downstream order, pushed in the cycle after the AW handshake. Its head master's beats are sent when that master's descriptor head is a forward descriptor, and ``wlast`` is placed by count on the beat that AWLEN gives. W therefore never reaches ``mem_`` before its AW.
+Each master has a W FIFO behind its voter and a descriptor queue in upstream AW order. Every write accepted from the master pushes one descriptor, which holds its tracker entry and a drain bit set for a rejected write. The descriptor queues and the W order queue hold ``TRACKER_DEPTH`` bursts, so that every write in the tracker can wait for its W data. The W order queue holds {master, AWLEN} for every AW in downstream order, pushed in the cycle after the AW handshake. Its head master's beats are sent when that master's descriptor head is a forward descriptor, and ``wlast`` is placed by count on the beat that AWLEN gives. W therefore never reaches ``mem_`` before its AW. A drain descriptor pops W beats until the one with ``wlast`` and sends none of them.
 
-On a fence event the master's W FIFO and descriptor queue are emptied, and while the master stays fenced its W beats are taken and dropped. Bursts of that master still in the W order queue, or whose AW is in the ``mem_`` register, are completed by the block with data zero and ``wstrb`` 0. This goes on after the fence is lifted until the last of them has left, and no new AW of the master is sent before.
+A descriptor leaves its queue with the last W beat of its burst, whether that beat is forwarded, drained or dropped, and the pop sets the wdone bit of its entry. The tracker has one wdone port for each master, so both masters can finish a burst in the same cycle. The wdone bit is cleared at allocation and set only here.
+
+A fence event does not empty the master's W FIFO or descriptor queue. Instead, a count per master is loaded with the number of descriptors queued at the event, goes up for each descriptor of a write taken while the master is fenced, which carries a fenced flag from the allocator, and goes down as they leave. These fenced descriptors are at the front of the queue and are never forwarded. Each one drops AWLEN+1 beats of its burst, including beats taken before the fence, so the master's later beats stay with their own bursts when the fence is lifted. AWLEN is read from the tracker at the head entry and registered, so a fenced descriptor starts dropping one cycle after it reaches the head. A rejected write among them is still drained to ``wlast``. The fenced master's ``wready`` follows the room in its FIFO, as for any master.
+
+Bursts of the fenced master still in the W order queue, or whose AW is in the ``mem_`` register, are completed by the block with data zero and ``wstrb`` 0. This goes on after the fence is lifted until the last of them has left, and no new AW of the master is sent before.
 
 Write responses
 ---------------
 
-A downstream B belongs to the head entry of its stream, because a stream's writes are issued and answered in order and entries answered by the block are never issued. Downstream B responses wait in a two-entry queue until the head of their stream is an issued write, and ``mem_bready`` falls while the queue is full. The head entry's state is registered before the match is used. A fenced entry is answered SLVERR, as is an entry whose master has a fence event in the match cycle, and any other with the downstream BRESP.
+A downstream B belongs to the head entry of its stream, because a stream's writes are issued and answered in order and entries answered by the block are never issued. Downstream B responses wait in a two-entry queue until the head of their stream is an issued write, and ``mem_bready`` falls while the queue is full. An empty queue slot loads the B channel in every cycle, so ``mem_bvalid`` only sets the slot's valid flag. The head entry's state is registered before the match is used. An entry that is fenced, or whose master has a fence event in the match cycle, is answered SLVERR when its wdone bit is set. Any other entry is answered with the downstream BRESP.
 
-Synthetic writes at the head of their stream are found by a two-step pick and answered SLVERR once their W beats are drained. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register, and a downstream B goes before a B made by the block. The entry retires in the tracker one cycle later, from a register. It still looks ready in the two cycles after its answer, so it is left out of both matches in them, and one stream receives at most one B every three cycles.
+A fenced entry whose wdone bit is still clear cannot be answered at the match, because its master has not yet sent every W beat of the burst. Its downstream B is removed from the queue without an upstream response, and the entry's issued bit clears one cycle later. The entry is then answered like a synthetic write, and the queue is not held for the fenced master.
+
+Synthetic writes at the head of their stream that are not issued are found by a two-step pick and answered SLVERR once their wdone bit is set. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register, and a downstream B goes before a B made by the block. The entry retires in the tracker one cycle later, from a register. It still looks ready in the two cycles after its answer, so it is left out of both matches in them, and one stream receives at most one B every three cycles.
+
+The downstream B queue is shared by both masters, which leaves one known limitation. When a fenced master has two issued writes with the same ID and holds back the W beats of the first, the first write's B is taken early but the write stays head of its stream. The second write's B then cannot match and waits in the queue, and the other master's B responses wait behind it until the fenced master's beats have been drained. A wait of 45 cycles has been seen in simulation.
 
 Reorder buffer
 --------------
@@ -179,9 +187,9 @@ Beats of a synthetic entry are launched without a reorder-buffer read and leave 
 Uncorrectable beats and reissue
 -------------------------------
 
-A beat that decodes uncorrectable in a Device read, in an entry that has used two reissues, or in an entry that has become synthetic is committed as SLVERR with data zero and logged with cause 2. Any other uncorrectable beat cancels itself and every younger beat of its stream in the address, read and decode stages, suppresses the launch of that cycle, and drops the candidate, standby and pick of the stream. The failing entry's sent count is set back to the failed beat, the sent counts of the other cancelled entries to zero, and a reissue is requested. The event is logged with cause 1.
+A beat that decodes uncorrectable in a Device read, in an entry that has used two reissues, or in an entry that has become synthetic is committed as SLVERR with data zero and logged with cause 2. A fence event of the master while the beat is in the read or decode stage counts as synthetic and requests no reissue, because the entry's synthetic bit is sampled in the read stage and a reissue requested after the fence would never start. Any other uncorrectable beat cancels itself and every younger beat of its stream in the address, read and decode stages, suppresses the launch of that cycle, and drops the candidate, standby and pick of the stream. The failing entry's sent count is set back to the failed beat, the sent counts of the other cancelled entries to zero, and a reissue is requested. The event is logged with cause 1.
 
-The entry waits until the last beat of the previous attempt has been written into the reorder buffer, which clears its issued bit. Only then can the replay unit pick it, by a two-step pick, read its header on port 1 of the replay store, and clear its received count in the same cycle as the header read starts. The count is therefore cleared at the earliest three cycles after the last old beat is written, and no beat of the old attempt can be counted against the new one. A header that decodes uncorrectable makes the entry synthetic, so its remaining beats are released SLVERR, and is logged with cause 3. A good header goes to the issue unit with the entry's class and is sent with the same ID. REISSUES counts it in the cycle after it is loaded into the ``mem_`` AR register. The new attempt rewrites every beat, and release resumes at the failed beat when it arrives.
+The entry waits until the last beat of the previous attempt has been written into the reorder buffer, which clears its issued bit. Only then can the replay unit pick it, by a two-step pick, read its header on port 1 of the replay store, and clear its received count in the same cycle as the header read starts. The count is therefore cleared at the earliest three cycles after the last old beat is written, and no beat of the old attempt can be counted against the new one. The pick is registered both as an entry number, which addresses the header read, and in decoded form, which starts the reissue in the tracker entry without a decoder on that path. A header that decodes uncorrectable makes the entry synthetic, so its remaining beats are released SLVERR, and is logged with cause 3. A good header goes to the issue unit with the entry's class and is sent with the same ID. REISSUES counts it in the cycle after it is loaded into the ``mem_`` AR register. The new attempt rewrites every beat, and release resumes at the failed beat when it arrives.
 
 Replay store
 ------------
@@ -256,7 +264,7 @@ An armed injection is applied to the next beat write (store 0) or header write (
 Fence
 -----
 
-A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent, reads already on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes already on ``mem_`` are answered SLVERR when their B arrives. A reissue whose header read has already started is still sent, and its entry retires only after that burst has completed. Beats already in the release pipeline when the fence arrives are delivered as read. Requests of the master accepted while it stays fenced are synthetic.
+A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent, reads already on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes already on ``mem_`` are answered SLVERR once their B has arrived and their W beats have been drained. A reissue whose header read has already started is still sent, and its entry retires only after that burst has completed. Beats already in the release pipeline when the fence arrives are delivered as read. Requests of the master accepted while it stays fenced are synthetic.
 
 Test
 ----
@@ -281,8 +289,6 @@ Sizes
      - 4
    * - descriptor queue, each master
      - ``TRACKER_DEPTH``
-   * - drain queue, each master
-     - 4
    * - W order queue
      - ``TRACKER_DEPTH``
    * - ``mem_`` W registers
