@@ -1,0 +1,32 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+
+if {![grt::have_routes]} {
+  utl::error FLW 50 "$::env(STAGE_INPUT) has no global routes"
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# the router's repairs can leave long nets over the antenna ratio: add diodes and route again
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  global_connect
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+
+# a failed route is kept beside the stage's database for inspection
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/5_2_antennas.rpt]
+set routed [design_is_routed -verbose]
+utl::report "$violations routing violations, $antennas antenna violations"
+if {$violations || $antennas || !$routed} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
+  utl::error FLW 51 "routing is not clean, see $reports/5_2_route_drc.rpt and $reports/5_2_antennas.rpt"
+}
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,49 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+
+# signals on met1 to met4, clocks from met3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# overflow stops the stage
+pin_access
+global_route -congestion_report_file $reports/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+foreach corner {slow fast} {
+  utl::report [format "%s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+report_tns -max -digits 3
+
+# repair on global-route parasitics
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 0.12 -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/5_1_antennas.rpt
+global_connect
+
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -global_routing
+# figures in functional mode
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+foreach corner {slow fast} {
+  utl::report [format "%s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,81 @@
+.PHONY: cts global-route detail-route fill final gds views clock-report route
+
+# clock trees
+cts: $(FLOW_RESULTS)/4_1_cts.odb
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_5_detail_place.odb flow/cts.tcl
+	$(STAGE) flow/cts.tcl
+	$(CHECK_CELLS) $@
+
+# routing
+global-route: $(FLOW_RESULTS)/5_1_global_route.odb
+detail-route: $(FLOW_RESULTS)/5_2_detail_route.odb
+
+$(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/global_route.tcl
+	$(STAGE) flow/global_route.tcl
+	$(CHECK_CELLS) $@
+
+$(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/detail_route.tcl
+	$(STAGE) flow/detail_route.tcl
+	$(CHECK_CELLS) $@
+
+# fill and the final database, with its layout, netlist and parasitics at each corner
+fill: $(FLOW_RESULTS)/6_1_fill.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/fill.tcl
+	$(STAGE) flow/fill.tcl
+	$(CHECK_CELLS) $@
+
+# the database is written ahead of extraction, so a failed stage must not leave it behind
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb flow/final.tcl
+	$(STAGE) flow/final.tcl || { rm -f $@; exit 1; }
+	$(CHECK_CELLS) $@
+
+# GDS from the final DEF, with the SRAMs' own layout merged in
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+KLAYOUT_TECH = $(FLOW_BUILD)/klayout/tou.lyt
+LAYOUT_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# the technology's LEF paths count from the DEF's folder, or the GDS loses its vias
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(SRAM_LEFS) --reference-dir $(FLOW_RESULTS)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(KLAYOUT_TECH)
+	@echo "$(notdir $@) from $(FLOW_RESULTS)/6_final.def" && mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) time -a -o $(FLOW_LOGS)/runtime.txt -f "$(notdir $@) %e s %M kB" \
+	  klayout -zz -rd design_name=tou -rd in_def=$(FLOW_RESULTS)/6_final.def -rd in_files="$(LAYOUT_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_final_gds.log 2>&1 || \
+	  { rm -f $@; tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+
+# hand-off views: an abstract, a timing model for each corner in a session of its own, the constraints
+views: $(FLOW_RESULTS)/tou.lef $(FLOW_RESULTS)/tou_slow.lib $(FLOW_RESULTS)/tou_fast.lib $(FLOW_RESULTS)/tou.sdc
+
+$(FLOW_RESULTS)/tou.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract.tcl
+	$(STAGE) flow/abstract.tcl
+
+$(FLOW_RESULTS)/tou_slow.lib: export VIEW_CORNER = slow
+$(FLOW_RESULTS)/tou_fast.lib: export VIEW_CORNER = fast
+
+$(FLOW_RESULTS)/tou_%.lib: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
+	$(STAGE) flow/views.tcl
+
+$(FLOW_RESULTS)/tou.sdc: $(SDC_FILE)
+	cp $< $@
+
+# insertion delay and skew at the port registers; CLOCK_STAGE names another database
+CLOCK_STAGE ?= 6_final
+
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
+	@$(FLOW_ENV) STAGE_INPUT=$< openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(FLOW_LOGS)/clock_report_$(CLOCK_STAGE).log scripts/clock_report.tcl
+
+route: gds
