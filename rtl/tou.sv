@@ -993,6 +993,7 @@ module tou #(
     .init_done         (init_done),
     .fenced            (fenced),
     .fence_event       (fence_event),
+    .vote_ready        (wready),
     .w_valid           (w_valid),
     .w_ready           (w_ready),
     .w_data            (w_data),

@@ -9,6 +9,7 @@ module tou_wdata #(
   input  logic [1:0] fence_event,
 
   // voted W
+  input  logic [1:0] vote_ready,
   input  logic [1:0] w_valid,
   output logic [1:0] w_ready,
   input  logic [1:0][31:0] w_data,
@@ -242,12 +243,37 @@ module tou_wdata #(
     end
   end
 
+  // beat taken in the disagreement cycle
+  // The fence event comes two cycles after the disagreement, so a beat taken in that cycle can be
+  // forwarded in the event cycle, before generating takes over. It is then the only beat queued,
+  // pushed last cycle straight from the vote, and goes out with no byte enabled.
+  logic [1:0] vote_loaded;
+  logic [1:0] fresh_push;
+  logic [1:0] head_recent;
+
+  for (genvar m = 0; m < 2; m++) begin : g_recent
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vote_loaded[m] <= 1'b0;
+        fresh_push[m]  <= 1'b0;
+      end else begin
+        // the vote ready is low while the slice holds a skid beat
+        vote_loaded[m] <= (!w_valid[m] || w_ready[m]) && vote_ready[m];
+        fresh_push[m]  <= w_valid[m] && w_ready[m] && vote_loaded[m];
+      end
+    end
+
+    assign head_recent[m] = fence_event[m] && fresh_push[m] && fifo_free[m] == 3'(FIFO_DEPTH - 1);
+  end
+
   // two-deep output queue, so that the downstream ready only moves that queue
+  logic forward_empty;
   logic [31:0] forward_data;
   logic [3:0] forward_strb;
 
-  assign forward_data = forward_fenced ? 32'd0 : fifo_head[forward_master][36:5];
-  assign forward_strb = forward_fenced ? 4'd0 : fifo_head[forward_master][4:1];
+  assign forward_empty = forward_fenced || head_recent[forward_master];
+  assign forward_data = forward_empty ? 32'd0 : fifo_head[forward_master][36:5];
+  assign forward_strb = forward_empty ? 4'd0 : fifo_head[forward_master][4:1];
 
   tou_output_queue #(
     .WIDTH (37),
