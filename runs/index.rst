@@ -56,3 +56,33 @@ Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constrain
      - not run
      - 55,573, 51.0%
      - placement_repair.rst
+   * - fenced-write rework
+     - 5cff35e
+     - clock trees
+     - +0.011 placed, +0.025 after the tree
+     - 0
+     - +0.514 slow, +0.120 fast
+     - not run
+     - not run
+     - 58,243, 51.2%
+     - clock_tree.rst
+   * - global route, adjustments 0.45 and 0.35
+     - b934e18
+     - global route, ten rip-up rounds
+     - not judged
+     - not judged
+     - not judged
+     - 64,821
+     - not run
+     - 55,573, 51.0%
+     - global_route.rst
+   * - global route, adjustments 0.2
+     - b934e18
+     - global route, ten rip-up rounds
+     - not judged
+     - not judged
+     - not judged
+     - 20,997
+     - not run
+     - 55,573, 51.0%
+     - global_route.rst

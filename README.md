@@ -6,24 +6,27 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| read beats per cycle (workload) | at least 0.99 | 1.00 | sign-off bench check, RTL, commit 6759dd0 |
-| write beats per cycle (workload) | at least 0.99 | 1.00 | sign-off bench check, RTL, commit 6759dd0 |
-| release latency | at most 7 cycles | 6 | sign-off bench check, RTL, commit 6759dd0 |
-| mutants caught, all modules | at least 26 of 30 | 23 of 30 (open) | sign-off mutant check, commit 6759dd0 |
+| read beats per cycle (workload) | at least 0.99 | 1.00 | sign-off bench check, RTL, commit 5cff35e |
+| write beats per cycle (workload) | at least 0.99 | 1.00 | same run |
+| release latency | at most 7 cycles | 6 | same run |
+| mutants caught, all modules | at least 26 of 30 | 27 of 30 | sign-off mutant check, commit 5cff35e |
 | mutants caught, control logic | at least 14 of 20 | 15 of 20 | same run |
-| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.08 ns, TNS 0 | setup repair at placement, runs/placement_repair.rst |
-| placed cells | about 35,000 (plan's estimate) | 55,573 and 31,802 taps at depth 32, the smallest allowed | same run |
-| cells outside the approved list | 0 | 0 | scripts/check_cells.py on synthesis and placement |
+| coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | sign-off coverage check, commit 5cff35e |
+| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.011 ns, TNS 0 | fenced-write rework, runs/clock_tree.rst |
+| setup and hold after the clock tree | met | +0.025 ns setup, +0.514 ns hold (slow), +0.120 ns hold (fast), placement parasitics | same run |
+| global route overflow | none | 20,997 (open) | runs/global_route.rst |
+| placed cells | about 35,000 (plan's estimate) | 58,243 and 32,357 taps at depth 32, the smallest allowed | runs/clock_tree.rst |
+| cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
-`TRACKER_DEPTH` is 32, the lowest value the plan allows, because it comes nearest the estimate of 35,000 placed cells. The estimate itself was low: the design places 55,573 cells at that depth, and the floorplan is sized from that count at 46% utilization.
+`TRACKER_DEPTH` is 32, the lowest value the plan allows, because it comes nearest the estimate of 35,000 placed cells. The estimate itself was low: the design places 58,243 cells at that depth, and the floorplan is sized from the synthesized area at 46% utilization.
 
-Open items stand in signoff/pending. Clock trees, routing, GDS and the full sign-off have not been run on this placement yet, and three more mutants of the all-module draw must be caught.
+The design is not signed off, and the whole sign-off has not been run. Global routing overflows in the stream channel, where the tracker's per-entry tables fan out to four units, and over the macro rows. Five placements and routing settings were tried and are recorded in runs/global_route.rst. The flow therefore stops before detailed routing, and there is no GDS yet. Every check that needs the final database is listed in signoff/pending with the reason.
 
 ## Use
 
 Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus Verilog and rumur for the models.
 
-The test command is `make ci`: sign-off's lock, design, bench and mutant checks with the locked limits, the unit benches, the cell-list check, synthesis and placement, the floorplan and scan check of the placed database, the scan shift and four-state reset simulations of its netlist, and `signoff run --early` on it. `make place` runs synthesis and the placement stages, `make place-check`, `make gate-checks` and `make early` check the placed design, and `make model` runs the protocol models.
+The test command is `make ci`: sign-off's lock, design, bench and mutant checks with the locked limits, the unit benches, the cell-list check, synthesis and placement, the floorplan and scan check of the placed database, the scan shift and four-state reset simulations of its netlist, and `signoff run --early` on it. `make place` runs synthesis and the placement stages, `make place-check`, `make gate-checks` and `make early` check the placed design, `make congestion` routes the placement globally without keeping it, `make cts` and `make route` continue to GDS, and `make model` runs the protocol models. `make signoff` builds every stage to GDS and the hand-off views, runs the project's own checks on the final database and then the whole sign-off; it stops at global route today.
 
 Runs: runs/index.rst holds the table of flow runs, with a record of each.
 
