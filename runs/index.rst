@@ -86,3 +86,13 @@ Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constrain
      - not run
      - 55,573, 51.0%
      - global_route.rst
+   * - voted W beat zeroed at the fence (CI run)
+     - 636dc94
+     - detailed placement
+     - +0.052
+     - 0
+     - not run
+     - not run
+     - not run
+     - 58,112, 51.2%
+     - this table
