@@ -7,4 +7,4 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(STAGE_OUTPUT)
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $::env(STAGE_OUTPUT)

@@ -1,7 +1,7 @@
 Global route of the first placements
 ====================================
 
-The placement with setup repair (runs table, commit b934e18) was routed globally by ``make congestion``, which runs FastRoute on met1 to met4 with ten rounds of rip-up and keeps nothing. The later placements of this record change one setting each and start from the same synthesis and floorplan. None routes without overflow, so detailed routing was not started.
+The placement with setup repair (runs table, commit b934e18) was routed globally by ``make congestion``, which runs FastRoute on met1 to met4 with ten rounds of rip-up and keeps nothing. The later placements of this record change one setting each and start from the same synthesis and floorplan. The last two rows repeat the measurement on the RTL of commit 636dc94 (58,112 placed cells), first with the committed settings and then with the cells packed tighter. None routes without overflow, so detailed routing was not started.
 
 .. list-table::
    :header-rows: 1
@@ -36,13 +36,23 @@ The placement with setup repair (runs table, commit b934e18) was routed globally
      - 44,023
      - 10.30
      - 74% / 66% / 64% / 25%
+   * - commit 636dc94, density 0.50, CI placement
+     - 0.2, 0.2, 0.1, 0.1
+     - 22,544
+     - 8.54
+     - 58% / 54% / 53% / 19%
+   * - commit 636dc94, no padding, density 0.60
+     - 0.2, 0.2, 0.1, 0.1
+     - 46,087
+     - 8.05
+     - 52% / 50% / 49% / 23%
 
 Cause
 -----
 
 Horizontal demand is the limit. The die is 1.6 times wider than tall, most long nets run east and west, and met1 and met3 carry 583,000 of the 954,000 tracks in demand in the second run while met4 stays below a third used. In the best run, 10,053 of the overflow sits in gcells that have capacity, almost all horizontal, in one area between x 800 and 1,200 um and y 600 and 1,000 um. That is the allocation logic and the tracker's entry tables in the stream channel. The nets named there are mostly the tracker's per-entry tables (``entry_length``, ``entry_sent``, ``entry_queued``, ``entry_issued``) and the enables of its clock gates, which fan out to release, issue, write responses and allocation. The remaining 10,454 lie over the macros, where capacity is zero, on nets that cross the upper and lower rows from the centre.
 
-Spreading the cells, by a lower density or by routability-driven placement, lengthened the wiring by 17 to 26% and made the overflow worse, and so did wider macro channels. Lower adjustments on met1 and met2 gave the only gain and are kept for the next run (``ROUTING_ADJUSTMENT`` in flow/config.mk). A full FastRoute run with the earlier adjustments on the clock-tree database was stopped after 71 minutes without converging.
+Spreading the cells, by a lower density or by routability-driven placement, lengthened the wiring by 17 to 26% and made the overflow worse, and so did wider macro channels. Packing them tighter, without padding at a density of 0.60, shortened the wiring by 6% but doubled the overflow in the same area. Lower adjustments on met1 and met2 gave the only gain and are kept for the next run (``ROUTING_ADJUSTMENT`` in flow/config.mk). A full FastRoute run with the earlier adjustments on the clock-tree database was stopped after 71 minutes without converging.
 
 What is left
 ------------

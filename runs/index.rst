@@ -96,3 +96,13 @@ Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constrain
      - not run
      - 58,112, 51.2%
      - this table
+   * - global route of the CI placement
+     - 636dc94
+     - global route, ten rip-up rounds
+     - not judged
+     - not judged
+     - not judged
+     - 22,544
+     - not run
+     - 58,112, 51.2%
+     - global_route.rst

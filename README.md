@@ -14,13 +14,13 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 | coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | sign-off coverage check, commit 5cff35e |
 | setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.052 ns, TNS 0 | CI run of commit 636dc94, runs/index.rst |
 | setup and hold after the clock tree | met | +0.025 ns setup, +0.514 ns hold (slow), +0.120 ns hold (fast), placement parasitics | commit 5cff35e, runs/clock_tree.rst |
-| global route overflow | none | 20,997 (open) | runs/global_route.rst |
+| global route overflow | none | 22,544 (open) | global route of the CI placement of commit 636dc94, runs/global_route.rst |
 | placed cells | about 35,000 (plan's estimate) | 58,112 and 32,357 taps at depth 32, the smallest allowed | CI run of commit 636dc94 |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
 `TRACKER_DEPTH` is 32, the lowest value the plan allows, because it comes nearest the estimate of 35,000 placed cells. The estimate itself was low: the design places 58,112 cells at that depth, and the floorplan is sized from the synthesized area at 46% utilization.
 
-The design is not signed off, and the whole sign-off has not been run. Global routing overflows in the stream channel, where the tracker's per-entry tables fan out to four units, and over the macro rows. Five placements and routing settings were tried and are recorded in runs/global_route.rst. The flow therefore stops before detailed routing, and there is no GDS yet. Every check that needs the final database is listed in signoff/pending with the reason.
+The design is not signed off, and the whole sign-off has not been run. Global routing overflows in the stream channel, where the tracker's per-entry tables fan out to four units, and over the macro rows. Spreading the cells, routability-driven placement, wider macro channels, tighter packing and lower layer adjustments were tried and are recorded in runs/global_route.rst; only the last helped. The flow therefore stops before detailed routing, and there is no GDS yet. Every check that needs the final database is listed in signoff/pending with the reason.
 
 ## Use
 
