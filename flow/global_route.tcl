@@ -10,7 +10,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 
 # overflow stops the stage
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt
+global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
