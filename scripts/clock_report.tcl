@@ -16,9 +16,14 @@ if {[file exists ${stem}_slow.spef] && [file exists ${stem}_fast.spef]} {
 }
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+# the tree builder marks the nets it builds as clock nets; without them the propagated figures
+# would be those of the bare net
 foreach clock [all_clocks] {
-  if {![get_property $clock is_propagated]} {
-    utl::error FLW 60 "[get_name $clock] is not propagated: $::env(STAGE_INPUT) has no clock tree"
+  foreach port [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      utl::error FLW 60 "[get_name $clock] has no clock tree in $::env(STAGE_INPUT)"
+    }
   }
 }
 
