@@ -129,7 +129,9 @@ The limit is seven cycles from the cycle in which the beat is accepted at ``mem_
 Floorplan
 ---------
 
-The core is a rectangle of 1.6:1, east to west, sized for 46% utilization (standard cells and macros over the core area). The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours.
+The core is a rectangle of 1.6:1, east to west, sized for 46% utilization (standard cells and macros over the core area). The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours and 40 um to the core edge.
+
+The macros stand in two rows, and each row is split into a west and an east group, so that the middle of the die is free of macros from the downstream band to the upstream band. Signals are limited to met4, and only met1 and met3 run east to west, so east-west wiring can pass only where no macro stands. Where both rows stand, 679 um of the 1,572 um core height are left for it; where neither does, all of it. The transaction core (tracker, allocation, release and issue) is placed in the open middle, and both macro groups of a row lie towards the die's edges, where fewer nets cross.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +141,11 @@ The core is a rectangle of 1.6:1, east to west, sized for 46% utilization (stand
    * - upstream band
      - north pins, the voters under their pins (control west, DMA east), register slices, W FIFOs, release decode and the R output registers
    * - upper macro row
-     - reorder-buffer lanes 0 to 2, R0, centred, with open columns at both ends for the control (west) and DMA (east) traffic
+     - reorder-buffer lanes 0 to 2, R0; lane 0 at the west end, lanes 1 and 2 at the east end
    * - stream channel
-     - the stream bus across the full width on met3, stage 1 at the west edge, stage 2 at the centre, stage 3 at the east edge; tracker, allocation and release scheduler at low density
+     - the stream bus across the full width on met3; tracker, allocation and release scheduler in the open middle. Between the east groups the channel is kept free of logic by a soft placement blockage, since the rows leave only its height there for every east-west net
    * - lower macro row
-     - replay halves 0 and 1 in the west half, mirrored so that the write face looks north to allocation; reorder-buffer lanes 3 and 4 in the east half, R0
+     - replay halves 0 and 1 at the west end, mirrored so that the write face looks north to allocation; reorder-buffer lanes 3 and 4 at the east end under lanes 1 and 2, R0
    * - downstream band
      - ``mem_`` registers and issue queues, reissue read, register port and its crossing, south pins
 

@@ -35,32 +35,59 @@ proc snap {value origin step} {
   return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
-# upper row: ROB lanes 0 to 2 centred under the upstream band, read face north
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# upper row: ROB lanes 0 to 2, read face north; with a split row, lane 0 keeps the west end and
+# lanes 1 and 2 the east end, leaving the middle of the die to the transaction core
 set lane_master [[dict get $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 set upper_bottom [expr {$core_top - $::env(UPSTREAM_BAND) - $lane_height}]
 set upper_bottom [expr {$core_bottom + floor(($upper_bottom - $core_bottom) / $row_height) * $row_height}]
-set row_width [expr {3 * $lane_width + 2 * $channel}]
-set x [snap [expr {$core_left + ($core_width - $row_width) / 2}] $core_left $site_width]
-foreach lane {0 1 2} {
+set edge $::env(MACRO_EDGE_CHANNEL)
+set core_right [expr {$core_left + $core_width}]
+if {$::env(MACRO_ROWS) eq "split"} {
+  set east [snap_down [expr {$core_right - $edge - $lane_width}] $core_left $site_width]
+  set upper_x [list [snap [expr {$core_left + $edge}] $core_left $site_width] \
+                    [snap_down [expr {$east - $channel - $lane_width}] $core_left $site_width] $east]
+} else {
+  set row_width [expr {3 * $lane_width + 2 * $channel}]
+  set x [snap [expr {$core_left + ($core_width - $row_width) / 2}] $core_left $site_width]
+  set upper_x {}
+  foreach lane {0 1 2} {
+    lappend upper_x $x
+    set x [snap [expr {$x + $lane_width + $channel}] $core_left $site_width]
+  }
+}
+foreach lane {0 1 2} x $upper_x {
   place_macro -macro_name [[dict get $lanes $lane] getName] -location [list $x $upper_bottom] -orientation R0 -exact
-  set x [snap [expr {$x + $lane_width + $channel}] $core_left $site_width]
 }
 
-# lower row: replay halves in the west half with their write face north, ROB lanes 3 and 4 in the east half
+# lower row: replay halves in the west half with their write face north, ROB lanes 3 and 4 in the
+# east half; a split row puts each pair at its end of the die
 set half_master [[dict get $halves 0] getMaster]
 set half_width [microns [$half_master getWidth]]
 set lower_bottom [snap [expr {$core_bottom + $::env(DOWNSTREAM_BAND)}] $core_bottom $row_height]
-set row_width [expr {2 * $half_width + 2 * $lane_width + 3 * $channel}]
-set x [snap [expr {$core_left + ($core_width - $row_width) / 2}] $core_left $site_width]
-foreach half {0 1} {
-  place_macro -macro_name [[dict get $halves $half] getName] -location [list $x $lower_bottom] -orientation MX -exact
-  set x [snap [expr {$x + $half_width + $channel}] $core_left $site_width]
+if {$::env(MACRO_ROWS) eq "split"} {
+  set x [snap [expr {$core_left + $edge}] $core_left $site_width]
+  set lower_x [list $x [snap [expr {$x + $half_width + $channel}] $core_left $site_width]]
+  lappend lower_x [snap_down [expr {$east - $channel - $lane_width}] $core_left $site_width] $east
+} else {
+  set row_width [expr {2 * $half_width + 2 * $lane_width + 3 * $channel}]
+  set x [snap [expr {$core_left + ($core_width - $row_width) / 2}] $core_left $site_width]
+  set lower_x {}
+  foreach width [list $half_width $half_width $lane_width $lane_width] {
+    lappend lower_x $x
+    set x [snap [expr {$x + $width + $channel}] $core_left $site_width]
+  }
 }
-foreach lane {3 4} {
+foreach half {0 1} x [lrange $lower_x 0 1] {
+  place_macro -macro_name [[dict get $halves $half] getName] -location [list $x $lower_bottom] -orientation MX -exact
+}
+foreach lane {3 4} x [lrange $lower_x 2 3] {
   place_macro -macro_name [[dict get $lanes $lane] getName] -location [list $x $lower_bottom] -orientation R0 -exact
-  set x [snap [expr {$x + $lane_width + $channel}] $core_left $site_width]
 }
 
 # soft blockages over the channels between neighbours keep logic out of their mouths
@@ -70,11 +97,24 @@ foreach row [list [list {*}[lmap lane {0 1 2} {dict get $lanes $lane}]] \
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
+    if {[microns [expr {[$east_box xMin] - [$west_box xMax]}]] > 2 * $channel} {
+      continue
+    }
     set bottom [microns [expr {max([$west_box yMin], [$east_box yMin])}]]
     set top [microns [expr {min([$west_box yMax], [$east_box yMax])}]]
     create_blockage -soft -region [list [expr {[microns [$west_box xMax]] + $halo}] $bottom \
                                         [expr {[microns [$east_box xMin]] - $halo}] $top]
   }
+}
+
+# with split rows the east pairs stand over each other; the stream channel between them is kept
+# free of core logic, whose wiring would otherwise cross the narrow gap under and over the pairs
+if {$::env(MACRO_ROWS) eq "split"} {
+  set upper_box [[dict get $lanes 1] getBBox]
+  set lower_box [[dict get $lanes 3] getBBox]
+  set east_box [[dict get $lanes 2] getBBox]
+  create_blockage -soft -region [list [expr {[microns [$upper_box xMin]] - $halo}] [expr {[microns [$lower_box yMax]] + $halo}] \
+                                      [expr {[microns [$east_box xMax]] + $halo}] [expr {[microns [$upper_box yMin]] - $halo}]]
 }
 
 check_macros

@@ -28,6 +28,7 @@ expect {$::env(CORE_ASPECT_RATIO) == 1.6} "CORE_ASPECT_RATIO is $::env(CORE_ASPE
 expect {$::env(MIN_ROUTING_LAYER) eq "met1"} "signals start on $::env(MIN_ROUTING_LAYER), not met1"
 expect {$::env(MAX_ROUTING_LAYER) eq "met4"} "signals end on $::env(MAX_ROUTING_LAYER), not met4"
 expect {$::env(MACRO_CHANNEL) >= 60} "macro channels of $::env(MACRO_CHANNEL) um, under 60"
+expect {$::env(MACRO_EDGE_CHANNEL) >= 40} "macro channels of $::env(MACRO_EDGE_CHANNEL) um at the core edge, under 40"
 set top_level [[$tech findLayer met4] getRoutingLevel]
 foreach layer [list $::env(PIN_LAYER_NORTH_SOUTH) $::env(PIN_LAYER_EAST_WEST) $::env(MIN_CLK_ROUTING_LAYER)] {
   expect {[[$tech findLayer $layer] getRoutingLevel] <= $top_level} "$layer is above met4"
@@ -95,6 +96,12 @@ foreach first $macros {
     set gap [expr {max([$two xMin] - [$one xMax], [$one xMin] - [$two xMax])}]
     expect {$gap >= $channel - 1} "[$first getName] and [$second getName] are [microns $gap] um apart"
   }
+}
+set edge_channel [expr {$::env(MACRO_EDGE_CHANNEL) * $units}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set gap [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax], [$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]
+  expect {$gap >= $edge_channel - 1} "[$macro getName] is [microns $gap] um from the core edge"
 }
 set stream_channel [microns [expr {$upper_bottom - $lower_top}]]
 expect {$stream_channel >= $::env(STREAM_CHANNEL_MIN)} \

@@ -29,3 +29,8 @@ foreach iterm [[[$block findBTerm {scan_in[7]}] getNet] getITerms] {
     $iterm connect $first
   }
 }
+
+# reorder-buffer lane 0 pushed against the core's west edge
+set lane [$block findInst {u_rob.g_lane\[0\].u_rob.u_macro}]
+$lane setPlacementStatus PLACED
+$lane setLocation [[$block getCoreArea] xMin] [[$lane getBBox] yMin]
