@@ -131,7 +131,7 @@ Floorplan
 
 The core is a rectangle of 1.6:1, east to west, sized for 46% utilization (standard cells and macros over the core area). The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours and 40 um to the core edge.
 
-The macros stand in two rows, and each row is split into a west and an east group, so that the middle of the die is free of macros from the downstream band to the upstream band. Signals are limited to met4, and only met1 and met3 run east to west, so east-west wiring can pass only where no macro stands. Where both rows stand, 679 um of the 1,572 um core height are left for it; where neither does, all of it. The transaction core (tracker, allocation, release and issue) is placed in the open middle, and both macro groups of a row lie towards the die's edges, where fewer nets cross.
+The macros stand in two rows, and each row is split into a west and an east group, so that the middle of the die is free of macros from the downstream band to the upstream band. Signals are limited to met4, and only met1 and met3 run east to west, so east-west wiring can pass only where no macro stands. Where both rows stand, about 680 um of the 1,578 um core height are left for it, and where neither does, all of it. The transaction core (tracker, allocation, release and issue) is placed in the open middle, and both macro groups of a row lie towards the die's edges, where fewer nets cross.
 
 .. list-table::
    :header-rows: 1

@@ -84,4 +84,4 @@ export PLACE_SETUP_MARGIN = 0.1
 export REPORT_CORNER = slow
 
 # global routing
-export ROUTING_ADJUSTMENT = met1 0.2 met2 0.2 met3 0.1 met4 0.1
+export ROUTING_ADJUSTMENT = met1 0.1 met2 0.1 met3 0.05 met4 0.05

@@ -106,3 +106,43 @@ Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constrain
      - not run
      - 58,112, 51.2%
      - global_route.rst
+   * - split macro rows
+     - 636dc94, trial floorplan script
+     - global route, ten rip-up rounds
+     - +0.016
+     - 0
+     - not run
+     - 4,140
+     - not run
+     - 58,214, 51.2%
+     - floorplan_split.rst
+   * - split rows, smaller ABC mapping
+     - 636dc94, trial floorplan script
+     - global route, ten rip-up rounds
+     - +0.072
+     - 0
+     - not run
+     - 2,043
+     - not run
+     - 52,695, 51.5%
+     - floorplan_split.rst
+   * - split rows, blockage between the east pairs
+     - 636dc94, trial floorplan script
+     - global route, ten rip-up rounds
+     - +0.069
+     - 0
+     - not run
+     - 228
+     - not run
+     - 58,072, 51.1%
+     - floorplan_split.rst
+   * - split rows, blockage, smaller ABC mapping
+     - 636dc94, trial floorplan script
+     - global route, ten rip-up rounds
+     - +0.017
+     - 0
+     - not run
+     - 48
+     - not run
+     - 52,646, 51.5%
+     - floorplan_split.rst
