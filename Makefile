@@ -24,7 +24,7 @@ signoff: route views
 	$(MAKE) place-check
 	$(MAKE) gate-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) clock-report
-	signoff run signoff/tou.toml
+	signoff run signoff/tou.toml -D results=$(FLOW_RESULTS)
 
 clean:
 	rm -rf build/*

@@ -154,4 +154,4 @@ The north edge holds the 1,284 upstream pins, control in the west half and DMA i
 Test
 ----
 
-Every flop is a scan flop on one of eight chains, which never mix clock domains, so no lockup latch is needed. Clock gates are opened by their test enable in shift. The SRAM chip selects are held inactive while ``scan_mode`` is high.
+Every flop is a scan flop on one of eight chains, which never mix clock domains, so no lockup latch is needed. A chain never ends on a synchronizer's first stage, and where its domain has flops with an asynchronous reset it ends on one, so that ``scan_out`` is known from reset in functional mode. Clock gates are opened by their test enable in shift. The SRAM chip selects are held inactive while ``scan_mode`` is high.

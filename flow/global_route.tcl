@@ -12,6 +12,10 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 pin_access
 global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
 
+# antennas first: the diodes and the reroutes they bring change the routes that timing repair sees
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
@@ -21,15 +25,23 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 
-# repair on global-route parasitics
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin 0.12 -repair_tns 100 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+# repair on global-route parasitics, twice: the incremental route of the first round's changes
+# lengthens some nets again
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -hold_margin 0.12 -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    utl::report [format "round %d, %s corner: setup slack %.3f ns, hold slack %.3f ns" $round $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+}
 
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# the few antenna misses that repair brought back
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_antennas -report_file $reports/5_1_antennas.rpt
 global_connect
 

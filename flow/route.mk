@@ -1,4 +1,4 @@
-.PHONY: cts global-route detail-route fill final gds views clock-report route
+.PHONY: cts global-route detail-route fill final gds views clock-report route picture
 
 # clock trees
 cts: $(FLOW_RESULTS)/4_1_cts.odb
@@ -78,4 +78,10 @@ clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
 	@$(FLOW_ENV) STAGE_INPUT=$< openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_LOGS)/clock_report_$(CLOCK_STAGE).log scripts/clock_report.tcl
 
-route: gds
+# layout picture of the routed block
+picture: $(FLOW_REPORTS)/6_final.png
+
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.odb flow/report_final.tcl
+	$(STAGE) flow/report_final.tcl
+
+route: gds picture

@@ -151,10 +151,18 @@ dict for {port chains} $chains_per_clock {
       set row [expr {$y / $row_pitch}]
       lappend keyed [list $segment $row [expr {$row % 2 ? -$x : $x}]]
     }
-    set order {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order {*}[lindex $entry 0]
+    set sorted [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+
+    # the chain ends on a flop with an asynchronous reset where the domain has one, so that
+    # its scan output is known from reset in functional mode
+    for {set index [expr {[llength $sorted] - 1}]} {$index >= 0} {incr index -1} {
+      set tail [lindex $sorted $index end]
+      if {[$tail findITerm RESET_B] ne "NULL" || [$tail findITerm SET_B] ne "NULL"} {
+        set sorted [concat [lreplace $sorted $index $index] [list [lindex $sorted $index]]]
+        break
+      }
     }
+    set order [concat {*}$sorted]
 
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set last ""
