@@ -85,3 +85,8 @@ export REPORT_CORNER = slow
 
 # global routing
 export ROUTING_ADJUSTMENT = met1 0.1 met2 0.1 met3 0.05 met4 0.05
+
+# detailed routing, at a thread count of its own
+export DETAIL_ROUTE_ITERATIONS = 20
+export ANTENNA_ROUNDS = 1
+DETAIL_ROUTE_THREADS ?= 12

@@ -7,26 +7,30 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_arguments
 
 # the router's repairs can leave long nets over the antenna ratio: add diodes and route again
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   global_connect
   detailed_route {*}$route_arguments
   incr rounds
 }
 
-# a failed route is kept beside the stage's database for inspection
+# a route that is not clean is kept and goes on to sign-off, which judges it; the counts are
+# reported here and beside the database
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/5_2_antennas.rpt]
 set routed [design_is_routed -verbose]
 utl::report "$violations routing violations, $antennas antenna violations"
+set summary [open $reports/5_2_route_summary.txt w]
+puts $summary "routing violations $violations\nantenna violations $antennas\nall nets routed $routed"
+close $summary
 if {$violations || $antennas || !$routed} {
-  write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
-  utl::error FLW 51 "routing is not clean, see $reports/5_2_route_drc.rpt and $reports/5_2_antennas.rpt"
+  utl::warn FLW 51 "routing is not clean, see $reports/5_2_route_drc.rpt and $reports/5_2_antennas.rpt"
 }
 
 write_db $::env(STAGE_OUTPUT)

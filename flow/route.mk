@@ -15,6 +15,7 @@ $(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/global_ro
 	$(STAGE) flow/global_route.tcl
 	$(CHECK_CELLS) $@
 
+$(FLOW_RESULTS)/5_2_detail_route.odb: FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
 $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/detail_route.tcl
 	$(STAGE) flow/detail_route.tcl
 	$(CHECK_CELLS) $@
