@@ -15,9 +15,9 @@ $(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/global_ro
 	$(STAGE) flow/global_route.tcl
 	$(CHECK_CELLS) $@
 
-$(FLOW_RESULTS)/5_2_detail_route.odb: FLOW_THREADS = $(DETAIL_ROUTE_THREADS)
+# a thread count of its own, which a target-specific FLOW_THREADS would pass to every earlier stage
 $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/detail_route.tcl
-	$(STAGE) flow/detail_route.tcl
+	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/detail_route.tcl
 	$(CHECK_CELLS) $@
 
 # fill and the final database, with its layout, netlist and parasitics at each corner

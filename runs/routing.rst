@@ -30,4 +30,46 @@ Setup at the slow corner still read -2.730 ns before repair. ``repair_timing`` e
     u_issue.g_read_queue[0].slot_ordered[0]$_DFFE_PN0P_/CLK   clock network delay 3.331
     u_issue.g_read_queue[0].slot_ordered[0]$_DFFE_PN0P_/D     slack -1.239
 
-With placement parasitics the same endpoint had +0.142 ns, and the clock reached the two flops at 4.110 and 3.645 ns. Two causes are left open. First, the antenna repair reroutes nets after timing repair and its diodes load them. Second, the global-route parasitics are far heavier than the placement estimate on long nets. The next run repairs antennas before timing and repeats the repair on the final global routes, and the gap between the two estimates is measured net by net.
+With placement parasitics the same endpoint had +0.142 ns, and the clock reached the two flops at 4.110 and 3.645 ns. Over 400 nets of eight pins or more, the global-route estimate of wire capacitance is 6% above the placement estimate at the median, but four nets of the worst paths carry 2.3 to 2.9 times as much, among them ``_07841_`` (0.179 against 0.446 pF). These are the nets that the antenna repair and the incremental route had rerouted after timing repair.
+
+Antenna repair ahead of timing repair
+-------------------------------------
+
+The global route stage now repairs antennas first, then repairs timing twice on the final global routes, and ends with two rounds of antenna repair for the few misses that timing repair brought back (commit 4171aa7, same placement with the scan chains restitched). Ten and four rounds took the antenna violations from 1,932 to 46 nets::
+
+    slow corner: setup slack -2.663 ns, hold slack 0.252 ns          after antenna repair
+    round 1, slow corner: setup slack -0.056 ns, hold slack 0.449 ns
+    round 1, fast corner: setup slack 3.385 ns, hold slack 0.121 ns
+    round 2, slow corner: setup slack 0.000 ns, hold slack 0.449 ns
+    slow corner: setup slack -0.070 ns, hold slack 0.449 ns          after the last antenna rounds
+    fast corner: setup slack 3.421 ns, hold slack 0.121 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - Setup, slow (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Antenna nets left
+   * - adjustments 0.2, repair before antennas
+     - -1.768
+     - -81.6
+     - +0.127
+     - 91
+   * - adjustments 0.1, repair before antennas
+     - -1.239
+     - -25.1
+     - -0.255
+     - 33
+   * - adjustments 0.1, antennas first, two repair rounds
+     - -0.070
+     - -0.168
+     - +0.121
+     - 46
+
+Detailed routing
+----------------
+
+The first detailed route (adjustments 0.1, repair before antennas, 8 threads) was stopped after six iterations, at 23,407 violations, as it was not converging within the session: 113,937 after the first iteration, then 90,650, 41,093 (fourth) and 28,806. Most were met1 shorts and spacing in the dense west part of the core (x 400 to 1,000 um, y 600 to 1,000 um), where cells fill 40 to 67% of each 100 um bin. Met1 carried 2.2 m of the 5.6 m of wire. Higher met1 and met2 adjustments would move wire to met3 but bring the overflow back: on the same placement, ten rip-up rounds gave 181 at 0.3 and 0.25, and 2,988 at 0.45 and 0.35.
+
