@@ -20,11 +20,12 @@ function:
 ci: function unit cells-check place place-check gate-checks early
 
 # every stage to GDS and the hand-off views, the project's own checks of the final database, then the whole sign-off
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures)
 signoff: route views
 	$(MAKE) place-check
 	$(MAKE) gate-checks CHECKS_DB=$(FLOW_RESULTS)/6_final.odb
 	$(MAKE) clock-report
-	signoff run signoff/tou.toml -D results=$(FLOW_RESULTS)
+	signoff run signoff/tou.toml -D results=$(FLOW_RESULTS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/*

@@ -11,9 +11,10 @@ set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_ite
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$route_arguments
 
-# the router's repairs can leave long nets over the antenna ratio: add diodes and route again
+# the router's repairs can leave long nets over the antenna ratio: add diodes and route again,
+# once the route is clean, since another pass over a route with violations would start over
 set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+while {![drt::detailed_route_num_drvs] && [check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   global_connect
   detailed_route {*}$route_arguments

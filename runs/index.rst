@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constraints (12.5 ns, 0.4 ns setup uncertainty, 5% derate, 10% on the SRAMs). Slack is from the placement estimate until routing. The record beside each row gives the cause and the fix.
+Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constraints (12.5 ns, 0.4 ns setup uncertainty, 5% derate, 10% on the SRAMs). Slack is from the placement estimate until the clock tree, and from global-route parasitics at global route. The record beside each row gives the cause and the fix.
+
+The RTL is frozen at commit 636dc94, whose RTL every run from the split macro rows on uses. A later change to it needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,33 @@ Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constrain
      - not run
      - 52,646, 51.5%
      - floorplan_split.rst
+   * - split rows at commit 327b374, global route at adjustments 0.2
+     - 327b374
+     - global route
+     - -1.768
+     - -81.6
+     - +0.127 fast
+     - 0
+     - not run
+     - 52,652, 51.5%
+     - routing.rst
+   * - global route at adjustments 0.1
+     - fc6438b
+     - detailed route, stopped after six iterations
+     - -1.239
+     - -25.1
+     - -0.255 fast
+     - 0
+     - 23,407 (sixth iteration)
+     - 52,652, 51.5%
+     - routing.rst
+   * - antennas first, two repair rounds at global route
+     - 4171aa7
+     - global route
+     - -0.070
+     - -0.168
+     - +0.121 fast
+     - 0
+     - not run
+     - 52,652, 51.5%
+     - routing.rst
