@@ -178,3 +178,13 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - not run
      - 52,652, 51.5%
      - routing.rst
+   * - detailed route, 20 iterations at 12 threads
+     - 89ee210
+     - detailed route, stopped in the tenth iteration
+     - -0.070 at global route
+     - -0.168 at global route
+     - +0.121 fast at global route
+     - 0
+     - 14,141 (ninth iteration)
+     - 52,652, 51.5%
+     - routing.rst

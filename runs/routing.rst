@@ -73,3 +73,40 @@ Detailed routing
 
 The first detailed route (adjustments 0.1, repair before antennas, 8 threads) was stopped after six iterations, at 23,407 violations, as it was not converging within the session: 113,937 after the first iteration, then 90,650, 41,093 (fourth) and 28,806. Most were met1 shorts and spacing in the dense west part of the core (x 400 to 1,000 um, y 600 to 1,000 um), where cells fill 40 to 67% of each 100 um bin. Met1 carried 2.2 m of the 5.6 m of wire. Higher met1 and met2 adjustments would move wire to met3 but bring the overflow back: on the same placement, ten rip-up rounds gave 181 at 0.3 and 0.25, and 2,988 at 0.45 and 0.35.
 
+The second detailed route starts from the antenna-first global route of commit 4171aa7, at 12 threads and bounded to 20 iterations (commit 89ee210). Its counts fell more slowly than the router needs to finish within the session, and it was still in its tenth iteration when the session's runs stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations
+     - 116,384
+     - 93,431
+     - 89,058
+     - 42,705
+     - 29,758
+     - 24,730
+     - 22,082
+     - 20,245
+     - 17,340
+     - 14,141
+
+The ninth iteration took 16.5 minutes and left mostly met1 and met2 shorts::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+    Cut Spacing         16      0      1      0      1      0      0
+    Metal Spacing        0   1889      0   1045      0    170      0
+    Short                0   7567      4   3139      2    244     63
+
+Met1 carries 2.08 m of the 5.59 m of wire. No routed database, GDS or sign-off run exists yet. What is left for the next run: less wire on met1, either by higher met1 adjustments with the overflow they bring removed by placement (padding in the dense west part of the core) or by a lower density there, judged at global route and by the first three iterations of the detailed router.
+

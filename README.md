@@ -15,12 +15,13 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 | setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | -0.002 ns, TNS -0.002 ns | placement of commit 4171aa7, runs/floorplan_split.rst |
 | setup and hold after the clock tree | met | +0.004 ns setup, +0.507 ns hold (slow), +0.110 ns hold (fast), placement parasitics | same run, runs/routing.rst |
 | global route overflow | none | 0, setup -0.070 ns and hold +0.121 ns on global-route parasitics after repair | same run, runs/routing.rst |
+| detailed route on met1 to met4 | no violation | 14,141 after ten of twenty iterations, not finished (open) | detailed route of commit 89ee210, runs/routing.rst |
 | placed cells | about 35,000 (plan's estimate) | 52,652 and 32,925 taps at depth 32, the smallest allowed | same run |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
 `TRACKER_DEPTH` is 32, the lowest value the plan allows, because it comes nearest the estimate of 35,000 placed cells. The estimate itself was low: the design places 52,652 cells at that depth with ORFS's smaller ABC mapping, and the floorplan is sized from the synthesized area at 46% utilization.
 
-Global routing is free of overflow since the macro rows were split into west and east groups, which leaves the middle of the die to the transaction core (runs/floorplan_split.rst). The RTL is frozen at commit 636dc94: every run since uses that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
+Global routing is free of overflow since the macro rows were split into west and east groups, which leaves the middle of the die to the transaction core (runs/floorplan_split.rst). Detailed routing has not yet finished: met1 carries 37% of the wire, and the router's violations, mostly met1 and met2 shorts in the dense west part of the core, fell from 116,384 to 14,141 over ten iterations (runs/routing.rst). There is no GDS yet and the whole sign-off has not been run, and every check that needs the final database is listed in signoff/pending with the reason. The RTL is frozen at commit 636dc94: every run since uses that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
 
