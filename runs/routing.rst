@@ -73,7 +73,7 @@ Detailed routing
 
 The first detailed route (adjustments 0.1, repair before antennas, 8 threads) was stopped after six iterations, at 23,407 violations, as it was converging too slowly to finish: 113,937 after the first iteration, then 90,650, 41,093 (fourth) and 28,806. Most were met1 shorts and spacing in the dense west part of the core (x 400 to 1,000 um, y 600 to 1,000 um), where cells fill 40 to 67% of each 100 um bin. Met1 carried 2.2 m of the 5.6 m of wire. Higher met1 and met2 adjustments would move wire to met3 but bring the overflow back: on the same placement, ten rip-up rounds gave 181 at 0.3 and 0.25, and 2,988 at 0.45 and 0.35.
 
-The second detailed route starts from the antenna-first global route of commit 4171aa7, at 12 threads and bounded to 20 iterations (commit 89ee210). Its counts fell more slowly than the router needs to finish within the session, and it was still in its tenth iteration:
+The second detailed route starts from the antenna-first global route of commit 4171aa7, at 12 threads and bounded to 20 iterations (commit 89ee210). It was stopped in its tenth iteration, with its counts still falling:
 
 .. list-table::
    :header-rows: 1
