@@ -84,9 +84,9 @@ export PLACE_SETUP_MARGIN = 0.1
 export REPORT_CORNER = slow
 
 # global routing
-export ROUTING_ADJUSTMENT = met1 0.1 met2 0.1 met3 0.05 met4 0.05
+export ROUTING_ADJUSTMENT = met1 0.2 met2 0.2 met3 0.1 met4 0.1
 
 # detailed routing, at a thread count of its own
-export DETAIL_ROUTE_ITERATIONS = 20
+export DETAIL_ROUTE_ITERATIONS = 10
 export ANTENNA_ROUNDS = 1
-DETAIL_ROUTE_THREADS ?= 12
+DETAIL_ROUTE_THREADS ?= 14

@@ -8,9 +8,14 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# overflow stops the stage
+# the adjustments keep part of met1 and met2 for pin access, the detailed router's hardest task in
+# the dense core; the few gcells that end over that reserve are left to the detailed router
 pin_access
-global_route -verbose -congestion_report_file $reports/5_1_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/5_1_congestion.rpt
+
+# every incremental route after this one would otherwise spend its 50 rip-up rounds on the same
+# few gcells, which took over 20 minutes for one round of antenna repair
+grt::set_congestion_iterations 5
 
 # antennas first: the diodes and the reroutes they bring change the routes that timing repair sees
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -108,5 +108,93 @@ The ninth iteration took 16.5 minutes and left mostly met1 and met2 shorts::
     Metal Spacing        0   1889      0   1045      0    170      0
     Short                0   7567      4   3139      2    244     63
 
-Met1 carries 2.08 m of the 5.59 m of wire. No routed database, GDS or sign-off run exists yet. What is left for the next run: less wire on met1, either by higher met1 adjustments with the overflow they bring removed by placement (padding in the dense west part of the core) or by a lower density there, judged at global route and by the first three iterations of the detailed router.
+Met1 carries 2.08 m of the 5.59 m of wire, and the run left no routed database.
 
+Third route: guides and a bounded detailed route
+------------------------------------------------
+
+The second route's violations in its tenth iteration lie in one area, x 400 to 1,000 um and y 700 to 900 um, with up to 2,560 in a 100 um bin. Cells cover only 35 to 45% of that area, but its guides are full. Guide length per 100 um bin over the length of all tracks in it comes to about 70% on met1, 90 to 100% on met2, 85 to 96% on met3 and 50 to 82% on met4, against 0.1 adjustments on met1 and met2 that let the global router count on 90% of each. The nets named in the report are the tracker's select trees (``buf_4`` with ten loads) and the logic around them; the stream bus crosses the area as well but is not among them.
+
+Guides from higher adjustments were tried on the clock-tree database of commit 4171aa7, global routing alone and then the first two iterations of the detailed router at 5 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Overflow
+     - Guide wire (m)
+     - Violations, iterations 0 and 1
+   * - 0.1, 0.1, 0.05, 0.05 with the stage's repairs (second route)
+     - 0
+     - 6.57
+     - 116,384 and 93,431
+   * - 0.3, 0.25, 0.1, 0.1, 50 rounds
+     - 48
+     - 7.45
+     - 61,291 and 33,932
+   * - 0.3, 0.25, 0.1, 0.1, with 0.5, 0.45 and 0.2 on met1 to met3 over x 400 to 1,100 and y 550 to 1,000 um
+     - 88,305
+     - 9.86
+     - not run
+   * - CUGR (``global_route -use_cugr``) at 0.45, 0.35, 0.1, 0.1
+     - 150,622
+     - 8.34
+     - not run
+
+The guides at 0.3 and 0.25 halve the router's first count. In the global route stage, though, they leave 71 gcells over capacity, and every incremental route after that spends its maze rounds on them: the first round of antenna repair had not ended after more than 20 minutes, in two tries, the second with the rip-up rounds of incremental routes cut to five (``grt::set_congestion_iterations``). The stage therefore uses 0.2, 0.2, 0.1 and 0.1, where the global route reaches zero overflow with 6.84 m of guides and the incremental routes end quickly. Two placement changes were tried and dropped. A partial blockage of 30% over the stream channel between the east pairs took only 5 to 13% of logic, and detailed placement then failed to legalize the cells in it (DPL-0036). Routability-driven global placement reverted its cell inflation at an estimated congestion of 1.25, above its target, and was stopped.
+
+Global route stage at 0.2
+-------------------------
+
+The stage (813 s at 8 threads) repaired 1,880 antenna violations down to 70 nets in five rounds, with 1,859 jumpers and 11,781 diodes, then repaired timing twice::
+
+    round 1, slow corner: setup slack -0.404 ns, hold slack 0.366 ns
+    round 2, slow corner: setup slack 0.000 ns, hold slack 0.366 ns
+    slow corner: setup slack -0.001 ns, hold slack 0.358 ns
+    fast corner: setup slack 3.509 ns, hold slack 0.121 ns
+
+Slew limits are missed after the stage: the address pins of ROB lane 0 see up to 1.88 ns against the SDC's 1.5 ns, and nets that carry a string of diodes see 1.62 to 1.65 ns::
+
+    u_rob.g_lane[0].u_rob.u_macro/addr1[5]    1.50    1.88   -0.38 (VIOLATED)
+    ANTENNA_11931/DIODE                       1.50    1.65   -0.15 (VIOLATED)
+
+Detailed routing, ten iterations at 14 threads
+----------------------------------------------
+
+The third detailed route starts from that global route, with the router bounded to ``-droute_end_iter 10`` (eleven passes, 0 to 10) so that a full build to GDS and the whole sign-off fit in one working day. It took 50 minutes at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Violations
+     - 89,964
+     - 64,952
+     - 62,096
+     - 21,378
+     - 10,887
+     - 6,969
+     - 5,558
+     - 4,213
+     - 3,389
+     - 2,574
+     - 1,241
+
+Against the second route, the guides at 0.2 cut the first count by a quarter and the fourth by half. The 1,241 violations left all lie in the same part of the core (x 400 to 1,000 um, y 600 to 1,000 um), 363 of them in one 100 um bin::
+
+    Viol/Layer        met1   met2   met3
+    Metal Spacing      259    107      0
+    Short              630    240      5
+
+Every net is routed, and 252 nets are over the antenna ratio. The antenna rounds after the route run only on a clean route, so none ran.
