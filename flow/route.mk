@@ -79,10 +79,10 @@ clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
 	@$(FLOW_ENV) STAGE_INPUT=$< openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_LOGS)/clock_report_$(CLOCK_STAGE).log scripts/clock_report.tcl
 
-# layout picture of the routed block
-picture: $(FLOW_REPORTS)/6_final.png
+# layout picture of the routed block, under a name of its own so that its log leaves the final stage's alone
+picture: $(FLOW_REPORTS)/6_layout.png
 
-$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.odb flow/report_final.tcl
+$(FLOW_REPORTS)/6_layout.png: $(FLOW_RESULTS)/6_final.odb flow/report_final.tcl
 	$(STAGE) flow/report_final.tcl
 
 route: gds picture

@@ -188,3 +188,33 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 14,141 (ninth iteration)
      - 52,652, 51.5%
      - routing.rst
+   * - guides at adjustments 0.3 and 0.25, global route alone
+     - 4171aa7
+     - first two detailed-route iterations
+     - not judged
+     - not judged
+     - not judged
+     - 48
+     - 33,932 (second iteration)
+     - 52,652, 51.5%
+     - routing.rst
+   * - global route stage at adjustments 0.3 and 0.25
+     - 4171aa7
+     - global route, stopped in the first antenna round
+     - not judged
+     - not judged
+     - not judged
+     - 71
+     - not run
+     - 52,652, 51.5%
+     - routing.rst
+   * - global route at adjustments 0.2, detailed route bounded to ten iterations
+     - 55caa47
+     - GDS and the whole sign-off
+     - -1.939 extracted, -0.001 at global route
+     - -82.69 extracted
+     - +0.117 fast, extracted
+     - 0
+     - 1,241 router violations, 257 DRC errors
+     - 69,960 in the final netlist, 53.7%
+     - routing.rst, signoff.rst

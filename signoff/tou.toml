@@ -66,6 +66,14 @@ scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_regs.access_rdata"]
 reason = "held stable by the handshake while the other side samples them"
 
+# the core-ready level of the register port: the synchronized core reset clears it at once, and
+# two reg_clk flops release it
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset clears the register port's core-ready flops asynchronously, and they release through two reg_clk stages"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -89,3 +97,25 @@ reason = "scan_mode is 0 in functional mode; the bypass is exercised by the scan
 module = "tou_scrub"
 text = ["default: begin"]
 reason = "the 3-bit state is only ever given its seven named codes, so no input reaches the default item"
+
+# ports that the interface defines but the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["mem_arlock", "mem_awlock", "mem_awid[5]"]
+reason = "no downstream request is exclusive, so mem_axlock is 0, and a downstream write ID is the stream number {0, master, AWID}, whose top bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_bid[5]"]
+reason = "a B response carries a write ID that the block issued, whose top bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "no writable register has a field in bit 15 or in bits 30 to 24, and writes ignore them"
