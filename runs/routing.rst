@@ -198,3 +198,5 @@ Against the second route, the guides at 0.2 cut the first count by a quarter and
     Short              630    240      5
 
 Every net is routed, and 252 nets are over the antenna ratio. The antenna rounds after the route run only on a clean route, so none ran.
+
+A second ``detailed_route`` call on the routed database, at 6 threads, was stopped after 45 minutes in its first pass, which had reached 640 violations at 70% of the design. The guides at 0.3 and 0.25 gave the better start, and using them needs an antenna repair whose incremental routes do not spend their rip-up rounds on the leftover overflow. Neither has been tried in a full run.
