@@ -3,14 +3,22 @@ First whole sign-off
 
 ``make signoff FLOW_BUILD=build/flowPc SIGNOFF_ARGS='-j 8 --record'`` took the clock-tree database of commit 4171aa7 through the global route, detailed route, fill and final stages of commit 55caa47 to GDS and the hand-off views (LEF abstract, Liberty at the slow and fast corners, netlist, SPEF, SDC). It then ran the project's own checks on the final database and the whole sign-off. The design is not signed off, and every miss is listed in signoff/pending.
 
-The first sign-off run found two faults of the configuration besides the layout's misses. Three outputs are constant and eleven inputs unread by design (``mem_axlock``, the top bit of the downstream IDs, the byte offset of ``reg_addr`` and the unused bits of ``reg_wdata``), and the synchronized core reset that clears the register port's core-ready flops had no crossing entry. Both now have entries with their reasons in signoff/tou.toml, and the pending rows of checks that passed were removed. The second run, on the same build, is the one recorded in runs/signoff.csv::
+The first sign-off run found two faults of the configuration besides the layout's misses. Three outputs are constant and eleven inputs unread by design (``mem_axlock``, the top bit of the downstream IDs, the byte offset of ``reg_addr`` and the unused bits of ``reg_wdata``), and the synchronized core reset that clears the register port's core-ready flops had no crossing entry. Both now have entries with their reasons in signoff/tou.toml, and the pending rows of checks that passed were removed.
 
-    signoff run signoff/tou.toml -D results=build/flowPc/results -j 6 --record --out build/signoff-run2
+The second run, on the same build, left the gate-level bench failing from every start, on the synthesized netlist as well as on the final one. The memory model reported at cycle 9 that the ``mem_`` read and write requests had changed before their ready, and the simulation then stopped on an empty write job::
+
+    ERROR cycle 9 (112625): mem_ AR changed or dropped before mem_arready
+    ERROR cycle 9 (112625): mem_ W changed or dropped before mem_wready
+    %Error: tb/tou_memory_model.sv:146: Null pointer dereferenced
+
+The cause is in the bench. ``rst_n`` is low from time 0, so the first reset event of the bench top comes only at its release, and the models' state was never cleared. The gate-level runs fill every variable at random, so the memory model started from random state. The harness now resets the models when it is built (tb/tou_harness.sv), and all 24 gate-level runs pass. The third run, on the same build, is the one recorded in runs/signoff.csv::
+
+    signoff run signoff/tou.toml -D results=build/flowPc/results -j 12 --record --out build/signoff-run3
 
 It ended open, with every miss on the pending list::
 
-    SIGNOFF OPEN tou (not signed off): 21 passed; open: gatesim, routing, antenna, drc, lvs, slack, clocks,
-    electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tou (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
 
 Results
 -------
@@ -58,8 +66,8 @@ Results
      - open
      - 87 shorts
    * - gatesim
-     - open
-     - fails from every start on the synthesized and final netlists
+     - pass
+     - 24 runs, on the synthesized and final netlists
    * - frozen, rebuilt, levels, faults
      - not applicable
      - nothing is frozen, no committed view is compared, no partition, no fault entry
@@ -117,12 +125,3 @@ The place check passes on the placed database and fails on its damaged copy. The
      - 0.804 to 0.827
      - 0.023
      - 0.012
-
-Not yet diagnosed
------------------
-
-The bench fails on the synthesized netlist as well as on the final one, so the cause is not the layout. In every test and from every start, the memory model reports at cycle 9 that the ``mem_`` read and write requests changed before their ready, and the simulation then stops on an empty write job::
-
-    ERROR cycle 9 (112625): mem_ AR changed or dropped before mem_arready
-    ERROR cycle 9 (112625): mem_ W changed or dropped before mem_wready
-    %Error: tb/tou_memory_model.sv:146: Null pointer dereferenced

@@ -96,6 +96,13 @@ package tou_harness;
       masters[CTL] = new(CTL, board);
       masters[DMA] = new(DMA, board);
       memory = new(board);
+
+      // the models start from a defined state, since rst_n is low from time 0 and the first
+      // reset event only comes at its release; a gate-level run fills every variable at random
+      for (int m = 0; m < 2; m++)
+        masters[m].reset();
+      memory.reset();
+      board.reset();
       for (int m = 0; m < 2; m++)
         for (int c = 0; c < 3; c++)
           port_drive[m][c] = '0;

@@ -24,14 +24,14 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 | DRC and LVS | clean | 257 metal spacing and hole errors, 87 shorts (open) | same run |
 | static IR drop | at most 3% per rail | 0.031% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
 | power at the workload | reported | 134.2 mW | same run |
-| gate-level bench | passes | fails on the synthesized and final netlists (open, not yet diagnosed) | same run |
+| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists | same run |
 | placed cells | about 35,000 (plan's estimate) | 52,652 and 32,925 taps at depth 32, the smallest allowed | placement of commit 4171aa7 |
 | cells of the final netlist | at most 70,000 | 69,960, with 11,781 antenna diodes | sign-off run, runs/signoff.rst |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
 `TRACKER_DEPTH` is 32, the lowest value the plan allows, because it comes nearest the estimate of 35,000 placed cells. The estimate itself was low: the design places 52,652 cells at that depth with ORFS's smaller ABC mapping, and the floorplan is sized from the synthesized area at 46% utilization.
 
-Global routing is free of overflow since the macro rows were split into west and east groups, which leaves the middle of the die to the transaction core (runs/floorplan_split.rst). The design has been taken to GDS and through the whole sign-off once (runs/signoff.rst). It is not signed off. Detailed routing, bounded to ten iterations, ends with 1,241 violations in the dense part of the core, and the sign-off misses that follow from them (routing, DRC, LVS), the antenna, slew and setup misses and the failing gate-level bench are listed in signoff/pending with their figures (runs/routing.rst). The RTL is frozen at commit 636dc94: every run since uses that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
+Global routing is free of overflow since the macro rows were split into west and east groups, which leaves the middle of the die to the transaction core (runs/floorplan_split.rst). The design has been taken to GDS and through the whole sign-off once (runs/signoff.rst). It is not signed off. Detailed routing, bounded to ten iterations, ends with 1,241 violations in the dense part of the core, and the sign-off misses that follow from them (routing, DRC, LVS), the antenna, slew, clock slew and setup misses are listed in signoff/pending with their figures (runs/routing.rst). The RTL is frozen at commit 636dc94: every run since uses that RTL, and a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
 
