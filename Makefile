@@ -9,6 +9,7 @@ include tb/bench.mk
 include tb/unit/unit.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include tests/tests.mk
 
 # sign-off's function checks with the locked limits

@@ -82,7 +82,7 @@
       "+test=latency",
       "+test=order",
       "+test=iso",
-      "+test=voter",
+      "+test=voter,fence_b",
       "+test=ecc",
       "+test=scrub",
       "+test=regs",

@@ -6,7 +6,8 @@ it: area and pins against the floorplan, timing budgets, and the block's own
 ordering and error hazards. Each finding below is a fault shown by a failing
 case, and the plan was changed as stated. Rows R1 to R11 come from the review
 of the plan. Rows S1 to S4 come from the review of the ordering rules that
-followed, and each was reproduced by the protocol models.
+followed, and each was reproduced by the protocol models. Row S5 comes from
+a directed bench case.
 
 Bench runs are named by their ``test`` argument. Model runs are those of
 ``make model`` described in the Ordering protocol chapter.
@@ -190,3 +191,20 @@ Bench runs are named by their ``test`` argument. Model runs are those of
      - ``test=iso`` (writes held without their W data fill the general
        entries, and reads of both masters still complete), model run
        ``messages-reserve``, case ``case-s4``
+   * - S5
+     - high
+     - The DMA master is fenced with two issued writes on one AWID and holds
+       back the W beats of the first for 1,000 cycles. The first write's B
+       is taken early, but the write stays head of its stream, so the second
+       write's B cannot match and waits in the downstream B queue. Control B
+       responses wait behind it until the DMA beats are drained, up to 1,018
+       cycles after their last W beat (``test=voter,fence_b``).
+     - A downstream B that arrives while its stream's head is a fenced write
+       with its B taken early and its beats not yet drained is removed from
+       the queue and counted against its stream. When the head retires, one
+       counted B is given to the next head, which is answered SLVERR once
+       its beats are drained.
+     - ``test=voter,fence_b`` (fenced writes on two AWIDs and on one AWID,
+       with none and with three of eight W beats sent): fenced writes are
+       answered SLVERR after their beats, and the worst control B wait is 24
+       cycles (``fence_control_b_wait_cycles``)

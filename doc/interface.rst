@@ -146,14 +146,14 @@ Each request header is kept in the replay store, 56 bits under a SEC-DED code wi
 
 After a core reset both stores are written with the all-zero codeword for 1,024 cycles. No upstream port is ready and ``mem_rready`` is low until this ends (STATUS bit 0).
 
-The scrubber reads one row of each store in idle port slots, corrects a single-bit error by writing the row back, and counts uncorrectable rows without writing them. It never reads a row that is written in the same cycle, and a write to the row after the scrub read cancels the write-back. A full pass covers the 1,024 rows of the reorder buffer and the ``TRACKER_DEPTH`` rows of the replay store in use. CONTROL bits [23:16] give the number of idle cycles between two scrub steps.
+The scrubber reads one row of each store in idle port slots, corrects a single-bit error by writing the row back, and counts uncorrectable rows without writing them. Where it meets the normal path on a row, the outcome is given under Requests that meet. A full pass covers the 1,024 rows of the reorder buffer and the ``TRACKER_DEPTH`` rows of the replay store in use. CONTROL bits [23:16] give the number of idle cycles between two scrub steps.
 
 Register port
 -------------
 
-A transfer is four-phase. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The request signals must stay stable while ``reg_req`` is high, and ``reg_rdata`` stays stable from the rise of ``reg_ack`` until the next request. Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored. An address not in the map reads zero and ignores writes.
+A transfer is four-phase. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The request signals must stay stable while ``reg_req`` is high, and ``reg_rdata`` stays stable from the rise of ``reg_ack`` until the next request or a register-port reset. Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored. An address not in the map reads zero and ignores writes.
 
-The register port withholds ``reg_ack`` while the core is in reset and completes the transfer after the core reset ends. A register-port reset alone abandons a transfer in progress. A write that the core has already performed stays written.
+A register access during either reset, or in the first cycle after it, is given under Requests that meet.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -242,7 +242,7 @@ The register port withholds ``reg_ack`` while the core is in reset and completes
      - LOG_STATUS
      - RO, W1C
      - 0
-     - [3:0] entries held (0 to 8), [8] overflow; writing 1 to bit 8 clears it
+     - [3:0] entries held (0 to 8), [8] overflow; writing 1 to bit 8 clears it, unless an event is dropped in the same cycle
    * - 0x4C
      - LOG_INFO
      - RO
@@ -269,7 +269,7 @@ Error injection flips the chosen bits of the next write of a request header (sto
    * - Cause
      - Event
    * - 1
-     - reorder-buffer beat uncorrectable on release, read issued again
+     - reorder-buffer beat uncorrectable on release, read issued again, or uncorrectable in the cycle in which its master's fence takes effect, with no reissue
    * - 2
      - beat released SLVERR: uncorrectable after two reissues, or in a Device read
    * - 3
@@ -290,7 +290,51 @@ Resets
 
 ``rst_n`` resets the core domain alone: all traffic state, configuration, counters and the log. It must be asserted together with the reset of both master triplets and of the downstream interconnect, because AXI4 cannot cancel transfers in flight. While it is low, and during store initialisation after it, no upstream port is ready, no ``mem_`` valid is high and ``mem_rready`` is low.
 
-``reg_rst_n`` resets the register port alone. The stream stages have no reset and run through both resets.
+``reg_rst_n`` resets the register port alone, which drives ``reg_ack`` and ``reg_rdata`` to 0. Each reset is released through a synchronizer of two flops on its own clock, so the core leaves reset at the second ``clk`` edge after ``rst_n`` rises and the register port at the second ``reg_clk`` edge after ``reg_rst_n`` rises. The stream stages have no reset and run through both resets.
+
+Requests that meet
+------------------
+
+Where two requests meet on one address or one resource, the block gives the outcome below. Where the table says the order is free, a bench must accept either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - requests of both masters presented in one cycle
+     - One is allocated in that cycle and the other later. Which goes first is free.
+   * - reads and writes of the two masters to one address
+     - The block does not order them. Each follows the rules of its own stream, and the two masters' AWs leave on ``mem_`` in the order given under Transactions, but the interconnect may complete writes of different streams in either order. Which value two such writes leave, and whether a read sees a write of the other master outstanding at the same time, is free.
+   * - a read and a write of one master with the same ID
+     - They belong to two streams and are not ordered. Where they meet on one address the read returns either value.
+   * - writes of one stream to one address
+     - They leave on ``mem_`` in acceptance order with one ``mem_awid``, so an interconnect that keeps the AXI4 order of one ID leaves the last accepted write in memory. Their B responses return in acceptance order.
+   * - a fence in the middle of a write burst
+     - As given under Triplets and the vote, which covers the beats taken before and after the disagreement and those the master has not yet sent.
+   * - a fence in the middle of a read burst
+     - Beats launched towards the R channel before the fence takes effect keep the data read. The burst then continues from its first beat not yet launched with SLVERR and data zero, and ends with ``rlast`` on the beat that ARLEN gives.
+   * - an uncorrectable beat at the fence
+     - A beat found uncorrectable by the release decision in the cycle in which its master's fence takes effect is logged with cause 1, but no reissue is made and REISSUES does not count it. A beat still on its way to release when the fence takes effect, and found uncorrectable later, is logged with cause 2 and not reissued. Both beats and the rest of their bursts are answered SLVERR with data zero, and ROB_UNCORRECTABLE counts each failed beat.
+   * - a reissue and the younger beats of its stream
+     - While a read waits for its reissue, no later beat of its stream is released, also where later reads of the stream already hold their beats. Beats of the stream already on their way to release are withdrawn and released again, in order, after the reissued read. Beats of other streams continue.
+   * - a reissue and the data of its first attempt
+     - The reissue is issued only after the last beat of the previous attempt has arrived. The beats from the failed one on are released from the reissue's data, which is what memory holds when the reissue is issued, so a write of another stream in between can show in them. Beats released before the failure keep the first attempt's data.
+   * - a scrub read and a write of the normal path
+     - The normal path goes first. A scrub read in a cycle in which a beat of the same tracker entry is written to the reorder buffer, or the same row of the replay store is written, is dropped and made again. The reads of the release path, and the log and reissue reads of the replay store, also go before a scrub read.
+   * - a scrub write-back and an access to the same row
+     - A row that the normal path writes after the scrub read is not written back and not counted in SCRUB_CORRECTED, so the row keeps the newer data. A write-back waits while the normal path reads or writes the row. An uncorrectable row is counted and logged in either case, since it is never written back.
+   * - a register access while ``rst_n`` is low
+     - ``reg_ack`` does not rise while the core is in reset. A transfer not yet acknowledged when ``rst_n`` falls, or started while it is low, is performed once the core has left reset, so a read returns the value after the reset and a write takes effect on the reset registers. This holds also where the core had performed the access before the reset. A ``reg_ack`` already high when ``rst_n`` falls stays high until ``reg_req`` falls.
+   * - a register access in the first ``reg_clk`` cycle after ``rst_n`` rises
+     - The transfer starts at once and is performed once the core has left reset. ``reg_ack`` rises no earlier than the second ``reg_clk`` edge after the core leaves reset. The access sees the registers at their reset values, with STATUS showing initialisation not done and no entry in use, and a write takes effect.
+   * - a register access while ``reg_rst_n`` is low
+     - No transfer starts. A transfer in progress when ``reg_rst_n`` falls is abandoned. If it is a write that had reached the core, the write is performed and stays written, and otherwise it is lost. Which of the two happens to a write in its first cycles is free. A ``reg_req`` still high when the port leaves reset starts the transfer again, as in the next row.
+   * - a register access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+     - A ``reg_req`` that is high then, or was held high through the reset, starts a transfer at the third ``reg_clk`` edge after ``reg_rst_n`` rises, and the transfer completes normally.
+   * - a write and a hardware update of one register
+     - A VOTER bit that the block sets again within a cycle of the write that clears it may stay set, and which of the two comes last is free. A write to INJECT in the cycle in which the armed injection is applied replaces the settings and leaves the armed bit as written, and the injection just applied still takes effect. LOG_POP on an empty log does nothing. Counters and the overflow bit are given under Register port.
 
 Stream bus
 ----------

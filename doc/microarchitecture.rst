@@ -134,7 +134,7 @@ A fenced entry whose wdone bit is still clear cannot be answered at the match, b
 
 Synthetic writes at the head of their stream that are not issued are found by a two-step pick and answered SLVERR once their wdone bit is set. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register, and a downstream B goes before a B made by the block. The entry retires in the tracker one cycle later, from a register. It still looks ready in the two cycles after its answer, so it is left out of both matches in them, and one stream receives at most one B every three cycles.
 
-The downstream B queue is shared by both masters, which leaves one known limitation. When a fenced master has two issued writes with the same ID and holds back the W beats of the first, the first write's B is taken early but the write stays head of its stream. The second write's B then cannot match and waits in the queue, and the other master's B responses wait behind it until the fenced master's beats have been drained. A wait of 45 cycles has been seen in simulation.
+The downstream B queue is shared by both masters, so a fenced master must not leave a B in it. A fenced write whose B was taken early stays head of its stream until its beats are drained. Any downstream B of the stream that arrives while that head's wdone bit is clear belongs to a fenced write behind it, because the master's later writes send no W beat before the head's beats are drained. Such a B is removed from the queue without an upstream response and added to its stream's count, a six-bit count kept for each of the 32 write streams. When a write retires while its stream's count is above zero, the count drops by one, and in the next cycle the new head, looked up in the stream table, is treated as a fenced write whose B was taken early: its issued bit clears one cycle later, and it is answered SLVERR once its wdone bit is set. No downstream B or B made by the block is taken in that cycle. The other master's B responses therefore never wait for a fenced master's beats. With the DMA master fenced and holding its W beats for 1,000 cycles behind two issued writes with the same ID, no control B waits more than 24 cycles after its last W beat in simulation.
 
 Reorder buffer
 --------------
@@ -142,6 +142,8 @@ Reorder buffer
 The reorder buffer is five ``tou_sram_1024x8`` lanes. Row {entry, beat} holds one beat as a 40-bit word: data in bits 31 to 0 (lanes 0 to 3), the check bits in bits 38 to 32 and the poison bit in bit 39 (lane 4). The poison bit is set when the downstream beat had an error response.
 
 The ``mem_`` R input register takes every beat while ``mem_rready`` is high. In the next cycle the beat is encoded and written on port 0 at its entry's received count, and the count is advanced. Port 0 also carries the scrub write-back when no beat is written. Port 1 is read by the release pipeline, and by the scrubber in cycles without a release read.
+
+The control and address pins of both ports are driven straight from registers, which are loaded one cycle ahead of the macro access; only the scan-mode gate of the chip selects lies between them and the macros. The port-0 row of a beat is formed at acceptance from its ID and the entry's received count, plus one when the beat written in that cycle belongs to the same entry. A response comes at the earliest two cycles after its issue, so the count is never cleared in the cycle of an acceptance. The port-1 enable already includes the drop of a scrub read, which is decided from the accepted ID. Lane 0 in the west and lanes 1 to 4 in the east each have their own copy of the port registers, and the halves of the replay store likewise, so no register drives macros on both sides of the block. The input register keeps separate copies of the beat's entry for the tracker, the release unit and the reorder buffer, the first two as a one-hot decode of the ID made at acceptance, so that the per-entry updates and the bypass selects need no decoder on the beat's path. The copies are kept apart in synthesis.
 
 SEC-DED code
 ------------
@@ -220,14 +222,14 @@ The replay store is two ``tou_sram_256x32`` halves. Row *e* holds the 64-bit wor
    * - 63
      - zero
 
-Port 0 writes the header in the second allocation stage, and the scrub write-back. Port 1 serves, in this order of priority, the log reads, the reissue reads and the scrub reads. A log read fetches the request address of a release error (causes 1 and 2), and the event is logged two cycles after the read. The address is zero when the header itself is uncorrectable.
+Port 0 writes the header in the cycle after the second allocation stage, and the scrub write-back. Port 1 serves, in this order of priority, the log reads, the reissue reads and the scrub reads. A log read fetches the request address of a release error (causes 1 and 2), and the event is logged two cycles after the read. The address is zero when the header itself is uncorrectable.
 
 Scrubber
 --------
 
 The scrubber walks reorder-buffer rows 0 to 1,023, and each reorder-buffer row below ``TRACKER_DEPTH`` is followed by the replay row of the same number. Every row is followed by a wait of the number of cycles in CONTROL bits [23:16]. A pass ends after reorder-buffer row 1,023.
 
-A scrub read waits for a free port-1 cycle. It is dropped and repeated when port 0 writes the same replay row, or any reorder-buffer row of the same entry, in the read cycle. A row with a single-bit error is written back on port 0 in a cycle without another write, and not while port 1 reads that row. A port-0 write to the row after the read cycle cancels the write-back. Uncorrectable rows are counted and logged with cause 7, the entry and beat fields giving the row, and are not written.
+A scrub read waits for a free port-1 cycle. It is dropped and repeated when port 0 writes the same replay row, or any reorder-buffer row of the same entry, in the read cycle. A row with a single-bit error is written back on port 0 in the cycle after the write-back is granted. The grant waits while a beat or header is written in that cycle or the next, and while port 1 is about to read that row in the next cycle. A port-0 write to the row after the read cycle cancels the write-back. Uncorrectable rows are counted and logged with cause 7, the entry and beat fields giving the row, and are not written.
 
 Initialisation, injection and events
 ------------------------------------

@@ -129,7 +129,7 @@ The limit is seven cycles from the cycle in which the beat is accepted at ``mem_
 Floorplan
 ---------
 
-The core is a rectangle of 1.6:1, east to west, sized for 46% utilization (standard cells and macros over the core area). The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours and 40 um to the core edge.
+The outline is fixed. The die is 2,551.84 um by 1,600.32 um (4,083,760 um2), and the core 2,531.38 um by 1,577.6 um, inset 10.12 um and 10.88 um on the site and row grid. It was derived once, at RTL freeze, as a core of 1.6:1, east to west, for 46% utilization of the synthesized netlist (45,376 cells and about 0.44 mm2 of standard cells, with 1.398 mm2 of macros), and later RTL changes must fit in it. The die area is held to at most 4,090,000 um2. The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours and 40 um to the core edge.
 
 The macros stand in two rows, and each row is split into a west and an east group, so that the middle of the die is free of macros from the downstream band to the upstream band. Signals are limited to met4, and only met1 and met3 run east to west, so east-west wiring can pass only where no macro stands. Where both rows stand, about 680 um of the 1,578 um core height are left for it, and where neither does, all of it. The transaction core (tracker, allocation, release and issue) is placed in the open middle, and both macro groups of a row lie towards the die's edges, where fewer nets cross.
 
@@ -149,7 +149,7 @@ The macros stand in two rows, and each row is split into a west and an east grou
    * - downstream band
      - ``mem_`` registers and issue queues, reissue read, register port and its crossing, south pins
 
-The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
+The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. Its three stages are placed by the data flow, each in an exclusive placement region of 40 um by the channel height (597.9 um to 1,001.84 um): stage 1 against the west core edge (x 10.12 um to 50.12 um), stage 2 at the west end of the channel between the east macro groups (x 1,520.42 um to 1,560.42 um) and stage 3 against the east core edge (x 2,501.5 um to 2,541.5 um). Each stage then drives about 1.2 mm of wire to the next one, within one 16 ns ``stream_clk`` cycle. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
 
 Test
 ----

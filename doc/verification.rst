@@ -24,7 +24,7 @@ The models and tests are classes, which compute every input value. The top modul
    * - ``tb/tou_harness.sv``
      - per-cycle work, copy and reset checks, disagreement injection, the four-phase register requester, resets and helpers
    * - ``tb/tou_tests.sv``
-     - the twelve tests
+     - the thirteen tests
    * - ``tb/tou_stream_check.sv``
      - random data on ``stream_in`` at every ``stream_clk`` edge and comparison of ``stream_out``
    * - ``tb/tou_bench_if.sv``
@@ -84,7 +84,7 @@ Checks in every run
 Runs
 ----
 
-A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
+A run is selected with ``+test=NAME``, or with several names separated by commas, which run in turn after one reset. The bench has twelve runs, so ``fence_b`` runs after ``voter`` in the run ``+test=voter,fence_b``. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +114,10 @@ A run is selected with ``+test=NAME``. Every run first holds ``rst_n`` and ``reg
      - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master, with a read outstanding, two reads ordered behind it and two isochronous writes behind a stalled ``mem_awready``; eight writes taken while the DMA master is fenced, the fence lifted and eight more writes taken before any of their W data is sent
      - VOTER flag and mask bits, VOTE_DISAGREEMENTS (1 per cycle, none for idle channels, 2 for four cycles with auto-mask on), one log entry of cause 4 with the port, unmask and flag clear by writing 1; after the fence the burst's beats from the disagreeing one on carry ``wstrb`` 0 and leave memory unchanged, every response of the fenced master after the fence window is SLVERR with data zero, a later AW of it never reaches ``mem_``, VOTER bit 3 or 7 and a log entry of cause 5; the other master's data and responses are unaffected; after the fence is lifted the master is answered OKAY again; the writes taken while fenced never reach ``mem_`` and the later writes get their own data
      - R5, S3
+   * - ``fence_b``
+     - three times, the DMA master with one copy masked issues an 8-beat and a 4-beat write on ``mem_``, sends none or 3 of the first write's W beats, is fenced by a disagreement of the two other copies, and holds its remaining beats back for 1,000 cycles before sending them; the two writes have different AWIDs in the first case and the same AWID in the other two; throughout, the control master offers a 4-beat write every 12 cycles on AWIDs 0 to 3, with B latency 4 downstream
+     - every control B within 64 cycles of its last W beat, or of the fence taking effect where that beat came first, printed as ``FIGURE fence_control_b_wait_cycles`` (the worst); the fenced writes not answered before their W beats are sent, then answered SLVERR, never OKAY; the beats of the first fenced write from the fence on leave memory unchanged; VOTER bit 7 and a log entry of cause 5; the control writes' data in memory
+     -
    * - ``ecc``
      - injected single-bit errors in a data, a check and the poison bit; bits beyond the beat; double-bit errors on beat 5 reissued once, on beat 15 twice, on beat 7 and on beat 15 three times, and a Device read with a double-bit error, each with 0 to 30 held reads in the entries before it and 0 to 7 after it; single-bit and double-bit errors in the header of a read that is then reissued; a double-bit error on the last beat of a read whose successor in the stream already holds its beats; a one-beat read with a double-bit error in each tracker entry, twice per entry with the failing beat released an even and an odd number of cycles after the issue
      - data corrected and ROB_CORRECTED, the armed bit cleared, the number of ``mem_`` attempts, REISSUES, ROB_UNCORRECTABLE, no reissue of any other read, the failing beat SLVERR with data zero when reissues are exhausted or the read is Device, log entries of cause 1 and 2 with master, ID, entry, beat and request address; REPLAY_CORRECTED and a correct reissue, or REPLAY_UNCORRECTABLE, no reissue, SLVERR from the failing beat on and a log entry of cause 3; two attempts for every read reissued once, with a log entry of cause 1 naming its entry
@@ -154,6 +158,7 @@ Where the interface document leaves a choice, the bench takes the reading below 
 * The sustained rate of one read beat and one write beat a cycle is not in the interface document, but the workload run holds the block to it (0.99) as it holds the release latency to 7 cycles.
 * The data of a read beat that carries an error response is not compared, since only the response is specified.
 * A fenced burst must carry ``wstrb`` 0 from the beat on which the disagreement occurred. Earlier beats of the burst may carry their data or ``wstrb`` 0.
+* "The other master is not affected" by a fence is read as a bound on its write responses: a healthy block answers a control write within 64 cycles of its last W beat, or of the fence taking effect where that beat came first, whatever the fenced master does with its W beats. The bound is twice the 30 cycles that a control burst can take behind the 12 beats supplied for the fenced bursts and one earlier control burst, through the W path, the memory model's B latency and the B path, rounded up to 64.
 * Responses of the fenced master within 12 cycles of the disagreement may still be normal. Later ones must be SLVERR with data zero. Reads accepted while the master is fenced may be sent on ``mem_`` or not, but writes may not.
 * LOG_ADDRESS of causes 1, 2 and 6 is the request address (AxADDR), not the address of the failing beat. LOG_ADDRESS of causes 3, 4, 5 and 7, and the entry and beat fields of causes 4 to 7, are not compared.
 * A header found uncorrectable for a reissue may log cause 1 before cause 3, and REISSUES does not count it.
@@ -169,6 +174,37 @@ Not checked
 -----------
 
 Counter saturation at 0xFFFF needs 65,536 events and is not run. The order of one request accepted per cycle over both masters is not observable at the ports once a register slice stands in front of the allocator. A counter event in the cycle of a clearing write, two log events in one cycle and an event dropped because its source is still waiting are not produced. Reissues ahead of new reads of their class, the scrub interval other than 0 and the exact time a port is masked (other than through the disagreement count) are not observed. Scan is not exercised.
+
+Known weaknesses
+----------------
+
+The runs pass, but the cases below are covered thinly or rest on a property of the design that no run checks. Each stays listed until a run closes it, and the bench work that would close it is listed in tb/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Weakness
+     - Case
+     - Reason
+   * - fenced bursts dropped by count
+     - The W beats of a fenced master's bursts, those queued when the fence takes effect and those accepted while it lasts, are dropped by counting AWLEN+1 beats a burst, not up to ``wlast``.
+     - Counting keeps the master's later beats on their own bursts when the fence is lifted, but a faulty master whose beat count disagrees with its AWLEN shifts every later burst. The ``voter`` and ``fence_b`` runs always send AWLEN+1 beats, so the shift is never seen.
+   * - beat of the disagreement cycle
+     - The W beat taken from the vote in the disagreement cycle must go out with ``wstrb`` 0. The write path finds it two cycles later from the register slice's handshakes, assuming that the vote's ready is low exactly while the slice holds a skid beat.
+     - Beats carry no mark of the cycle in which they were taken, so a change in the slice's ready behaviour would move the zeroed beat. The ``voter`` run makes one such disagreement per master, in the middle of one burst, so only the slice states met there are covered.
+   * - log cause 1 for a beat failing at the fence
+     - A beat found uncorrectable by the release decision in the cycle in which its master's fence takes effect is logged with cause 1, though no reissue follows and the beat is answered SLVERR.
+     - The cause is chosen before the fence reaches the decision stage, and the tracker then drops the reissue request. No run injects an error into a fenced master's read, so neither the log entry nor the SLVERR beat is checked.
+   * - scrub collision
+     - The scrub run leaves a single-bit error in the first row of every entry and then streams a 16-beat read into every entry with ``rready`` low and the scrubber at interval 0, so that the scrubber reads a row before its new beat is written and must cancel the write-back.
+     - Whether any row is read before its beat and due for write-back after it depends on where the scrubber stands when the reads start, which follows from the cycles the run took before. The run checks only that ROB_CORRECTED stays 0 and the data is right, so it can pass without the cancel ever happening.
+   * - watchdog margin at depth 64
+     - Built with ``BENCH_DEPTH=64``, the ``ecc`` run takes 44,853 cycles and the ``scrub`` run 44,373, against the 60,000-cycle watchdog of the harness (bench of commit 639a07b).
+     - Both runs visit every tracker entry, so their length grows with the depth. A slower block or a few more cases would fire the watchdog, which reports a run still going rather than the check that failed.
+   * - estimated and extracted parasitics
+     - Timing is repaired on estimated parasitics. On four nets of the worst paths the global-route estimate of wire capacitance was 2.3 to 2.9 times the placement estimate (global route of commit 55caa47, runs/routing.rst), and the worst setup slack went from -0.001 ns on the global-route estimate to -1.939 ns on extracted parasitics (third whole sign-off run, runs/signoff.rst).
+     - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The gate-level runs use zero delay and do not see it, and only the extracted timing of sign-off does.
 
 Running
 -------

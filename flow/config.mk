@@ -43,9 +43,8 @@ export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 
 # floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 10
+export DIE_AREA = 0 0 2551.84 1600.32
+export CORE_AREA = 10.12 10.88 2541.5 1588.48
 export UPSTREAM_BAND = 130
 export DOWNSTREAM_BAND = 130
 export MACRO_CHANNEL = 60
@@ -53,6 +52,8 @@ export MACRO_HALO = 10
 export MACRO_ROWS = split
 export MACRO_EDGE_CHANNEL = 40
 export STREAM_CHANNEL_MIN = 380
+export STREAM_WIDTH = 264
+export STREAM_STAGE_WIDTH = 60
 
 # pins
 export PIN_LAYER_NORTH_SOUTH = met2
@@ -84,9 +85,11 @@ export PLACE_SETUP_MARGIN = 0.1
 export REPORT_CORNER = slow
 
 # global routing
-export ROUTING_ADJUSTMENT = met1 0.2 met2 0.2 met3 0.1 met4 0.1
+export ROUTING_ADJUSTMENT = met1 0.3 met2 0.3 met3 0.1 met4 0.1
 
-# detailed routing, at a thread count of its own
-export DETAIL_ROUTE_ITERATIONS = 10
-export ANTENNA_ROUNDS = 1
+# detailed routing to the router's own end, at a thread count of its own
+export ANTENNA_ROUNDS = 3
+
+# repair on the routed database
+export POST_ROUTE_HOLD_MARGIN = 0.05
 DETAIL_ROUTE_THREADS ?= 14

@@ -7,15 +7,14 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
 
-# the router's repairs can leave long nets over the antenna ratio: add diodes and route again,
-# once the route is clean, since another pass over a route with violations would start over
+# antennas on the detailed routes: add diodes and jumpers and route again, once the route is
+# clean, since another pass over a route with violations would start over
 set rounds 0
 while {![drt::detailed_route_num_drvs] && [check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   detailed_route {*}$route_arguments
   incr rounds

@@ -1,6 +1,6 @@
 source flow/open.tcl
 
-# core from utilization, cells and macros over the core
+# cells and macros over the core
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -12,27 +12,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# 1.6:1 east-west, on the site and row grid
-foreach library [[ord::get_db] getLibs] {
-  set site [$library findSite unithd]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set margin $::env(CORE_MARGIN)
-
-initialize_floorplan -site unithd \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+# the outline is fixed: 1.6:1 at 46% utilization of the frozen RTL, on the site and row grid
+initialize_floorplan -site unithd -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # signals on met1 to met4, kept in the database for every later stage

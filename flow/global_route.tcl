@@ -17,9 +17,11 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/5_1_con
 # few gcells, which took over 20 minutes for one round of antenna repair
 grt::set_congestion_iterations 5
 
-# antennas first: the diodes and the reroutes they bring change the routes that timing repair sees
+# antennas first, for the nets that the global routes put over the ratio: the diodes change the
+# routes that timing repair sees. Without a margin, the rest is left to the repair on the detailed
+# routes, since diodes placed ahead of it crowd the pin access of the densest bins.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 0
 
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -46,8 +48,15 @@ foreach round {1 2} {
 }
 
 # the few antenna misses that repair brought back
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 0
 check_antennas -report_file $reports/5_1_antennas.rpt
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    incr diodes
+  }
+}
+utl::report "$diodes antenna diodes"
 global_connect
 
 check_placement -verbose

@@ -109,12 +109,16 @@ foreach row [list [list {*}[lmap lane {0 1 2} {dict get $lanes $lane}]] \
 
 # with split rows the east pairs stand over each other; the stream channel between them is kept
 # free of core logic, whose wiring would otherwise cross the narrow gap under and over the pairs
+set upper_box [[dict get $lanes 1] getBBox]
+set lower_box [[dict get $lanes 3] getBBox]
+set channel_bottom [expr {[microns [$lower_box yMax]] + $halo}]
+set channel_top [expr {[microns [$upper_box yMin]] - $halo}]
+set channel_west [expr {[microns [$upper_box xMin]] - $halo}]
+set stage_width $::env(STREAM_STAGE_WIDTH)
 if {$::env(MACRO_ROWS) eq "split"} {
-  set upper_box [[dict get $lanes 1] getBBox]
-  set lower_box [[dict get $lanes 3] getBBox]
   set east_box [[dict get $lanes 2] getBBox]
-  create_blockage -soft -region [list [expr {[microns [$upper_box xMin]] - $halo}] [expr {[microns [$lower_box yMax]] + $halo}] \
-                                      [expr {[microns [$east_box xMax]] + $halo}] [expr {[microns [$upper_box yMin]] - $halo}]]
+  create_blockage -soft -region [list [expr {$channel_west + $stage_width}] $channel_bottom \
+                                      [expr {[microns [$east_box xMax]] + $halo}] $channel_top]
 }
 
 check_macros

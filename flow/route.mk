@@ -1,4 +1,4 @@
-.PHONY: cts global-route detail-route fill final gds views clock-report route picture
+.PHONY: cts global-route detail-route post-route fill final gds clock-report route picture
 
 # clock trees
 cts: $(FLOW_RESULTS)/4_1_cts.odb
@@ -20,11 +20,18 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/
 	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/detail_route.tcl
 	$(CHECK_CELLS) $@
 
+# repair on extracted parasitics of the routed database, an incremental route and extraction again
+post-route: $(FLOW_RESULTS)/5_3_post_route.odb
+
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl
+	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/post_route.tcl
+	$(CHECK_CELLS) $@
+
 # fill and the final database, with its layout, netlist and parasitics at each corner
 fill: $(FLOW_RESULTS)/6_1_fill.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/fill.tcl
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_3_post_route.odb flow/fill.tcl
 	$(STAGE) flow/fill.tcl
 	$(CHECK_CELLS) $@
 
@@ -56,21 +63,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(KLAYOUT_TECH)
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_final_gds.log 2>&1 || \
 	  { rm -f $@; tail -20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
-
-# hand-off views: an abstract, a timing model for each corner in a session of its own, the constraints
-views: $(FLOW_RESULTS)/tou.lef $(FLOW_RESULTS)/tou_slow.lib $(FLOW_RESULTS)/tou_fast.lib $(FLOW_RESULTS)/tou.sdc
-
-$(FLOW_RESULTS)/tou.lef: $(FLOW_RESULTS)/6_final.odb flow/abstract.tcl
-	$(STAGE) flow/abstract.tcl
-
-$(FLOW_RESULTS)/tou_slow.lib: export VIEW_CORNER = slow
-$(FLOW_RESULTS)/tou_fast.lib: export VIEW_CORNER = fast
-
-$(FLOW_RESULTS)/tou_%.lib: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
-	$(STAGE) flow/views.tcl
-
-$(FLOW_RESULTS)/tou.sdc: $(SDC_FILE)
-	cp $< $@
 
 # insertion delay and skew at the port registers; CLOCK_STAGE names another database
 CLOCK_STAGE ?= 6_final

@@ -729,6 +729,8 @@ module tou #(
   logic aw_issue_sent;
   logic beat_valid;
   logic [5:0] beat_entry;
+  logic [63:0] beat_select;
+  logic [63:0] beat_release_select;
   logic beat_last;
   logic [1:0] beat_resp;
   logic launch_valid;
@@ -860,8 +862,7 @@ module tou #(
     .aw_issue_valid        (aw_issue_valid),
     .aw_issue_entry        (aw_issue_entry),
     .aw_issue_sent         (aw_issue_sent),
-    .beat_valid            (beat_valid),
-    .beat_entry            (beat_entry),
+    .beat_select           (beat_select),
     .beat_last             (beat_last),
     .beat_resp             (beat_resp),
     .launch_valid          (launch_valid),
@@ -1089,6 +1090,8 @@ module tou #(
     .mem_rready          (mem_rready),
     .beat_valid          (beat_valid),
     .beat_entry          (beat_entry),
+    .beat_select         (beat_select),
+    .beat_release_select (beat_release_select),
     .beat_last           (beat_last),
     .beat_resp           (beat_resp),
     .entry_received      (entry_received),
@@ -1136,6 +1139,7 @@ module tou #(
     .fence_event           (fence_event),
     .beat_valid            (beat_valid),
     .beat_entry            (beat_entry),
+    .beat_select           (beat_release_select),
     .beat_last             (beat_last),
     .entry_valid           (entry_valid),
     .entry_write           (entry_write),
@@ -1191,7 +1195,8 @@ module tou #(
   );
 
   // replay store
-  logic [7:0] header_write_row;
+  logic header_written;
+  logic [7:0] header_written_row;
   logic replay_inject_done;
   logic replay_scrub_read_request;
   logic [7:0] replay_scrub_read_row;
@@ -1215,7 +1220,8 @@ module tou #(
     .header_write_valid    (link_valid),
     .header_write_entry    (link_entry),
     .header_write_data     (request_header),
-    .header_write_row      (header_write_row),
+    .header_written        (header_written),
+    .header_written_row    (header_written_row),
     .inject_armed          (inject_armed),
     .inject_store          (inject_store),
     .inject_flip           (inject_flip),
@@ -1299,8 +1305,8 @@ module tou #(
     .replay_result_word    (replay_result_word),
     .replay_result_single  (replay_result_single),
     .replay_result_double  (replay_result_double),
-    .replay_port0_write    (link_valid),
-    .replay_port0_row      (header_write_row),
+    .replay_port0_write    (header_written),
+    .replay_port0_row      (header_written_row),
     .scrub_corrected       (scrub_corrected),
     .scrub_uncorrectable   (scrub_uncorrectable),
     .scrub_pass            (scrub_pass),

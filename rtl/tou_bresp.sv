@@ -81,14 +81,24 @@ module tou_bresp (
   logic [1:0][5:0] match_entry;
   logic [1:0] match_synthetic;
   logic [1:0] match_wdone;
+  logic [1:0] match_ahead;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [5:0] head_entry;
+    logic head_write;
     logic head_ready;
+    logic head_taken;
 
     assign head_entry = stream_head[{1'b1, slot_data[slot][6:2]}];
-    assign head_ready = entry_valid[head_entry] && entry_write[head_entry] && entry_head[head_entry] &&
-                        entry_issued[head_entry] && !entry_queued[head_entry];
+    assign head_write = entry_valid[head_entry] && entry_write[head_entry] && entry_head[head_entry] &&
+                        !entry_queued[head_entry];
+    assign head_ready = head_write && entry_issued[head_entry];
+
+    // Any downstream B that arrives while the head is a fenced write with its B taken early and its
+    // W beats not yet drained belongs to a fenced write behind it. A write of the master accepted
+    // later sends no beat before the head's beats are drained.
+    assign head_taken = head_write && entry_synthetic[head_entry] && !entry_issued[head_entry] &&
+                        !entry_wdone[head_entry];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -96,8 +106,11 @@ module tou_bresp (
         match_entry[slot]     <= '0;
         match_synthetic[slot] <= 1'b0;
         match_wdone[slot]     <= 1'b0;
+        match_ahead[slot]     <= 1'b0;
       end else begin
-        match_ready[slot]     <= slot_valid[slot] && !(response_pop && read_slot == 1'(slot)) && head_ready;
+        match_ready[slot]     <= slot_valid[slot] && !(response_pop && read_slot == 1'(slot)) &&
+                                 (head_ready || head_taken);
+        match_ahead[slot]     <= head_taken;
         match_entry[slot]     <= head_entry;
         match_synthetic[slot] <= entry_synthetic[head_entry] || fence_event[slot_data[slot][6]];
         match_wdone[slot]     <= entry_wdone[head_entry];
@@ -108,17 +121,62 @@ module tou_bresp (
   logic [5:0] head_match_entry;
   logic head_match;
   logic head_held;
+  logic head_ahead;
   logic response_master;
+  logic [4:0] response_stream;
 
   assign head_match_entry = match_entry[read_slot];
   assign response_master = slot_data[read_slot][6];
+  assign response_stream = slot_data[read_slot][6:2];
   assign head_match = match_ready[read_slot] && !(retiring && retiring_entry == head_match_entry) &&
                       !(retired && retired_entry == head_match_entry);
 
   // A fenced write whose W beats are still being drained takes its downstream B without an answer.
   // Its issued bit clears, and the B made here follows once the beats are drained, so the slot is
   // not held for the master.
-  assign head_held = match_synthetic[read_slot] && !match_wdone[read_slot];
+  assign head_held = match_synthetic[read_slot] && !match_wdone[read_slot] && !head_ahead;
+
+  // A downstream B that belongs to a fenced write behind a held head is removed from the queue and
+  // counted against its stream, so that the other master's responses do not wait behind it. When
+  // the head retires, one counted B is given to the next head, which is then held the same way.
+  assign head_ahead = match_ahead[read_slot];
+
+  logic [31:0][5:0] ahead_count;
+  logic [31:0] ahead_pending;
+  logic [31:0] ahead_add;
+  logic [31:0] ahead_use;
+  logic credit_valid;
+  logic [4:0] credit_stream;
+  logic [5:0] credit_entry;
+  logic take_ahead;
+
+  // counts of each write stream
+  for (genvar stream = 0; stream < 32; stream++) begin : g_stream
+    assign ahead_pending[stream] = ahead_count[stream] != '0;
+    assign ahead_add[stream] = take_ahead && response_stream == 5'(stream);
+    assign ahead_use[stream] = write_retire_valid && ahead_pending[stream] && write_retire_stream == 5'(stream);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ahead_count[stream] <= '0;
+      end else begin
+        ahead_count[stream] <= ahead_count[stream] + 6'(ahead_add[stream]) - 6'(ahead_use[stream]);
+      end
+    end
+  end
+
+  // the retire reaches the stream table one cycle before the next head is looked up
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_valid  <= 1'b0;
+      credit_stream <= '0;
+    end else begin
+      credit_valid  <= |ahead_use;
+      credit_stream <= write_retire_stream;
+    end
+  end
+
+  assign credit_entry = stream_head[{1'b1, credit_stream}];
 
   // B made here for writes never issued (rejected or fenced), and for fenced writes whose
   // downstream B was taken early
@@ -200,15 +258,16 @@ module tou_bresp (
   logic [1:0] push;
   logic [5:0] push_data;
 
-  assign take_match = head_match && (head_held || queue_free[response_master] != '0);
-  assign take_pick = !take_match && chosen_valid && queue_free[chosen_master] != '0;
+  assign take_match = !credit_valid && head_match && (head_held || head_ahead || queue_free[response_master] != '0);
+  assign take_pick = !credit_valid && !take_match && chosen_valid && queue_free[chosen_master] != '0;
+  assign take_ahead = take_match && head_ahead;
   assign response_pop = take_match;
 
   always_comb begin
     push = '0;
     push_data = '0;
     if (take_match) begin
-      push[response_master] = !head_held;
+      push[response_master] = !head_held && !head_ahead;
       push_data = {slot_data[read_slot][5:2], match_synthetic[read_slot] ? tou_pkg::RESP_SLVERR : slot_data[read_slot][1:0]};
     end else if (take_pick) begin
       push[chosen_master] = 1'b1;
@@ -216,7 +275,8 @@ module tou_bresp (
     end
   end
 
-  // a held entry is left out of the matches like a retiring one, since its issued bit clears as late
+  // A held entry is left out of the matches like a retiring one, since its issued bit clears as
+  // late. A counted B taken by the next head is handled as a held take of that entry.
   logic retiring_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,9 +288,9 @@ module tou_bresp (
       retired             <= 1'b0;
       retired_entry       <= '0;
     end else begin
-      retiring            <= take_match || take_pick;
-      retiring_held       <= take_match && head_held;
-      retiring_entry      <= take_match ? head_match_entry : chosen;
+      retiring            <= credit_valid || (take_match && !head_ahead) || take_pick;
+      retiring_held       <= credit_valid || (take_match && head_held);
+      retiring_entry      <= credit_valid ? credit_entry : take_match ? head_match_entry : chosen;
       write_retire_stream <= take_match ? slot_data[read_slot][6:2] : {chosen_master, chosen_id};
       retired             <= retiring;
       retired_entry       <= retiring_entry;

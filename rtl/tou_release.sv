@@ -8,6 +8,7 @@ module tou_release #(
   // beat written into the reorder buffer in this cycle
   input  logic beat_valid,
   input  logic [5:0] beat_entry,
+  input  logic [63:0] beat_select,
   input  logic beat_last,
 
   // tracker
@@ -176,6 +177,9 @@ module tou_release #(
   // bypass: the arriving beat is next in order for its own entry
   logic [63:0] bypass_ok;
   logic [4:0] beat_index;
+  logic [7:0] beat_length;
+  logic beat_master;
+  logic [3:0] beat_id;
   logic bypass_ready;
 
   // held entries, decoded once
@@ -215,8 +219,21 @@ module tou_release #(
                           !cand_select[e] && !standby_select[e];
   end
 
-  assign beat_index = entry_received[beat_entry];
-  assign bypass_ready = beat_valid && bypass_ok[beat_entry];
+  // arriving entry, selected through the one-hot decode registered at acceptance
+  always_comb begin
+    beat_index = '0;
+    beat_length = '0;
+    beat_master = 1'b0;
+    beat_id = '0;
+    for (int e = 0; e < 64; e++) begin
+      beat_index |= entry_received[e] & {5{beat_select[e]}};
+      beat_length |= entry_length[e] & {8{beat_select[e]}};
+      beat_master |= entry_master[e] & beat_select[e];
+      beat_id |= entry_id[e] & {4{beat_select[e]}};
+    end
+  end
+
+  assign bypass_ready = |(bypass_ok & beat_select);
 
   // launch: candidate, else standby, else bypass
   logic launch_cand;
@@ -253,9 +270,9 @@ module tou_release #(
     end else begin
       launch_index = beat_entry;
       launch_beat = {3'd0, beat_index};
-      launch_length = entry_length[beat_entry];
-      launch_master = entry_master[beat_entry];
-      launch_id = entry_id[beat_entry];
+      launch_length = beat_length;
+      launch_master = beat_master;
+      launch_id = beat_id;
       launch_synthetic = 1'b0;
     end
   end

@@ -9,7 +9,8 @@ module tou_replay (
   input  logic header_write_valid,
   input  logic [5:0] header_write_entry,
   input  logic [55:0] header_write_data,
-  output logic [7:0] header_write_row,
+  output logic header_written,
+  output logic [7:0] header_written_row,
 
   // error injection
   input  logic inject_armed,
@@ -69,6 +70,7 @@ module tou_replay (
   logic [6:0] header_check;
   logic header_inject;
   logic [63:0] header_word;
+  logic [7:0] header_write_row;
 
   tou_secded_encode #(
     .DATA_BITS (tou_pkg::HEADER_BITS)
@@ -142,16 +144,19 @@ module tou_replay (
     end
   end
 
-  // port 1 address register: log reads, then reissue reads, then scrub reads
+  // port 1 request, decided one cycle ahead of the macro read: log reads, then reissue reads,
+  // then scrub reads
   logic read_log;
   logic read_reissue;
   logic read_scrub;
+  logic read_dropped;
   logic [7:0] read_row;
   logic [22:0] read_info;
-  logic read_enable;
-  logic read_dropped;
   logic start_allowed;
   logic start_reissue;
+  logic next_read;
+  logic next_dropped;
+  logic [7:0] next_row;
 
   assign log_queue_pop = log_queue_valid && !init_active;
   assign start_allowed = !log_queue_pop && !reissue_busy && !init_active;
@@ -159,68 +164,108 @@ module tou_replay (
   assign start_reissue = |reissue_start_select;
   assign scrub_read_taken = !log_queue_pop && !start_reissue && scrub_read_request && !init_active;
 
+  always_comb begin
+    next_row = read_row;
+    if (log_queue_pop) begin
+      next_row = {2'd0, log_queue_head[15:10]};
+    end else if (start_reissue) begin
+      next_row = {2'd0, pick_entry};
+    end else if (scrub_read_taken) begin
+      next_row = scrub_read_row;
+    end
+  end
+
+  // A scrub read is dropped when port 0 writes the same row in the cycle of the read.
+  assign next_dropped = scrub_read_taken && header_write_valid && header_write_row == scrub_read_row;
+  assign next_read = log_queue_pop || start_reissue || (scrub_read_taken && !next_dropped);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_log     <= 1'b0;
       read_reissue <= 1'b0;
       read_scrub   <= 1'b0;
+      read_dropped <= 1'b0;
       read_row     <= '0;
       read_info    <= '0;
     end else begin
       read_log     <= log_queue_pop;
       read_reissue <= start_reissue;
       read_scrub   <= scrub_read_taken;
+      read_dropped <= next_dropped;
+      read_row     <= next_row;
       if (log_queue_pop) begin
-        read_row  <= {2'd0, log_queue_head[15:10]};
         read_info <= log_queue_head;
       end else if (start_reissue) begin
-        read_row  <= {2'd0, pick_entry};
         read_info <= {3'd0, entry_sent[pick_entry][3:0], pick_entry, entry_id[pick_entry], 1'b0,
                       entry_master[pick_entry], tou_pkg::CAUSE_HEADER};
-      end else if (scrub_read_taken) begin
-        read_row <= scrub_read_row;
       end
     end
   end
 
-  // A scrub read is dropped when port 0 writes the same row in that cycle.
-  assign read_dropped = read_scrub && header_write_valid && header_write_row == read_row;
-  assign read_enable = read_log || read_reissue || (read_scrub && !read_dropped);
-
-  // port 0: initialisation, header writes, scrub write-back
-  logic write_enable;
-  logic [7:0] write_row;
+  // port 0 request, decided one cycle ahead of the macro write: initialisation, header writes,
+  // scrub write-back
+  logic init_follows;
   logic [63:0] write_word;
 
-  assign scrub_write_done = scrub_write_request && !init_active && !header_write_valid &&
-                            !(read_enable && read_row == scrub_write_row);
+  // A write-back is written in the next cycle. It waits while a header is written now or next,
+  // and while port 1 reads the same row next.
+  assign scrub_write_done = scrub_write_request && !init_active && !header_write_valid && !header_written &&
+                            !(next_read && next_row == scrub_write_row);
+  assign init_follows = init_active && init_row != 10'h3ff;
 
-  always_comb begin
-    write_enable = 1'b1;
-    write_row = init_row[7:0];
-    write_word = '0;
-    if (!init_active) begin
-      write_enable = header_write_valid || scrub_write_done;
-      write_row = header_write_valid ? header_write_row : scrub_write_row;
-      write_word = header_write_valid ? header_word : scrub_write_word;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_written     <= 1'b0;
+      header_written_row <= '0;
+      write_word         <= '0;
+    end else begin
+      header_written     <= !init_follows && header_write_valid;
+      header_written_row <= header_write_row;
+      if (init_follows) begin
+        write_word <= '0;
+      end else begin
+        write_word <= header_write_valid ? header_word : scrub_write_word;
+      end
     end
   end
 
-  // macros
-  logic [1:0][31:0] half_read;
+  // macros, each half with its own copy of the port registers, kept apart in synthesis
+  logic [1:0] half_write;
+  logic [1:0][7:0] half_write_row;
+  logic [1:0] half_read;
+  logic [1:0][7:0] half_read_row;
+  logic [1:0][31:0] half_read_data;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_write[half]     <= 1'b1;
+        half_write_row[half] <= '0;
+        half_read[half]      <= 1'b0;
+        half_read_row[half]  <= '0;
+      end else begin
+        half_write[half] <= init_follows || header_write_valid || scrub_write_done;
+        if (init_follows) begin
+          half_write_row[half] <= init_row[7:0] + 8'd1;
+        end else begin
+          half_write_row[half] <= header_write_valid ? header_write_row : scrub_write_row;
+        end
+        half_read[half]     <= next_read;
+        half_read_row[half] <= next_row;
+      end
+    end
+
     tou_sram_256x32 u_replay (
       .clk          (clk),
       .scan_mode    (scan_mode),
-      .write_enable (write_enable),
+      .write_enable (half_write[half]),
       .read_enable0 (1'b0),
-      .address0     (write_row),
+      .address0     (half_write_row[half]),
       .write_data   (write_word[half*32 +: 32]),
       .read_data0   (),
-      .read_enable1 (read_enable),
-      .address1     (read_row),
-      .read_data1   (half_read[half])
+      .read_enable1 (half_read[half]),
+      .address1     (half_read_row[half]),
+      .read_data1   (half_read_data[half])
     );
   end
 
@@ -273,7 +318,7 @@ module tou_replay (
     if (!rst_n) begin
       captured <= '0;
     end else if (macro_log || macro_reissue || (macro_scrub && !macro_dropped)) begin
-      captured <= half_read;
+      captured <= half_read_data;
     end
   end
 

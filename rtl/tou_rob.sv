@@ -19,6 +19,8 @@ module tou_rob (
   // beat arriving, one cycle after acceptance
   output logic beat_valid,
   output logic [5:0] beat_entry,
+  output logic [63:0] beat_select,
+  output logic [63:0] beat_release_select,
   output logic beat_last,
   output logic [1:0] beat_resp,
   input  logic [63:0][4:0] entry_received,
@@ -70,26 +72,77 @@ module tou_rob (
     end
   end
 
-  // input register
+  // acceptance
+  logic accept;
+  logic [63:0] accept_select;
+  logic accept_follows;
+  logic [4:0] accept_received;
+  logic [9:0] accept_row;
+  logic [5:0] beat_entry_rob;
+
+  assign accept = mem_rvalid && mem_rready;
+
+  tou_decode u_accept_decode (
+    .enable (accept),
+    .index  (mem_rid),
+    .select (accept_select)
+  );
+
+  // The row is taken at acceptance. The beat written in this cycle is not yet in the tracker's
+  // count, so a beat of the same entry is added here. A response comes two cycles after its
+  // issue at the earliest, so the count is never cleared in the cycle of an acceptance.
+  assign accept_follows = beat_valid && beat_entry_rob == mem_rid;
+  assign accept_received = entry_received[mem_rid] + 5'(accept_follows);
+  assign accept_row = {mem_rid, accept_received[3:0]};
+
+  // beat register
   logic [31:0] beat_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_rready <= 1'b0;
       beat_valid <= 1'b0;
-      beat_entry <= '0;
       beat_data  <= '0;
       beat_resp  <= '0;
       beat_last  <= 1'b0;
     end else begin
       mem_rready <= init_done;
-      beat_valid <= mem_rvalid && mem_rready;
-      if (mem_rvalid && mem_rready) begin
-        beat_entry <= mem_rid;
-        beat_data  <= mem_rdata;
-        beat_resp  <= mem_rresp;
-        beat_last  <= mem_rlast;
+      beat_valid <= accept;
+      if (accept) begin
+        beat_data <= mem_rdata;
+        beat_resp <= mem_rresp;
+        beat_last <= mem_rlast;
       end
+    end
+  end
+
+  // Each consumer of the arriving entry has a register of its own, placed beside it. The blocks
+  // carry keep so that synthesis does not merge the equal registers again.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_select <= '0;
+    end else begin
+      beat_select <= accept_select;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_release_select <= '0;
+      beat_entry          <= '0;
+    end else begin
+      beat_release_select <= accept_select;
+      if (accept) begin
+        beat_entry <= mem_rid;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_entry_rob <= '0;
+    end else if (accept) begin
+      beat_entry_rob <= mem_rid;
     end
   end
 
@@ -108,72 +161,119 @@ module tou_rob (
   assign beat_inject = beat_valid && inject_armed && !inject_store;
   assign beat_word = {beat_resp[1], beat_check, beat_data} ^ (beat_inject ? inject_flip[39:0] : 40'd0);
   assign inject_done = beat_inject;
-  assign beat_write_valid = beat_valid;
-  assign beat_write_row = {beat_entry, entry_received[beat_entry][3:0]};
 
-  // port 0: initialisation, beat writes, scrub write-back
-  logic write_enable;
-  logic [9:0] write_row;
-  logic [39:0] write_word;
+  // port 1 request, decided one cycle ahead of the macro read: release reads first, scrub reads
+  // in idle slots
+  logic next_read;
+  logic next_scrub;
+  logic [9:0] next_row;
+  logic next_dropped;
   logic read_enable;
-  logic [9:0] read_row;
-
-  // A write-back waits while port 1 reads the same row, whose data would be undefined.
-  assign scrub_write_done = scrub_write_request && init_done && !beat_valid &&
-                            !(read_enable && read_row == scrub_write_row);
-
-  always_comb begin
-    write_enable = 1'b1;
-    write_row = init_row;
-    write_word = '0;
-    if (init_done) begin
-      write_enable = beat_valid || scrub_write_done;
-      write_row = beat_valid ? beat_write_row : scrub_write_row;
-      write_word = beat_valid ? beat_word : scrub_write_word;
-    end
-  end
-
-  // port 1 address register: release reads first, scrub reads in idle slots
   logic read_scrub;
-  logic read_go;
   logic read_dropped;
 
   assign scrub_read_taken = scrub_read_request && !release_read && init_done;
+  assign next_read = release_read || scrub_read_taken;
+  assign next_scrub = !release_read && scrub_read_taken;
+  assign next_row = release_read ? release_row : scrub_read_row;
+
+  // A scrub read is dropped when port 0 writes a row of the same entry in the cycle of the read.
+  assign next_dropped = next_scrub && accept && mem_rid == scrub_read_row[9:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_enable <= 1'b0;
-      read_scrub  <= 1'b0;
-      read_row    <= '0;
+      read_enable  <= 1'b0;
+      read_scrub   <= 1'b0;
+      read_dropped <= 1'b0;
     end else begin
-      read_enable <= release_read || scrub_read_taken;
-      read_scrub  <= !release_read && scrub_read_taken;
-      if (release_read) begin
-        read_row <= release_row;
-      end else if (scrub_read_taken) begin
-        read_row <= scrub_read_row;
-      end
+      read_enable  <= next_read;
+      read_scrub   <= next_scrub;
+      read_dropped <= next_dropped;
     end
   end
 
-  // A scrub read is dropped when port 0 writes a row of the same entry in that cycle.
-  assign read_dropped = read_scrub && beat_valid && beat_entry == read_row[9:4];
-  assign read_go = read_enable && !read_dropped;
+  // port 0 request, decided one cycle ahead of the macro write: initialisation, beat writes,
+  // scrub write-back
+  logic init_follows;
+  logic write_beat;
+  logic [9:0] write_row;
+  logic [39:0] write_word;
+
+  // A write-back is written in the next cycle. It waits while a beat is written now or next,
+  // and while port 1 reads the same row next, whose data would be undefined.
+  assign scrub_write_done = scrub_write_request && init_done && !beat_valid && !accept &&
+                            !(release_read && release_row == scrub_write_row) &&
+                            !(scrub_read_taken && scrub_read_row == scrub_write_row);
+  assign init_follows = init_active && init_row != 10'h3ff;
+
+  // scrubber copy, and the data register shared by both groups
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_beat <= 1'b0;
+      write_row  <= '0;
+      write_word <= '0;
+    end else if (init_follows) begin
+      write_beat <= 1'b0;
+      write_row  <= init_row + 10'd1;
+      write_word <= '0;
+    end else begin
+      write_beat <= accept;
+      write_row  <= accept ? accept_row : scrub_write_row;
+      write_word <= scrub_write_word;
+    end
+  end
+
+  assign beat_write_valid = write_beat;
+  assign beat_write_row = write_row;
+
+  // Each macro group, lane 0 in the west and lanes 1 to 4 in the east, has its own copy of the
+  // port registers, kept apart in synthesis.
+  logic [1:0] group_write;
+  logic [1:0] group_beat;
+  logic [1:0][9:0] group_write_row;
+  logic [1:0] group_read;
+  logic [1:0][9:0] group_read_row;
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_write[group]     <= 1'b1;
+        group_beat[group]      <= 1'b0;
+        group_write_row[group] <= '0;
+        group_read[group]      <= 1'b0;
+        group_read_row[group]  <= '0;
+      end else begin
+        group_write[group] <= init_follows || accept || scrub_write_done;
+        group_beat[group]  <= !init_follows && accept;
+        if (init_follows) begin
+          group_write_row[group] <= init_row + 10'd1;
+        end else begin
+          group_write_row[group] <= accept ? accept_row : scrub_write_row;
+        end
+        group_read[group] <= next_read && !next_dropped;
+        if (next_read) begin
+          group_read_row[group] <= next_row;
+        end
+      end
+    end
+  end
 
   // macros
   logic [4:0][7:0] lane_read;
 
   for (genvar lane = 0; lane < 5; lane++) begin : g_lane
+    localparam int GROUP = lane == 0 ? 0 : 1;
+
     tou_sram_1024x8 u_rob (
       .clk          (clk),
       .scan_mode    (scan_mode),
-      .write_enable (write_enable),
+      .write_enable (group_write[GROUP]),
       .read_enable0 (1'b0),
-      .address0     (write_row),
-      .write_data   (write_word[lane*8 +: 8]),
+      .address0     (group_write_row[GROUP]),
+      .write_data   (group_beat[GROUP] ? beat_word[lane*8 +: 8] : write_word[lane*8 +: 8]),
       .read_data0   (),
-      .read_enable1 (read_go),
-      .address1     (read_row),
+      .read_enable1 (group_read[GROUP]),
+      .address1     (group_read_row[GROUP]),
       .read_data1   (lane_read[lane])
     );
   end

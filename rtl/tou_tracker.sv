@@ -43,9 +43,8 @@ module tou_tracker #(
   input  logic [5:0] aw_issue_entry,
   input  logic aw_issue_sent,
 
-  // read beats arriving
-  input  logic beat_valid,
-  input  logic [5:0] beat_entry,
+  // read beats arriving, the entry decoded at acceptance
+  input  logic [63:0] beat_select,
   input  logic beat_last,
   input  logic [1:0] beat_resp,
 
@@ -234,7 +233,6 @@ module tou_tracker #(
   logic [63:0] write_retire_select;
   logic [63:0] read_issue_select;
   logic [63:0] write_issue_select;
-  logic [63:0] beat_select;
   logic [63:0] launch_select;
   logic [63:0] rewind_select;
   logic [63:0] reissue_request_select;
@@ -270,12 +268,6 @@ module tou_tracker #(
     .enable (write_issue_valid),
     .index  (write_issue_entry),
     .select (write_issue_select)
-  );
-
-  tou_decode u_beat_decode (
-    .enable (beat_valid),
-    .index  (beat_entry),
-    .select (beat_select)
   );
 
   tou_decode u_launch_decode (

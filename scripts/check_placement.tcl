@@ -23,8 +23,6 @@ proc expect {condition message} {
 }
 
 # settings of the flow
-expect {$::env(CORE_UTILIZATION) == 46} "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not 46"
-expect {$::env(CORE_ASPECT_RATIO) == 1.6} "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), not 1.6"
 expect {$::env(MIN_ROUTING_LAYER) eq "met1"} "signals start on $::env(MIN_ROUTING_LAYER), not met1"
 expect {$::env(MAX_ROUTING_LAYER) eq "met4"} "signals end on $::env(MAX_ROUTING_LAYER), not met4"
 expect {$::env(MACRO_CHANNEL) >= 60} "macro channels of $::env(MACRO_CHANNEL) um, under 60"
@@ -36,7 +34,17 @@ foreach layer [list $::env(PIN_LAYER_NORTH_SOUTH) $::env(PIN_LAYER_EAST_WEST) $:
 expect {[$block getMaxRoutingLayer] == $top_level} \
   "the database routes signals up to [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 
-# utilization at the floorplan: cells and macros over the core
+# fixed outline, and utilization at the floorplan: cells and macros over the core
+set die [$block getDieArea]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+expect {$die_area <= 4090000} [format "the die is %.0f um2, over 4,090,000" $die_area]
+set outline_kept 1
+foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] fixed $::env(DIE_AREA) {
+  if {abs([microns $value] - $fixed) > 0.001} {
+    set outline_kept 0
+  }
+}
+expect {$outline_kept} "the die is not the fixed outline $::env(DIE_AREA)"
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set floorplan_block [[$floorplan getChip] getBlock]
@@ -47,7 +55,7 @@ foreach inst [$floorplan_block getInsts] {
 }
 set core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-expect {abs($utilization - 46) <= 0.5} [format "utilization at the floorplan is %.1f%%" $utilization]
+puts [format "utilization at the floorplan %.1f%%" $utilization]
 
 # outline
 set core [$block getCoreArea]
@@ -123,6 +131,31 @@ foreach inst [$block getInsts] {
   }
 }
 expect {$intruders == 0} "$intruders cells within the halo of a macro"
+
+# stream stages: stage 1 beside the west pins, stage 3 beside the east pins, stage 2 at the west
+# end of the east channel, all within the channel's height
+set stage_width [expr {$::env(STREAM_STAGE_WIDTH) * $units}]
+set channel_west [expr {[[[$block findInst {u_rob.g_lane\[1\].u_rob.u_macro}] getBBox] xMin] - $halo}]
+set stage_spans [list stage1 [$core xMin] [expr {[$core xMin] + $stage_width}] \
+                      stage2 $channel_west [expr {$channel_west + $stage_width}] \
+                      data_out [expr {[$core xMax] - $stage_width}] [$core xMax]]
+foreach {stage west east} $stage_spans {
+  set inside 0
+  set outside 0
+  foreach inst [$block getInsts] {
+    if {![string match "u_stream.$stage*\$_DFF_P_" [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $lower_top + $halo && [$box yMax] <= $upper_bottom - $halo} {
+      incr inside
+    } else {
+      incr outside
+    }
+  }
+  expect {$inside == $::env(STREAM_WIDTH) && $outside == 0} \
+    "stream stage $stage has $inside flops in its place and $outside outside it"
+}
 
 # pins: sides, spans and layers
 set die [$block getDieArea]

@@ -70,6 +70,8 @@ package tou_master_model;
     int rready_percent = 100;
     int bready_percent = 100;
     bit hold_w;
+    // W beats still to send before holding, negative for no limit
+    int w_allowed = -1;
     int max_reads;
     int max_writes;
 
@@ -112,6 +114,7 @@ package tou_master_model;
       r_waiting = 0;
       b_waiting = 0;
       hold_w = 0;
+      w_allowed = -1;
     endfunction
 
     function read_txn read(request_t request);
@@ -162,6 +165,8 @@ package tou_master_model;
         end
         drive.wvalid = 0;
         w_accepted++;
+        if (w_allowed > 0)
+          w_allowed--;
       end
 
       if (r_waiting && (!block.rvalid || block.rid != r_previous.rid || block.rdata != r_previous.rdata
@@ -209,7 +214,7 @@ package tou_master_model;
         drive.aw = write_current.aw;
         drive.awvalid = 1;
       end
-      if (!drive.wvalid && !hold_w && data_queue.size() > 0 && !chance(w_gap_percent)) begin
+      if (!drive.wvalid && !hold_w && w_allowed != 0 && data_queue.size() > 0 && !chance(w_gap_percent)) begin
         drive.w = data_queue[0].beats[data_beat];
         drive.wvalid = 1;
       end

@@ -14,14 +14,27 @@ package tou_tests;
       super.new(bus);
     endfunction
 
+    // +test takes one name, or several separated by commas, run in turn after one reset
     task run();
       int seed = 1;
+      string names [$];
+      int start = 0;
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
       if (test_name == "stream")
         check_init_end = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
       start_run();
-      case (test_name)
+      foreach (names[i])
+        run_test(names[i]);
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "latency": test_latency();
         "order": test_order();
@@ -34,7 +47,8 @@ package tou_tests;
         "protocol": test_protocol();
         "stream": test_stream();
         "tail": test_tail();
-        default: board.error($sformatf("unknown test %s", test_name));
+        "fence_b": test_fence_b();
+        default: board.error($sformatf("unknown test %s", name));
       endcase
     endtask
 
@@ -704,6 +718,140 @@ package tou_tests;
       reg_check(REG_VOTER, 32'h0, {what, ", lifted"}, 32'h0000_00FF);
       reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
       log_clear();
+    endtask
+
+    // A control B is due within this many cycles of its burst's last W beat, or of the fence taking
+    // effect where that beat came first. Its beats may wait on mem_ behind the 12 beats that the block
+    // supplies for the fenced bursts and one earlier control burst (4), and take 4 cycles from the port
+    // to mem_; the memory model answers 5 cycles after the last beat (B latency 4), and the B takes 5
+    // more through the downstream B queue, the head match and the master's B queue. Twice those 30
+    // cycles, rounded up, leaves room for the pick of B responses made by the block.
+    localparam int CONTROL_B_LIMIT = 64;
+
+    write_txn control_writes [$];
+    int control_serial;
+    int control_wait_worst;
+
+    // the control master's steady writes: four beats every 12 cycles on IDs 0 to 3, each offered
+    // once the previous one has sent its W beats
+    task control_step();
+      @(cycle_end);
+      if (cycle % 12 == 0 && masters[CTL].write_queue.size() == 0 && masters[CTL].data_queue.size() == 0) begin
+        control_writes.push_back(masters[CTL].write(make_request(4'(control_serial % 4),
+                                                                 32'h2A00_0000 + control_serial * 64, 3), $urandom()));
+        control_serial++;
+      end
+    endtask
+
+    task control_cycles(int count);
+      repeat (count) control_step();
+    endtask
+
+    // Two DMA writes issued on mem_ with sent of the first one's W beats, then the DMA master fenced
+    // and its remaining beats held back for hold cycles, while the control master keeps writing.
+    task fence_b_case(string what, int first_len, int sent, bit same_id, int hold);
+      int masked_copy = 1;
+      int flipped_copy = 2;
+      port_drive_t mask = '0;
+      write_txn fenced [2];
+      int first_control = control_writes.size();
+      int effect;
+      int worst = 0;
+      int late = 0;
+      int waited;
+
+      mask.awvalid = 1;
+      flip(DMA, masked_copy, ON_ANY, mask, 1);
+      wait_flip(DMA, masked_copy, 50, what);
+      wait_cycles(4);
+      reg_check(REG_VOTER, mask_bit(DMA, masked_copy) | flag_bit(DMA, masked_copy), {what, ", copy masked"});
+      reg_write(REG_VOTER, flag_bit(DMA, masked_copy));
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+      log_clear();
+
+      // fenced writes issued ahead of their W data
+      control_cycles(60);
+      masters[DMA].w_allowed = sent;
+      fenced[0] = masters[DMA].write(make_request(4'd6, 32'h2B00_0000 + control_serial * 256, first_len), $urandom());
+      fenced[1] = masters[DMA].write(make_request(same_id ? 4'd6 : 4'd7, 32'h2B00_0080 + control_serial * 256, 3),
+                                     $urandom());
+      waited = 0;
+      while (!(fenced[0].issued && fenced[1].issued && fenced[0].w_accepted >= sent) && waited < 200) begin
+        control_step();
+        waited++;
+      end
+      if (!fenced[0].issued || !fenced[1].issued)
+        board.error($sformatf("%s: DMA writes not issued on mem_ ahead of their W data", what));
+      control_cycles(10);
+
+      mask = '0;
+      mask.arvalid = 1;
+      flip(DMA, flipped_copy, ON_ANY, mask, 1);
+      wait_flip(DMA, flipped_copy, 50, what);
+      board.fence(DMA, flip_first[DMA][flipped_copy], fenced[0], flip_beat[DMA][flipped_copy]);
+      effect = flip_first[DMA][flipped_copy] + 2;
+      control_cycles(hold);
+      foreach (fenced[i])
+        if (fenced[i].done)
+          board.error($sformatf("%s: %s answered before its W beats were sent", what, fenced[i].name()));
+
+      // the DMA master sends its beats at last
+      masters[DMA].w_allowed = -1;
+      control_cycles(100);
+      wait_idle(3000, what);
+      foreach (fenced[i])
+        if (fenced[i].done && fenced[i].up_bresp == OKAY)
+          board.error($sformatf("%s: fenced %s answered OKAY", what, fenced[i].name()));
+        else if (fenced[i].done && fenced[i].done_cycle <= fenced[i].w_done_cycle)
+          board.error($sformatf("%s: fenced %s answered in cycle %0d, before its last W beat in cycle %0d", what,
+                                fenced[i].name(), fenced[i].done_cycle, fenced[i].w_done_cycle));
+      for (int b = sent; b <= first_len; b++)
+        if (memory.peek(fenced[0].aw.addr + 4 * b) != initial_word(30'((fenced[0].aw.addr >> 2) + b)))
+          board.error($sformatf("%s: beat %0d of the first fenced burst changed memory", what, b));
+
+      // control B waits
+      for (int i = first_control; i < control_writes.size(); i++) begin
+        write_txn txn = control_writes[i];
+        int start = txn.w_done_cycle < effect && txn.done_cycle > effect ? effect : txn.w_done_cycle;
+        int waiting = txn.done ? txn.done_cycle - start : cycle - start;
+        worst = waiting > worst ? waiting : worst;
+        late += int'(waiting > CONTROL_B_LIMIT);
+      end
+      if (late > 0)
+        board.error($sformatf("%s: %0d control B responses came more than %0d cycles after their last W beat, the worst after %0d",
+                              what, late, CONTROL_B_LIMIT, worst));
+      $display("- %s: worst control B wait %0d cycles over %0d writes", what, worst,
+               control_writes.size() - first_control);
+      control_wait_worst = worst > control_wait_worst ? worst : control_wait_worst;
+
+      // lift the fence and unmask
+      reg_check(REG_VOTER, mask_bit(DMA, masked_copy) | fence_bit(DMA), what, 32'h0000_00FF);
+      log_expect(what, CAUSE_FENCE, DMA);
+      log_clear();
+      reg_write(REG_VOTER, fence_bit(DMA) | mask_bit(DMA, masked_copy) | flag_bit(DMA, masked_copy)
+                | flag_bit(DMA, flipped_copy));
+      board.lift_fence(DMA);
+      reg_check(REG_VOTER, 32'h0, {what, ", lifted"});
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+    endtask
+
+    // The control master's write responses while the fenced DMA master holds back W beats. The first
+    // case, with two AWIDs, is the reference; the other two have both DMA writes on one AWID.
+    task test_fence_b();
+      memory.write_latency_min = 4;
+      memory.write_latency_max = 4;
+      for (int m = 0; m < 2; m++) begin
+        masters[m].aw_gap_percent = 0;
+        masters[m].w_gap_percent = 0;
+        masters[m].bready_percent = 100;
+      end
+      control_wait_worst = 0;
+      fence_b_case("fenced DMA writes on two AWIDs, no W beat sent", 7, 0, 0, 1000);
+      fence_b_case("fenced DMA writes on one AWID, no W beat sent", 7, 0, 1, 1000);
+      fence_b_case("fenced DMA writes on one AWID, 3 of 8 W beats sent", 7, 3, 1, 1000);
+      check_memory(control_writes, "control writes beside the fenced DMA master");
+      $display("FIGURE fence_control_b_wait_cycles %0d", control_wait_worst);
+      check_quiescent("fence_b");
     endtask
 
     task inject(bit replay, int first, int second = -1);

@@ -34,3 +34,11 @@ foreach iterm [[[$block findBTerm {scan_in[7]}] getNet] getITerms] {
 set lane [$block findInst {u_rob.g_lane\[0\].u_rob.u_macro}]
 $lane setPlacementStatus PLACED
 $lane setLocation [[$block getCoreArea] xMin] [[$lane getBBox] yMin]
+
+# one flop of the last stream stage moved beside the west pins
+foreach inst [$block getInsts] {
+  if {[string match "u_stream.data_out*\$_DFF_P_" [$inst getName]]} {
+    $inst setLocation [[$block getCoreArea] xMin] [[$inst getBBox] yMin]
+    break
+  }
+}

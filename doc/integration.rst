@@ -1,0 +1,335 @@
+Gardon-TOU integration
+======================
+
+Gardon-TOU is a flat hard block of 2,551.84 um by 1,600.32 um on sky130_fd_sc_hd, with seven SRAM macros inside. The top level sees it as the abstract ``tou`` with its pins on the die edge, two supply nets on met5 straps, and a timing model for each mode and corner. What the ports do is specified in the Gardon-TOU interface document.
+
+The figures below come from the routed database of the flow of commit 55caa47 and from the third whole sign-off run on it (runs/signoff.rst). The block is not signed off, and the open items are listed at the end.
+
+Pins
+----
+
+Signal pins lie on the die edge, each 1 um deep and as wide as its layer's minimum width, on a routing track of its layer. North and south pins are on met2, west and east pins on met3. They are placed by flow/pins.tcl, which spreads each group evenly over its span. Within a group the ports are in natural order, by name and then by index from the lowest bit, west to east or south to north.
+
+.. list-table:: Pin map
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Pins, in order
+   * - north
+     - met2
+     - x 11.20 to 1,274.82
+     - control master, 642 pins: for each signal of ``ctl0_``, its three copies ``ctl0_``, ``ctl1_``, ``ctl2_`` side by side
+   * - north
+     - met2
+     - x 1,276.66 to 2,540.28
+     - DMA master, 642 pins, in the same order from ``dma0_``, ``dma1_``, ``dma2_``
+   * - south
+     - met2
+     - x 66.40 to 257.76
+     - scan, 18 pins: ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_mode``, ``scan_out[0]`` to ``[7]``
+   * - south
+     - met2
+     - x 855.76 to 1,695.72
+     - downstream port, 222 pins, with ``clk`` (x 1,273.90) and ``rst_n`` (x 1,277.58) between its two halves
+   * - south
+     - met2
+     - x 2,037.96 to 2,487.84
+     - register port, 77 pins from ``reg_ack`` to ``reg_we``, with ``reg_clk`` at x 2,091.32 and ``reg_rst_n`` at x 2,292.34
+   * - west
+     - met3
+     - y 598.59 to 1,001.15
+     - ``stream_in[0]`` to ``[263]``, with ``stream_clk`` (y 799.87) between its two halves
+   * - east
+     - met3
+     - y 598.59 to 1,001.15
+     - ``stream_out[0]`` to ``[263]``
+
+The stream pins lie within the height of the channel between the two macro rows, so that the stream bus crosses the block on met3 where no macro stands. The three copies of each upstream signal stand side by side, so that each majority gate inside the block sees three short inputs.
+
+Supplies
+--------
+
+The block has two supply pins, ``VDD`` and ``VSS``, and they are its met5 straps. Each net has 58 straps of 1.6 um, running east to west over the core from x 10.12 um to 2,541.50 um, at a pitch of 27.2 um. The nets alternate every 13.6 um, with the lowest ``VSS`` strap at y 23.68 um and the highest ``VDD`` strap at y 1,587.68 um. Inside the block the straps feed met4 straps every 54.28 um and the met1 rails of the standard cells, and they cross every SRAM and join the met4 edges of its supply ring.
+
+The top level connects on met5, either by running its own met5 straps on the block's strap positions across the block, or by carrying met5 from its grid into each strap end over the 10.12 um margin at the west and east edges. Every strap should be fed, and from both ends where the top grid allows.
+
+The static IR drop of the block, fed ideally at all 58 met5 pin shapes of each net, is 0.031% of VDD on ``VDD`` and 0.035% on ``VSS`` (third whole sign-off run). Against the limit of 3% per rail, that leaves 2.969% on ``VDD`` and 2.965% on ``VSS`` to the levels above. The figure is optimistic, because real feeds reach the straps through the top grid and the bumps, so the top level should analyse the drop at the block's straps with its own grid and count the block's share from there.
+
+Obstructions and routing over the block
+---------------------------------------
+
+The abstract obstructs li1 and met1 to met4 over the whole block, and the wells as well. The top level may route over the block on met5 only, and there only between the supply straps. Signals in the block use met1 to met4, clock nets met3 and met4, and nothing but the power grid uses met5, so a top-level met5 wire between the straps meets nothing of the block. No keep-out is needed outside the die edge.
+
+Inside the block the macros are fixed and obstruct met1 to met4. The placement keeps channels of 60 um between neighbouring macros and of 40 um from a macro to the core edge, with soft placement blockages in the channels between neighbours, 10 um clear of each macro (flow/macros.tcl). Another soft blockage keeps logic out of the stream channel between the east groups of macros. The macro power grid keeps a halo of 2 um around each SRAM (flow/pdn.tcl). These shapes concern the block's own placement and are not in the abstract.
+
+Clocks
+------
+
+The block has three clocks, asynchronous to one another, each with its own tree inside the block. The table gives the insertion delay from the clock pin to the registers on port paths, midway between early and late arrival, as ``make clock-report`` measures it on the routed database of the flow of commit 55caa47 with extracted parasitics. Skew is the spread over those registers, and offset the largest distance of one of them from the mean.
+
+.. list-table:: Insertion delay at the port registers (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+     - Offset
+   * - ``clk``
+     - ss_100C_1v60
+     - 1,671
+     - 3.782
+     - 3.995
+     - 4.203
+     - 0.421
+     - 0.213
+   * - ``stream_clk``
+     - ss_100C_1v60
+     - 528
+     - 1.254
+     - 1.278
+     - 1.303
+     - 0.050
+     - 0.026
+   * - ``reg_clk``
+     - ss_100C_1v60
+     - 66
+     - 0.804
+     - 0.815
+     - 0.827
+     - 0.023
+     - 0.012
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1,671
+     - 1.346
+     - 1.429
+     - 1.508
+     - 0.162
+     - 0.083
+   * - ``stream_clk``
+     - ff_n40C_1v95
+     - 528
+     - 0.485
+     - 0.494
+     - 0.503
+     - 0.019
+     - 0.010
+   * - ``reg_clk``
+     - ff_n40C_1v95
+     - 66
+     - 0.308
+     - 0.313
+     - 0.318
+     - 0.009
+     - 0.005
+
+The top level should balance each clock to the block's mean insertion delay, since the port budgets below are measured from it.
+
+Port timing budgets
+-------------------
+
+Each SDC gives the outside world a share of the period at every port. Input delays are the time the top level may take after the clock edge before the input arrives, and output delays the time it needs after the output leaves. Both are measured from the clock's arrival at the block's port registers, through the register nearest the mean insertion delay, not from the clock pin. Minimum delays are 0 ns at every port, so the block holds its inputs and outputs against a top level that adds no delay of its own. Inputs are driven in the SDCs by a ``sky130_fd_sc_hd__buf_4`` and outputs load 0.020 pF.
+
+.. list-table:: Maximum input and output delays (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func period
+     - func in
+     - func out
+     - shift period
+     - shift in and out
+   * - ``ctl*``, ``dma*``
+     - ``clk``
+     - 12.5
+     - 5.6
+     - 5.0
+     - 50
+     - 20.0
+   * - ``mem_*``
+     - ``clk``
+     - 12.5
+     - 6.8
+     - 6.8
+     - 50
+     - 20.0
+   * - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
+     - ``clk``
+     - 12.5
+     - 5.0
+     - 5.0
+     - 50
+     - 20.0
+   * - ``stream_in``, ``stream_out``
+     - ``stream_clk``
+     - 16.0
+     - 8.0
+     - 8.0
+     - 50
+     - 20.0
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``stream_clk``
+     - 16.0
+     - 6.4
+     - 6.4
+     - 50
+     - 20.0
+   * - ``reg_*``, ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 50
+     - 20.0
+     - 20.0
+     - 50
+     - 20.0
+
+``rst_n`` and ``reg_rst_n`` carry no budget of their own. Inside the block their paths are bounded by a maximum delay of 12.5 ns, without a hold check. The crossings between ``reg_clk`` and ``clk`` are inside the block and bounded the same way. In func mode ``scan_mode`` and ``scan_en`` are held at 0 by case analysis, and in shift mode at 1.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously, and released through a two-flop synchronizer in their own domain, so each takes effect two edges of its clock after it rises. In shift the synchronizers are bypassed and the reset pins reach the flops directly. The stream stages have no reset.
+
+.. list-table:: A reset of one domain, seen at the ports
+   :header-rows: 1
+
+   * - Reset
+     - Core and ``mem_`` ports
+     - Register port
+     - Stream bus
+   * - ``rst_n`` alone
+     - no upstream ready, no upstream ``bvalid`` or ``rvalid``, no ``mem_`` valid and ``mem_rready`` low, from the fall of ``rst_n`` until store initialisation ends 1,024 cycles after the reset is released. Transactions in flight are lost, so the masters and the interconnect must be reset with it.
+     - a transfer not yet acknowledged waits and is performed after the core reset, and ``reg_ack`` does not rise while the core is in reset. An acknowledge already high stays high until ``reg_req`` falls.
+     - unaffected
+   * - ``reg_rst_n`` alone
+     - unaffected
+     - ``reg_ack`` and ``reg_rdata`` go to 0 and a transfer in progress is abandoned. A write the core has already taken stays written.
+     - unaffected
+
+The exact rules, including a register access during each reset and in the first cycle after it, are in the Gardon-TOU interface document, section Requests that meet.
+
+Scan
+----
+
+Every flop of the block is a scan flop on one of eight chains. ``scan_mode`` high selects test mode, which bypasses the reset synchronizers and holds the SRAM chip selects inactive, and ``scan_en`` high shifts. Both are 0 in functional use, and the top level must tie or drive them so. The chains are stitched by flow/scan_stitch.tcl after global placement, and no chain mixes clocks, so no lockup latch is needed.
+
+.. list-table:: Scan chains (scan chain report of the routed database of the flow of commit 55caa47)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 2, 4
+     - ``clk``
+     - 1,300 each
+   * - 1, 3, 5
+     - ``clk``
+     - 1,299 each
+   * - 6
+     - ``stream_clk``
+     - 792
+   * - 7
+     - ``reg_clk``
+     - 71
+
+Shift is timed at 50 ns on all three clocks (20 MHz). Capture is not timed as a mode of its own.
+
+Stream bus
+----------
+
+The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They are meant to stand along the data's path across the die, stage 1 beside the west pins, stage 3 beside the east pins and stage 2 between them, so that each stage-to-stage wire and each pin-to-stage wire is a fraction of the 2.5 mm crossing. In the routed database of the flow of commit 55caa47 all three stages stand at the west end, inside the stream channel.
+
+.. list-table:: Stream stage positions, routed database of the flow of commit 55caa47 (um, cell origins)
+   :header-rows: 1
+
+   * - Stage
+     - x range
+     - x mean
+     - y range
+   * - 1, ``u_stream.stage1``
+     - 10.6 to 136.6
+     - 53.2
+     - 601.1 to 998.2
+   * - 2, ``u_stream.stage2``
+     - 27.1 to 172.5
+     - 90.0
+     - 601.1 to 995.5
+   * - 3, ``u_stream.data_out``
+     - 52.0 to 190.0
+     - 119.2
+     - 595.7 to 995.5
+
+In this placement the path from stage 3 to the east pins crosses the whole die within one ``stream_clk`` period less the 8.0 ns output budget.
+
+SRAM estimates
+--------------
+
+The SRAM macros have a typical Liberty model only, at 25 C and 1.8 V, and the flow applies it at both corners with a 10% derate. Every figure that includes an SRAM path is therefore an estimate. Among them are the worst setup slack of the third whole sign-off run, -1.939 ns at ss_100C_1v60 at the ``csb1`` pin of reorder-buffer lane 2, and the power at the workload, 134.2 mW, with the IR drop that follows from it.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database into the ``views`` folder of the flow's results, and then reads the abstract and each timing model back into a fresh OpenROAD session of its own (scripts/check_views.tcl), links them under a wrapper that instantiates ``tou``, and fails if they do not load or their pins disagree. Each timing model is written in a session with only its corner loaded, from a copy of its mode's SDC without ``set_driving_cell``, and with the extracted parasitics of its corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout, with fill, decap and tap cells and the SRAM layouts merged
+     - ``tou.gds``
+     - ``make gds``, linked by ``make views``
+   * - abstract
+     - ``tou.lef``
+     - ``make views``
+   * - timing models, func and shift at ss_100C_1v60 and ff_n40C_1v95
+     - ``tou_func_slow.lib``, ``tou_func_fast.lib``, ``tou_shift_slow.lib``, ``tou_shift_fast.lib``
+     - ``make views``
+   * - netlist without fill, tap, decap and diode cells
+     - ``tou.v``
+     - ``make views``
+   * - netlist with every cell and its supply pins
+     - ``tou_physical.v``
+     - ``make views``
+   * - parasitics at maximum RC (slow) and minimum RC (fast)
+     - ``tou_slow.spef``, ``tou_fast.spef``
+     - ``make final``, linked by ``make views``
+   * - constraints of each mode
+     - ``tou_func.sdc``, ``tou_shift.sdc``
+     - ``make views``
+
+The parasitics name the antenna diodes, so they go with ``tou_physical.v``. The SDCs are the files the block was closed with. They take their port references from the sign-off tool's clock-arrival procedures, which the top level must load before reading them. The earlier result names ``tou.lef``, ``tou_slow.lib``, ``tou_fast.lib`` and ``tou.sdc`` remain in the results beside the folder, for the func mode.
+
+Not signed off
+--------------
+
+The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Open item
+   * - routing
+     - detailed routing ends after its ten iterations with 1,241 violations, met1 and met2 shorts and spacing in x 400 to 1,000 um and y 600 to 1,000 um
+   * - antenna
+     - 252 nets over the antenna ratio, worst 469.7 against 400 on met2
+   * - DRC
+     - 182 m1.2, 69 m2.2, 4 m1.7 and 2 m2.7 errors where detailed routing left its violations
+   * - LVS
+     - 87 shorts that join nets, left by detailed routing
+   * - slack
+     - setup -1.939 ns at ss_100C_1v60 in func on extracted parasitics, 156 of 18,197 endpoints, 82.69 ns in all
+   * - electrical
+     - 2,693 pins over the 1.5 ns slew limit and 320 over their capacitance limit at ss_100C_1v60
+   * - clocks
+     - clock slew up to 223.7 ps against 150 ps at tt_025C_1v80, at 197 of 8,660 register clock pins
+
+The views describe this database as it stands. Their port timing is that of a block with the misses above, and the layout and netlists carry the routing shorts.

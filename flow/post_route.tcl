@@ -1,0 +1,114 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+
+if {![grt::have_routes]} {
+  utl::error FLW 60 "$::env(STAGE_INPUT) has no global routes"
+}
+
+# extracted parasitics, maximum RC for the slow corner and minimum RC for the fast one
+proc extract {} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  define_process_corner -ext_model_index 0 rules
+  foreach {corner extreme} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$extreme.calibre
+    write_spef $::env(FLOW_BUILD)/results/5_3_$corner.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/results/5_3_$corner.spef
+  }
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::report [format "%s, %s corner: setup slack %.3f ns, hold slack %.3f ns" $label $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  report_tns -max -digits 3
+}
+
+extract
+
+# repair covers the shift paths too, so scan_mode and scan_en are released
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+report_slack "routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# cells as placed, so that only new and resized cells move when legalised
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins were added, resized or moved are routed anew; pin swaps are left
+# out of the repair, since they change a net's pins without changing its cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "[dict size $changed] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+global_connect
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# antenna misses of the new routes
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
+set routed [design_is_routed -verbose]
+utl::report "$violations routing violations, $antennas antenna violations"
+set summary [open $reports/5_3_route_summary.txt w]
+puts $summary "routing violations $violations\nantenna violations $antennas\nall nets routed $routed"
+close $summary
+
+check_placement -verbose
+extract
+report_slack "repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUTPUT)
