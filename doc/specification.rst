@@ -149,7 +149,7 @@ The macros stand in two rows, and each row is split into a west and an east grou
    * - downstream band
      - ``mem_`` registers and issue queues, reissue read, register port and its crossing, south pins
 
-The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. Its three stages are placed by the data flow, each in an exclusive placement region of 40 um by the channel height (597.9 um to 1,001.84 um): stage 1 against the west core edge (x 10.12 um to 50.12 um), stage 2 at the west end of the channel between the east macro groups (x 1,520.42 um to 1,560.42 um) and stage 3 against the east core edge (x 2,501.5 um to 2,541.5 um). Each stage then drives about 1.2 mm of wire to the next one, within one 16 ns ``stream_clk`` cycle. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
+The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. Its three stages are placed by the data flow. Ahead of global placement each stage's 264 flops are set, two to a row, in a strip 60 um wide over the channel height (597.9 um to 1,001.84 um): stage 1 against the west core edge (x from 10.12 um), stage 2 at the west end of the channel between the east macro groups (x from 1,520.42 um) and stage 3 against the east core edge (x up to 2,541.5 um). They are fixed during global placement and released afterwards, so that repair can size them and legalisation moves them by no more than 20 um. Each stage then drives about 1.2 mm of wire to the next one, within one 16 ns ``stream_clk`` cycle. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
 
 Test
 ----

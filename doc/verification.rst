@@ -20,7 +20,7 @@ The models and tests are classes, which compute every input value. The top modul
    * - ``tb/tou_master_model.sv``
      - bus functional model of one voted master: AR, AW and W queues with gaps, random ``rready`` and ``bready``, optional limits on outstanding requests
    * - ``tb/tou_memory_model.sv``
-     - AXI4 downstream memory: random ready, latency and return order across IDs, in order within an ID, beat interleaving, and holds on chosen addresses
+     - AXI4 downstream memory: random ready, latency and return order across IDs, in order within an ID, beat interleaving, R beats only in cycles that are a multiple of a given period, and holds on chosen addresses
    * - ``tb/tou_harness.sv``
      - per-cycle work, copy and reset checks, disagreement injection, the four-phase register requester, resets and helpers
    * - ``tb/tou_tests.sv``
@@ -103,36 +103,36 @@ A run is selected with ``+test=NAME``, or with several names separated by commas
      - every beat reaches ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it; prints ``FIGURE release_latency_cycles`` (the worst)
      - R11
    * - ``order``
-     - 120 random reads and writes on six IDs per master (lengths 1 to 16, narrow, FIXED and WRAP bursts, exclusive, Device and isochronous requests), random downstream latency, ready and return order with interleaving, random ``rready`` and ``bready``; reads and writes in the error region; eight Device reads of one FIFO address on one ID with alternating class; three same-ID writes to one address; two overlapping same-ID reads with a write of the other master between them; for each size, a burst from an unaligned address that ends on the last byte of its 64-byte block and one that ends in the first bytes of the next block, each behind a held read of that next block
-     - stream order, data and responses (SLVERR and DECERR beats, BRESP); the FIFO counts arrive in AR order; the last of the same-ID writes is left in memory; the overlapping isochronous read is not issued while the earlier read is outstanding and returns the new data while the earlier one returns the old; the burst ending in its own block is issued within 60 cycles, the one reaching into the held block not before the held read retires; R and B held for 150 cycles by ``rready`` and ``bready`` low, then drained in order
+     - 120 random reads and writes on six IDs per master (lengths 1 to 16, narrow, FIXED and WRAP bursts, exclusive, Device and isochronous requests), random downstream latency, ready and return order with interleaving, random ``rready`` and ``bready``; reads and writes in the error region; eight Device reads of one FIFO address on one ID with alternating class; three same-ID writes to one address; two overlapping same-ID reads with a write of the other master between them; for each size, a burst from an unaligned address that ends on the last byte of its 64-byte block and one that ends in the first bytes of the next block, each behind a held read of that next block; in each class, as many pairs of 16-beat reads of the two masters as the class has entries, the beats of each pair interleaved with random gaps, so that every entry is left for the other read of its pair and resumed, twice
+     - stream order, data and responses (SLVERR and DECERR beats, BRESP); the FIFO counts arrive in AR order; the last of the same-ID writes is left in memory; the overlapping isochronous read is not issued while the earlier read is outstanding and returns the new data while the earlier one returns the old; the burst ending in its own block is issued within 60 cycles, the one reaching into the held block not before the held read retires; R and B held for 150 cycles by ``rready`` and ``bready`` low, then drained in order; each read of a pair returns its 16 beats once, in order
      - R2, S1, S2
    * - ``iso``
      - general reads until no entry is left, then isochronous reads; isochronous reads before general ones; general and isochronous reads with ``mem_arready`` stalled; an isochronous AW behind a general AW of the same master with ``mem_awready`` stalled, beside older DMA writes; 54 writes whose W data the master holds back, an isochronous write and two reads, then the W data with B returned out of order; 68 isochronous writes whose W data is held back, and a read; 80 isochronous reads of random length beside six held ones, so that isochronous entries are freed and taken again
      - 48 general reads and then 16 isochronous reads take entries (STATUS shows 48 and 64), and each port then holds its ready low; 20 isochronous reads accepted with exactly 16 in isochronous entries, then 44 general ones take entries; 30 cycles after the last request the stall ends and no isochronous read follows a general one; AWs leave in the order the rule gives (the control master, holding an isochronous AW, before the older DMA AW) and the bursts complete; 46 writes take entries while their W data waits (STATUS), the isochronous write is accepted and both reads complete; 62 isochronous writes take entries (16 isochronous, 46 general) and the read still completes
      - R1, S4
    * - ``voter``
-     - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master, with a read outstanding, two reads ordered behind it and two isochronous writes behind a stalled ``mem_awready``; eight writes taken while the DMA master is fenced, the fence lifted and eight more writes taken before any of their W data is sent
-     - VOTER flag and mask bits, VOTE_DISAGREEMENTS (1 per cycle, none for idle channels, 2 for four cycles with auto-mask on), one log entry of cause 4 with the port, unmask and flag clear by writing 1; after the fence the burst's beats from the disagreeing one on carry ``wstrb`` 0 and leave memory unchanged, every response of the fenced master after the fence window is SLVERR with data zero, a later AW of it never reaches ``mem_``, VOTER bit 3 or 7 and a log entry of cause 5; the other master's data and responses are unaffected; after the fence is lifted the master is answered OKAY again; the writes taken while fenced never reach ``mem_`` and the later writes get their own data
+     - one-cycle disagreements on AR, AW and W payload, ``bready``, ``rready``, ``arvalid``, ``awvalid`` and ``wvalid`` with auto-mask off; changes on idle channels; a three-cycle and a four-cycle disagreement; random values on a masked copy under traffic; for each master in turn, a W payload disagreement in the middle of a 16-beat write with one copy masked, beside traffic of the other master, with a read outstanding, two reads ordered behind it and two isochronous writes behind a stalled ``mem_awready``; a 4-beat read of the DMA master held downstream in every entry when it is fenced, released 100 cycles later; eight writes taken while the DMA master is fenced, the fence lifted and eight more writes taken before any of their W data is sent
+     - VOTER flag and mask bits, VOTE_DISAGREEMENTS (1 per cycle, none for idle channels, 2 for four cycles with auto-mask on), one log entry of cause 4 with the port, unmask and flag clear by writing 1; after the fence the burst's beats from the disagreeing one on carry ``wstrb`` 0 and leave memory unchanged, every response of the fenced master after the fence window is SLVERR with data zero, a later AW of it never reaches ``mem_``, VOTER bit 3 or 7 and a log entry of cause 5; the other master's data and responses are unaffected; after the fence is lifted the master is answered OKAY again; each held read answered with four SLVERR beats of data zero and no more; the writes taken while fenced never reach ``mem_`` and the later writes get their own data
      - R5, S3
    * - ``fence_b``
-     - three times, the DMA master with one copy masked issues an 8-beat and a 4-beat write on ``mem_``, sends none or 3 of the first write's W beats, is fenced by a disagreement of the two other copies, and holds its remaining beats back for 1,000 cycles before sending them; the two writes have different AWIDs in the first case and the same AWID in the other two; throughout, the control master offers a 4-beat write every 12 cycles on AWIDs 0 to 3, with B latency 4 downstream
-     - every control B within 64 cycles of its last W beat, or of the fence taking effect where that beat came first, printed as ``FIGURE fence_control_b_wait_cycles`` (the worst); the fenced writes not answered before their W beats are sent, then answered SLVERR, never OKAY; the beats of the first fenced write from the fence on leave memory unchanged; VOTER bit 7 and a log entry of cause 5; the control writes' data in memory
+     - four times, the DMA master with one copy masked issues writes on ``mem_``, sends none or 3 of the first write's W beats, is fenced by a disagreement of the two other copies, and holds its remaining beats back for 1,000 cycles before sending them; an 8-beat and a 4-beat write on different AWIDs in the first case and on the same AWID in the next two, and in the last an 8-beat write followed by seven 4-beat writes, two on each of AWIDs 7, 0, 9 and 14, so that B responses taken ahead of a fenced head are counted on four streams; throughout, the control master offers a 4-beat write every 12 cycles on AWIDs 0 to 3, with B latency 4 downstream
+     - every control B within 64 cycles of its last W beat, or of the fence taking effect where that beat came first, printed as ``FIGURE fence_control_b_wait_cycles`` (the worst); the fenced writes not answered before their W beats are sent, then answered SLVERR, never OKAY; the beats of the first fenced write from the fence on, and every beat of the others, leave memory unchanged; VOTER bit 7 and a log entry of cause 5; the control writes' data in memory
      -
    * - ``ecc``
      - injected single-bit errors in a data, a check and the poison bit; bits beyond the beat; double-bit errors on beat 5 reissued once, on beat 15 twice, on beat 7 and on beat 15 three times, and a Device read with a double-bit error, each with 0 to 30 held reads in the entries before it and 0 to 7 after it; single-bit and double-bit errors in the header of a read that is then reissued; a double-bit error on the last beat of a read whose successor in the stream already holds its beats; a one-beat read with a double-bit error in each tracker entry, twice per entry with the failing beat released an even and an odd number of cycles after the issue
      - data corrected and ROB_CORRECTED, the armed bit cleared, the number of ``mem_`` attempts, REISSUES, ROB_UNCORRECTABLE, no reissue of any other read, the failing beat SLVERR with data zero when reissues are exhausted or the read is Device, log entries of cause 1 and 2 with master, ID, entry, beat and request address; REPLAY_CORRECTED and a correct reissue, or REPLAY_UNCORRECTABLE, no reissue, SLVERR from the failing beat on and a log entry of cause 3; two attempts for every read reissued once, with a log entry of cause 1 naming its entry
      - R4
    * - ``scrub``
-     - 160 random requests with the scrubber at interval 0 (the reset value); then two header single-bit errors held outstanding and three beat single-bit errors held behind the earlier read of their stream, while 120 16-beat reads of other streams keep the release port busy; later a header double-bit error held outstanding; a single-bit error in each of the seven check bits of beats held behind a held read; twice, a single-bit error left in the first row of every entry with the scrubber off, then a 16-beat read in every entry streamed into the reorder buffer without a gap while ``rready`` is low, with the scrubber on
-     - data and memory after traffic; scrub counters 0 after the traffic; SCRUB_CORRECTED reaches exactly 5 (the injected errors) over at least one full pass, with SCRUB_UNCORRECTABLE 0; after release ROB_CORRECTED and REPLAY_CORRECTED stay 0 and the log is empty; SCRUB_UNCORRECTABLE and a log entry of cause 7 for the double-bit header, with SCRUB_CORRECTED unchanged; SCRUB_CORRECTED rises by exactly seven for the check bits and no further over two more passes, and their release counts nothing in ROB_CORRECTED; the streamed reads return their own data and count nothing in ROB_CORRECTED
+     - 160 random requests with the scrubber at interval 0 (the reset value); then two header single-bit errors held outstanding and three beat single-bit errors held behind the earlier read of their stream, while 120 16-beat reads of other streams keep the release port busy; later a header double-bit error held outstanding; a single-bit error in each of the seven check bits of beats held behind a held read; twice, a single-bit error left in the first row of every entry with the scrubber off, then a 16-beat read in every entry streamed into the reorder buffer without a gap while ``rready`` is low, with the scrubber on; from the end of a pass, 260 16-beat reads whose beats arrive on ``mem_`` in every second cycle only, each released at once, so that release reads take every second cycle of the reorder buffer's read port
+     - data and memory after traffic; scrub counters 0 after the traffic; SCRUB_CORRECTED reaches exactly 5 (the injected errors) over at least one full pass, with SCRUB_UNCORRECTABLE 0; after release ROB_CORRECTED and REPLAY_CORRECTED stay 0 and the log is empty; SCRUB_UNCORRECTABLE and a log entry of cause 7 for the double-bit header, with SCRUB_CORRECTED unchanged; SCRUB_CORRECTED rises by exactly seven for the check bits and no further over two more passes, and their release counts nothing in ROB_CORRECTED; the streamed reads return their own data and count nothing in ROB_CORRECTED; beside the release reads a full pass ends within 7,500 cycles (6,308 in simulation), before the reads end, and the scrub counters do not change
      - R7, R9
    * - ``regs``
      - every register after reset, unmapped addresses, byte addresses, writes to every register, protocol errors and disagreements for the counters, ten protocol errors for the log, a core reset while a read waits for ``reg_ack`` (twice, at different delays), a read in the first ``reg_clk`` cycle after a core reset
      - reset values and access types, CONTROL and INJECT unchanged by writes to every other address, counters count and clear on any write, log order with fields and address, overflow kept until bit 8 is written, pop of an empty log; the read across the reset returns the reset value unless it was acknowledged before the reset; the first read after the reset starts within one ``reg_clk`` cycle and returns STATUS with initialisation not done and no entry in use
      - R6
    * - ``resets``
-     - random traffic, then a core reset in the middle of it with reads presented in the first cycle after it and a register read started in the first ``reg_clk`` cycle after it; more traffic, then a register reset after an acknowledged write and one during an unacknowledged write
-     - the reset and initialisation rules; the reads presented at once complete; configuration, counters, VOTER and log cleared by the core reset; traffic unaffected by the register reset; the acknowledged write stays written, the abandoned one is either written or not; the first read after the register reset starts within one ``reg_clk`` cycle
+     - random traffic, then a core reset in the middle of it with reads presented in the first cycle after it and a register read started in the first ``reg_clk`` cycle after it; more traffic, then a register reset after an acknowledged write and one during an unacknowledged write; a single-bit error left in the first row of every entry with the scrubber off, then a core reset with no traffic
+     - the reset and initialisation rules; the reads presented at once complete; configuration, counters, VOTER and log cleared by the core reset; traffic unaffected by the register reset; the acknowledged write stays written, the abandoned one is either written or not; the first read after the register reset starts within one ``reg_clk`` cycle; the first scrub pass after the core reset finds no error, so SCRUB_CORRECTED and SCRUB_UNCORRECTABLE stay 0 and the log stays empty
      - R6
    * - ``protocol``
      - reads with AxLEN 16 and 255 and AxSIZE 3 and 7 between valid reads of the same stream, the first of them held downstream; writes with AxLEN 20 and 31 and AxSIZE 3 between valid writes of the same stream, one master sending its AWs before any W beat; a rejected write of each master as its first write after reset and again alone after the other writes, followed by a valid write; rejected writes between valid writes while ``bready`` is low
@@ -168,6 +168,7 @@ Where the interface document leaves a choice, the bench takes the reading below 
 * When both masters hold an isochronous AW, the older AW goes first.
 * The issue order within a class is not stated, so a read that is not ordered may wait behind an ordered read of its class. A read with no ordered read ahead of it, whose blocks meet none of an earlier outstanding read of its stream, leaves within 60 cycles while that earlier read is held downstream.
 * The scrubber counts and logs a row that it finds uncorrectable again in each pass until the row is written.
+* How long a scrub pass takes beside release reads is not stated. The scrub run requires a full pass at interval 0 within 7,500 cycles while release reads take every second cycle of the reorder buffer's read port, which leaves the scrubber half the cycles.
 * The W FIFO depth and the number of log entries made by a disagreement that lasts several cycles are not observed.
 
 Not checked
@@ -200,11 +201,39 @@ The runs pass, but the cases below are covered thinly or rest on a property of t
      - The scrub run leaves a single-bit error in the first row of every entry and then streams a 16-beat read into every entry with ``rready`` low and the scrubber at interval 0, so that the scrubber reads a row before its new beat is written and must cancel the write-back.
      - Whether any row is read before its beat and due for write-back after it depends on where the scrubber stands when the reads start, which follows from the cycles the run took before. The run checks only that ROB_CORRECTED stays 0 and the data is right, so it can pass without the cancel ever happening.
    * - watchdog margin at depth 64
-     - Built with ``BENCH_DEPTH=64``, the ``ecc`` run takes 44,853 cycles and the ``scrub`` run 44,373, against the 60,000-cycle watchdog of the harness (bench of commit 639a07b).
+     - Built with ``BENCH_DEPTH=64``, the ``ecc`` run takes 44,853 cycles and the ``scrub`` run 56,269, against the 80,000-cycle watchdog of the harness.
      - Both runs visit every tracker entry, so their length grows with the depth. A slower block or a few more cases would fire the watchdog, which reports a run still going rather than the check that failed.
    * - estimated and extracted parasitics
      - Timing is repaired on estimated parasitics. On four nets of the worst paths the global-route estimate of wire capacitance was 2.3 to 2.9 times the placement estimate (global route of commit 55caa47, runs/routing.rst), and the worst setup slack went from -0.001 ns on the global-route estimate to -1.939 ns on extracted parasitics (third whole sign-off run, runs/signoff.rst).
      - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The gate-level runs use zero delay and do not see it, and only the extracted timing of sign-off does.
+
+Surviving mutants
+-----------------
+
+The mutants below survive the sign-off mutant check with the drawing of the current RTL. None of them changes what the interface document lets the ports show, so no run is written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason it survives
+   * - ``tou_wdata.sv``: bit 5 of the DMA master's queued descriptors plus the one pushed, at a fence event
+     - Every descriptor belongs to a write that holds a tracker entry, and writes never hold the two general entries kept for reads. At the built depth of 32 the sum is at most 30, so bit 5 is always 0. Only a build with more than 33 entries can reach it.
+   * - ``tou_tracker.sv``: ``entry_issued`` never reset
+     - Allocation clears the bit, and every use of it is for an allocated entry: the head of a stream, an entry in the pick or the candidate's successor. After a reset no entry is allocated, so a value left from before the reset is never read.
+   * - ``tou_tracker.sv``: ``entry_received`` never reset
+     - Allocation clears the count, and it is read only for allocated entries and for the entry of a downstream R beat, which is allocated because the downstream interconnect is reset together with the core.
+   * - ``tou_release.sv``: ``standby_chained`` never reset
+     - It is used only while ``standby_valid`` is set, which the reset clears, and every fill of the standby loads it.
+   * - ``tou_rob.sv``: ``group_write`` of lane 0 never reset
+     - Without its reset the flop still loads on each clock edge during reset, and then the initialisation counter is held at row 0, so it loads 1 and row 0 is written with the all-zero codeword as with the reset. The core stays in reset for two clock edges after ``rst_n`` rises, so this happens on every reset. The ``resets`` run, which leaves an error in the first row of every entry across a core reset, passes with the mutant.
+   * - ``tou_tracker.sv``: the launch of entry 22 never sets ``entry_all_sent``
+     - The bit is set when the last beat of the entry leaves the address stage and matters only until the entry retires at the end of the release pipeline. Meanwhile the pick leaves the entry out because its beat is still in the pipeline, and the bypass needs a further downstream beat of the entry, which cannot come after the last one. The ``order`` and ``voter`` runs, which leave and resume a read and release SLVERR beats of a held read in every entry, pass with the mutant.
+   * - ``tou_sram_256x32.sv``: the read port of the upper replay half selected in every cycle
+     - A read does not change the array, and the replay store captures the read port only in the cycle after a read that it asked for, so the extra reads reach no output.
+   * - ``tou_reset_sync.sv``: the scan-mode input of the register-port reset synchronizer stuck at 0
+     - It acts only while ``scan_mode`` is 1. The interface holds ``scan_mode`` at 0 in functional mode, and the scan chains exist only after scan insertion, so no RTL run can show it.
 
 Running
 -------

@@ -7,6 +7,66 @@ estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# The builder gives each gated branch two leaves, whose sinks (one tracker entry's fields) spread
+# over 300 um and reached 0.22 ns of clock slew at tt_025C_1v80. A leaf whose sinks span more than
+# 200 um gets a clkbuf_8 for each 50 um square of sinks.
+set units [$block getDbUnitsPerMicron]
+set leaf_span [expr {200 * $units}]
+set leaf_square [expr {50 * $units}]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+      ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set west Inf
+  set south Inf
+  set east -Inf
+  set north -Inf
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sinks [list $iterm $x $y]
+    set west [expr {min($west, $x)}]
+    set east [expr {max($east, $x)}]
+    set south [expr {min($south, $y)}]
+    set north [expr {max($north, $y)}]
+  }
+  if {[llength $sinks] < 4 || ($east - $west) + ($north - $south) < $leaf_span} {
+    continue
+  }
+  set squares {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend squares "[expr {int(($x - $west) / $leaf_square)}] [expr {int(($y - $south) / $leaf_square)}]" $sink
+  }
+  if {[dict size $squares] < 2} {
+    continue
+  }
+  foreach members [dict values $squares] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr leaf_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+      -buffer_name clkleaf_$leaf_buffers -net_name clkleafnet_$leaf_buffers \
+      -location [list [expr {$sum_x / [llength $members] / double($units)}] [expr {$sum_y / [llength $members] / double($units)}]]
+  }
+}
+utl::report "$leaf_buffers leaf buffers for wide leaves"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

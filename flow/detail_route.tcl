@@ -10,17 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
 
-# antennas on the detailed routes: add diodes and jumpers and route again, once the route is
-# clean, since another pass over a route with violations would start over
-set rounds 0
-while {![drt::detailed_route_num_drvs] && [check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  global_connect
-  detailed_route {*}$route_arguments
-  incr rounds
-}
-
-# a route that is not clean is kept and goes on to sign-off, which judges it; the counts are
+# a route that is not clean is kept and goes on to the repair stage and sign-off; the counts are
 # reported here and beside the database
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/5_2_antennas.rpt]

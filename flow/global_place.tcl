@@ -6,7 +6,8 @@ check_supplies
 
 # stream stages by the data flow, fixed ahead of placement over the height of the channel between
 # the macro rows: stage 1 against the west core edge, stage 2 at the west end of the east channel
-# and stage 3 against the east core edge
+# and stage 3 against the east core edge. They are released after global placement, so that
+# repair can resize them and legalisation moves them only locally.
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {$::env(MACRO_HALO) * $units}]
@@ -25,6 +26,7 @@ foreach row [$block getRows] {
   dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
+set stream_flops {}
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} {
@@ -71,6 +73,7 @@ foreach {stage west} [list stage1 [$core xMin] stage2 $channel_west data_out [ex
       $inst setOrient [dict get $row_orients $y]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
+      lappend stream_flops $inst
       set x [expr {$x + $width + $site_width}]
       incr placed
       incr index
@@ -92,5 +95,9 @@ if {$::env(PLACE_ROUTABILITY)} {
 global_placement -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW) \
   -keep_resize_below_overflow 0 {*}$options \
   -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+foreach inst $stream_flops {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $::env(STAGE_OUTPUT)

@@ -17,11 +17,9 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/5_1_con
 # few gcells, which took over 20 minutes for one round of antenna repair
 grt::set_congestion_iterations 5
 
-# antennas first, for the nets that the global routes put over the ratio: the diodes change the
-# routes that timing repair sees. Without a margin, the rest is left to the repair on the detailed
-# routes, since diodes placed ahead of it crowd the pin access of the densest bins.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 0
+# antennas are repaired on the detailed routes: diodes placed ahead of them crowded the pin access
+# of the densest bins, and the incremental route after each round spent many minutes on the
+# remaining overflow
 
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -32,31 +30,22 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 
-# repair on global-route parasitics, twice: the incremental route of the first round's changes
-# lengthens some nets again
-foreach round {1 2} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -hold -hold_margin 0.12 -repair_tns 100 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair$round.rpt
-  estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    utl::report [format "round %d, %s corner: setup slack %.3f ns, hold slack %.3f ns" $round $corner \
-      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-  }
+# repair on global-route parasitics, once: the routed database is repaired again on extracted
+# parasitics after detailed routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 0.12 -repair_tns 100 -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  utl::report [format "after repair, %s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 
-# the few antenna misses that repair brought back
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 0
+# antenna count on the global routes, for the record
 check_antennas -report_file $reports/5_1_antennas.rpt
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-    incr diodes
-  }
-}
-utl::report "$diodes antenna diodes"
 global_connect
 
 check_placement -verbose

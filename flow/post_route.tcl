@@ -32,12 +32,30 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells as placed, so that only new and resized cells move when legalised
+# cells as placed, so that only new and resized cells move when legalised, and each net's pins
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                          [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set pins_before [net_pins $block]
 
 global_route -start_incremental
 repair_design
@@ -58,29 +76,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins were added, resized or moved are routed anew; pin swaps are left
-# out of the repair, since they change a net's pins without changing its cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+# wires of every net whose pins were added, removed, resized or moved are routed anew; pin swaps
+# are left out of the repair, since they change a net's pins without changing its cells
+set changed 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr changed
 }
-utl::report "[dict size $changed] nets routed again"
+utl::report "$changed nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 global_connect
 
@@ -89,10 +98,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
-# antenna misses of the new routes
+# antennas on the detailed routes, with diodes and jumpers, each round routed again
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   detailed_route {*}$route_arguments
   incr rounds

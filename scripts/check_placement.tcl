@@ -133,7 +133,9 @@ foreach inst [$block getInsts] {
 expect {$intruders == 0} "$intruders cells within the halo of a macro"
 
 # stream stages: stage 1 beside the west pins, stage 3 beside the east pins, stage 2 at the west
-# end of the east channel, all within the channel's height
+# end of the east channel, all within the channel's height; legalisation after resizing may move a
+# flop by up to 20 um
+set legalisation [expr {20 * $units}]
 set stage_width [expr {$::env(STREAM_STAGE_WIDTH) * $units}]
 set channel_west [expr {[[[$block findInst {u_rob.g_lane\[1\].u_rob.u_macro}] getBBox] xMin] - $halo}]
 set stage_spans [list stage1 [$core xMin] [expr {[$core xMin] + $stage_width}] \
@@ -147,7 +149,8 @@ foreach {stage west east} $stage_spans {
       continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $lower_top + $halo && [$box yMax] <= $upper_bottom - $halo} {
+    if {[$box xMin] >= $west - $legalisation && [$box xMax] <= $east + $legalisation &&
+        [$box yMin] >= $lower_top + $halo - $legalisation && [$box yMax] <= $upper_bottom - $halo + $legalisation} {
       incr inside
     } else {
       incr outside

@@ -24,7 +24,7 @@ package tou_harness;
     tou_memory memory;
 
     int cycle;
-    int watchdog_cycles = 60000;
+    int watchdog_cycles = 80000;
     event cycle_end;
 
     // reset and initialisation state

@@ -77,6 +77,7 @@ package tou_memory_model;
     int write_latency_min = 4;
     int write_latency_max = 4;
     int r_gap_percent;
+    int r_period;
     bit in_order = 1;
     bit interleave;
     bit hold_all_reads;
@@ -305,7 +306,8 @@ package tou_memory_model;
       drive.arready = !stall_ar && chance(ar_ready_percent);
       drive.awready = !stall_aw && chance(aw_ready_percent);
       drive.wready = !stall_w && chance(w_ready_percent);
-      if (!drive.rvalid && !chance(r_gap_percent)) begin
+      // with r_period set, R beats start only in cycles that are a multiple of it
+      if (!drive.rvalid && !chance(r_gap_percent) && (r_period == 0 || (cycle + 1) % r_period == 0)) begin
         read_job job = pick_read(cycle + 1);
         if (job != null) begin
           current_read = job;

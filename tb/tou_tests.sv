@@ -260,7 +260,31 @@ package tou_tests;
       end
       wait_idle(3000, "order");
       check_memory(writes, "order, responses held back");
+      interleaved_pairs();
       check_quiescent("order");
+    endtask
+
+    // Two 16-beat reads of different masters at a time, their beats interleaved and gapped downstream,
+    // so that release leaves one entry for the other and later resumes it from its count of sent beats.
+    // As many pairs as a class has entries use each of its entries twice, since free entries are taken
+    // in turn.
+    task interleaved_pairs();
+      int pools [2] = '{ISO_ENTRIES, board.general_entries};
+      memory.in_order = 0;
+      memory.interleave = 1;
+      memory.ar_ready_percent = 100;
+      memory.read_latency_min = 1;
+      memory.read_latency_max = 6;
+      memory.r_gap_percent = 40;
+      for (int pool = 0; pool < 2; pool++)
+        for (int i = 0; i < pools[pool]; i++) begin
+          read_txn pair [2];
+          for (int m = 0; m < 2; m++)
+            pair[m] = masters[m].read(make_request(4'(2 + m), read_address(15, 2, 2'b01), 15, 2,
+                                                   pool == 0 ? 4'd15 : 4'd0));
+          wait_done(pair[0], 600, "interleaved pair");
+          wait_done(pair[1], 600, "interleaved pair");
+        end
     endtask
 
     // requests beyond the free entries must end up waiting with ready low; how many a port
@@ -681,17 +705,32 @@ package tou_tests;
       string what = $sformatf("fence of %s lifted before its W data", master_name(master));
       port_drive_t mask = '0;
       write_txn writes [$];
+      read_txn held [$];
       int base;
 
       mask.awvalid = 1;
       flip(master, masked_copy, ON_ANY, mask, 1);
       wait_flip(master, masked_copy, 50, what);
       wait_cycles(4);
+
+      // a read held downstream in every entry, so that each entry releases its SLVERR beats but the
+      // last, which waits for the beats on mem_
+      memory.hold_all_reads = 1;
+      for (int i = 0; i < board.tracker_depth; i++)
+        held.push_back(masters[master].read(make_request(4'(i % 16), 32'h1680_0000 + i * 64, 3, 2,
+                                                         i < ISO_ENTRIES ? 4'd15 : 4'd0)));
+      foreach (held[i])
+        wait_issued(held[i], 200, what);
+
       mask = '0;
       mask.arvalid = 1;
       flip(master, flipped_copy, ON_ANY, mask, 1);
       wait_flip(master, flipped_copy, 50, what);
       board.fence(master, flip_first[master][flipped_copy], null, 0);
+      wait_cycles(100);
+      memory.hold_all_reads = 0;
+      foreach (held[i])
+        wait_done(held[i], 400, what);
       wait_cycles(4);
       reg_check(REG_VOTER, mask_bit(master, masked_copy) | fence_bit(master), what, 32'h0000_00FF);
 
@@ -747,13 +786,15 @@ package tou_tests;
       repeat (count) control_step();
     endtask
 
-    // Two DMA writes issued on mem_ with sent of the first one's W beats, then the DMA master fenced
-    // and its remaining beats held back for hold cycles, while the control master keeps writing.
-    task fence_b_case(string what, int first_len, int sent, bit same_id, int hold);
+    // DMA writes on the AWIDs listed, issued on mem_ with sent of the first one's W beats, then the DMA
+    // master fenced and its remaining beats held back for hold cycles, while the control master keeps
+    // writing. The first write has first_len, the others 4 beats.
+    task fence_b_case(string what, int first_len, int sent, int ids [$], int hold);
       int masked_copy = 1;
       int flipped_copy = 2;
       port_drive_t mask = '0;
-      write_txn fenced [2];
+      write_txn fenced [$];
+      bit all_issued;
       int first_control = control_writes.size();
       int effect;
       int worst = 0;
@@ -772,15 +813,18 @@ package tou_tests;
       // fenced writes issued ahead of their W data
       control_cycles(60);
       masters[DMA].w_allowed = sent;
-      fenced[0] = masters[DMA].write(make_request(4'd6, 32'h2B00_0000 + control_serial * 256, first_len), $urandom());
-      fenced[1] = masters[DMA].write(make_request(same_id ? 4'd6 : 4'd7, 32'h2B00_0080 + control_serial * 256, 3),
-                                     $urandom());
+      foreach (ids[i])
+        fenced.push_back(masters[DMA].write(make_request(4'(ids[i]), 32'h2B00_0000 + control_serial * 1024 + i * 128,
+                                                         i == 0 ? first_len : 3), $urandom()));
       waited = 0;
-      while (!(fenced[0].issued && fenced[1].issued && fenced[0].w_accepted >= sent) && waited < 200) begin
+      do begin
         control_step();
         waited++;
-      end
-      if (!fenced[0].issued || !fenced[1].issued)
+        all_issued = fenced[0].w_accepted >= sent;
+        foreach (fenced[i])
+          all_issued &= fenced[i].issued;
+      end while (!all_issued && waited < 200);
+      if (!all_issued)
         board.error($sformatf("%s: DMA writes not issued on mem_ ahead of their W data", what));
       control_cycles(10);
 
@@ -805,9 +849,10 @@ package tou_tests;
         else if (fenced[i].done && fenced[i].done_cycle <= fenced[i].w_done_cycle)
           board.error($sformatf("%s: fenced %s answered in cycle %0d, before its last W beat in cycle %0d", what,
                                 fenced[i].name(), fenced[i].done_cycle, fenced[i].w_done_cycle));
-      for (int b = sent; b <= first_len; b++)
-        if (memory.peek(fenced[0].aw.addr + 4 * b) != initial_word(30'((fenced[0].aw.addr >> 2) + b)))
-          board.error($sformatf("%s: beat %0d of the first fenced burst changed memory", what, b));
+      foreach (fenced[i])
+        for (int b = i == 0 ? sent : 0; b <= int'(fenced[i].aw.len); b++)
+          if (memory.peek(fenced[i].aw.addr + 4 * b) != initial_word(30'((fenced[i].aw.addr >> 2) + b)))
+            board.error($sformatf("%s: beat %0d of fenced %s changed memory", what, b, fenced[i].name()));
 
       // control B waits
       for (int i = first_control; i < control_writes.size(); i++) begin
@@ -836,7 +881,9 @@ package tou_tests;
     endtask
 
     // The control master's write responses while the fenced DMA master holds back W beats. The first
-    // case, with two AWIDs, is the reference; the other two have both DMA writes on one AWID.
+    // case, with two AWIDs, is the reference; the next two have both DMA writes on one AWID. The last
+    // has two writes on each of four AWIDs, none two apart in bit 2 alone, so that B responses taken
+    // ahead of a held head are counted on four streams at once.
     task test_fence_b();
       memory.write_latency_min = 4;
       memory.write_latency_max = 4;
@@ -846,9 +893,10 @@ package tou_tests;
         masters[m].bready_percent = 100;
       end
       control_wait_worst = 0;
-      fence_b_case("fenced DMA writes on two AWIDs, no W beat sent", 7, 0, 0, 1000);
-      fence_b_case("fenced DMA writes on one AWID, no W beat sent", 7, 0, 1, 1000);
-      fence_b_case("fenced DMA writes on one AWID, 3 of 8 W beats sent", 7, 3, 1, 1000);
+      fence_b_case("fenced DMA writes on two AWIDs, no W beat sent", 7, 0, '{6, 7}, 1000);
+      fence_b_case("fenced DMA writes on one AWID, no W beat sent", 7, 0, '{6, 6}, 1000);
+      fence_b_case("fenced DMA writes on one AWID, 3 of 8 W beats sent", 7, 3, '{6, 6}, 1000);
+      fence_b_case("fenced DMA writes on four AWIDs, two each", 7, 0, '{7, 7, 0, 0, 9, 9, 14, 14}, 1000);
       check_memory(control_writes, "control writes beside the fenced DMA master");
       $display("FIGURE fence_control_b_wait_cycles %0d", control_wait_worst);
       check_quiescent("fence_b");
@@ -1107,32 +1155,25 @@ package tou_tests;
       check_quiescent("ecc");
     endtask
 
-    task poll_counter(logic [7:0] address, int minimum, int timeout, string what);
+    task poll_counter(logic [7:0] address, int minimum, int timeout, string what, int step = 100);
       logic [31:0] value;
       int waited = 0;
       forever begin
         reg_read(address, value);
         if (value[15:0] >= minimum || waited >= timeout)
           break;
-        wait_cycles(100);
-        waited += 100;
+        wait_cycles(step);
+        waited += step;
       end
       if (value[15:0] < minimum)
         board.error($sformatf("%s: %s still %0d after %0d cycles, expected at least %0d", what,
                               register_name(address), value[15:0], timeout, minimum));
     endtask
 
-    // A single-bit error is left in the first row of every entry with the scrubber off. With the scrubber
-    // on again, a 16-beat read in every entry then streams into the reorder buffer without a gap while
-    // rready is low, so the scrubber meets a row with an error while its beat is still to come, and
-    // cannot write it back before that beat. The write-back must then be cancelled.
-    task scrub_collision(int round);
+    // a single-bit error in the first row of every entry, corrected on release but not written back
+    task plant_first_rows(logic [31:0] base, output int planted);
       int pools [2] = '{ISO_ENTRIES, board.general_entries};
-      logic [31:0] base = 32'h1700_0000 + round * 32'h0020_0000;
-      read_txn stream_reads [$];
-      int planted = 0;
-      int waited;
-
+      planted = 0;
       reg_write(REG_CONTROL, 32'h0000_0C01);
       for (int pool = 0; pool < 2; pool++)
         for (int i = 0; i < pools[pool]; i++) begin
@@ -1143,6 +1184,20 @@ package tou_tests;
           wait_done(txn, 200, "error left in the first row of an entry");
           planted++;
         end
+    endtask
+
+    // A single-bit error is left in the first row of every entry with the scrubber off. With the scrubber
+    // on again, a 16-beat read in every entry then streams into the reorder buffer without a gap while
+    // rready is low, so the scrubber meets a row with an error while its beat is still to come, and
+    // cannot write it back before that beat. The write-back must then be cancelled.
+    task scrub_collision(int round);
+      int pools [2] = '{ISO_ENTRIES, board.general_entries};
+      logic [31:0] base = 32'h1700_0000 + round * 32'h0020_0000;
+      read_txn stream_reads [$];
+      int planted;
+      int waited;
+
+      plant_first_rows(base, planted);
       counter_check(REG_ROB_CORRECTED, planted, "errors left in the first rows, corrected on release");
       reg_write(REG_ROB_CORRECTED, 32'h0);
 
@@ -1180,6 +1235,11 @@ package tou_tests;
       counter_check(REG_ROB_CORRECTED, 0, "rows written after the scrub read hold the new beats");
       counter_check(REG_ROB_UNCORRECTABLE, 0, "scrub collision");
     endtask
+
+    // A pass takes about 6,300 cycles at interval 0 beside the release reads of this traffic, which
+    // lasts 8,300.
+    localparam int SCRUB_PASS_LIMIT = 7500;
+    localparam int SCRUB_TRAFFIC_READS = 130;
 
     task test_scrub();
       write_txn writes [$];
@@ -1307,7 +1367,79 @@ package tou_tests;
       // twice, so that the scrubber starts from two places
       for (int round = 0; round < 2; round++)
         scrub_collision(round);
+      scrub_beside_release();
       check_quiescent("scrub");
+    endtask
+
+    // Release reads of the reorder buffer in every second cycle leave the other cycles to the scrubber,
+    // which must still complete a pass within the limit. R beats start downstream in even cycles only
+    // and each is released at once, so the release reads keep one phase throughout.
+    task scrub_beside_release();
+      string what = "scrub beside release reads in every second cycle";
+      read_txn reads [$];
+      logic [31:0] passes;
+      logic [31:0] corrected;
+      logic [31:0] uncorrectable;
+      logic [31:0] value;
+      int start;
+
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      memory.in_order = 1;
+      memory.interleave = 0;
+      memory.read_latency_min = 8;
+      memory.read_latency_max = 8;
+      memory.r_gap_percent = 0;
+      memory.r_period = 2;
+      for (int m = 0; m < 2; m++) begin
+        masters[m].ar_gap_percent = 0;
+        masters[m].rready_percent = 100;
+        masters[m].max_reads = 6;
+      end
+
+      // the traffic starts with a pass
+      reg_read(REG_SCRUB_PASSES, passes);
+      poll_counter(REG_SCRUB_PASSES, passes[15:0] + 1, SCRUB_PASS_LIMIT, {what, ", pass before the traffic"}, 20);
+      reg_read(REG_SCRUB_CORRECTED, corrected);
+      reg_read(REG_SCRUB_UNCORRECTABLE, uncorrectable);
+      start = cycle;
+      for (int i = 0; i < SCRUB_TRAFFIC_READS; i++)
+        for (int m = 0; m < 2; m++)
+          reads.push_back(masters[m].read(make_request(4'(i % 6), read_address(15, 2, 2'b01), 15)));
+      reg_read(REG_SCRUB_PASSES, value);
+      while (value[15:0] < passes[15:0] + 2 && cycle - start < SCRUB_PASS_LIMIT) begin
+        wait_cycles(20);
+        reg_read(REG_SCRUB_PASSES, value);
+      end
+      if (value[15:0] < passes[15:0] + 2)
+        board.error($sformatf("%s: pass not complete after %0d cycles", what, cycle - start));
+      else if (reads[$].done)
+        board.error($sformatf("%s: the reads ended before the pass, after %0d cycles", what, cycle - start));
+      $display("- %s: pass of %0d cycles", what, cycle - start);
+      wait_idle(10000, what);
+      memory.r_period = 0;
+      counter_check(REG_SCRUB_CORRECTED, corrected[15:0], what);
+      counter_check(REG_SCRUB_UNCORRECTABLE, uncorrectable[15:0], what);
+    endtask
+
+    // A core reset writes both stores with the all-zero codeword, so errors left in the first rows
+    // before it must not be found by the first pass after it. The reset falls with the scrubber off
+    // and no traffic, so that no store write is under way in its first cycle.
+    task scrub_after_core_reset();
+      string what = "errors left before a core reset";
+      int planted;
+
+      plant_first_rows(32'h1760_0000, planted);
+      counter_check(REG_ROB_CORRECTED, planted, what);
+      wait_cycles(20);
+      assert_core_reset();
+      wait_cycles(8);
+      release_core_reset();
+      wait_init();
+      reg_check(REG_CONTROL, CONTROL_RESET, {what, ", scrubber on again"});
+      poll_counter(REG_SCRUB_PASSES, 1, 15000, {what, ", first pass after the reset"});
+      counter_check(REG_SCRUB_CORRECTED, 0, what);
+      counter_check(REG_SCRUB_UNCORRECTABLE, 0, what);
+      log_empty(what);
     endtask
 
     task wait_reg_state(int state, int timeout, string what);
@@ -1538,6 +1670,7 @@ package tou_tests;
       board.iso_threshold = value[11:8];
       wait_idle(8000, "traffic through a register reset");
       check_memory(writes, "traffic through a register reset");
+      scrub_after_core_reset();
       check_quiescent("resets");
     endtask
 
