@@ -243,29 +243,25 @@ Shift is timed at 50 ns on all three clocks (20 MHz). Capture is not timed as a 
 Stream bus
 ----------
 
-The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They are meant to stand along the data's path across the die, stage 1 beside the west pins, stage 3 beside the east pins and stage 2 between them, so that each stage-to-stage wire and each pin-to-stage wire is a fraction of the 2.5 mm crossing. In the routed database of the flow of commit 55caa47 all three stages stand at the west end, inside the stream channel.
+The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They stand along the data's path across the die, stage 1 beside the west pins, stage 2 at the west end of the channel between the east macro groups and stage 3 beside the east pins, so that each stage drives about 1.2 to 1.5 mm of wire. The flow fixes each stage in a strip 60 um wide over the channel height during global placement, and the placement check holds every flop within 20 um of its strip.
 
-.. list-table:: Stream stage positions, routed database of the flow of commit 55caa47 (um, cell origins)
+.. list-table:: Stream stage positions after the clock tree, placement of the working tree after commit 5e0fe79 (um, cell bounding boxes)
    :header-rows: 1
 
    * - Stage
      - x range
-     - x mean
      - y range
    * - 1, ``u_stream.stage1``
-     - 10.6 to 136.6
-     - 53.2
-     - 601.1 to 998.2
+     - 10.12 to 35.88
+     - 587.52 to 968.32
    * - 2, ``u_stream.stage2``
-     - 27.1 to 172.5
-     - 90.0
-     - 601.1 to 995.5
+     - 1,518.0 to 1,567.68
+     - 598.4 to 968.32
    * - 3, ``u_stream.data_out``
-     - 52.0 to 190.0
-     - 119.2
-     - 595.7 to 995.5
+     - 2,481.7 to 2,514.36
+     - 598.4 to 962.88
 
-In this placement the path from stage 3 to the east pins crosses the whole die within one ``stream_clk`` period less the 8.0 ns output budget.
+In the routed database of the flow of commit 55caa47, whose figures the rest of this document gives, all three stages stood at the west end (x 10.6 to 190.0 um), and the path from stage 3 to the east pins crossed the whole die.
 
 SRAM estimates
 --------------

@@ -78,7 +78,9 @@ proc loads {net} {
 
 # a flop whose Q feeds only the D of another flop of its domain is stitched right before it, and that
 # flop's SCD joins its own D: each synchronizer's first stage then stays ahead of its second and
-# feeds nothing else
+# feeds nothing else. Pairs more than 200 um apart are stitched by location instead: the stream
+# stages stand 1 to 1.5 mm apart, and each run of three would return across the die.
+set pair_reach [expr {200 * [$block getDbUnitsPerMicron]}]
 set next {}
 set previous {}
 foreach inst $flops {
@@ -92,6 +94,11 @@ foreach inst $flops {
   }
   set sink [lindex $sinks 0]
   set follower [$sink getInst]
+  lassign [center $inst] x y
+  lassign [center $follower] follower_x follower_y
+  if {abs($x - $follower_x) + abs($y - $follower_y) > $pair_reach} {
+    continue
+  }
   if {[[$sink getMTerm] getName] eq "D" && [dict exists $domain_of $follower] &&
       [dict get $domain_of $follower] eq [dict get $domain_of $inst] && ![dict exists $previous $follower]} {
     dict set next $inst $follower
