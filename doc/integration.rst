@@ -245,7 +245,7 @@ Stream bus
 
 The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They stand along the data's path across the die, stage 1 beside the west pins, stage 2 at the west end of the channel between the east macro groups and stage 3 beside the east pins, so that each stage drives about 1.2 to 1.5 mm of wire. The flow fixes each stage in a strip 60 um wide over the channel height during global placement, and the placement check holds every flop within 20 um of its strip.
 
-.. list-table:: Stream stage positions after the clock tree, placement of the working tree after commit 5e0fe79 (um, cell bounding boxes)
+.. list-table:: Stream stage positions after the clock tree, placement of commit 30c0b6f (um, cell bounding boxes)
    :header-rows: 1
 
    * - Stage

@@ -179,7 +179,7 @@ Counter saturation at 0xFFFF needs 65,536 events and is not run. The order of on
 Known weaknesses
 ----------------
 
-The runs pass, but the cases below are covered thinly or rest on a property of the design that no run checks. Each stays listed until a run closes it, and the bench work that would close it is listed in tb/pending.
+The runs pass, but the cases below are covered thinly or rest on a property of the design that no run checks. Each stays listed until a run closes it.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +203,12 @@ The runs pass, but the cases below are covered thinly or rest on a property of t
    * - watchdog margin at depth 64
      - Built with ``BENCH_DEPTH=64``, the ``ecc`` run takes 44,853 cycles and the ``scrub`` run 56,269, against the 80,000-cycle watchdog of the harness.
      - Both runs visit every tracker entry, so their length grows with the depth. A slower block or a few more cases would fire the watchdog, which reports a run still going rather than the check that failed.
+   * - acknowledge during a core reset
+     - The harness flags any ``reg_ack`` while ``rst_n`` is low, but the interface document lets an acknowledge that is already high stay high until ``reg_req`` falls.
+     - The check is stricter than the document in one window, which no run reaches, so a run that reached it would fail a correct block.
    * - estimated and extracted parasitics
-     - Timing is repaired on estimated parasitics. On four nets of the worst paths the global-route estimate of wire capacitance was 2.3 to 2.9 times the placement estimate (global route of commit 55caa47, runs/routing.rst), and the worst setup slack went from -0.001 ns on the global-route estimate to -1.939 ns on extracted parasitics (third whole sign-off run, runs/signoff.rst).
-     - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The gate-level runs use zero delay and do not see it, and only the extracted timing of sign-off does.
+     - Until the repair stage on the routed database was added, timing was repaired on estimated parasitics only. On four nets of the worst paths the global-route estimate of wire capacitance was 2.3 to 2.9 times the placement estimate (global route of commit 55caa47, runs/routing.rst), and the worst setup slack went from -0.001 ns on the global-route estimate to -1.939 ns on extracted parasitics (third whole sign-off run, runs/signoff.rst).
+     - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The repair stage now reads the extracted parasitics of the routed block (on the routed database of commit 55caa47 it repaired -1.934 ns to +0.003 ns before its incremental route, runs/closure.rst), but no whole sign-off run has judged it yet.
 
 Surviving mutants
 -----------------

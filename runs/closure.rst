@@ -54,3 +54,41 @@ A stage after detailed routing extracts the routed block, repairs design and tim
     routed, fast corner: setup slack 3.594 ns, hold slack 0.117 ns
     repair_design: 444 slew, 41 fanout and 59 capacitance violations; resized 301, inserted 94 buffers
     repair_timing: final WNS +0.003 ns
+
+Stream stages and scan stitching
+--------------------------------
+
+The first placement of the new RTL with the stream stages at their strips (1 to 1.5 mm apart) came out with 5.19 m of half-perimeter wire, and its global route with adjustments of 0.3, 0.3, 0.1 and 0.1 needed 9.71 m and overflowed on 20,066 gcell edges::
+
+    met1            529893        370926           70.00%            11 /  1 / 6536
+    met2            507171        332155           65.49%             2 / 12 / 7881
+    met3            484394        263067           54.31%            19 /  2 / 3849
+    met4            326631        122465           37.49%             1 /  1 / 1800
+    Total          1848089       1088613           58.90%            33 / 20 / 20066
+
+The cause was scan stitching. A flop whose output feeds only the data input of another flop of its domain is stitched right before it, so each bit of the stream became a run of three, stage 1 to stage 3, and every run returned from the east edge to the west edge for the next one: 264 extra wires of 2.5 mm across the middle of the die. Pairs are now joined only within 200 um, and the stream flops are stitched by location like any other. Half-perimeter wire at detailed placement fell to 4.57 m.
+
+The clock tree of that placement added 869 leaf buffers, and after its repair setup is -0.727 ns at ss_100C_1v60 with placement parasitics, against +0.004 ns for the frozen RTL.
+
+Global route of the new RTL
+---------------------------
+
+With stitching by location the same RTL and placement settings give, at adjustments of 0.3, 0.3, 0.1 and 0.1::
+
+    met1            529780        288331           54.42%             5 /  1 / 159
+    met2            507171        277794           54.77%             1 /  3 / 62
+    met3            484394        239390           49.42%             5 /  1 / 196
+    met4            326631        118183           36.18%             1 /  2 / 61
+    Total          1847976        923698           49.98%            12 /  7 / 478
+    Total wirelength: 8059876 um
+
+That is 0.42 m more wire and 413 more overflowing edges than the frozen RTL's placement at the same adjustments (65). Before repair, global-route parasitics give -3.239 ns setup at ss_100C_1v60 and -0.153 ns hold at ff_n40C_1v95.
+
+The worst paths after the clock tree (-0.727 ns, placement parasitics) start at ``mem_rid``. The new RTL forms the reorder buffer's write row at acceptance, ``{mem_rid, entry_received[mem_rid] + forward}``, so a 64-way select and an adder now follow an input that arrives 6.8 ns into the cycle, against the rule of the specification that ``mem_`` responses land in input registers::
+
+    mem_rid[0] (in)                                   11.44   input external delay 6.80
+    _43094_/Y (sky130_fd_sc_hd__mux2i_1)              12.68
+    _43148_/Y (sky130_fd_sc_hd__o22ai_4)              16.26
+    u_rob.group_write_row[3]$_DFF_PN0_/D              slack -0.68
+
+The row must be formed one cycle later, from the registered one-hot select, with the beat written one cycle later as well; the release latency has one cycle of margin for it (six against seven).

@@ -218,3 +218,53 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 1,241 router violations, 257 DRC errors
      - 69,960 in the final netlist, 53.7%
      - routing.rst, signoff.rst
+   * - density 0.40, global route alone at 0.3, 0.3, 0.15, 0.1
+     - 55caa47, density overridden
+     - global route
+     - -0.101 after the clock tree
+     - not judged
+     - not judged
+     - 349, 8.49 m of wire
+     - not run
+     - not counted
+     - closure.rst
+   * - global route stage at 0.3, 0.3, 0.1, 0.1, antenna repair without margin
+     - working tree after aca3cb4, on the clock tree of 55caa47
+     - global route, stopped in the incremental route after antenna repair
+     - not judged
+     - not judged
+     - not judged
+     - 65, 7.64 m of wire, 4,364 diodes
+     - not run
+     - 52,652 placed
+     - closure.rst
+   * - repair stage on the routed database of 55caa47
+     - working tree after aca3cb4
+     - repair on extracted parasitics, stopped in its detailed route
+     - -1.934 before, +0.003 after repair (before rerouting)
+     - not judged
+     - +0.117 fast before
+     - not applicable
+     - not judged
+     - not counted
+     - closure.rst
+   * - new RTL, stream stages fixed, stitching across the die
+     - 5e0fe79
+     - global route
+     - -0.775 after the clock tree
+     - -7.77 after the clock tree
+     - +0.120 fast after the clock tree
+     - 20,066, 9.71 m of wire
+     - not run
+     - 47,496 at synthesis
+     - closure.rst
+   * - new RTL, stitching by location between the stream stages
+     - 30c0b6f
+     - global route
+     - -0.727 after the clock tree
+     - not judged
+     - +0.120 fast after the clock tree
+     - 478, 8.06 m of wire
+     - see closure.rst
+     - 47,496 at synthesis
+     - closure.rst
