@@ -161,11 +161,25 @@ dict for {port chains} $chains_per_clock {
     set sorted [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 
     # the chain ends on a flop with an asynchronous reset where the domain has one, so that
-    # its scan output is known from reset in functional mode
-    for {set index [expr {[llength $sorted] - 1}]} {$index >= 0} {incr index -1} {
-      set tail [lindex $sorted $index end]
-      if {[$tail findITerm RESET_B] ne "NULL" || [$tail findITerm SET_B] ne "NULL"} {
-        set sorted [concat [lreplace $sorted $index $index] [list [lindex $sorted $index]]]
+    # its scan output is known from reset in functional mode, and otherwise on a flop that drives
+    # a port, so that it never ends on the first of two flops in a row
+    foreach rule {reset port} {
+      set found 0
+      for {set index [expr {[llength $sorted] - 1}]} {$index >= 0} {incr index -1} {
+        set tail [lindex $sorted $index end]
+        if {$rule eq "reset"} {
+          set fits [expr {[$tail findITerm RESET_B] ne "NULL" || [$tail findITerm SET_B] ne "NULL"}]
+        } else {
+          set q [[$tail findITerm Q] getNet]
+          set fits [expr {$q ne "NULL" && [llength [$q getBTerms]] > 0}]
+        }
+        if {$fits} {
+          set sorted [concat [lreplace $sorted $index $index] [list [lindex $sorted $index]]]
+          set found 1
+          break
+        }
+      }
+      if {$found} {
         break
       }
     }
