@@ -92,3 +92,10 @@ The worst paths after the clock tree (-0.727 ns, placement parasitics) start at 
     u_rob.group_write_row[3]$_DFF_PN0_/D              slack -0.68
 
 The row must be formed one cycle later, from the registered one-hot select, with the beat written one cycle later as well; the release latency has one cycle of margin for it (six against seven).
+
+The place check of the clean-clone run of commit 30c0b6f then failed: chain 6 ended on ``u_stream.stage1[4]``, whose output feeds a single data input, the pattern of a synchronizer's first stage. A chain whose domain has no flop with a reset now ends on a flop that drives a port. The place check passes on the placement of commit 1acbbf4 and fails on its damaged copy (build folder flowK), where the resize stage reached -0.601 ns at ss_100C_1v60 with placement parasitics, again at ``u_rob.beat_write_row``.
+
+Not run
+-------
+
+No detailed route, repair stage run to its end, or sign-off run has been made on the RTL and flow of commit 1acbbf4. The global route stage of that RTL was stopped during its timing repair.
