@@ -141,9 +141,9 @@ Reorder buffer
 
 The reorder buffer is five ``tou_sram_1024x8`` lanes. Row {entry, beat} holds one beat as a 40-bit word: data in bits 31 to 0 (lanes 0 to 3), the check bits in bits 38 to 32 and the poison bit in bit 39 (lane 4). The poison bit is set when the downstream beat had an error response.
 
-The ``mem_`` R input register takes every beat while ``mem_rready`` is high. In the next cycle the beat is encoded and written on port 0 at its entry's received count, and the count is advanced. Port 0 also carries the scrub write-back when no beat is written. Port 1 is read by the release pipeline, and by the scrubber in cycles without a release read.
+The ``mem_`` R port register samples the port's valid, ready, ID, data, response and last in every cycle, with no logic ahead of it. A beat counts as accepted in the next cycle, when the registered valid and ready are both high, and the input register takes it. In the cycle after that the beat is encoded and written on port 0 at its entry's received count, and the count is advanced. Port 0 also carries the scrub write-back when no beat is written. Port 1 is read by the release pipeline, and by the scrubber in cycles without a release read.
 
-The control and address pins of both ports are driven straight from registers, which are loaded one cycle ahead of the macro access; only the scan-mode gate of the chip selects lies between them and the macros. The port-0 row of a beat is formed at acceptance from its ID and the entry's received count, plus one when the beat written in that cycle belongs to the same entry. A response comes at the earliest two cycles after its issue, so the count is never cleared in the cycle of an acceptance. The port-1 enable already includes the drop of a scrub read, which is decided from the accepted ID. Lane 0 in the west and lanes 1 to 4 in the east each have their own copy of the port registers, and the halves of the replay store likewise, so no register drives macros on both sides of the block. The input register keeps separate copies of the beat's entry for the tracker, the release unit and the reorder buffer, the first two as a one-hot decode of the ID made at acceptance, so that the per-entry updates and the bypass selects need no decoder on the beat's path. The copies are kept apart in synthesis.
+The control and address pins of both ports are driven straight from registers, which are loaded one cycle ahead of the macro access; only the scan-mode gate of the chip selects lies between them and the macros. The port-0 row of a beat is formed at acceptance from the registered ID and the entry's received count, plus one when the beat written in that cycle belongs to the same entry. A response is accepted at the earliest three cycles after its issue (the port register adds one), so the count is never cleared in the cycle of an acceptance. The port-1 enable already includes the drop of a scrub read, which is decided from the accepted ID. Lane 0 in the west and lanes 1 to 4 in the east each have their own copy of the port registers, and the halves of the replay store likewise, so no register drives macros on both sides of the block. The input register keeps separate copies of the beat's entry for the tracker, the release unit and the reorder buffer, the first two as a one-hot decode of the ID made at acceptance, so that the per-entry updates and the bypass selects need no decoder on the beat's path. The copies are kept apart in synthesis.
 
 SEC-DED code
 ------------
@@ -168,18 +168,20 @@ When the candidate cannot launch, the standby launches and becomes the candidate
    * - Cycle
      - Work
    * - 0
-     - ``mem_`` R beat accepted into the input register
+     - ``mem_`` R signals sampled into the port register
    * - 1
-     - encode and reorder-buffer write, and the candidate launch or bypass loads the read address register
+     - beat accepted from the port register's valid and ready into the input register
    * - 2
-     - read address at port 1, sampled at the end of the cycle, and the launched beat counted in the tracker
+     - encode and reorder-buffer write, and the candidate launch or bypass loads the read address register
    * - 3
-     - array read after the falling edge, captured beside the macros at the end of the cycle
+     - read address at port 1, sampled at the end of the cycle, and the launched beat counted in the tracker
    * - 4
-     - decode and correct, result registered
+     - array read after the falling edge, captured beside the macros at the end of the cycle
    * - 5
-     - release decision, commit into the master's R queue, which loads its R register, and the entry retired after its last beat
+     - decode and correct, result registered
    * - 6
+     - release decision, commit into the master's R queue, which loads its R register, and the entry retired after its last beat
+   * - 7
      - ``rvalid`` at the master's ports
 
 A beat is read at the earliest one cycle after it is written, because the read address register is loaded in the cycle of the write. The decode result is registered before the release decision, so that the syndrome never reaches the rewind and the tracker in the cycle in which it is formed. Each master has an R queue of seven beats, the first of which is the R register. A beat is launched only when, one cycle earlier, the master's free queue slots were at least its beats in the pipeline plus two, so ``rready`` only moves the R queue. The check looks one launch ahead from registered state, which costs the queue one slot.

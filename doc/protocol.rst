@@ -329,6 +329,8 @@ cycle table of the plan.
    * - 6
      - beat at the master, checked
 
+The port register ahead of the input register is not modelled: it delays every downstream beat by one cycle, which the environment's free choice of the cycle in which it accepts a beat covers.
+
 It holds the stream table, each entry's successor, beats arrived, beats
 received, beats released, reissues used and the reissue wait, the candidate
 register, the input register, the address, capture, decode and output stages

@@ -59,13 +59,13 @@ Sizing
 
 ``TRACKER_DEPTH`` sets the size. The plan accepts 32 to 64 entries, and the block is built with 32, the default of the parameter. Each entry owns 16 beat rows of the reorder buffer (512 rows used at depth 32, all 1,024 at depth 64) and one row of the replay store. Entries 0 to 15 are kept for isochronous requests, so ``TRACKER_DEPTH`` - 16 entries serve general traffic, 16 as built. Two general entries are always left for reads.
 
-Sustained throughput is one read beat per cycle when enough 16-beat bursts are outstanding to cover the round trip. A read entry is held from allocation until its last beat is released, which is the downstream latency L plus about 10 cycles of issue and release pipeline, plus 16 cycles of streaming. By Little's law, a full read rate needs (L + 26) / 16 entries in flight, so the general pool sustains full rate up to a downstream latency of
+Sustained throughput is one read beat per cycle when enough 16-beat bursts are outstanding to cover the round trip. A read entry is held from allocation until its last beat is released, which is the downstream latency L plus about 11 cycles of issue and release pipeline, plus 16 cycles of streaming. By Little's law, a full read rate needs (L + 27) / 16 entries in flight, so the general pool sustains full rate up to a downstream latency of
 
 .. math::
 
-   L_{max} = 16 (D - 16) - 26
+   L_{max} = 16 (D - 16) - 27
 
-cycles for depth D: 742 cycles at D = 64 and 230 at D = 32. Isochronous traffic adds its own 16 entries on top. Writes hold an entry from allocation to their B response, and share the general pool.
+cycles for depth D: 741 cycles at D = 64 and 229 at D = 32. Isochronous traffic adds its own 16 entries on top. Writes hold an entry from allocation to their B response, and share the general pool.
 
 Clocks and resets
 -----------------
@@ -97,7 +97,7 @@ The three clocks are asynchronous to one another. The only crossings are between
 Timing budget
 -------------
 
-At ss_100C_1v60 a core cycle of 12.5 ns loses 0.4 ns to setup uncertainty and about 0.6 ns to the 5% derate on cells and wires, which leaves about 11.5 ns of logic and wire, or 25 to 30 gate levels of the approved list. Upstream inputs arrive 5.6 ns into the cycle, so the vote and the register slice take them straight into flops. Upstream outputs must be valid 5.0 ns before the edge, so every output leaves a flop through a buffer. The ``mem_`` port has 6.8 ns each way, so its requests leave the issue registers and its responses land in input registers.
+At ss_100C_1v60 a core cycle of 12.5 ns loses 0.4 ns to setup uncertainty and about 0.6 ns to the 5% derate on cells and wires, which leaves about 11.5 ns of logic and wire, or 25 to 30 gate levels of the approved list. Upstream inputs arrive 5.6 ns into the cycle, so the vote and the register slice take them straight into flops. Upstream outputs must be valid 5.0 ns before the edge, so every output leaves a flop through a buffer. The ``mem_`` port has 6.8 ns each way, so its requests leave the issue registers and its responses land in port registers with no logic ahead of them.
 
 The SRAM macros have typical Liberty only, so every figure on an SRAM path is an estimate, carries a 10% derate and is marked as such in the run records. Their read data follows the falling edge of the clock, which leaves about half a period from the macro's output to the capture flops beside each macro. Their 0.04 ns slew limit on address and mask pins is met by no cell of the library, so the flow reads a run-time copy of their Liberty without that limit, and the pins are listed as macro pins with that reason in the sign-off configuration.
 
@@ -110,18 +110,20 @@ Release latency
    * - Cycle
      - Work
    * - 0
-     - downstream R beat sampled into the input register
+     - downstream R signals sampled into the port register, with no logic ahead of it
    * - 1
-     - encode, write address, reorder-buffer write; beats received updated
+     - beat accepted from the port register's valid and ready into the input register
    * - 2
-     - read address registered, from the candidate entry's counter or the idle bypass
+     - encode, write address, reorder-buffer write; beats received updated
    * - 3
-     - reorder-buffer read; data follows the falling edge and is captured beside each macro
+     - read address registered, from the candidate entry's counter or the idle bypass
    * - 4
-     - decode and correct, result registered
+     - reorder-buffer read; data follows the falling edge and is captured beside each macro
    * - 5
-     - release decision, upstream R output register loaded
+     - decode and correct, result registered
    * - 6
+     - release decision, upstream R output register loaded
+   * - 7
      - ``rvalid`` at the master's ports
 
 The limit is seven cycles from the cycle in which the beat is accepted at ``mem_`` to the first cycle of ``rvalid``. The pipeline uses six and keeps one as margin. No 64-way selection lies between the tracker and the read address. A beat is never read in the cycle in which it is written.

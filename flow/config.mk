@@ -51,6 +51,10 @@ export MACRO_CHANNEL = 60
 export MACRO_HALO = 10
 export MACRO_ROWS = split
 export MACRO_EDGE_CHANNEL = 40
+# global route gcell (15 met2 pitches, as the router's congestion report shows) and the wanted
+# position of the upper macro row's top edge inside its gcell
+export GCELL_SIZE = 6.9
+export MACRO_TOP_GCELL_OFFSET = 0.8
 export STREAM_CHANNEL_MIN = 380
 export STREAM_WIDTH = 264
 export STREAM_STAGE_WIDTH = 60

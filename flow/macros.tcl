@@ -46,6 +46,28 @@ set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 set upper_bottom [expr {$core_top - $::env(UPSTREAM_BAND) - $lane_height}]
 set upper_bottom [expr {$core_bottom + floor(($upper_bottom - $core_bottom) / $row_height) * $row_height}]
+
+# The global router's gcells are GCELL_SIZE square from the die origin. A macro whose top edge
+# stands 2.4 um into a gcell left that gcell row beside ROB lane 0 with no horizontal capacity,
+# and global route overflowed along it; an edge less than about 1.5 um into its gcell leaves the
+# row most of its tracks. The upper row moves down by up to five rows to the position whose top
+# edge comes nearest to MACRO_TOP_GCELL_OFFSET above a gcell boundary.
+set gcell $::env(GCELL_SIZE)
+set wanted $::env(MACRO_TOP_GCELL_OFFSET)
+set best $upper_bottom
+set best_miss inf
+for {set step 0} {$step <= 5} {incr step} {
+  set y [expr {$upper_bottom - $step * $row_height}]
+  set into [expr {fmod($y + $lane_height, $gcell)}]
+  set miss [expr {abs($into - $wanted)}]
+  if {$miss < $best_miss - 1e-6} {
+    set best $y
+    set best_miss $miss
+  }
+}
+set upper_bottom $best
+utl::report [format "upper row at %.2f, top edge %.2f um into its gcell" $upper_bottom \
+  [expr {fmod($upper_bottom + $lane_height, $gcell)}]]
 set edge $::env(MACRO_EDGE_CHANNEL)
 set core_right [expr {$core_left + $core_width}]
 if {$::env(MACRO_ROWS) eq "split"} {
@@ -70,6 +92,9 @@ foreach lane {0 1 2} x $upper_x {
 set half_master [[dict get $halves 0] getMaster]
 set half_width [microns [$half_master getWidth]]
 set lower_bottom [snap [expr {$core_bottom + $::env(DOWNSTREAM_BAND)}] $core_bottom $row_height]
+utl::report [format "lower row at %.2f, top edges %.2f and %.2f um into their gcells" $lower_bottom \
+  [expr {fmod($lower_bottom + [microns [[[dict get $halves 0] getMaster] getHeight]], $gcell)}] \
+  [expr {fmod($lower_bottom + $lane_height, $gcell)}]]
 if {$::env(MACRO_ROWS) eq "split"} {
   set x [snap [expr {$core_left + $edge}] $core_left $site_width]
   set lower_x [list $x [snap [expr {$x + $half_width + $channel}] $core_left $site_width]]

@@ -80,20 +80,47 @@ module tou_rob (
   logic [9:0] accept_row;
   logic [5:0] beat_entry_rob;
 
-  assign accept = mem_rvalid && mem_rready;
+  // mem_ R input register: the port's signals land in flops with no logic ahead of them, and a
+  // beat counts as accepted in the cycle after its handshake, from the registered valid and ready.
+  logic in_valid;
+  logic in_ready;
+  logic [5:0] in_rid;
+  logic [31:0] in_rdata;
+  logic [1:0] in_rresp;
+  logic in_rlast;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_ready <= 1'b0;
+      in_rid   <= '0;
+      in_rdata <= '0;
+      in_rresp <= '0;
+      in_rlast <= 1'b0;
+    end else begin
+      in_valid <= mem_rvalid;
+      in_ready <= mem_rready;
+      in_rid   <= mem_rid;
+      in_rdata <= mem_rdata;
+      in_rresp <= mem_rresp;
+      in_rlast <= mem_rlast;
+    end
+  end
+
+  assign accept = in_valid && in_ready;
 
   tou_decode u_accept_decode (
     .enable (accept),
-    .index  (mem_rid),
+    .index  (in_rid),
     .select (accept_select)
   );
 
   // The row is taken at acceptance. The beat written in this cycle is not yet in the tracker's
-  // count, so a beat of the same entry is added here. A response comes two cycles after its
+  // count, so a beat of the same entry is added here. A response is accepted three cycles after its
   // issue at the earliest, so the count is never cleared in the cycle of an acceptance.
-  assign accept_follows = beat_valid && beat_entry_rob == mem_rid;
-  assign accept_received = entry_received[mem_rid] + 5'(accept_follows);
-  assign accept_row = {mem_rid, accept_received[3:0]};
+  assign accept_follows = beat_valid && beat_entry_rob == in_rid;
+  assign accept_received = entry_received[in_rid] + 5'(accept_follows);
+  assign accept_row = {in_rid, accept_received[3:0]};
 
   // beat register
   logic [31:0] beat_data;
@@ -109,9 +136,9 @@ module tou_rob (
       mem_rready <= init_done;
       beat_valid <= accept;
       if (accept) begin
-        beat_data <= mem_rdata;
-        beat_resp <= mem_rresp;
-        beat_last <= mem_rlast;
+        beat_data <= in_rdata;
+        beat_resp <= in_rresp;
+        beat_last <= in_rlast;
       end
     end
   end
@@ -133,7 +160,7 @@ module tou_rob (
     end else begin
       beat_release_select <= accept_select;
       if (accept) begin
-        beat_entry <= mem_rid;
+        beat_entry <= in_rid;
       end
     end
   end
@@ -142,7 +169,7 @@ module tou_rob (
     if (!rst_n) begin
       beat_entry_rob <= '0;
     end else if (accept) begin
-      beat_entry_rob <= mem_rid;
+      beat_entry_rob <= in_rid;
     end
   end
 
@@ -178,7 +205,7 @@ module tou_rob (
   assign next_row = release_read ? release_row : scrub_read_row;
 
   // A scrub read is dropped when port 0 writes a row of the same entry in the cycle of the read.
-  assign next_dropped = next_scrub && accept && mem_rid == scrub_read_row[9:4];
+  assign next_dropped = next_scrub && accept && in_rid == scrub_read_row[9:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
