@@ -112,7 +112,7 @@ A read is ordered when it is a Device read (AxCACHE[1] = 0) or when it may overl
 
 W beats are sent downstream in ``mem_`` AW issue order. Each master has a W FIFO of four beats behind its vote.
 
-Read data returns out of order on ``mem_`` and is stored in the reorder buffer. ``mem_rready`` is high outside reset and store initialisation. Beats are released to the master in stream order, one beat per cycle over both masters. A next-in-order beat without contention reaches the master's ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it (6 as built). A master must accept R and B without waiting for other responses, as AXI4 requires.
+Read data returns out of order on ``mem_`` and is stored in the reorder buffer. ``mem_rready`` is high outside reset and store initialisation. Beats are released to the master in stream order, one beat per cycle over both masters. A next-in-order beat without contention reaches the master's ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it (7 as built: the port register takes one of them). A master must accept R and B without waiting for other responses, as AXI4 requires.
 
 Responses
 ---------

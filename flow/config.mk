@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = tou
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 export FLOW_BUILD FLOW_THREADS
 
 # views
@@ -58,6 +58,10 @@ export MACRO_TOP_GCELL_OFFSET = 0.8
 export STREAM_CHANNEL_MIN = 380
 export STREAM_WIDTH = 264
 export STREAM_STAGE_WIDTH = 60
+# the west part of the stream channel, under ROB lane 1 and over lane 3, takes core logic: the
+# blockage starts 415 um east of the stage-2 strip (x 1,995.42 um, at lane 1's east edge plus its
+# halo), which relieves the core's west half, where met3 guides reached 86 to 109% of the tracks
+export STREAM_CHANNEL_OPEN ?= 415
 
 # pins
 export PIN_LAYER_NORTH_SOUTH = met2
@@ -89,7 +93,9 @@ export PLACE_SETUP_MARGIN = 0.1
 export REPORT_CORNER = slow
 
 # global routing
-export ROUTING_ADJUSTMENT = met1 0.3 met2 0.3 met3 0.1 met4 0.1
+# met1 and met2 keep 30% for the detailed router's pin access; met3 and met4, which carry the
+# stream bus across the core, keep no reserve
+export ROUTING_ADJUSTMENT = met1 0.3 met2 0.3 met3 0 met4 0
 
 # detailed routing to the router's own end, at a thread count of its own
 export ANTENNA_ROUNDS = 3

@@ -133,7 +133,8 @@ foreach row [list [list {*}[lmap lane {0 1 2} {dict get $lanes $lane}]] \
 }
 
 # with split rows the east pairs stand over each other; the stream channel between them is kept
-# free of core logic, whose wiring would otherwise cross the narrow gap under and over the pairs
+# free of core logic east of STREAM_CHANNEL_OPEN, so that no core wiring crosses the narrow gap
+# between the pairs, while its west part, beside the stage-2 strip, gives the core room
 set upper_box [[dict get $lanes 1] getBBox]
 set lower_box [[dict get $lanes 3] getBBox]
 set channel_bottom [expr {[microns [$lower_box yMax]] + $halo}]
@@ -142,7 +143,7 @@ set channel_west [expr {[microns [$upper_box xMin]] - $halo}]
 set stage_width $::env(STREAM_STAGE_WIDTH)
 if {$::env(MACRO_ROWS) eq "split"} {
   set east_box [[dict get $lanes 2] getBBox]
-  create_blockage -soft -region [list [expr {$channel_west + $stage_width}] $channel_bottom \
+  create_blockage -soft -region [list [expr {$channel_west + $stage_width + $::env(STREAM_CHANNEL_OPEN)}] $channel_bottom \
                                       [expr {[microns [$east_box xMax]] + $halo}] $channel_top]
 }
 
