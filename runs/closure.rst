@@ -95,6 +95,55 @@ The row must be formed one cycle later, from the registered one-hot select, with
 
 The place check of the clean-clone run of commit 30c0b6f then failed: chain 6 ended on ``u_stream.stage1[4]``, whose output feeds a single data input, the pattern of a synchronizer's first stage. A chain whose domain has no flop with a reset now ends on a flop that drives a port. The place check passes on the placement of commit 1acbbf4 and fails on its damaged copy (build folder flowK), where the resize stage reached -0.601 ns at ss_100C_1v60 with placement parasitics, again at ``u_rob.beat_write_row``.
 
+Port register on the ``mem_`` R channel
+---------------------------------------
+
+The write row is now formed from registered signals: a port register samples ``mem_rvalid``, ``mem_rready``, ``mem_rid``, ``mem_rdata``, ``mem_rresp`` and ``mem_rlast`` with no logic ahead of it, and a beat counts as accepted one cycle later (commit d7e24da). Sign-off's function checks on that commit: bench 17 of 17, coverage 5 of 5, mutants 28 of 30 and 14 of 20 with the same survivors as before, and a release latency of 7 cycles, the limit.
+
+Global route of the new RTL in a clean clone
+--------------------------------------------
+
+A clean clone of commit d7e24da ran the CI target (passed, 36 minutes) and then ``make signoff``. Synthesis gave 47,931 cells, and after the clock tree setup was +0.009 ns at ss_100C_1v60 and hold +0.015 ns at ff_n40C_1v95 (placement parasitics). Its global route at 0.3, 0.3, 0.1 and 0.1, repeated alone on a copy of the clock-tree database::
+
+    met1            529722        305512           57.67%             4 /  1 / 265
+    met2            507258        284225           56.03%             1 /  1 / 282
+    met3            484195        229225           47.34%             5 /  1 / 448
+    met4            326685        115271           35.29%             1 /  2 / 171
+    Total          1847860        934233           50.56%            11 /  5 / 1166
+    Total wirelength: 8195702 um
+    slow corner: setup slack -9.021 ns, hold slack -0.566 ns
+
+The worst paths start at flops of the tracker and the allocator whose nets the router took far round the crowded area: ``alloc_id[1]`` has 0.399 pF of wire for pins 490 um apart, ``entry_valid[20]`` 0.441 pF for pins 560 um apart. The guide use per 100 um bin puts met3 at 86 to 109% of its tracks, and met2 at 80 to 93%, over x 300 to 1,000 um and y 600 to 1,000 um, the west half of the band between the macro rows; nets longer than 400 um make 26 to 80% of the met3 use there, most of them the stream bus from stage 1 at the west edge to stage 2 at x 1,520 um. The east part of the same band (x 1,600 to 2,500 um), kept free of core logic by its soft blockage, used 20 to 35% of met3 and 15 to 25% of met1. The whole run was stopped in the global route stage.
+
+Three changes were judged at global route on that synthesis, each from its own placement where it needed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow and wire at 0.3, 0.3, 0.1, 0.1
+     - Overflow and wire at 0.3, 0.3, 0, 0
+     - Setup at global route, 0.3, 0.3, 0, 0
+   * - none (the placement above)
+     - 1,166, 8.20 m
+     - 89, 7.71 m
+     - -9.519 ns
+   * - density 0.60 instead of 0.50
+     - 966, 8.12 m
+     - none, 7.46 m
+     - -7.488 ns
+   * - the west part of the stream channel, beside the stage-2 strip and under ROB lane 1, open to core logic (``STREAM_CHANNEL_OPEN`` 415 um)
+     - 196, 8.16 m
+     - none, 7.36 m
+     - -1.425 ns, TNS -110.3 ns, 289 endpoints
+
+Met3 and met4 carry the stream bus across the core and are not where the detailed router's pin access is hard, so they now keep no reserve, while met1 and met2 keep 0.3. With the channel open the core spreads east, the detours go, and the guide use falls below the tracks everywhere. Both changes are in commit 0e23592.
+
+Repeatability of global placement
+---------------------------------
+
+The flow run of commit 0e23592 starts from the clock-tree database of the channel run above (build folder exp/xA, placed at 6 threads). The CI run of the same commit in a clean clone, also at 6 threads, read byte-identical databases up to scan insertion, yet its global placement differed from the first iteration of the initial placement (half-perimeter wire 6,174,659,564 against 6,176,687,394 database units) and ended at 4,628,920 um after detailed placement against 4,630,235 um. Global placement does not repeat exactly at a fixed thread count on this machine, so a clean ``make`` gives a placement close to, not equal to, the one routed here.
+
 Not run
 -------
 

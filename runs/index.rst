@@ -268,3 +268,43 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - see closure.rst
      - 47,496 at synthesis
      - closure.rst
+   * - port register, clean clone, global route alone at 0.3, 0.3, 0.1, 0.1
+     - d7e24da
+     - global route; the whole flow run was stopped there
+     - +0.009 after the clock tree, -9.021 at global route
+     - -2,193.4 at global route
+     - +0.015 fast after the clock tree
+     - 1,166, 8.20 m of wire
+     - not run
+     - 47,931 at synthesis
+     - closure.rst
+   * - same clock tree, global route alone at 0.3, 0.3, 0, 0
+     - d7e24da
+     - global route
+     - -9.519
+     - not judged
+     - -0.215 fast
+     - 89, 7.71 m of wire
+     - not run
+     - 47,931 at synthesis
+     - closure.rst
+   * - density 0.60
+     - d7e24da
+     - global route, at 0.3, 0.3, 0.1, 0.1 and at 0.3, 0.3, 0, 0
+     - -0.009 after the clock tree; -10.059 and -7.488 at global route
+     - not judged
+     - +0.121 fast after the clock tree
+     - 966, 8.12 m; none, 7.46 m
+     - not run
+     - 47,931 at synthesis
+     - closure.rst
+   * - west part of the stream channel open to core logic
+     - d7e24da with STREAM_CHANNEL_OPEN 415
+     - global route, at 0.3, 0.3, 0.1, 0.1 and at 0.3, 0.3, 0, 0
+     - +0.002 after the clock tree; -23.628 and -1.425 at global route
+     - -110.3 at 0.3, 0.3, 0, 0
+     - +0.064 fast after the clock tree; -0.338 fast at global route
+     - 196, 8.16 m; none, 7.36 m
+     - not run
+     - 47,931 at synthesis
+     - closure.rst

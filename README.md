@@ -8,18 +8,18 @@ The installed `signoff` command is the project's sign-off, and only its SIGNOFF 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| read beats per cycle (workload) | at least 0.99 | 1.00 | function checks of commit 5e0fe79 |
+| read beats per cycle (workload) | at least 0.99 | 1.00 | function checks of commit d7e24da |
 | write beats per cycle (workload) | at least 0.99 | 1.00 | same run |
-| release latency | at most 7 cycles | 6 | same run |
+| release latency | at most 7 cycles | 7, of which the `mem_` R port register takes one | same run |
 | control B wait with the DMA master fenced and holding its W beats | at most 64 cycles (bench bound) | 36 (was 1,018 before the fix) | same run, test fence_b |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30 | same run |
 | mutants caught, control logic | at least 14 of 20 | 14 of 20 | same run |
 | coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | same run |
 | die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | floorplan of commit 5e0fe79 |
-| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 45,376 cells at synthesis and 52,652 placed for the frozen RTL of commit 636dc94; 47,496 at synthesis for the RTL of commit 5e0fe79 | synthesis and placement of those commits |
-| synthesized netlist against the planned size | at most 1.5 times it (size check) | 47,496 | design check of commit 5e0fe79 |
+| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 45,376 cells at synthesis and 52,652 placed for the frozen RTL of commit 636dc94; 47,931 at synthesis for the RTL of commit d7e24da | synthesis and placement of those commits |
+| synthesized netlist against the planned size | at most 1.5 times it (size check) | 47,931 | synthesis of commit d7e24da (the same netlist at 0e23592) |
 | setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | -0.727 ns after the clock tree, placement parasitics (open) | placement of commit 30c0b6f, runs/closure.rst |
-| global route overflow | none | 65 at adjustments 0.3, 0.3, 0.1, 0.1 on the placement of commit 55caa47 | runs/closure.rst |
+| global route overflow | none | none, 7.36 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | global route of commit 0e23592, runs/closure.rst |
 | detailed route on met1 to met4 | no violation | 1,241 after ten iterations (open) | detailed route of commit 55caa47, runs/routing.rst |
 | setup slack, extracted, every mode and corner | not negative | -1.939 ns at ss_100C_1v60 in func (open); the repair stage on that database reached +0.003 ns before its incremental route | sign-off run 3, runs/signoff.rst; runs/closure.rst |
 | hold slack, extracted, every mode and corner | not negative | +0.117 ns | sign-off run 3 |
