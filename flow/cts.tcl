@@ -9,7 +9,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # The builder gives each gated branch two leaves, whose sinks (one tracker entry's fields) spread
 # over 300 um and reached 0.22 ns of clock slew at tt_025C_1v80. A leaf whose sinks span more than
-# 200 um gets a clkbuf_8 for each 50 um square of sinks.
+# 200 um gets a clkbuf_8 for each 50 um square of sinks, placed at their pins. Leaves of two or
+# three sinks count too: the macro tree put clk0 of ROB lanes 0 and 1, 1.5 mm apart, on one leaf,
+# whose 0.415 pF of wire gave those pins 0.5 to 0.7 ns of slew at tt_025C_1v80.
 set units [$block getDbUnitsPerMicron]
 set leaf_span [expr {200 * $units}]
 set leaf_square [expr {50 * $units}]
@@ -29,16 +31,19 @@ foreach net [$block getNets] {
     if {$iterm eq $driver} {
       continue
     }
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     lappend sinks [list $iterm $x $y]
     set west [expr {min($west, $x)}]
     set east [expr {max($east, $x)}]
     set south [expr {min($south, $y)}]
     set north [expr {max($north, $y)}]
   }
-  if {[llength $sinks] < 4 || ($east - $west) + ($north - $south) < $leaf_span} {
+  if {[llength $sinks] < 2 || ($east - $west) + ($north - $south) < $leaf_span} {
     continue
   }
   set squares {}

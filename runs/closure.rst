@@ -142,7 +142,34 @@ Met3 and met4 carry the stream bus across the core and are not where the detaile
 Repeatability of global placement
 ---------------------------------
 
-The flow run of commit 0e23592 starts from the clock-tree database of the channel run above (build folder exp/xA, placed at 6 threads). The CI run of the same commit in a clean clone, also at 6 threads, read byte-identical databases up to scan insertion, yet its global placement differed from the first iteration of the initial placement (half-perimeter wire 6,174,659,564 against 6,176,687,394 database units) and ended at 4,628,920 um after detailed placement against 4,630,235 um. Global placement does not repeat exactly at a fixed thread count on this machine, so a clean ``make`` gives a placement close to, not equal to, the one routed here.
+The flow run of commit 0e23592 starts from the clock-tree database of the channel run above (build folder exp/xA, placed at 6 threads). The CI run of the same commit in a clean clone, also at 6 threads, read byte-identical databases up to scan insertion, yet its global placement differed from the first iteration of the initial placement (half-perimeter wire 6,174,659,564 against 6,176,687,394 database units) and ended at 4,628,920 um after detailed placement against 4,630,235 um. Global placement of that same scan database, started four more times and stopped after its first initial-placement iterations, gave four different first figures, twice at 6 threads (6,174,551,024 and 6,174,659,564) and twice at 1 thread (6,175,029,974 and 6,173,575,714): the installed global placer does not repeat a run, whatever the thread count, so a clean ``make`` gives a placement close to, not equal to, the one routed here, and every later figure of this record belongs to the databases named in it.
+
+Flow run of commit 0e23592
+--------------------------
+
+``make signoff`` in the working build, from the clock-tree database of the channel run (build folder exp/xA, copied with its earlier stages). The global route stage reproduced the figures of the lone global route (no overflow, -1.425 ns), then repaired 363 slew and 42 capacitance misses, 74 hold endpoints and setup, and rerouted incrementally::
+
+    after repair, slow corner: setup slack -2.467 ns, hold slack -0.001 ns
+    after repair, fast corner: setup slack 3.247 ns, hold slack -0.128 ns
+    tns max -157.511
+
+Setup came out worse after the incremental route than before the repair. Of its 141 failing endpoints, 122 start at ``u_tracker.entry_valid``; the worst, ``entry_valid[0]``, drives 0.514 pF after the reroute (3.69 ns of slew at its sdfrtp_2), a net that the repair had not seen that long. The repair stage on the extracted database is where such nets are meant to be mended.
+
+Detailed routing, at 14 threads and to the router's own end, counted its violations after each iteration::
+
+DRT_COUNTS_PLACEHOLDER
+
+Clock slew of the SRAM clock pins
+---------------------------------
+
+The global-route database of that run, timed at tt_025C_1v80 with global-route parasitics, has no register clock pin over 0.12 ns, but 10 SRAM clock pins are, worst ``u_rob.g_lane[0]`` clk0 at 0.70 ns and lane 1 clk0 at 0.60 ns. The macro tree put both of them, 1.5 mm apart, and a delay buffer on one leaf of a clkbuf_16 (0.415 pF of wire). The leaf-buffer rule of the clock tree stage skipped it, because it took only leaves of four sinks or more, and it placed a buffer at the centre of its sinks' cells, which for an SRAM is the middle of the macro. It now takes any leaf of two sinks or more that spans over 200 um, and places each buffer at its sinks' pins. On the same placement with placement parasitics at tt_025C_1v80 (build folder exp/ctsv)::
+
+    rule                          leaf buffers   register and SRAM clock pins over 0.12 ns   setup, slow
+    four sinks or more (routed)   909            11, worst 0.50 ns (ROB lane 1 clk0)         -0.009 ns
+    two sinks or more             956            none                                         -0.060 ns
+    two or more, buffers 100 um   862            none                                         -0.075 ns
+
+The second rule is in the clock tree stage from the commit that adds this record; the routed database of this record was built with the first. A third variant, the tree builder's buffers every 100 um, gave no further gain and was dropped. The input pins of the roots of ``stream_clk`` and the register clock stay at 0.75 and 0.61 ns in every variant; they are driven from the ports.
 
 Not run
 -------
