@@ -62,7 +62,7 @@ Obstructions and routing over the block
 
 The abstract obstructs li1 and met1 to met4 over the whole block, and the wells as well. The top level may route over the block on met5 only, and there only between the supply straps. Signals in the block use met1 to met4, clock nets met3 and met4, and nothing but the power grid uses met5, so a top-level met5 wire between the straps meets nothing of the block. No keep-out is needed outside the die edge.
 
-Inside the block the macros are fixed and obstruct met1 to met4. The placement keeps channels of 60 um between neighbouring macros and of 40 um from a macro to the core edge, with soft placement blockages in the channels between neighbours, 10 um clear of each macro (flow/macros.tcl). Another soft blockage keeps logic out of the stream channel between the east groups of macros. The macro power grid keeps a halo of 2 um around each SRAM (flow/pdn.tcl). These shapes concern the block's own placement and are not in the abstract.
+Inside the block the macros are fixed and obstruct met1 to met4. The placement keeps channels of 60 um between neighbouring macros and of 40 um from a macro to the core edge, with soft placement blockages in the channels between neighbours, 10 um clear of each macro (flow/macros.tcl). Another soft blockage keeps logic out of the stream channel between the east groups of macros east of x 1,995.42 um (the east edge of ROB lane 1 plus its halo); the channel's west part, beside the stage-2 strip, takes core logic. The macro power grid keeps a halo of 2 um around each SRAM (flow/pdn.tcl). These shapes concern the block's own placement and are not in the abstract.
 
 Clocks
 ------

@@ -126,12 +126,12 @@ Release latency
    * - 7
      - ``rvalid`` at the master's ports
 
-The limit is seven cycles from the cycle in which the beat is accepted at ``mem_`` to the first cycle of ``rvalid``. The pipeline uses six and keeps one as margin. No 64-way selection lies between the tracker and the read address. A beat is never read in the cycle in which it is written.
+The limit is seven cycles from the cycle in which the beat is accepted at ``mem_`` to the first cycle of ``rvalid``. The pipeline uses all seven: six for the reorder buffer and release, and one for the ``mem_`` R port register, which keeps logic off the 6.8 ns input. No 64-way selection lies between the tracker and the read address. A beat is never read in the cycle in which it is written.
 
 Floorplan
 ---------
 
-The outline is fixed. The die is 2,551.84 um by 1,600.32 um (4,083,760 um2), and the core 2,531.38 um by 1,577.6 um, inset 10.12 um and 10.88 um on the site and row grid. It was derived once, at RTL freeze, as a core of 1.6:1, east to west, for 46% utilization of the synthesized netlist (45,376 cells and about 0.44 mm2 of standard cells, with 1.398 mm2 of macros), and later RTL changes must fit in it. The die area is held to at most 4,090,000 um2. The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours and 40 um to the core edge.
+The outline is fixed. The die is 2,551.84 um by 1,600.32 um (4,083,760 um2), and the core 2,531.38 um by 1,577.6 um, inset 10.12 um and 10.88 um on the site and row grid. It was derived once, at RTL freeze, as a core of 1.6:1, east to west, for 46% utilization of the synthesized netlist (45,376 cells and about 0.44 mm2 of standard cells, with 1.398 mm2 of macros), and later RTL changes must fit in it. The die area is held to at most 4,090,000 um2. The seven macros cover 1.398 mm2: five ``sky130_sram_1kbyte_1rw1r_8x1024_8`` of 455.3 um by 446.46 um and two ``sky130_sram_1kbyte_1rw1r_32x256_8`` of 479.78 um by 397.5 um. Every macro face carries pins and the macros block met1 to met4, so every macro keeps a channel of 60 um to its neighbours and 40 um to the core edge. The upper row stands at y 1,003.68 um, three rows below the edge of the upstream band, so that its top edge lies 1.14 um into one of the global router's 6.9 um gcells rather than 2.4 um (flow/macros.tcl); the lower row stands at y 141.44 um.
 
 The macros stand in two rows, and each row is split into a west and an east group, so that the middle of the die is free of macros from the downstream band to the upstream band. Signals are limited to met4, and only met1 and met3 run east to west, so east-west wiring can pass only where no macro stands. Where both rows stand, about 680 um of the 1,578 um core height are left for it, and where neither does, all of it. The transaction core (tracker, allocation, release and issue) is placed in the open middle, and both macro groups of a row lie towards the die's edges, where fewer nets cross.
 
@@ -145,13 +145,13 @@ The macros stand in two rows, and each row is split into a west and an east grou
    * - upper macro row
      - reorder-buffer lanes 0 to 2, R0; lane 0 at the west end, lanes 1 and 2 at the east end
    * - stream channel
-     - the stream bus across the full width on met3; tracker, allocation and release scheduler in the open middle. Between the east groups the channel is kept free of logic by a soft placement blockage, since the rows leave only its height there for every east-west net
+     - the stream bus across the full width on met3; tracker, allocation and release scheduler in the open middle. Between the east groups the channel east of ROB lane 1 (x from 1,995.42 um) is kept free of logic by a soft placement blockage, since the rows leave only its height there for every east-west net; its west part, under lane 1, takes core logic, which relieved met3 in the west half of the channel (runs/closure.rst)
    * - lower macro row
      - replay halves 0 and 1 at the west end, mirrored so that the write face looks north to allocation; reorder-buffer lanes 3 and 4 at the east end under lanes 1 and 2, R0
    * - downstream band
      - ``mem_`` registers and issue queues, reissue read, register port and its crossing, south pins
 
-The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. Its three stages are placed by the data flow. Ahead of global placement each stage's 264 flops are set, two to a row, in a strip 60 um wide over the channel height (597.9 um to 1,001.84 um): stage 1 against the west core edge (x from 10.12 um), stage 2 at the west end of the channel between the east macro groups (x from 1,520.42 um) and stage 3 against the east core edge (x up to 2,541.5 um). They are fixed during global placement and released afterwards, so that repair can size them and legalisation moves them by no more than 20 um. Each stage then drives about 1.2 mm of wire to the next one, within one 16 ns ``stream_clk`` cycle. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
+The north edge holds the 1,284 upstream pins, control in the west half and DMA in the east half, with the three copies of each signal side by side so that each majority gate sees three short inputs. The stream bus enters on the west edge and leaves on the east edge within the stream channel. Its three stages are placed by the data flow. Ahead of global placement each stage's 264 flops are set, two to a row, in a strip 60 um wide over the channel height (597.9 um to 993.68 um): stage 1 against the west core edge (x from 10.12 um), stage 2 at the west end of the channel between the east macro groups (x from 1,520.42 um) and stage 3 against the east core edge (x up to 2,541.5 um). They are fixed during global placement and released afterwards, so that repair can size them and legalisation moves them by no more than 20 um. Each stage then drives about 1.2 mm of wire to the next one, within one 16 ns ``stream_clk`` cycle. The register port and ``mem_`` leave on the south edge, ``mem_`` in the middle and the register port to the east. Signals use met1 to met4. The power grid is met1 rails, met4 vertical straps and met5 horizontal straps, which cross the macros and join their met4 supply pins, and the block's supply pins are its met5 straps.
 
 Test
 ----
