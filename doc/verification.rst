@@ -206,6 +206,12 @@ The runs pass, but the cases below are covered thinly or rest on a property of t
    * - acknowledge during a core reset
      - The harness flags any ``reg_ack`` while ``rst_n`` is low, but the interface document lets an acknowledge that is already high stay high until ``reg_req`` falls.
      - The check is stricter than the document in one window, which no run reaches, so a run that reached it would fail a correct block.
+   * - release latency at its limit
+     - The ``latency`` run measures 7 cycles from the ``mem_`` handshake to ``rvalid``, the limit of the interface document, since the port register takes one cycle.
+     - Any further stage on the read path would fail the run; the figure has no margin left.
+   * - placements that do not repeat
+     - The installed global placer gives a different placement on each run of a byte-identical database, at 1 and at 6 threads (runs/closure.rst), so the netlists of the placed-design simulations in CI differ from run to run in their buffers and scan order.
+     - The scan, reset and gate-level checks run on whichever placement CI makes; a fault that only one placement shows would come and go between runs.
    * - estimated and extracted parasitics
      - Until the repair stage on the routed database was added, timing was repaired on estimated parasitics only. On four nets of the worst paths the global-route estimate of wire capacitance was 2.3 to 2.9 times the placement estimate (global route of commit 55caa47, runs/routing.rst), and the worst setup slack went from -0.001 ns on the global-route estimate to -1.939 ns on extracted parasitics (third whole sign-off run, runs/signoff.rst).
      - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The repair stage now reads the extracted parasitics of the routed block (on the routed database of commit 55caa47 it repaired -1.934 ns to +0.003 ns before its incremental route, runs/closure.rst), but no whole sign-off run has judged it yet.

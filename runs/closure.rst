@@ -157,7 +157,26 @@ Setup came out worse after the incremental route than before the repair. Of its 
 
 Detailed routing, at 14 threads and to the router's own end, counted its violations after each iteration::
 
-DRT_COUNTS_PLACEHOLDER
+    iteration   violations
+    0           81,175
+    1           43,082
+    2           41,263
+    3           15,387
+    4           7,812
+    5           5,462
+    6           3,840
+    7           3,351
+    8           2,538
+    9           2,150
+    10          1,110
+    11          687
+    12          524
+    13          448
+    14          443
+
+After iteration 14 the 443 violations were 75 met1 and 37 met2 spacing, 11 met3 spacing, 257 met1 shorts, 60 met2 shorts, 2 met3 shorts and one via short, with 6.22 m of wire. Iterations 10 and 12 each spent most of their 20 to 35 minutes in a single worker, the machine's load at 1. The router's report after iteration 10 puts most of the remaining violations in x 400 to 900 um and y 700 to 900 um, 252 of them in the 50 um square at x 800 um, y 850 um. That square holds 111 cells covering 36% of its area (nand2_1, nor3_1, a21oi_1, a21boi_0 and the like) with 240 nets, so it is crowded in pins and wires, not in cell area.
+
+DRT_STOP_PLACEHOLDER
 
 Clock slew of the SRAM clock pins
 ---------------------------------
@@ -174,4 +193,4 @@ The second rule is in the clock tree stage from the commit that adds this record
 Not run
 -------
 
-No detailed route, repair stage run to its end, or sign-off run has been made on the RTL and flow of commit 1acbbf4. The global route stage of that RTL was stopped during its timing repair.
+No detailed route has ended, and no repair stage on a routed database, fill, final database, views or sign-off run has been made, on the RTL of commit d7e24da and the flow of commits 0e23592 and after. The clean-checkout ``make signoff`` of release 1.0 has not been run. The clock tree rule of commit 2d761ce has been judged at the clock tree stage only.

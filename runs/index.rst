@@ -308,3 +308,13 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - not run
      - 47,931 at synthesis
      - closure.rst
+   * - flow run of the channel placement
+     - 0e23592
+     - detailed route, stopped in its twelfth iteration
+     - +0.002 after the clock tree; -1.425 at global route, -2.467 after its repair
+     - -157.5 after the global-route repair
+     - -0.128 fast after the global-route repair
+     - none, 7.36 m of wire
+     - 687 router violations after the eleventh iteration (DRT_INDEX)
+     - 47,931 at synthesis, 91,611 after the clock tree
+     - closure.rst

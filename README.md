@@ -4,7 +4,7 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 
 ![routed block, TRACKER_DEPTH 32, flow of commit 55caa47](runs/route.png)
 
-The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the block off. The last whole sign-off run (the third, on the routed database of the flow of commit 55caa47 with the RTL of commit 636dc94) ended SIGNOFF OPEN, with 22 checks passed and seven open. The RTL and flow have changed since to close those seven, and the block has not been routed and signed off again. Nothing is signed off.
+The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the block off. The last whole sign-off run (the third, on the routed database of the flow of commit 55caa47 with the RTL of commit 636dc94) ended SIGNOFF OPEN, with 22 checks passed and seven open. The RTL and flow have changed since to close those seven. The latest flow run (commit 0e23592, RTL of commit d7e24da) reached global route with no overflow, and its detailed route had not ended when it was stopped (runs/closure.rst); it has not been signed off. Nothing is signed off, and release 1.0 has not been made: no clean-checkout `make signoff` has run to its end on the present flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,13 +18,13 @@ The installed `signoff` command is the project's sign-off, and only its SIGNOFF 
 | die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | floorplan of commit 5e0fe79 |
 | planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 45,376 cells at synthesis and 52,652 placed for the frozen RTL of commit 636dc94; 47,931 at synthesis for the RTL of commit d7e24da | synthesis and placement of those commits |
 | synthesized netlist against the planned size | at most 1.5 times it (size check) | 47,931 | synthesis of commit d7e24da (the same netlist at 0e23592) |
-| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | -0.727 ns after the clock tree, placement parasitics (open) | placement of commit 30c0b6f, runs/closure.rst |
+| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.002 ns after the clock tree, placement parasitics; -2.467 ns at global route after its repair and incremental route | flow run of commit 0e23592, runs/closure.rst |
 | global route overflow | none | none, 7.36 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | global route of commit 0e23592, runs/closure.rst |
-| detailed route on met1 to met4 | no violation | 1,241 after ten iterations (open) | detailed route of commit 55caa47, runs/routing.rst |
+| detailed route on met1 to met4 | no violation | DRT_ROW (open) | flow run of commit 0e23592, runs/closure.rst |
 | setup slack, extracted, every mode and corner | not negative | -1.939 ns at ss_100C_1v60 in func (open); the repair stage on that database reached +0.003 ns before its incremental route | sign-off run 3, runs/signoff.rst; runs/closure.rst |
 | hold slack, extracted, every mode and corner | not negative | +0.117 ns | sign-off run 3 |
 | slew and capacitance limits | met | 2,693 slew and 320 capacitance misses at ss_100C_1v60 (open) | same run |
-| clock slew | at most 150 ps | 223.7 ps at tt_025C_1v80 (open); 0.09 ns in the placement estimate with the leaf buffers | same run; runs/closure.rst |
+| clock slew | at most 150 ps | 223.7 ps at tt_025C_1v80 (open, sign-off run 3); on the global-route database of commit 0e23592 no register clock pin is over 120 ps at tt, but ten SRAM clock pins are, up to 0.70 ns, which the leaf rule of commit 2d761ce removes in the placement estimate | sign-off run 3; runs/closure.rst |
 | antenna rules | no violation | 252 nets (open) | same run |
 | DRC and LVS | clean | 257 metal spacing and hole errors, 87 shorts (open) | same run |
 | static IR drop | at most 3% per rail | 0.031% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
@@ -34,7 +34,9 @@ The installed `signoff` command is the project's sign-off, and only its SIGNOFF 
 
 `TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells. The frozen RTL placed 52,652 cells at that depth with ORFS's smaller ABC mapping, and its synthesized netlist sized the outline at 46% utilization, which is now fixed.
 
-Since the third sign-off run the RTL has changed for two reasons, each with its report or test: the sign-off timing report put 132 of its 138 failing endpoints behind the registered ID of an arriving read beat, so the SRAM pins are now driven from flops and each consumer of the beat has its own register; and the test fence_b showed that a fenced master holding back its W beats stalled the other master's write responses for over 1,000 cycles. The flow now places the stream stages by the data flow, repairs antennas on the detailed routes, routes to the router's own end, adds leaf buffers to wide clock leaves and repairs timing on the extracted, routed database (runs/closure.rst). Every check that needs a new routed database is listed in signoff/pending with the figures of the third run.
+Since the third sign-off run the RTL has changed for three reasons, each with its report or test: the sign-off timing report put 132 of its 138 failing endpoints behind the registered ID of an arriving read beat, so the SRAM pins are now driven from flops and each consumer of the beat has its own register; the test fence_b showed that a fenced master holding back its W beats stalled the other master's write responses for over 1,000 cycles; and the reorder buffer formed its write row from `mem_rid` in the cycle of its arrival, against the specification's rule that `mem_` responses land in registers, so a port register now takes them (release latency 7, the limit). The flow now places the stream stages by the data flow, opens the west part of the stream channel to core logic, keeps no global-route reserve on met3 and met4, repairs antennas on the detailed routes, routes to the router's own end, adds leaf buffers to wide clock leaves and repairs timing on the extracted, routed database (runs/closure.rst). Every check that needs a new routed database is listed in signoff/pending with the figures of the third run and the present state.
+
+Known limits of the flow: the installed global placer does not repeat a run from a byte-identical database, at 1 or at 6 threads, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names (runs/closure.rst). Detailed routing of the present placement had not converged after twelve iterations: its violations sit among small, pin-dense cells in x 400 to 900 um, y 700 to 900 um, at 36 to 38% cell area.
 
 ## Use
 
