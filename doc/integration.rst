@@ -245,7 +245,7 @@ Stream bus
 
 The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They stand along the data's path across the die, stage 1 beside the west pins, stage 2 at the west end of the channel between the east macro groups and stage 3 beside the east pins, so that each stage drives about 1.2 to 1.5 mm of wire. The flow fixes each stage in a strip 60 um wide over the channel height during global placement, and the placement check holds every flop within 20 um of its strip.
 
-.. list-table:: Stream stage positions after the clock tree, placement of commit 30c0b6f (um, cell bounding boxes)
+.. list-table:: Stream stage positions after the clock tree, placement of the flow run of commit 0e23592 (um, cell bounding boxes)
    :header-rows: 1
 
    * - Stage
@@ -255,11 +255,11 @@ The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``
      - 10.12 to 35.88
      - 587.52 to 968.32
    * - 2, ``u_stream.stage2``
-     - 1,518.0 to 1,567.68
-     - 598.4 to 968.32
+     - 1,517.08 to 1,566.3
+     - 598.4 to 965.6
    * - 3, ``u_stream.data_out``
-     - 2,481.7 to 2,514.36
-     - 598.4 to 962.88
+     - 2,481.7 to 2,504.7
+     - 598.4 to 960.16
 
 In the routed database of the flow of commit 55caa47, whose figures the rest of this document gives, all three stages stood at the west end (x 10.6 to 190.0 um), and the path from stage 3 to the east pins crossed the whole die.
 
@@ -306,7 +306,7 @@ The parasitics name the antenna diodes, so they go with ``tou_physical.v``. The 
 Not signed off
 --------------
 
-The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending.
+The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending. The flow run of commit 0e23592, on the present RTL, reached global route with no overflow; its detailed route had not converged when it was stopped (runs/closure.rst), so no later routed database, views or sign-off figures exist.
 
 .. list-table::
    :header-rows: 1
