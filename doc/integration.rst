@@ -306,7 +306,7 @@ The parasitics name the antenna diodes, so they go with ``tou_physical.v``. The 
 Not signed off
 --------------
 
-The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending. The flow run of commit 0e23592, on the present RTL, reached global route with no overflow; its detailed route had not converged when it was stopped (runs/closure.rst), so no later routed database, views or sign-off figures exist.
+The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending. The flow run of commit 0e23592, on the present RTL, reached global route with no overflow and a detailed route with no violation, but its repair stage stopped on an error of its incremental route (runs/closure.rst), so no later final database, views or sign-off figures exist.
 
 .. list-table::
    :header-rows: 1

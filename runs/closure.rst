@@ -173,10 +173,30 @@ Detailed routing, at 14 threads and to the router's own end, counted its violati
     12          524
     13          448
     14          443
+    15          293
+    16          255
+    17          356
+    18          162
+    19          108
+    20          82
+    21          55
+    22          39
+    23          39
+    24          32
+    25          32
+    26          32
+    27          9
+    28          9
+    29          1
+    30          1
+    31          1
+    32          0
 
 After iteration 14 the 443 violations were 75 met1 and 37 met2 spacing, 11 met3 spacing, 257 met1 shorts, 60 met2 shorts, 2 met3 shorts and one via short, with 6.22 m of wire. Iterations 10 and 12 each spent most of their 20 to 35 minutes in a single worker, the machine's load at 1. The router's report after iteration 10 puts most of the remaining violations in x 400 to 900 um and y 700 to 900 um, 252 of them in the 50 um square at x 800 um, y 850 um. That square holds 111 cells covering 36% of its area (nand2_1, nor3_1, a21oi_1, a21boi_0 and the like) with 240 nets, so it is crowded in pins and wires, not in cell area.
 
-DRT_STOP_PLACEHOLDER
+After iteration 14 the count fell again and reached none at iteration 32, the router's own end, with every net routed and 6,217,999 um of wire; 1,607 nets were then over the antenna ratio, for the repair stage to mend. The whole detailed route took about three and a half hours at 14 threads.
+
+The repair stage (flow/post_route.tcl) read the extracted parasitics of that database: setup -3.986 ns and hold -0.059 ns at the slow corner, hold -0.074 ns at the fast one, with scan_mode and scan_en free. After its repair, its incremental detailed route stopped on DRT-1010 (non-orthogonal wires, for example on ``net14398`` at x 47.38 to 50.14 um on met3, at the edge of a macro, and on the port net ``reg_rdata[26]``): some nets keep wires whose ends the repair moved without their wires being destroyed. No fill, final database, views or sign-off run followed. The routed database before repair is kept in the build folder.
 
 Clock slew of the SRAM clock pins
 ---------------------------------
@@ -193,4 +213,4 @@ The second rule is in the clock tree stage from the commit that adds this record
 Not run
 -------
 
-No detailed route has ended, and no repair stage on a routed database, fill, final database, views or sign-off run has been made, on the RTL of commit d7e24da and the flow of commits 0e23592 and after. The clean-checkout ``make signoff`` of release 1.0 has not been run. The clock tree rule of commit 2d761ce has been judged at the clock tree stage only.
+No repair stage has ended, and no fill, final database, views or sign-off run has been made, on the RTL of commit d7e24da and the flow of commits 0e23592 and after. The clean-checkout ``make signoff`` of release 1.0 has not been run. The clock tree rule of commit 2d761ce has been judged at the clock tree stage only.

@@ -310,11 +310,11 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - closure.rst
    * - flow run of the channel placement
      - 0e23592
-     - detailed route, stopped in its twelfth iteration
+     - detailed route to its end; repair stage stopped on DRT-1010
      - +0.002 after the clock tree; -1.425 at global route, -2.467 after its repair
      - -157.5 after the global-route repair
      - -0.128 fast after the global-route repair
      - none, 7.36 m of wire
-     - 687 router violations after the eleventh iteration (DRT_INDEX)
+     - none after iteration 32; 1,607 antenna violations; -3.986 ns setup extracted, before repair
      - 47,931 at synthesis, 91,611 after the clock tree
      - closure.rst
