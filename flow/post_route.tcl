@@ -96,14 +96,19 @@ global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+
+source flow/eco_route.tcl
+
+destroy_broken_wires edited
+write_db $::env(FLOW_BUILD)/results/5_3_edited.odb
+route_with_retries $route_arguments
 
 # antennas on the detailed routes, with diodes and jumpers, each round routed again
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
-  detailed_route {*}$route_arguments
+  route_with_retries $route_arguments
   incr rounds
 }
 
