@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
-"""Lists the nets of a routed DEF whose wiring has a non-orthogonal step.
+"""Lists the nets of a routed DEF whose wiring the detailed router cannot read back.
 
-The detailed router reads existing wires back from the database and stops (DRT-1010) on a path
-whose consecutive points differ in both x and y. The repair stage writes a DEF after its edits,
-runs this script on it and routes the listed nets anew.
+The detailed router reads existing wires back from the database and stops (DRT-1010, "Unsupported
+non-orthogonal wire") on two kinds of path:
+- consecutive points that differ in both x and y;
+- a point with an extension, "( x y 0 )", after two or more points of the same path. The router
+  writes such paths itself, and on reading them back it joins that point to the point two places
+  before it, which is a diagonal step. On the routed database of the flow run of commit 9d21619,
+  112 of the 115 nets that stopped the repair stage's route have such a point, and the rest are
+  names that the report gives escaped.
+The repair stage writes a DEF after its edits, runs this script on it and routes the listed nets
+anew.
 
 Usage: wire_check.py DEF OUT    writes the net names to OUT, one a line, and their count to stdout.
 Exits 2 on a DEF without a NETS section or on a path it cannot parse.
@@ -12,6 +19,7 @@ import re
 import sys
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+POINT_EXT = re.compile(r"\(\s*(\S+)\s+(\S+)(\s+\S+)?\s*\)")
 
 
 def path_points(text):
@@ -25,6 +33,12 @@ def path_points(text):
             y = points[-1][1] if y == "*" else y
         points.append((int(x), int(y)))
     return points
+
+
+def extended_points(text):
+    """For each point of one path, whether it carries an extension value."""
+    text = re.sub(r"RECT\s*\([^)]*\)", "", text)
+    return [match.group(3) is not None for match in POINT_EXT.finditer(text)]
 
 
 def check(def_text):
@@ -46,6 +60,9 @@ def check(def_text):
             if not points and "(" in body:
                 raise ValueError(f"net {name}: cannot parse path '{body.strip()[:80]}'")
             if any(a[0] != b[0] and a[1] != b[1] for a, b in zip(points, points[1:])):
+                bad.append(name)
+                break
+            if any(extended for extended in extended_points(body)[2:]):
                 bad.append(name)
                 break
     return bad
