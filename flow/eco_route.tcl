@@ -9,8 +9,9 @@ proc destroy_wire {net} {
   return 0
 }
 
-# the router reads the kept wires back and stops (DRT-1010) on a path with a non-orthogonal step;
-# such wires, whatever made them, are found in a DEF of the edited block and routed anew
+# the router reads the kept wires back and stops (DRT-1010) on a path with a non-orthogonal step,
+# or on a path that it misreads as one (flow/wire_check.py); such wires are found in a DEF of the
+# edited block and routed anew
 proc destroy_broken_wires {label} {
   set block [ord::get_db_block]
   set def $::env(FLOW_BUILD)/results/5_3_$label.def
@@ -19,7 +20,12 @@ proc destroy_broken_wires {label} {
   set file [open $def.nets]
   set destroyed 0
   foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet [string map {\\ {}} $name]]
+    # the DEF gives names as the database holds them, with escaped brackets in hierarchical
+    # names; a name written unescaped is tried too
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 61 "wire_check.py names net $name, which the block does not have"
     }
