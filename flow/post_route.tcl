@@ -5,16 +5,7 @@ if {![grt::have_routes]} {
   utl::error FLW 60 "$::env(STAGE_INPUT) has no global routes"
 }
 
-# extracted parasitics, maximum RC for the slow corner and minimum RC for the fast one
-proc extract {} {
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-  define_process_corner -ext_model_index 0 rules
-  foreach {corner extreme} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules.$extreme.calibre
-    write_spef $::env(FLOW_BUILD)/results/5_3_$corner.spef
-    read_spef -corner $corner $::env(FLOW_BUILD)/results/5_3_$corner.spef
-  }
-}
+source flow/extract.tcl
 
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -24,7 +15,17 @@ proc report_slack {label} {
   report_tns -max -digits 3
 }
 
-extract
+# extraction rewrites every net's wire into paths that run on through vias, which the detailed
+# router later misreads (flow/wire_check.py); the routed database is therefore extracted in a
+# session of its own, whose database is not kept, and this one reads its parasitics
+set threads [ord::thread_count]
+if {[catch {exec openroad -exit -no_init -no_splash -threads $threads \
+              -log $::env(FLOW_BUILD)/logs/5_3_extract_routed.log flow/extract_routed.tcl >@ stdout 2>@ stderr} message]} {
+  utl::error FLW 62 "extraction of the routed database failed: $message"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_BUILD)/results/5_3_routed_$corner.spef
+}
 
 # repair covers the shift paths too, so scan_mode and scan_en are released
 unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -121,7 +122,7 @@ puts $summary "routing violations $violations\nantenna violations $antennas\nall
 close $summary
 
 check_placement -verbose
-extract
+extract 5_3
 report_slack "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -23,7 +23,8 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/
 # repair on extracted parasitics of the routed database, an incremental route and extraction again
 post-route: $(FLOW_RESULTS)/5_3_post_route.odb
 
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl flow/wire_check.py
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl flow/wire_check.py \
+  flow/extract.tcl flow/extract_routed.tcl
 	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/post_route.tcl
 	$(CHECK_CELLS) $@
 
