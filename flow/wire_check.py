@@ -4,11 +4,12 @@
 The detailed router reads existing wires back from the database and stops (DRT-1010, "Unsupported
 non-orthogonal wire") on two kinds of path:
 - consecutive points that differ in both x and y;
-- a point with an extension, "( x y 0 )", after two or more points of the same path. The router
-  writes such paths itself, and on reading them back it joins that point to the point two places
-  before it, which is a diagonal step. On the routed database of the flow run of commit 9d21619,
-  112 of the 115 nets that stopped the repair stage's route have such a point, and the rest are
-  names that the report gives escaped.
+- a point with an extension, "( x y 0 )", after two or more points of the same path. Extraction
+  rewrites wires into such paths (the router itself writes each segment as a path of its own), and
+  on reading them back the router joins that point to the point two places before it, a diagonal
+  step. On a routed database extracted in the same session, 112 of the 115 nets that stopped the
+  repair stage's route had such a point, and the rest are names that the report gives escaped.
+  The repair stage now extracts in a session of its own, so this check should find none.
 The repair stage writes a DEF after its edits, runs this script on it and routes the listed nets
 anew.
 

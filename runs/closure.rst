@@ -210,6 +210,34 @@ The global-route database of that run, timed at tt_025C_1v80 with global-route p
 
 The second rule is in the clock tree stage from the commit that adds this record; the routed database of this record was built with the first. A third variant, the tree builder's buffers every 100 um, gave no further gain and was dropped. The input pins of the roots of ``stream_clk`` and the register clock stay at 0.75 and 0.61 ns in every variant; they are driven from the ports.
 
+Flow run of commit 90d552e on a new machine
+-------------------------------------------
+
+The build folder of the earlier runs was gone with the machine, so ``make detail-route`` started from an empty build folder at commit 90d552e, at 6 threads to detailed placement and 14 in detailed routing (build folder flow). Synthesis gave the same 47,931 cells. Detailed placement ended at 4,631,393 um of half-perimeter wire (4,630,235 um in the run of commit 0e23592: the placer does not repeat itself). The clock tree stage, with the leaf rule of commit 2d761ce, added 954 leaf buffers, and after its repair setup was +0.001 ns and hold +0.410 ns at ss_100C_1v60, hold +0.120 ns at ff_n40C_1v95 (placement parasitics).
+
+Global route: no overflow on any layer, 7,399,566 um of wire, met1 to met4 at 47, 46, 48 and 30% of their resources. On global-route parasitics setup read -3.149 ns before repair; the repair mended 369 slew and 59 capacitance misses (216 buffers, 335 cells resized), repaired setup to -0.077 ns and hold, and after the incremental reroute setup read -1.678 ns, hold +0.047 ns at the slow corner and -0.066 ns at the fast one (TNS -61.84 ns). As in the run of commit 0e23592, the incremental reroute undoes most of the setup repair.
+
+Detailed routing at 14 threads ended at iteration 32, the router's own end, with no violation, every net routed, 6,229,211 um of wire and 595,117 vias, in 2 hours 44 minutes (9,864 s)::
+
+    iteration   0       1       2       3       4      5      6      7      8      9      10     11
+    violations  81,698  44,450  41,434  16,462  8,573  5,335  4,384  3,783  2,915  2,604  1,463  958
+
+    iteration   12   13   14   15   16   17   18   19   20  21 to 25  26  27  28  29  30  31  32
+    violations  774  519  468  416  248  248  176  99   61  54        47  46  46  8   6   6   0
+
+1,691 nets were over the antenna ratio after it (2,125 pins), for the repair stage.
+
+The repair stage on that database
+---------------------------------
+
+Extracted, the routed database reads setup -2.532 ns and hold -0.243 ns at the slow corner, hold -0.069 ns at the fast one, TNS -188.3 ns, with scan_mode and scan_en free; 514 slew and 63 capacitance misses. The worst slews are on flops' scan data and reset pins of the tracker (``read_issue_entry[4]`` SCD 4.19 ns against 1.5 ns).
+
+The stage's first run repaired slew and capacitance (35 buffers, 410 cells resized), then setup from -1.888 to -1.157 ns with 165 cells sized up and 16 cloned, but with no buffer at all: every buffering move failed (RSZ-0075, makeBufferedNet failed, on ``entry_valid[0]``, ``wire13046`` and 200 more drivers). A separate session on the same database and parasitics (build folder exp/rb) stopped with RSZ-0074 ("Failed to build tree from global routes ... found route to 1 pins, expected 6"), with the incremental global route started before the repair, and also after a fresh ``global_route`` of the whole block; without the incremental global route the resizer crashed (signal 11). On this machine's OpenROAD the resizer cannot buffer a detail-routed net, so the repair stage can only size and clone. Hold repair inserted 145 buffers and reached +0.050 ns.
+
+Its incremental detailed route then stopped on DRT-1010, "Unsupported non-orthogonal wire", on 115 nets, for example ``dma1_rdata[13]`` from (2147.97, 1599.7) to (2148.43, 1586.61) um on met2. A DEF of the edited block shows that net as one path, ``li1 ( 2152570 1586270 ) L1M1_PR_MR ( 2151190 * ) ( * 1586610 ) ( 2148430 * ) M1M2_PR ( 2147970 * ) ( * 1599700 0 )``: the router joined its last point, which carries an extension, to the point two places before it. 112 of the 115 nets have a point with an extension after two or more points of its path, and 1,177 nets of the block have one; the DEF of the routed database itself has none, since the router writes every segment as a path of its own. After the wire check of commits 59b6679 and c22a175 routed those 1,177 nets anew, the incremental route started with 894,504 violations and had 850,725 after its iteration 1 (409,977 met2 and 179,252 met1 shorts), on a block whose own route had ended with none, and it was stopped.
+
+The cause is the extraction at the start of the stage: a session that only reads the routed database and extracts it at the slow corner leaves 1,344 nets in the chained form, against none before (build folder exp/rb). The router reads such paths back wrongly, the diagonal steps being only the ones it reports. The stage now extracts the routed database in a session of its own and reads the parasitics from its files, so the database that it repairs and routes keeps the router's own wires.
+
 Not run
 -------
 
