@@ -306,7 +306,7 @@ The parasitics name the antenna diodes, so they go with ``tou_physical.v``. The 
 Not signed off
 --------------
 
-The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending. The flow run of commit 0e23592, on the present RTL, reached global route with no overflow and a detailed route with no violation, but its repair stage stopped on an error of its incremental route (runs/closure.rst), so no later final database, views or sign-off figures exist.
+The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending. The latest flow run, on the present RTL, reached a detailed route with no violation and every net routed; its repair stage on the extracted, routed database has not yet ended with a clean incremental route (runs/closure.rst), so no final database, views or sign-off figures of the present RTL exist. The figures below are those of the third run.
 
 .. list-table::
    :header-rows: 1

@@ -318,3 +318,13 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - none after iteration 32; 1,607 antenna violations; -3.986 ns setup extracted, before repair
      - 47,931 at synthesis, 91,611 after the clock tree
      - closure.rst
+   * - flow run on a new machine, from an empty build folder
+     - 90d552e to detailed route; repair stage of b9817aa
+     - detailed route to its end; repair stage (see the record)
+     - +0.001 after the clock tree; -3.149 at global route, -1.678 after its repair; -2.532 extracted, before repair
+     - -61.84 after the global-route repair; -188.3 extracted
+     - -0.066 fast after the global-route repair; -0.243 slow extracted
+     - none, 7.40 m of wire
+     - none after iteration 32 (81,698 at iteration 0), 6.23 m of wire; 1,691 antenna violations
+     - 47,931 at synthesis, 92,100 routed
+     - closure.rst
