@@ -36,32 +36,67 @@ proc destroy_broken_wires {label} {
   utl::report "$label: $count nets with a non-orthogonal wire step, $destroyed wires destroyed"
 }
 
-# a route that stops on a net's kept wire (DRT-1010) or on a pin without access point (DRT-1231)
-# gets that net's wire destroyed and runs again, at most four times
-proc route_with_retries {arguments} {
-  set block [ord::get_db_block]
-  for {set try 1} {1} {incr try} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return
-    }
-    utl::report "detailed route, try $try: $message"
-    if {$try >= 4 || ![regexp {DRT-(1010|1231)} $message]} {
-      error $message
-    }
-    set destroyed 0
-    foreach word [regexp -all -inline {[^\s(),']+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL" && [string first / $word] > 0} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && $net ne ""} {
-        incr destroyed [destroy_wire $net]
-      }
-    }
-    destroy_broken_wires retry$try
-    utl::report "detailed route, try $try: $destroyed wires of named nets destroyed"
+# nets named in a file, one a line, get their wires destroyed
+proc destroy_listed_wires {file_name} {
+  if {![file exists $file_name]} {
+    return
   }
+  set block [ord::get_db_block]
+  set file [open $file_name]
+  set destroyed 0
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 64 "$file_name names net $name, which the block does not have"
+    }
+    incr destroyed [destroy_wire $net]
+  }
+  close $file
+  utl::report "$destroyed wires destroyed of the nets in $file_name"
+}
+
+# nets on which a detailed route stopped, from the lines of its log: a pin without access point
+# (DRT-1231) gives its net, and an unreadable wire (DRT-1010) names its net
+proc stop_nets {log} {
+  set block [ord::get_db_block]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  foreach {line net} [regexp -all -inline -line {DRT-1010\] .* on net (\S+)$} $text] {
+    if {[$block findNet $net] ne "NULL"} {
+      lappend names $net
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# a route that stops on DRT-1010 or DRT-1231 adds the nets its log names to the list and fails,
+# since a second route in the same session starts from the first one's markers
+proc route_or_list {arguments log list_file} {
+  if {![catch {detailed_route {*}$arguments} message]} {
+    return
+  }
+  if {![regexp {DRT-(1010|1231)} $message]} {
+    error $message
+  }
+  set names [stop_nets $log]
+  set old {}
+  if {[file exists $list_file]} {
+    set file [open $list_file]
+    set old [split [string trim [read $file]] "\n"]
+    close $file
+  }
+  set all [lsort -unique [concat $old $names]]
+  set file [open $list_file w]
+  puts $file [join $all "\n"]
+  close $file
+  utl::error FLW 63 "detailed route stopped on $message: [llength $names] nets from the log,\
+    [llength $all] in $list_file; a rerun of the stage routes them anew"
 }

@@ -94,36 +94,8 @@ utl::report "$changed nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 global_connect
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
-
 source flow/eco_route.tcl
-
 destroy_broken_wires edited
-write_db $::env(FLOW_BUILD)/results/5_3_edited.odb
-route_with_retries $route_arguments
-
-# antennas on the detailed routes, with diodes and jumpers, each round routed again
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  global_connect
-  route_with_retries $route_arguments
-  incr rounds
-}
-
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
-set routed [design_is_routed -verbose]
-utl::report "$violations routing violations, $antennas antenna violations"
-set summary [open $reports/5_3_route_summary.txt w]
-puts $summary "routing violations $violations\nantenna violations $antennas\nall nets routed $routed"
-close $summary
-
-check_placement -verbose
-extract 5_3
-report_slack "repaired"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
+# the route stage starts afresh from this database, with no list of nets from an earlier stop
+file delete $::env(FLOW_BUILD)/results/5_3_destroy.txt
 write_db $::env(STAGE_OUTPUT)

@@ -20,12 +20,31 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/
 	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/detail_route.tcl
 	$(CHECK_CELLS) $@
 
-# repair on extracted parasitics of the routed database, an incremental route and extraction again
+# repair on extracted parasitics of the routed database, then an incremental route and extraction
+# again; the route runs in sessions of its own from the edited database, up to four tries: a try
+# that stops on DRT-1010 or DRT-1231 lists the nets for the next one to route anew, and the tries
+# end when a try passes or the list stops growing
 post-route: $(FLOW_RESULTS)/5_3_post_route.odb
 
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl flow/wire_check.py \
-  flow/extract.tcl flow/extract_routed.tcl
+$(FLOW_RESULTS)/5_3_edited.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl \
+  flow/wire_check.py flow/extract.tcl flow/extract_routed.tcl
 	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/post_route.tcl
+	$(CHECK_CELLS) $@
+
+DESTROY_LIST = $(FLOW_RESULTS)/5_3_destroy.txt
+ROUTE_TRY = $(FLOW_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
+            time -a -o $(FLOW_LOGS)/runtime.txt -f "$(notdir $@) %e s %M kB" \
+            openroad -exit -no_init -no_splash -threads $(DETAIL_ROUTE_THREADS) -log $(FLOW_LOGS)/$(basename $(notdir $@)).log
+
+$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_edited.odb flow/post_route_route.tcl flow/eco_route.tcl \
+  flow/extract.tcl
+	@rm -f $(DESTROY_LIST); for try in 1 2 3 4; do \
+	  before=$$(cat $(DESTROY_LIST) 2>/dev/null | wc -l); \
+	  echo "$(notdir $@) from $<, try $$try, $$before nets listed"; \
+	  $(ROUTE_TRY) flow/post_route_route.tcl && exit 0; \
+	  after=$$(cat $(DESTROY_LIST) 2>/dev/null | wc -l); \
+	  test "$$after" -gt "$$before" || exit 1; \
+	done; exit 1
 	$(CHECK_CELLS) $@
 
 # fill and the final database, with its layout, netlist and parasitics at each corner

@@ -1,0 +1,50 @@
+# the incremental detailed route, antenna repair and extraction of the repair stage, on the
+# edited database; a route that stops on a pin without access point or on a kept wire that the
+# router cannot read lists those nets in 5_3_destroy.txt and fails, and make runs the stage
+# again, from the same database, with their wires destroyed
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/extract.tcl
+source flow/eco_route.tcl
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::report [format "%s, %s corner: setup slack %.3f ns, hold slack %.3f ns" $label $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  report_tns -max -digits 3
+}
+
+set destroy_list $::env(FLOW_BUILD)/results/5_3_destroy.txt
+destroy_listed_wires $destroy_list
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
+set log $::env(FLOW_BUILD)/logs/[file rootname [file tail $::env(STAGE_OUTPUT)]].log
+route_or_list $route_arguments $log $destroy_list
+
+# antennas on the detailed routes, with diodes, each round routed again
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  global_connect
+  route_or_list $route_arguments $log $destroy_list
+  incr rounds
+}
+
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
+set routed [design_is_routed -verbose]
+utl::report "$violations routing violations, $antennas antenna violations"
+set summary [open $reports/5_3_route_summary.txt w]
+puts $summary "routing violations $violations\nantenna violations $antennas\nall nets routed $routed"
+close $summary
+
+check_placement -verbose
+extract 5_3
+unset_case_analysis [get_ports {scan_mode scan_en}]
+report_slack "repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUTPUT)
