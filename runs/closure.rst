@@ -238,7 +238,11 @@ Its incremental detailed route then stopped on DRT-1010, "Unsupported non-orthog
 
 The cause is the extraction at the start of the stage: a session that only reads the routed database and extracts it at the slow corner leaves 1,344 nets in the chained form, against none before (build folder exp/rb). The router reads such paths back wrongly, the diagonal steps being only the ones it reports. The stage now extracts the routed database in a session of its own and reads the parasitics from its files, so the database that it repairs and routes keeps the router's own wires.
 
+With extraction in a session of its own (commit b9817aa), the wire check found no net to route anew, and the stage's repair gave the same figures (setup -1.157 ns by sizing and cloning, 145 hold buffers). Its incremental route reached 55,220 violations a third of the way through iteration 0 and stopped on DRT-1231 at the RESET_B pins of three flops that the repair had not touched (``u_tracker.entry_successor_valid[11]``, ``u_release.g_master[1].u_output.store[37]``, ``u_dma_voter.mask_at_compare[0]``), with no access point. The retry in the same session began from the first try's markers (55,220 at its start, 110,440 a third of the way) and stopped again; the run was then stopped. The route now runs in sessions of its own from the edited database (flow/post_route_route.tcl, up to four tries), and a try that stops lists the nets of the pins and wires its log names for the next try to route anew. A route of the edited database with the wires of those three reset nets destroyed (build folder exp/rt, 14 threads) passed the point of the first stop, but iteration 0 jumped again by about 55,000 violations in each of two tenths of the block (55,241 at 30%, 111,350 at 60%) and stopped on DRT-1231 at another unchanged flop's RESET_B pin (``u_release.g_master[0].u_output.out_data[21]``). The reset nets are among the 1,982 nets whose pins the repair changed, since it buffered the reset trees for their slew (up to 4.19 ns against 1.5 ns at ``read_issue_entry[4]``), and the router then finds no access point at some of their unchanged sinks. That trial was stopped with the session.
+
+So on this machine's OpenROAD the incremental route after a repair of the routed block has not yet run clean: it first misread wires that extraction had rewritten (fixed), then stopped at reset pins without access point, with tens of thousands of violations in the parts of the block that it had reached. The next attempt is to leave the routed block alone: repair setup, slew and hold with margin at global route (setup there read -0.077 ns during the repair and -1.678 ns after the incremental reroute, and the extracted block reads 0.85 ns worse again), repair the reset trees' slew before detailed routing, and keep the post-route stage for what cannot be done earlier.
+
 Not run
 -------
 
-No repair stage has ended, and no fill, final database, views or sign-off run has been made, on the RTL of commit d7e24da and the flow of commits 0e23592 and after. The clean-checkout ``make signoff`` of release 1.0 has not been run. The clock tree rule of commit 2d761ce has been judged at the clock tree stage only.
+No repair stage has ended, and no fill, final database, views or sign-off run has been made, on the RTL of commit d7e24da and the flows of commits 0e23592 and after. The two-part repair stage of the commit that adds this paragraph has not run whole; its parsing of a stopped route's log was tried on the log of the run above. The clean-checkout ``make signoff`` of release 1.0 has not been run. The clock tree rule of commit 2d761ce is in the routed database of the run on the new machine, but no sign-off run has judged it.
