@@ -110,3 +110,17 @@ reset-x-fail: $(RESET_NETLIST)
 	  echo "reset-x-fail: PASS, $(RESET_FAULT_OUTPUT) caught unknown"; \
 	else \
 	  echo "reset-x-fail: FAIL, the flop without reset was not caught"; exit 1; fi
+
+# the repair stage's wire check (flow/wire_check.py) on four small DEFs written for it: a clean
+# one, one with a diagonal step, one with an extended point after two points of its path, and one
+# without a NETS section, which must fail
+.PHONY: wire-check-test
+wire-check-test:
+	@mkdir -p $(CHECKS_BUILD)/wire_check
+	@test "$$(python3 flow/wire_check.py tests/wire_check/good.def $(CHECKS_BUILD)/wire_check/good.txt)" = 0
+	@test "$$(python3 flow/wire_check.py tests/wire_check/diagonal.def $(CHECKS_BUILD)/wire_check/diagonal.txt)" = 1
+	@grep -qx 'a' $(CHECKS_BUILD)/wire_check/diagonal.txt
+	@test "$$(python3 flow/wire_check.py tests/wire_check/extension.def $(CHECKS_BUILD)/wire_check/extension.txt)" = 1
+	@grep -qxF 'b\[0\]' $(CHECKS_BUILD)/wire_check/extension.txt
+	@! python3 flow/wire_check.py tests/wire_check/no_nets.def $(CHECKS_BUILD)/wire_check/no_nets.txt 2>/dev/null
+	@echo "wire-check-test: PASS, 4 cases"
