@@ -2,7 +2,7 @@
 
 Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. The design is not signed off.
 
-![routed block, TRACKER_DEPTH 32, flow of commit 55caa47](runs/route.png)
+![detailed route of the flow run on the new machine, commit 90d552e, before the repair stage; written by flow/report_final.tcl at 1,000 pixels from 5_2_detail_route.odb](runs/route_detail.png)
 
 The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the block off. The last whole sign-off run (the third, on the routed database of the flow of commit 55caa47 with the RTL of commit 636dc94) ended SIGNOFF OPEN, with 22 checks passed and seven open. The RTL and flow have changed since to close those seven. The latest flow run (on a new machine, from an empty build folder, commit 90d552e with the repair stage of commit b9817aa) reached a detailed route with no violation and every net routed. Its repair stage on the extracted, routed database showed two faults of the installed OpenROAD: extraction rewrites the wires into a form that the incremental detailed route reads wrongly (now extracted in a session of its own), and the resizer cannot insert buffers on routed nets, so that stage sizes only; its incremental route then stopped on reset pins without access point (DRT-1231), with tens of thousands of violations counted in iteration 0, and is open (runs/closure.rst). Nothing is signed off, and release 1.0 has not been made: no clean-checkout `make signoff` has run to its end on the present flow.
 
