@@ -225,7 +225,7 @@ Detailed routing at 14 threads ended at iteration 32, the router's own end, with
     iteration   12   13   14   15   16   17   18   19   20  21 to 25  26  27  28  29  30  31  32
     violations  774  519  468  416  248  248  176  99   61  54        47  46  46  8   6   6   0
 
-1,691 nets were over the antenna ratio after it (2,125 pins), for the repair stage. runs/route_detail.png is that routed database, drawn by flow/report_final.tcl at 1,000 pixels wide; the stream bus crosses the band between the macro rows, and the tracker's logic west of the middle carries the densest met2 and met4.
+1,691 nets were over the antenna ratio after it (2,125 pins), for the repair stage. runs/route_detail.png is that routed database, drawn by flow/report_final.tcl at 1,000 pixels wide.
 
 The repair stage on that database
 ---------------------------------
