@@ -36,7 +36,26 @@ proc destroy_broken_wires {label} {
   utl::report "$label: $count nets with a non-orthogonal wire step, $destroyed wires destroyed"
 }
 
-# nets named in a file, one a line, get their wires destroyed
+# names in a file, one a line, get their nets' wires destroyed: "net NAME" names a net, and
+# "pin INSTANCE/PIN" the net on an instance's pin, as the router's log gives them; a name is tried
+# as written and with its escapes removed
+proc find_listed {block kind name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    if {$kind eq "net"} {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} {
+        return $net
+      }
+    } else {
+      set iterm [$block findITerm $candidate]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 proc destroy_listed_wires {file_name} {
   if {![file exists $file_name]} {
     return
@@ -44,59 +63,33 @@ proc destroy_listed_wires {file_name} {
   set block [ord::get_db_block]
   set file [open $file_name]
   set destroyed 0
-  foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 64 "$file_name names net $name, which the block does not have"
+  set nets {}
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {![regexp {^(net|pin) (\S+)$} $line -> kind name]} {
+      utl::error FLW 65 "$file_name has an unreadable line: $line"
     }
+    set net [find_listed $block $kind $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 64 "$file_name names $kind $name, which the block does not have"
+    }
+    lappend nets [$net getName]
     incr destroyed [destroy_wire $net]
   }
   close $file
-  utl::report "$destroyed wires destroyed of the nets in $file_name"
+  utl::report "$destroyed wires destroyed of [llength [lsort -unique $nets]] nets listed in $file_name"
 }
 
-# nets on which a detailed route stopped, from the lines of its log: a pin without access point
-# (DRT-1231) gives its net, and an unreadable wire (DRT-1010) names its net
-proc stop_nets {log} {
-  set block [ord::get_db_block]
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend names [[$iterm getNet] getName]
-    }
-  }
-  foreach {line net} [regexp -all -inline -line {DRT-1010\] .* on net (\S+)$} $text] {
-    if {[$block findNet $net] ne "NULL"} {
-      lappend names $net
-    }
-  }
-  return [lsort -unique $names]
-}
-
-# a route that stops on DRT-1010 or DRT-1231 adds the nets its log names to the list and fails,
-# since a second route in the same session starts from the first one's markers
-proc route_or_list {arguments log list_file} {
+# a route that stops on DRT-1010 (a kept wire that it cannot read) or DRT-1231 (a pin without
+# access point) fails the session, since a second route in the same session starts from the first
+# one's markers; once the session has ended and its log is complete, flow/stop_nets.py lists the
+# nets that the log names for the next try
+proc route_or_fail {arguments} {
   if {![catch {detailed_route {*}$arguments} message]} {
     return
   }
   if {![regexp {DRT-(1010|1231)} $message]} {
     error $message
   }
-  set names [stop_nets $log]
-  set old {}
-  if {[file exists $list_file]} {
-    set file [open $list_file]
-    set old [split [string trim [read $file]] "\n"]
-    close $file
-  }
-  set all [lsort -unique [concat $old $names]]
-  set file [open $list_file w]
-  puts $file [join $all "\n"]
-  close $file
-  utl::error FLW 63 "detailed route stopped on $message: [llength $names] nets from the log,\
-    [llength $all] in $list_file; a rerun of the stage routes them anew"
+  utl::error FLW 63 "detailed route stopped on $message; the stage's next try routes the nets\
+    that its log names anew"
 }

@@ -30,18 +30,51 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 
-# repair on global-route parasitics, once: the routed database is repaired again on extracted
-# parasitics after detailed routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin 0.12 -repair_tns 100 -verbose
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  utl::report [format "after repair, %s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+# repair on global-route parasitics, in rounds: each incremental reroute detours some of the
+# repaired nets round the densest bins (routes up to five times their bounding box), which a
+# single round does not see; the next round repairs them on their new routes. Setup is repaired
+# with a margin for what extraction of the detailed routes takes away again.
+proc report_round {label} {
+  foreach corner {slow fast} {
+    utl::report [format "%s, %s corner: setup slack %.3f ns, hold slack %.3f ns" $label $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  report_tns -max -digits 3
+  utl::report [format "%s: %d slew, %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+set grt_arguments {}
+if {$::env(GRT_CRITICAL_NETS) > 0} {
+  lappend grt_arguments -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
+}
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  global_route -start_incremental {*}$grt_arguments
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
+    -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+  repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin 0.12 \
+    -repair_tns 100 -verbose
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental {*}$grt_arguments \
+    -congestion_report_file $reports/5_1_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  report_round "after repair round $round"
+  if {[sta::worst_slack -max -scene slow] >= $::env(GRT_SETUP_MARGIN) / 2.0 &&
+      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+}
+
+# antennas on the global routes: diodes and jumpers with a ratio margin, so that the detailed
+# routes, which differ a little, start with few
+if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
+  check_antennas -report_file $reports/5_1_antennas_before.rpt
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  estimate_parasitics -global_routing
+  report_round "after antenna repair"
 }
 
 # antenna count on the global routes, for the record

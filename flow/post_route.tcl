@@ -33,66 +33,72 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells as placed, so that only new and resized cells move when legalised, and each net's pins
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+# the resizer can only size and clone on detailed routes (it fails to buffer them, RSZ-0074 and
+# RSZ-0075), and the incremental route after such edits stopped at unchanged pins (DRT-1231);
+# with POST_ROUTE_REPAIR = 0 the routed database goes on unedited, with its timing repaired at
+# global route, and this stage reports it
+if {$::env(POST_ROUTE_REPAIR)} {
+  # cells as placed, so that only new and resized cells move when legalised, and each net's pins
+  proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set names {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                            [$inst getLocation] [$inst getOrient]]
+      }
+      dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+  }
+
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [net_pins $block]
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net whose pins were added, removed, resized or moved are routed anew; pin swaps
+  # are left out of the repair, since they change a net's pins without changing its cells
+  set changed 0
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
       continue
     }
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                          [$inst getLocation] [$inst getOrient]]
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    dict set pins [$net getName] [lsort $names]
+    incr changed
   }
-  return $pins
+  utl::report "$changed nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+  global_connect
 }
-
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [net_pins $block]
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net whose pins were added, removed, resized or moved are routed anew; pin swaps
-# are left out of the repair, since they change a net's pins without changing its cells
-set changed 0
-dict for {name pins} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-utl::report "$changed nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-global_connect
 
 source flow/eco_route.tcl
 destroy_broken_wires edited

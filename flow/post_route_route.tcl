@@ -1,7 +1,7 @@
 # the incremental detailed route, antenna repair and extraction of the repair stage, on the
 # edited database; a route that stops on a pin without access point or on a kept wire that the
-# router cannot read lists those nets in 5_3_destroy.txt and fails, and make runs the stage
-# again, from the same database, with their wires destroyed
+# router cannot read fails, flow/stop_nets.py lists the nets that its log names in 5_3_destroy.txt,
+# and make runs the stage again, from the same database, with their wires destroyed
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/extract.tcl
@@ -21,15 +21,17 @@ destroy_listed_wires $destroy_list
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
-set log $::env(FLOW_BUILD)/logs/[file rootname [file tail $::env(STAGE_OUTPUT)]].log
-route_or_list $route_arguments $log $destroy_list
+# the edited database, or the nets of an earlier try's stop, are routed first
+if {$::env(POST_ROUTE_REPAIR) || [file exists $destroy_list]} {
+  route_or_fail $route_arguments
+}
 
 # antennas on the detailed routes, with diodes, each round routed again
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
-  route_or_list $route_arguments $log $destroy_list
+  route_or_fail $route_arguments
   incr rounds
 }
 
@@ -42,9 +44,9 @@ puts $summary "routing violations $violations\nantenna violations $antennas\nall
 close $summary
 
 check_placement -verbose
+# written ahead of extraction, which rewrites every wire into paths that the router misreads
+write_db $::env(STAGE_OUTPUT)
 extract 5_3
 unset_case_analysis [get_ports {scan_mode scan_en}]
 report_slack "repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $::env(STAGE_OUTPUT)

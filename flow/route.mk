@@ -21,9 +21,10 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/
 	$(CHECK_CELLS) $@
 
 # repair on extracted parasitics of the routed database, then an incremental route and extraction
-# again; the route runs in sessions of its own from the edited database, up to four tries: a try
-# that stops on DRT-1010 or DRT-1231 lists the nets for the next one to route anew, and the tries
-# end when a try passes or the list stops growing
+# again; the route runs in sessions of its own from the edited database, up to four tries: after a
+# try that stops on DRT-1010 or DRT-1231, flow/stop_nets.py lists the pins and nets that its log
+# names for the next one to route anew, and the tries end when a try passes or the list stops
+# growing
 post-route: $(FLOW_RESULTS)/5_3_post_route.odb
 
 $(FLOW_RESULTS)/5_3_edited.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl \
@@ -37,13 +38,13 @@ ROUTE_TRY = $(FLOW_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
             openroad -exit -no_init -no_splash -threads $(DETAIL_ROUTE_THREADS) -log $(FLOW_LOGS)/$(basename $(notdir $@)).log
 
 $(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_edited.odb flow/post_route_route.tcl flow/eco_route.tcl \
-  flow/extract.tcl
+  flow/extract.tcl flow/stop_nets.py
 	@rm -f $(DESTROY_LIST); for try in 1 2 3 4; do \
-	  before=$$(cat $(DESTROY_LIST) 2>/dev/null | wc -l); \
-	  echo "$(notdir $@) from $<, try $$try, $$before nets listed"; \
+	  echo "$(notdir $@) from $<, try $$try, $$(cat $(DESTROY_LIST) 2>/dev/null | wc -l) pins and nets listed"; \
 	  $(ROUTE_TRY) flow/post_route_route.tcl && exit 0; \
-	  after=$$(cat $(DESTROY_LIST) 2>/dev/null | wc -l); \
-	  test "$$after" -gt "$$before" || exit 1; \
+	  grep -q "FLW-0063" $(FLOW_LOGS)/5_3_post_route.log || exit 1; \
+	  new=$$(python3 flow/stop_nets.py $(FLOW_LOGS)/5_3_post_route.log $(DESTROY_LIST)) || exit 1; \
+	  test "$$new" -gt 0 || exit 1; \
 	done; exit 1
 	$(CHECK_CELLS) $@
 
