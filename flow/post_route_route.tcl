@@ -22,8 +22,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $reports/5_3_route_drc.rpt -verbose 1]
 # the edited database, or the nets of an earlier try's stop, are routed first
+set routes 0
 if {$::env(POST_ROUTE_REPAIR) || [file exists $destroy_list]} {
   route_or_fail $route_arguments
+  incr routes
 }
 
 # antennas on the detailed routes, with diodes, each round routed again
@@ -32,10 +34,20 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   route_or_fail $route_arguments
+  incr routes
   incr rounds
 }
 
-set violations [drt::detailed_route_num_drvs]
+# with no route in this session the database keeps the detailed route stage's wires, and its count
+if {$routes} {
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set file [open $reports/5_2_route_summary.txt]
+  if {![regexp {routing violations (\d+)} [read $file] -> violations]} {
+    utl::error FLW 66 "$reports/5_2_route_summary.txt gives no count of routing violations"
+  }
+  close $file
+}
 set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
 set routed [design_is_routed -verbose]
 utl::report "$violations routing violations, $antennas antenna violations"
