@@ -242,6 +242,41 @@ With extraction in a session of its own (commit b9817aa), the wire check found n
 
 So on this machine's OpenROAD the incremental route after a repair of the routed block has not yet run clean: it first misread wires that extraction had rewritten (fixed), then stopped at reset pins without access point, with tens of thousands of violations in the parts of the block that it had reached. The next attempt is to leave the routed block alone: repair setup, slew and hold with margin at global route (setup there read -0.077 ns during the repair and -1.678 ns after the incremental reroute, and the extracted block reads 0.85 ns worse again), repair the reset trees' slew before detailed routing, and keep the post-route stage for what cannot be done earlier.
 
+The unedited routed database to GDS
+-----------------------------------
+
+The routed database of that run was taken on without any edit (build folder flowT): the repair stage of commit 05886c5 with ``POST_ROUTE_REPAIR = 0`` and no antenna round (``ANTENNA_ROUNDS=0`` on make's command line) extracted and reported it, and fill, final and GDS followed (stage times 176, 44, 115 and 15 s at 1 and 2 threads). A sign-off run of the layout, logic-structure and timing checks on it (``signoff run signoff/tou.toml -D results=build/flowT/results --only placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,structure -j 2``, 2,550 s) gave:
+
+- routing: 0 router violations, 0 opens of 59,812 signal nets, 0 shorts, no net above met4;
+- lvs: 0 opens, 0 shorts, 265,391 instances, 60,764 nets and 2,134 ports compared;
+- clocks: clock slew 111.2 ps at tt_025C_1v80 (at most 150), port-register skew 0.416 ns on ``clk`` and 0.493 ns on ``stream_clk`` at ss_100C_1v60 (at most 0.5);
+- drc: one error, npc.2 at (241.12, 607.66) um, where an ``o21ai_0`` abuts an ``and2_0`` in the row at y 606.56 um;
+- antenna: 1,691 nets over the ratio, as the router left them;
+- slack: setup -2.532 ns at ss_100C_1v60 in func (154 of 19,263 endpoints), hold -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80 and -0.071 ns at ff_n40C_1v95 (``u_rob.beat_data[24]`` to ROB lane 3's ``din0[0]``);
+- electrical: 2,619 pins over the 1.5 ns slew limit and 422 over their capacitance limit at ss_100C_1v60 (worst ``din0[8]`` of replay half 1 at 7.44 ns).
+
+So the routing, lvs and clocks checks pass on a block that no stage edited after detailed routing; the checks that still fail are the ones that the repair stage was to mend, and antennas. The sign-off run reported the pending rows of routing, lvs and clocks as having nothing under them.
+
+Antenna rounds on the routed block
+----------------------------------
+
+The first try of that stage ran its three antenna rounds (build folder flowT). One round of ``repair_antennas`` at a 10% margin inserted 8,113 diodes into the routed block without moving a placed cell (a separate session counted 0 moved instances), and the incremental route reached 20,502 violations at 30% of iteration 0 and stopped on DRT-1231 at the RESET_B pins of ``u_tracker.entry_successor_valid[11]`` and ``u_release.g_master[1].u_output.store[37]``, the same pins as after the timing repair. The stage's listing of the pins' nets read no pin from the log: OpenROAD writes its log file late, so the lines were not yet in it when the session read it. The listing now runs after the session, on the complete log (flow/stop_nets.py, with two cases in ``make wire-check-test``). Since diodes on the routed block stop the route just as the timing repair's edits did, the repair stage now runs no antenna round (commit cde2a71), and antennas are repaired at global route only.
+
+Repair in rounds at global route
+--------------------------------
+
+The global route stage of commit f010911 repairs in rounds, each followed by the incremental reroute and judged on its routes: repair_design with 20% slew and capacitance margins and nets over 500 um buffered, then setup with a 0.3 ns margin and hold with 0.12 ns; up to three rounds, then ``repair_antennas`` at a 30% margin in five iterations. The cause it answers: after the single repair of the earlier stage, 85 nets were routed at over 2.5 times their half perimeter, round the dense bins (``net1730``, a buf_2 with a 479 um half perimeter, on about 2.4 mm of guides and 0.395 pF), and the slews on them reached 5.69 ns. From the clock tree database of that run (build folder flowA, 6 threads, 3,336 s)::
+
+    after                      setup (ns)  TNS (ns)  hold slow  hold fast  slew  capacitance
+    round 1 (4,184 buffers)    -0.177      -0.689    +0.039     -0.168     40    12
+    round 2 (890 buffers)      -0.209      -2.698    +0.084     -0.146      4     5
+    round 3 (332 buffers)      -0.381      -3.083    +0.084     -0.146     10     5
+    antenna repair             -1.477      -176.3    -0.185     -0.328    430    57
+
+The first round takes setup from -3.149 to -0.177 ns after the reroute (the single repair had ended at -1.678 ns); later rounds do not improve it. The antenna repair took 1,481 nets to 27 with 8,313 diodes (5,292, 1,738, 617, 350 and 316 in its five iterations), but strung up to eleven diodes on one net (``u_replay.result_scrub``, slew 6.57 ns) and added hold misses on scan paths whose capture clock arrives up to 0.75 ns after the launch at the fast corner (``u_bresp.match_entry[2]`` to ``[10]``), so the stage ends worse than its first round. A variant with 10% of nets marked critical in the incremental routes (build folder flowB) gave the same figures to the end of round 1 and was stopped.
+
+Two orders were then tried from the same clock tree database at 3 threads. Antenna repair ahead of the timing repair, on the unrepaired routes at 30% and five iterations (build folder flowC), inserted 9,809, 5,575, 4,339 and 2,928 diodes in its first four iterations and was stopped. One antenna iteration at 10% after two repair rounds (build folder flowD) inserted 2,755 diodes and left setup at -0.762 ns, hold -0.113 ns slow and -0.230 ns fast, and 122 slew misses, before the last repair round that follows it in that variant.
+
 Not run
 -------
 

@@ -328,3 +328,23 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - none after iteration 32 (81,698 at iteration 0), 6.23 m of wire; 1,691 antenna violations
      - 47,931 at synthesis, 92,100 routed
      - closure.rst
+   * - routed database of the new-machine run, unedited, to GDS
+     - 90d552e to detailed route; repair stage of 05886c5 with no edit and no antenna round
+     - GDS; layout and timing checks of sign-off (partial run)
+     - -2.532 extracted
+     - -185.7 (sign-off)
+     - -0.246 slow, -0.071 fast
+     - none, 7.40 m of wire
+     - routing clean, LVS clean, 1 npc.2 DRC error, 1,691 antenna nets
+     - 59,168 placed cells, 53.8% utilization
+     - closure.rst
+   * - repair in rounds at global route
+     - f010911 from the clock tree of 90d552e (build folder flowA)
+     - global route; detailed route started
+     - -0.177 after round 1; -1.477 at the end of the stage, after 8,313 antenna diodes
+     - -0.689 after round 1; -176.3 at the end
+     - -0.168 fast after round 1; -0.328 fast at the end
+     - none after the first route
+     - 27 antenna nets at global route
+     - 105,909 instances at global route
+     - closure.rst

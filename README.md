@@ -4,7 +4,7 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 
 ![detailed route of the flow run on the new machine, commit 90d552e, before the repair stage; written by flow/report_final.tcl at 1,000 pixels from 5_2_detail_route.odb](runs/route_detail.png)
 
-The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the block off. The last whole sign-off run (the third, on the routed database of the flow of commit 55caa47 with the RTL of commit 636dc94) ended SIGNOFF OPEN, with 22 checks passed and seven open. The RTL and flow have changed since to close those seven. The latest flow run (on a new machine, from an empty build folder, commit 90d552e with the repair stage of commit b9817aa) reached a detailed route with no violation and every net routed. Its repair stage on the extracted, routed database showed two faults of the installed OpenROAD: extraction rewrites the wires into a form that the incremental detailed route reads wrongly (now extracted in a session of its own), and the resizer cannot insert buffers on routed nets, so that stage sizes only; its incremental route then stopped on reset pins without access point (DRT-1231), with tens of thousands of violations counted in iteration 0, and is open (runs/closure.rst). Nothing is signed off, and release 1.0 has not been made: no clean-checkout `make signoff` has run to its end on the present flow.
+The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the block off. The last whole sign-off run (the third, on the routed database of the flow of commit 55caa47 with the RTL of commit 636dc94) ended SIGNOFF OPEN, with 22 checks passed and seven open. The RTL and flow have changed since to close those seven. The detailed route of the flow run on a new machine (commit 90d552e), taken to GDS with no edit after routing, passed sign-off's routing, lvs and clocks checks in a run of the layout and timing checks (build folder flowT): no router violation, open or short, LVS clean, clock slew 111.2 ps. On it drc found one npc.2 error, 1,691 nets break an antenna rule, and slack (setup -2.532 ns) and electrical (2,619 slew misses) fail. Edits of the routed block do not work with this machine's OpenROAD (the resizer cannot buffer routed nets, and the incremental route after timing repair or antenna diodes stops with DRT-1231), so the flow now repairs timing and antennas at global route only, in rounds (runs/closure.rst). Nothing is signed off, and release 1.0 has not been made: no clean-checkout `make signoff` has run to its end on the present flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,15 +18,15 @@ The installed `signoff` command is the project's sign-off, and only its SIGNOFF 
 | die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | floorplan of commit 5e0fe79 |
 | planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 45,376 cells at synthesis and 52,652 placed for the frozen RTL of commit 636dc94; 47,931 at synthesis for the RTL of commit d7e24da | synthesis and placement of those commits |
 | synthesized netlist against the planned size | at most 1.5 times it (size check) | 47,931 | synthesis of commit d7e24da (the same netlist at 0e23592) |
-| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.001 ns after the clock tree, placement parasitics; -1.678 ns at global route after its repair and incremental route | flow run on the new machine (commit 90d552e), runs/closure.rst |
-| global route overflow | none | none, 7.40 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | same run |
-| detailed route on met1 to met4 | no violation | none after iteration 32, the router's own end, every net routed, 6.23 m of wire; 1,691 antenna violations left to the repair stage, whose incremental route has not yet ended (open) | same run |
-| setup slack, extracted, every mode and corner | not negative | -1.939 ns at ss_100C_1v60 in func (open); -2.532 ns on the routed database of commit 90d552e before repair, -1.157 ns after the repair stage's sizing, since this machine's resizer cannot buffer routed nets | sign-off run 3, runs/signoff.rst; runs/closure.rst |
-| hold slack, extracted, every mode and corner | not negative | +0.117 ns | sign-off run 3 |
-| slew and capacitance limits | met | 2,693 slew and 320 capacitance misses at ss_100C_1v60 (open) | same run |
-| clock slew | at most 150 ps | 223.7 ps at tt_025C_1v80 (open, sign-off run 3); on the global-route database of commit 0e23592 no register clock pin is over 120 ps at tt, but ten SRAM clock pins are, up to 0.70 ns, which the leaf rule of commit 2d761ce removes in the placement estimate | sign-off run 3; runs/closure.rst |
-| antenna rules | no violation | 252 nets (open) | same run |
-| DRC and LVS | clean | 257 metal spacing and hole errors, 87 shorts (open) | same run |
+| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.001 ns after the clock tree, placement parasitics; at global route -0.177 ns after the first repair round and its reroute, -1.477 ns at the end of the stage, after the antenna diodes | clock tree of commit 90d552e, global route stage of commit f010911 (build folder flowA), runs/closure.rst |
+| global route overflow | none | none, 7.40 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | flow run on the new machine (commit 90d552e) |
+| detailed route on met1 to met4 | no violation | none after iteration 32, the router's own end, every net routed, 6.23 m of wire; sign-off's routing check passes on it (0 opens of 59,812 signal nets, 0 shorts) | same run, and the layout and timing checks on it unedited (build folder flowT), runs/closure.rst |
+| setup slack, extracted, every mode and corner | not negative | -2.532 ns at ss_100C_1v60 in func, 154 of 19,263 endpoints (open) | flowT run, runs/closure.rst |
+| hold slack, extracted, every mode and corner | not negative | -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80, -0.071 ns at ff_n40C_1v95 (open) | same run |
+| slew and capacitance limits | met | 2,619 slew and 422 capacitance misses at ss_100C_1v60 (open) | same run |
+| clock slew | at most 150 ps | 111.2 ps at tt_025C_1v80; port-register skew 0.416 ns on clk and 0.493 ns on stream_clk at ss_100C_1v60 (at most 0.5) | same run |
+| antenna rules | no violation | 1,691 nets (open) | same run |
+| DRC and LVS | clean | DRC: one npc.2 error where an o21ai_0 abuts an and2_0 (open); LVS: clean, 0 opens and 0 shorts | same run |
 | static IR drop | at most 3% per rail | 0.031% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
 | power at the workload | reported | 134.2 mW | same run |
 | gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists | same run |
@@ -36,7 +36,7 @@ The installed `signoff` command is the project's sign-off, and only its SIGNOFF 
 
 Since the third sign-off run the RTL has changed for three reasons, each with its report or test: the sign-off timing report put 132 of its 138 failing endpoints behind the registered ID of an arriving read beat, so the SRAM pins are now driven from flops and each consumer of the beat has its own register; the test fence_b showed that a fenced master holding back its W beats stalled the other master's write responses for over 1,000 cycles; and the reorder buffer formed its write row from `mem_rid` in the cycle of its arrival, against the specification's rule that `mem_` responses land in registers, so a port register now takes them (release latency 7, the limit). The flow now places the stream stages by the data flow, opens the west part of the stream channel to core logic, keeps no global-route reserve on met3 and met4, repairs antennas on the detailed routes, routes to the router's own end, adds leaf buffers to wide clock leaves and repairs timing on the extracted, routed database (runs/closure.rst). Every check that needs a new routed database is listed in signoff/pending with the figures of the third run and the present state.
 
-Known limits of the flow: the installed global placer does not repeat a run from a byte-identical database, at 1 or at 6 threads, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names (runs/closure.rst). Detailed routing needs 32 iterations, the router's own end (about three and a half hours at 14 threads for the placement of commit 0e23592, 2 hours 44 minutes for that of the run on the new machine); its last violations sit among small, pin-dense cells in x 400 to 900 um, y 700 to 900 um, at 36 to 38% cell area. On this machine's OpenROAD the resizer cannot buffer detail-routed nets (RSZ-0074 and RSZ-0075), so the repair stage after detailed routing mends setup by sizing and cloning only, and setup must be met with margin before detailed routing; extraction rewrites the wires of the database it runs in, which the incremental detailed route then misreads, so the repair stage extracts in a session of its own (runs/closure.rst).
+Known limits of the flow: the installed global placer does not repeat a run from a byte-identical database, at 1 or at 6 threads, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names (runs/closure.rst). Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the placement of the run on the new machine); its last violations sit among small, pin-dense cells in x 400 to 900 um, y 700 to 900 um. On this machine's OpenROAD the resizer cannot buffer detail-routed nets (RSZ-0074 and RSZ-0075), the incremental detailed route after an edit of the routed block (timing repair or antenna diodes) stops with DRT-1231 at unchanged reset pins, and extraction rewrites the wires of the database it runs in; so timing and antennas are repaired at global route only, the repair stage edits nothing by default (POST_ROUTE_REPAIR = 0, ANTENNA_ROUNDS = 0) and extracts in a session of its own, and what the detailed route leaves stays a listed miss (runs/closure.rst).
 
 ## Use
 
