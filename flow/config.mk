@@ -106,16 +106,19 @@ export ANTENNA_ROUNDS = 0
 # repair on the routed database
 export POST_ROUTE_HOLD_MARGIN = 0.05
 export POST_ROUTE_REPAIR ?= 0
-DETAIL_ROUTE_THREADS ?= 14
+DETAIL_ROUTE_THREADS ?= 11
 
 # repair at global route: rounds of repair and incremental reroute, a setup margin for what
 # extraction of the detailed routes takes away, slew and capacitance margins, a wire length above
-# which nets are buffered, and antenna repair with a ratio margin ahead of detailed routing
-export GRT_REPAIR_ROUNDS = 3
+# which nets are buffered, and antenna repair with a ratio margin ahead of detailed routing. Two
+# rounds, then one antenna iteration at a 10% margin: five iterations at 30% put strings of up to
+# 11 diodes on single nets (8,313 in all), cost 1.3 ns of setup and left the detailed route at 8
+# violations that it did not remove in 58 iterations (runs/closure.rst)
+export GRT_REPAIR_ROUNDS = 2
 export GRT_SETUP_MARGIN = 0.3
 export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 20
 export GRT_MAX_WIRE_LENGTH = 500
 export GRT_CRITICAL_NETS ?= 0
-export GRT_ANTENNA_ITERATIONS = 5
-export GRT_ANTENNA_MARGIN = 30
+export GRT_ANTENNA_ITERATIONS = 1
+export GRT_ANTENNA_MARGIN = 10

@@ -47,6 +47,9 @@ set grt_arguments {}
 if {$::env(GRT_CRITICAL_NETS) > 0} {
   lappend grt_arguments -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
 }
+# an and2_0 that abuts an o21ai_0 breaks npc.2, since their nitride poly cuts meet at different
+# heights (one error in the GDS of commit 90d552e); the first legalisation after global route
+# gives every and2_0 a site of room on each side, as the tie cells have
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental {*}$grt_arguments
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
@@ -54,6 +57,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin 0.12 \
     -repair_tns 100 -verbose
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
   detailed_placement
   global_route -end_incremental {*}$grt_arguments \
     -congestion_report_file $reports/5_1_congestion_repair$round.rpt
@@ -72,6 +76,7 @@ if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
     -ratio_margin $::env(GRT_ANTENNA_MARGIN)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
   detailed_placement
   estimate_parasitics -global_routing
   report_round "after antenna repair"

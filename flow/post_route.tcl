@@ -77,6 +77,7 @@ if {$::env(POST_ROUTE_REPAIR)} {
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
