@@ -79,11 +79,32 @@ proc destroy_listed_wires {file_name} {
   utl::report "$destroyed wires destroyed of [llength [lsort -unique $nets]] nets listed in $file_name"
 }
 
+# a detailed route run again on the routed block, even with no edit at all, stopped with DRT-1231
+# at the RESET_B pins of three flops (build folder exp/e2: one net's wire destroyed, nothing else),
+# and routed with all 311 reset nets' wires destroyed it ran iteration 0 to its end with no stop;
+# so every net on a reset pin is routed anew ahead of each incremental route
+proc destroy_reset_wires {} {
+  set block [ord::get_db_block]
+  set nets 0
+  set destroyed 0
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        incr nets
+        incr destroyed [destroy_wire $net]
+        break
+      }
+    }
+  }
+  utl::report "$destroyed wires destroyed of $nets nets on reset and set pins"
+}
+
 # a route that stops on DRT-1010 (a kept wire that it cannot read) or DRT-1231 (a pin without
 # access point) fails the session, since a second route in the same session starts from the first
 # one's markers; once the session has ended and its log is complete, flow/stop_nets.py lists the
 # nets that the log names for the next try
 proc route_or_fail {arguments} {
+  destroy_reset_wires
   if {![catch {detailed_route {*}$arguments} message]} {
     return
   }

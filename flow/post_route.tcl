@@ -67,10 +67,13 @@ if {$::env(POST_ROUTE_REPAIR)} {
   repair_design
   repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
 
+  # and2_0 cells stay free too, so that legalisation gives each its padding (npc.2 against an
+  # abutting o21ai_0); their nets are then routed anew with the others that moved
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0" &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
