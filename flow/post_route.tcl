@@ -65,7 +65,11 @@ if {$::env(POST_ROUTE_REPAIR)} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+  # rebuffering fails on every routed net (RSZ-0075) and its tries cost the touched nets their
+  # wires at the incremental reroute (7,125 nets came out without a wire where 2,188 had been
+  # changed); sizing and cloning alone reached the same -1.16 ns (build folder exp/e3)
+  repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap \
+    -skip_buffering -skip_buffer_removal -verbose
 
   # and2_0 cells stay free too, so that legalisation gives each its padding (npc.2 against an
   # abutting o21ai_0); their nets are then routed anew with the others that moved
@@ -101,6 +105,13 @@ if {$::env(POST_ROUTE_REPAIR)} {
   }
   utl::report "$changed nets routed again"
   global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      incr unrouted
+    }
+  }
+  utl::report "$unrouted signal nets without a wire after the incremental global route"
   global_connect
 }
 
