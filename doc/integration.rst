@@ -3,7 +3,7 @@ Gardon-TOU integration
 
 Gardon-TOU is a flat hard block of 2,551.84 um by 1,600.32 um on sky130_fd_sc_hd, with seven SRAM macros inside. The top level sees it as the abstract ``tou`` with its pins on the die edge, two supply nets on met5 straps, and a timing model for each mode and corner. What the ports do is specified in the Gardon-TOU interface document.
 
-The figures below come from the routed database of the flow of commit 55caa47 and from the third whole sign-off run on it (runs/signoff.rst). The block is not signed off, and the open items are listed at the end.
+The figures below come from the final database of the flow run on the new machine (stages to detailed route of commit 90d552e, then the repair stage with no edit, fill, final and GDS; build folder flowT) and from the fourth whole sign-off run on it (runs/signoff.rst). The block is not signed off, and the open items are listed at the end.
 
 Pins
 ----
@@ -55,7 +55,7 @@ The block has two supply pins, ``VDD`` and ``VSS``, and they are its met5 straps
 
 The top level connects on met5, either by running its own met5 straps on the block's strap positions across the block, or by carrying met5 from its grid into each strap end over the 10.12 um margin at the west and east edges. Every strap should be fed, and from both ends where the top grid allows.
 
-The static IR drop of the block, fed ideally at all 58 met5 pin shapes of each net, is 0.031% of VDD on ``VDD`` and 0.035% on ``VSS`` (third whole sign-off run). Against the limit of 3% per rail, that leaves 2.969% on ``VDD`` and 2.965% on ``VSS`` to the levels above. The figure is optimistic, because real feeds reach the straps through the top grid and the bumps, so the top level should analyse the drop at the block's straps with its own grid and count the block's share from there.
+The static IR drop of the block, fed ideally at all 58 met5 pin shapes of each net, is 0.033% of VDD on ``VDD`` (0.594 mV, at ROB lane 2) and 0.035% on ``VSS`` (0.63 mV, at ROB lane 3) in the fourth whole sign-off run. Against the limit of 3% per rail, that leaves 2.967% on ``VDD`` and 2.965% on ``VSS`` to the levels above. The figure is optimistic, because real feeds reach the straps through the top grid and the bumps, so the top level should analyse the drop at the block's straps with its own grid and count the block's share from there.
 
 Obstructions and routing over the block
 ---------------------------------------
@@ -67,7 +67,7 @@ Inside the block the macros are fixed and obstruct met1 to met4. The placement k
 Clocks
 ------
 
-The block has three clocks, asynchronous to one another, each with its own tree inside the block. The table gives the insertion delay from the clock pin to the registers on port paths, midway between early and late arrival, as ``make clock-report`` measures it on the routed database of the flow of commit 55caa47 with extracted parasitics. Skew is the spread over those registers, and offset the largest distance of one of them from the mean.
+The block has three clocks, asynchronous to one another, each with its own tree inside the block. The table gives the insertion delay from the clock pin to the registers on port paths, midway between early and late arrival, as ``make clock-report`` measures it on the final database (build folder flowT) with extracted parasitics, both corners loaded in one session. Skew is the spread over those registers, and offset the largest distance of one of them from the mean.
 
 .. list-table:: Insertion delay at the port registers (ns)
    :header-rows: 1
@@ -82,52 +82,54 @@ The block has three clocks, asynchronous to one another, each with its own tree 
      - Offset
    * - ``clk``
      - ss_100C_1v60
-     - 1,671
-     - 3.782
-     - 3.995
-     - 4.203
-     - 0.421
-     - 0.213
+     - 1,673
+     - 4.768
+     - 5.023
+     - 5.479
+     - 0.711
+     - 0.456
    * - ``stream_clk``
      - ss_100C_1v60
      - 528
-     - 1.254
-     - 1.278
-     - 1.303
-     - 0.050
-     - 0.026
+     - 5.080
+     - 5.507
+     - 5.947
+     - 0.867
+     - 0.440
    * - ``reg_clk``
      - ss_100C_1v60
      - 66
-     - 0.804
-     - 0.815
-     - 0.827
-     - 0.023
+     - 0.857
+     - 0.863
+     - 0.868
      - 0.012
+     - 0.006
    * - ``clk``
      - ff_n40C_1v95
-     - 1,671
-     - 1.346
-     - 1.429
-     - 1.508
-     - 0.162
-     - 0.083
+     - 1,673
+     - 1.677
+     - 1.772
+     - 1.922
+     - 0.245
+     - 0.150
    * - ``stream_clk``
      - ff_n40C_1v95
      - 528
-     - 0.485
-     - 0.494
-     - 0.503
-     - 0.019
-     - 0.010
+     - 1.714
+     - 1.852
+     - 1.999
+     - 0.285
+     - 0.147
    * - ``reg_clk``
      - ff_n40C_1v95
      - 66
-     - 0.308
-     - 0.313
-     - 0.318
-     - 0.009
+     - 0.327
+     - 0.330
+     - 0.332
      - 0.005
+     - 0.003
+
+Sign-off's clocks check, which loads one corner at a time and measures the port registers' spread about their mean arrival, reads 0.416 ns on ``clk`` and 0.493 ns on ``stream_clk`` at ss_100C_1v60 (limit 0.5 ns), 0.234 and 0.268 ns at tt_025C_1v80 and 0.142 and 0.162 ns at ff_n40C_1v95, with mean arrivals of 5.067, 5.460 and 0.863 ns on ``clk``, ``stream_clk`` and ``reg_clk`` at ss_100C_1v60 (fourth whole sign-off run). The project's script, with both corners in one session, reads the wider spread of the table; the top level should take sign-off's figures and the table as the bounds.
 
 The top level should balance each clock to the block's mean insertion delay, since the port budgets below are measured from it.
 
@@ -219,18 +221,18 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. ``scan_mode`` high selects test mode, which bypasses the reset synchronizers and holds the SRAM chip selects inactive, and ``scan_en`` high shifts. Both are 0 in functional use, and the top level must tie or drive them so. The chains are stitched by flow/scan_stitch.tcl after global placement, and no chain mixes clocks, so no lockup latch is needed.
 
-.. list-table:: Scan chains (scan chain report of the routed database of the flow of commit 55caa47)
+.. list-table:: Scan chains (scan shift simulation of the final netlist, build folder flowT)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
-   * - 0, 2, 4
+   * - 0, 3
      - ``clk``
-     - 1,300 each
-   * - 1, 3, 5
+     - 1,389 each
+   * - 1, 2, 4, 5
      - ``clk``
-     - 1,299 each
+     - 1,388 each
    * - 6
      - ``stream_clk``
      - 792
@@ -245,7 +247,7 @@ Stream bus
 
 The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They stand along the data's path across the die, stage 1 beside the west pins, stage 2 at the west end of the channel between the east macro groups and stage 3 beside the east pins, so that each stage drives about 1.2 to 1.5 mm of wire. The flow fixes each stage in a strip 60 um wide over the channel height during global placement, and the placement check holds every flop within 20 um of its strip.
 
-.. list-table:: Stream stage positions after the clock tree, placement of the flow run of commit 0e23592 (um, cell bounding boxes)
+.. list-table:: Stream stage positions in the final database (build folder flowT; um, cell bounding boxes)
    :header-rows: 1
 
    * - Stage
@@ -255,18 +257,18 @@ The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``
      - 10.12 to 35.88
      - 587.52 to 968.32
    * - 2, ``u_stream.stage2``
-     - 1,517.08 to 1,566.3
-     - 598.4 to 965.6
+     - 1,518.00 to 1,562.62
+     - 598.40 to 962.88
    * - 3, ``u_stream.data_out``
-     - 2,481.7 to 2,504.7
-     - 598.4 to 960.16
+     - 2,472.04 to 2,513.90
+     - 598.40 to 960.16
 
-In the routed database of the flow of commit 55caa47, whose figures the rest of this document gives, all three stages stood at the west end (x 10.6 to 190.0 um), and the path from stage 3 to the east pins crossed the whole die.
+In the routed database of the flow of commit 55caa47 (the third whole sign-off run) all three stages stood at the west end; the placement by data flow has held since.
 
 SRAM estimates
 --------------
 
-The SRAM macros have a typical Liberty model only, at 25 C and 1.8 V, and the flow applies it at both corners with a 10% derate. Every figure that includes an SRAM path is therefore an estimate. Among them are the worst setup slack of the third whole sign-off run, -1.939 ns at ss_100C_1v60 at the ``csb1`` pin of reorder-buffer lane 2, and the power at the workload, 134.2 mW, with the IR drop that follows from it.
+The SRAM macros have a typical Liberty model only, at 25 C and 1.8 V, and the flow applies it at both corners with a 10% derate. Every figure that includes an SRAM path is therefore an estimate. Among them are the worst hold slack of the fourth whole sign-off run, -0.246 ns at ss_100C_1v60 at the ``din0[0]`` pin of reorder-buffer lane 3, and the power at the workload, 146.1 mW at tt_025C_1v80 (49.3 mW of it in the macros, from their Liberty only), with the IR drop that follows from it. The worst setup path of that run, -2.532 ns from ``u_tracker.entry_valid[10]`` to ``u_regs.counter[88]``, touches no SRAM.
 
 Views
 -----
@@ -306,26 +308,20 @@ The parasitics name the antenna diodes, so they go with ``tou_physical.v``. The 
 Not signed off
 --------------
 
-The third whole sign-off run ended open with seven checks, listed with their figures in signoff/pending. The latest flow run, on the present RTL, reached a detailed route with no violation and every net routed; its repair stage on the extracted, routed database has not yet ended with a clean incremental route (runs/closure.rst), so no final database, views or sign-off figures of the present RTL exist. The figures below are those of the third run.
+The fourth whole sign-off run ended open with four checks, each listed with its cause in signoff/pending; routing, lvs and clocks, open in the third run, pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Open item
-   * - routing
-     - detailed routing ends after its ten iterations with 1,241 violations, met1 and met2 shorts and spacing in x 400 to 1,000 um and y 600 to 1,000 um
    * - antenna
-     - 252 nets over the antenna ratio, worst 469.7 against 400 on met2
+     - 1,691 nets over the antenna ratio: the database had no antenna repair
    * - DRC
-     - 182 m1.2, 69 m2.2, 4 m1.7 and 2 m2.7 errors where detailed routing left its violations
-   * - LVS
-     - 87 shorts that join nets, left by detailed routing
+     - one npc.2 error at (241.12, 607.66) um, where an ``o21ai_0`` abuts an ``and2_0``
    * - slack
-     - setup -1.939 ns at ss_100C_1v60 in func on extracted parasitics, 156 of 18,197 endpoints, 82.69 ns in all
+     - setup -2.532 ns at ss_100C_1v60 in func on extracted parasitics, 154 of 19,263 endpoints, 185.7 ns in all; one output path to ``mem_bready`` misses by 0.918 ns; hold -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80 and -0.071 ns at ff_n40C_1v95, on paths into the reorder buffer's SRAMs
    * - electrical
-     - 2,693 pins over the 1.5 ns slew limit and 320 over their capacitance limit at ss_100C_1v60
-   * - clocks
-     - clock slew up to 223.7 ps against 150 ps at tt_025C_1v80, at 197 of 8,660 register clock pins
+     - 2,619 pins over the 1.5 ns slew limit and 422 over their capacitance limit at ss_100C_1v60 (worst ``din0[8]`` of replay half 1 at 7.44 ns); 164 and 16 at tt_025C_1v80, 22 and 5 at ff_n40C_1v95
 
-The views describe this database as it stands. Their port timing is that of a block with the misses above, and the layout and netlists carry the routing shorts.
+The views describe this database as it stands. Their port timing is that of a block with the misses above: an output path to ``mem_bready`` that misses its budget, and hold misses inside the block that the top level cannot mend.

@@ -277,7 +277,39 @@ The first round takes setup from -3.149 to -0.177 ns after the reroute (the sing
 
 Two orders were then tried from the same clock tree database at 3 threads. Antenna repair ahead of the timing repair, on the unrepaired routes at 30% and five iterations (build folder flowC), inserted 9,809, 5,575, 4,339 and 2,928 diodes in its first four iterations and was stopped. One antenna iteration at 10% after two repair rounds (build folder flowD) inserted 2,755 diodes and left setup at -0.762 ns, hold -0.113 ns slow and -0.230 ns fast, and 122 slew misses, before the last repair round that follows it in that variant.
 
+Two rounds and one light antenna iteration at global route
+----------------------------------------------------------
+
+The global route stage of commit a8c7ffa runs two repair rounds and then one ``repair_antennas`` iteration at a 10% margin, and gives every ``and2_0`` a site of room on each side at each legalisation, for npc.2 (build folder flowE, from the clock tree database of the run on the new machine, 4 threads, 3,847 s)::
+
+    after                      setup (ns)  TNS (ns)  hold slow  hold fast  slew  capacitance
+    global route               -3.149      -145.4    -0.100     -0.179
+    round 1                    -1.262      -48.39    -0.099     -0.204     55    18
+    round 2                    -0.295      -6.292    -0.073     -0.202     11     9
+    antenna repair             -2.130      -369.9    -0.761     -0.651    182    34
+
+Round 1 made the same repair as in build folder flowA (4,184 buffers, 858 cells resized in repair_design; 117 buffers and 552 cells in repair_timing), and its legalisation moved cells 77 um more in all (28,089 against 28,012 um) for the new padding; after the reroute it read -1.262 ns where flowA had read -0.177 ns, so the incremental reroute is sensitive to small moves. Round 2 brought it to -0.295 ns. The antenna iteration found 1,488 nets over the ratio, inserted 482 jumpers on 431 nets and 2,816 diodes, and left 230 nets. After its reroute (a probe on the stage's database, build folder exp/e1):
+
+- hold at the fast corner misses by 0.651 ns from ``u_tracker.entry_issued[18]`` to ``entry_issued[0]``: the capture clock passes ``clkbuf_6_2__f_clk_regs``, whose net now loads it with 0.732 pF, so the leaf buffer after it takes 0.929 ns, against 0.093 ns on the launch branch;
+- setup at the slow corner misses by 2.130 ns from ``u_tracker.g_entry[5].g_used.static_write`` into ``u_regs.counter[92]``: the flop's Q net is now 0.519 pF with a 2.31 ns slew.
+
+So the antenna repair at global route, light as it is, reroutes clock and data nets round the dense bins and costs more than the two rounds gained. 29 diodes went on 25 clock nets. The detailed route of this database ran on (see below).
+
+A route of the routed block run again
+-------------------------------------
+
+To separate the router from the repair: the unedited routed database of the run on the new machine, with the wire of one two-pin net destroyed and nothing else changed, was routed again in a session of its own (build folder exp/e2, 4 threads). Iteration 0 stopped with DRT-1231 at the RESET_B pins of ``u_tracker.entry_successor_valid[11]``, ``u_release.g_master[1].u_output.store[37]`` and ``u_dma_voter.mask_at_compare[0]``, the same three pins as after the repair stage's edits, with 0 violations up to that point. With the wires of all 311 nets on RESET_B pins (7,706 pins) destroyed instead, iteration 0 ran to its end with no stop and 7,167 violations, iteration 1 ended with 733 and iteration 2 with 419; the trial was then stopped. The reset pins, not the edits, stop the route: the router finds no access point at some RESET_B pins whose own net's wire is kept. The repair stage of commit 96c1a04 therefore routes every net on a reset pin anew ahead of each incremental route.
+
+The repair stage of commit b9817aa, run again on that database before this was known (build folder flowU, 4 threads), repeated the earlier figures exactly: the same repair (setup -1.157 ns by sizing and cloning, 145 hold buffers, 1,982 nets routed again), and tries 1 and 2 of its route stopped on DRT-1231 after 55,220 and 111,350 violations at 30% and 60% of iteration 0; it was stopped.
+
+The repair stage with the reset nets routed anew
+------------------------------------------------
+
+The repair stage of commit 96c1a04 on the same database (build folder flowU2, ``POST_ROUTE_REPAIR=1 ANTENNA_ROUNDS=1`` on make's command line, 4 threads) made the same repair (setup -1.157 ns by sizing and cloning, 145 hold buffers; 855 cells legalised, 3,512 um of displacement in all) and routed 2,188 changed nets anew (the and2_0 cells now move for their padding); its route destroyed the wires of the 215 reset nets that the repair had left with a wire (of 318). Iteration 0 passed every point where the earlier tries had stopped, with no DRT-1231, but reached 56,463 violations at 30%, 113,220 at 60% and 166,828 at 80% of the block, against 1,836, 3,354 and 4,769 at the same points when only the reset nets are routed anew. A count on the edited database (build folder exp/e2) found 7,125 nets without a wire, against 2,188 destroyed on purpose: the stage's incremental route was rerouting about a tenth of the block. The run was stopped.
+
+A session that repeated the stage's repair step by step on the routed database with its parasitics (build folder exp/e3) lost no wire in repair_design, in repair_timing for setup (sizing and cloning only; -1.16 ns, the same as with rebuffering allowed) or in hold repair; so the wires are lost in the legalisation or in the incremental global route that ends the edit (``global_route -end_incremental``), which reroutes nets beyond the changed ones. Repair of the routed block by sizing only (commit dca1d8a, build folder flowU3) made the identical repair, and the stage now reports 6,835 signal nets without a wire after the incremental global route.
+
 Not run
 -------
 
-No repair stage has ended, and no fill, final database, views or sign-off run has been made, on the RTL of commit d7e24da and the flows of commits 0e23592 and after. The two-part repair stage of the commit that adds this paragraph has not run whole; its parsing of a stopped route's log was tried on the log of the run above. The clean-checkout ``make signoff`` of release 1.0 has not been run. The clock tree rule of commit 2d761ce is in the routed database of the run on the new machine, but no sign-off run has judged it.
+No database of the present flow (commits a8c7ffa and after) has reached GDS: the detailed route of build folder flowE was still running when this record was written (see runs/index.rst for its end), and no repair stage has ended with an edit of the routed block. The final database of the fourth whole sign-off run is that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.

@@ -348,3 +348,43 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 27 antenna nets at global route
      - 105,909 instances at global route
      - closure.rst
+   * - two repair rounds and one antenna iteration at global route, and2_0 padding
+     - a8c7ffa from the clock tree of 90d552e (build folder flowE)
+     - global route; detailed route at 11 threads (see closure.rst for where it stood)
+     - -1.262 after round 1, -0.295 after round 2; -2.130 after the antenna iteration
+     - -6.292 after round 2; -369.9 at the end of the stage
+     - -0.202 fast after round 2; -0.761 slow, -0.651 fast at the end
+     - none after the first route
+     - 230 antenna nets at global route (1,488 before; 2,816 diodes, 482 jumpers); detailed route 87,814 violations at iteration 0, 440 at iteration 15
+     - 3,847 s for the stage at 4 threads
+     - closure.rst
+   * - detailed route run again on the routed block
+     - routed database of 90d552e (build folder exp/e2)
+     - iteration 0 with one net's wire destroyed; iterations 0 to 2 with the 311 reset nets' wires destroyed
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - DRT-1231 at three RESET_B pins with no edit; 7,167, 733 and 419 violations, no stop, with the reset nets routed anew
+     - 59,812 signal nets
+     - closure.rst
+   * - repair stage with reset nets routed anew
+     - 96c1a04 and dca1d8a on the routed database of 90d552e (build folders flowU2, flowU3)
+     - repair and the start of the incremental route; stopped
+     - -1.157 by sizing and cloning (estimate on extracted parasitics of the unedited route)
+     - not measured
+     - +0.050 after 145 hold buffers (estimate)
+     - not run
+     - 6,835 nets without a wire after the incremental global route (2,188 changed); 166,828 violations at 80% of iteration 0
+     - 855 cells legalised
+     - closure.rst
+   * - fourth whole sign-off
+     - routed database of 90d552e, unedited, to GDS (build folder flowT)
+     - GDS, views, whole sign-off
+     - -2.532 extracted
+     - -185.7
+     - -0.246 slow, -0.185 typical, -0.071 fast
+     - none, 7.40 m of wire
+     - routing and LVS clean, 1 npc.2 DRC error, 1,691 antenna nets
+     - 59,168 placed cells, 53.8% utilization
+     - signoff.rst

@@ -1,42 +1,61 @@
 # Gardon-TOU
 
-Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. The design is not signed off.
+Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made.**
 
-![detailed route of the flow run on the new machine, commit 90d552e, before the repair stage; written by flow/report_final.tcl at 1,000 pixels from 5_2_detail_route.odb](runs/route_detail.png)
+![final routed layout: detailed route of the flow of commit 90d552e, taken to GDS with no edit after routing (build folder flowT); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
 
-The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the block off. The last whole sign-off run (the third, on the routed database of the flow of commit 55caa47 with the RTL of commit 636dc94) ended SIGNOFF OPEN, with 22 checks passed and seven open. The RTL and flow have changed since to close those seven. The detailed route of the flow run on a new machine (commit 90d552e), taken to GDS with no edit after routing, passed sign-off's routing, lvs and clocks checks in a run of the layout and timing checks (build folder flowT): no router violation, open or short, LVS clean, clock slew 111.2 ps. On it drc found one npc.2 error, 1,691 nets break an antenna rule, and slack (setup -2.532 ns) and electrical (2,619 slew misses) fail. Edits of the routed block do not work with this machine's OpenROAD (the resizer cannot buffer routed nets, and the incremental route after timing repair or antenna diodes stops with DRT-1231), so the flow now repairs timing and antennas at global route only, in rounds (runs/closure.rst). Nothing is signed off, and release 1.0 has not been made: no clean-checkout `make signoff` has run to its end on the present flow.
+## Sign-off status
+
+The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off. The last whole sign-off run (the fourth, runs/signoff.rst) judged the final database of the flow run on the new machine: stages to detailed route of commit 90d552e, then the repair stage with no edit, fill, final and GDS (build folder flowT). It ended:
+
+    SIGNOFF_VERDICT_LINE
+
+Passed, among others: routing (0 router violations, 0 opens, 0 shorts), lvs, clocks (clock slew 111.2 ps; port-register skew 0.416 ns on clk and 0.493 ns on stream_clk at ss_100C_1v60), the function checks, gate-level simulation, power and IR drop. Open, each in signoff/pending with its cause:
+
+- antenna: 1,691 nets over the ratio;
+- drc: one npc.2 error where an o21ai_0 abuts an and2_0;
+- slack: setup -2.532 ns at ss_100C_1v60 in func (154 of 19,263 endpoints, 185.7 ns in all), hold -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80, -0.071 ns at ff_n40C_1v95;
+- electrical: 2,619 slew and 422 capacitance misses at ss_100C_1v60.
+
+This database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration, and its repair stage can edit the routed block; a full run of it has not reached GDS (runs/closure.rst), so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged. Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes. RELEASE_RUN_LINE
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| read beats per cycle (workload) | at least 0.99 | 1.00 | function checks of commit d7e24da |
+| read beats per cycle (workload) | at least 0.99 | 1.00 | fourth sign-off run (bench, RTL of commit d7e24da) |
 | write beats per cycle (workload) | at least 0.99 | 1.00 | same run |
 | release latency | at most 7 cycles | 7, of which the `mem_` R port register takes one | same run |
 | control B wait with the DMA master fenced and holding its W beats | at most 64 cycles (bench bound) | 36 (was 1,018 before the fix) | same run, test fence_b |
-| mutants caught, all modules | at least 26 of 30 | 28 of 30 | same run |
-| mutants caught, control logic | at least 14 of 20 | 14 of 20 | same run |
+| mutants caught, all modules | at least 26 of 30 | 28 of 30 (93.3%) | same run |
+| mutants caught, control logic | at least 14 of 20 | 14 of 20 (70%) | same run |
 | coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | same run |
-| die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | floorplan of commit 5e0fe79 |
-| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 45,376 cells at synthesis and 52,652 placed for the frozen RTL of commit 636dc94; 47,931 at synthesis for the RTL of commit d7e24da | synthesis and placement of those commits |
-| synthesized netlist against the planned size | at most 1.5 times it (size check) | 47,931 | synthesis of commit d7e24da (the same netlist at 0e23592) |
-| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.001 ns after the clock tree, placement parasitics; at global route -0.177 ns after the first repair round and its reroute, -1.477 ns at the end of the stage, after the antenna diodes | clock tree of commit 90d552e, global route stage of commit f010911 (build folder flowA), runs/closure.rst |
-| global route overflow | none | none, 7.40 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | flow run on the new machine (commit 90d552e) |
-| detailed route on met1 to met4 | no violation | none after iteration 32, the router's own end, every net routed, 6.23 m of wire; sign-off's routing check passes on it (0 opens of 59,812 signal nets, 0 shorts) | same run, and the layout and timing checks on it unedited (build folder flowT), runs/closure.rst |
-| setup slack, extracted, every mode and corner | not negative | -2.532 ns at ss_100C_1v60 in func, 154 of 19,263 endpoints (open) | flowT run, runs/closure.rst |
+| die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | same run |
+| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,179 logic cells, buffers and ties aside (size check); 47,924 at synthesis; 59,168 placed cells in the final database | same run |
+| synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,179 | same run |
+| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.001 ns after the clock tree, placement parasitics | clock tree of commit 90d552e, runs/closure.rst |
+| global route overflow | none | none, 7.40 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | flow run of commit 90d552e |
+| detailed route on met1 to met4 | no violation | none after iteration 32, the router's own end; 0 opens of 59,812 signal nets, 0 shorts, 6.23 m of wire, 595,117 vias | fourth sign-off run |
+| setup slack, extracted, every mode and corner | not negative | -2.532 ns at ss_100C_1v60 in func, 154 of 19,263 endpoints (open) | same run |
 | hold slack, extracted, every mode and corner | not negative | -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80, -0.071 ns at ff_n40C_1v95 (open) | same run |
-| slew and capacitance limits | met | 2,619 slew and 422 capacitance misses at ss_100C_1v60 (open) | same run |
-| clock slew | at most 150 ps | 111.2 ps at tt_025C_1v80; port-register skew 0.416 ns on clk and 0.493 ns on stream_clk at ss_100C_1v60 (at most 0.5) | same run |
+| slew and capacitance limits | met | 2,619 slew and 422 capacitance misses at ss_100C_1v60, 164 and 16 at tt_025C_1v80, 22 and 5 at ff_n40C_1v95 (open) | same run |
+| clock slew | at most 150 ps | 111.2 ps at tt_025C_1v80 | same run |
+| port-register skew | at most 0.5 ns in func | 0.416 ns on clk, 0.493 ns on stream_clk, 0.007 ns on reg_clk at ss_100C_1v60 | same run |
 | antenna rules | no violation | 1,691 nets (open) | same run |
-| DRC and LVS | clean | DRC: one npc.2 error where an o21ai_0 abuts an and2_0 (open); LVS: clean, 0 opens and 0 shorts | same run |
-| static IR drop | at most 3% per rail | 0.031% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
-| power at the workload | reported | 134.2 mW | same run |
+| DRC and LVS | clean | DRC: one npc.2 error (open); LVS: clean | same run |
+| static IR drop | at most 3% per rail | 0.033% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
+| power at the workload | reported | 146.1 mW at tt_025C_1v80 (SRAM power from Liberty only, an estimate) | same run |
 | gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists | same run |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
-`TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells. The frozen RTL placed 52,652 cells at that depth with ORFS's smaller ABC mapping, and its synthesized netlist sized the outline at 46% utilization, which is now fixed.
+`TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells; the RTL of commit d7e24da synthesizes to 47,924 cells (44,179 logic cells), and the outline is fixed at the 46% utilization that the frozen RTL gave.
 
-Since the third sign-off run the RTL has changed for three reasons, each with its report or test: the sign-off timing report put 132 of its 138 failing endpoints behind the registered ID of an arriving read beat, so the SRAM pins are now driven from flops and each consumer of the beat has its own register; the test fence_b showed that a fenced master holding back its W beats stalled the other master's write responses for over 1,000 cycles; and the reorder buffer formed its write row from `mem_rid` in the cycle of its arrival, against the specification's rule that `mem_` responses land in registers, so a port register now takes them (release latency 7, the limit). The flow now places the stream stages by the data flow, opens the west part of the stream channel to core logic, keeps no global-route reserve on met3 and met4, repairs antennas on the detailed routes, routes to the router's own end, adds leaf buffers to wide clock leaves and repairs timing on the extracted, routed database (runs/closure.rst). Every check that needs a new routed database is listed in signoff/pending with the figures of the third run and the present state.
+The hand-off views of the final database (`make views`: filled GDS, LEF abstract, Liberty for func and shift at the slow and fast corners, netlists with and without physical cells, SPEF at each corner, the SDC of each mode) are built and read back into OpenROAD; doc/integration.rst lists them.
 
-Known limits of the flow: the installed global placer does not repeat a run from a byte-identical database, at 1 or at 6 threads, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names (runs/closure.rst). Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the placement of the run on the new machine); its last violations sit among small, pin-dense cells in x 400 to 900 um, y 700 to 900 um. On this machine's OpenROAD the resizer cannot buffer detail-routed nets (RSZ-0074 and RSZ-0075), the incremental detailed route after an edit of the routed block (timing repair or antenna diodes) stops with DRT-1231 at unchanged reset pins, and extraction rewrites the wires of the database it runs in; so timing and antennas are repaired at global route only, the repair stage edits nothing by default (POST_ROUTE_REPAIR = 0, ANTENNA_ROUNDS = 0) and extracts in a session of its own, and what the detailed route leaves stays a listed miss (runs/closure.rst).
+Known limits of the flow, each with its record in runs/closure.rst:
+
+- The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
+- Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
+- The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
+- A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; the repair stage now routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075), and the incremental global route that closes the edit leaves about 6,800 nets without a wire for a repair that changed 2,188, so the incremental detailed route starts with over 150,000 violations. Timing, slew and antenna repair on the routed block is therefore not yet usable, and what the detailed route leaves stays a listed miss.
 
 ## Use
 
