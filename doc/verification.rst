@@ -214,7 +214,7 @@ The runs pass, but the cases below are covered thinly or rest on a property of t
      - The scan, reset and gate-level checks run on whichever placement CI makes; a fault that only one placement shows would come and go between runs.
    * - estimated and extracted parasitics
      - Until the repair stage on the routed database was added, timing was repaired on estimated parasitics only. On four nets of the worst paths the global-route estimate of wire capacitance was 2.3 to 2.9 times the placement estimate (global route of commit 55caa47, runs/routing.rst), and the worst setup slack went from -0.001 ns on the global-route estimate to -1.939 ns on extracted parasitics (third whole sign-off run, runs/signoff.rst).
-     - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The repair stage now reads the extracted parasitics of the routed block (on the routed database of commit 55caa47 it repaired -1.934 ns to +0.003 ns before its incremental route, runs/closure.rst), but no whole sign-off run has judged it yet.
+     - Long nets rerouted after timing repair carry much more wire than the estimate that repair saw. The repair stage now reads the extracted parasitics of the routed block (on the routed database of commit 55caa47 it repaired -1.934 ns to +0.003 ns before its incremental route, runs/closure.rst), but on this machine's OpenROAD its incremental route does not yet finish (runs/closure.rst), so the final database of the fourth whole sign-off run has no edit after routing and reads -2.532 ns extracted, against -1.678 ns on the global-route estimate after that flow's repair and reroute. Open.
 
 Surviving mutants
 -----------------

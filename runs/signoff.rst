@@ -125,3 +125,63 @@ The place check passes on the placed database and fails on its damaged copy. The
      - 0.804 to 0.827
      - 0.023
      - 0.012
+
+
+Fourth whole sign-off
+=====================
+
+The final database of the flow run on the new machine was judged whole: stages to detailed route of commit 90d552e (one repair at global route, no antenna repair), the repair stage of commit 05886c5 with no edit and no antenna round, fill, final and GDS (build folder flowT, runs/closure.rst). Beside it, ``make views`` built the hand-off views and read them back (abstract of 2,134 pins with obstructions on the wells, li1 and met1 to met4; four timing models of 3,460 arc sets each, each linked under a wrapper), ``make gate-checks`` ran on the final netlist and ``make clock-report`` on the final database. The run, at 4 checks at a time, renewed runs/signoff.csv::
+
+    signoff run signoff/tou.toml -D results=build/flowT/results -j 4 --record --out build/signoff-Tr
+
+It ended open, with every miss on the pending list::
+
+    signoff 1.6d: tou (block, sky130hd); logs in build/signoff-Tr
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  placement    4 of 4 items passed, 154 s
+    PASS  equiv        6 of 6 items passed, 230 s
+    PASS  crossings    7 of 7 items passed, 268 s
+    PASS  grid         7 of 7 items passed, 300 s
+    OPEN  antenna      0 of 1 items passed, 388 s
+    PASS  bench        17 of 17 items passed, 443 s
+    PASS  parasitics   3 of 3 items passed, 466 s
+    OPEN  electrical   7 of 19 items passed, 467 s
+    OPEN  slack        37 of 45 items passed, 469 s
+    PASS  corners      12 of 12 items passed, 472 s
+    PASS  macros       11 of 11 items passed, 510 s
+    PASS  coverage     5 of 5 items passed, 578 s
+    PASS  lvs          11 of 11 items passed, 1086 s
+    PASS  power        5 of 5 items passed, 1104 s
+    PASS  routing      6 of 6 items passed, 1139 s
+    PASS  ir           2 of 2 items passed, 1269 s
+    PASS  gatesim      24 of 24 items passed, 1324 s
+    PASS  clocks       22 of 22 items passed, 1596 s
+    PASS  exceptions   3 of 3 items passed, 1597 s
+    PASS  constrained  19 of 19 items passed, 1597 s
+    PASS  sdc          24 of 24 items passed, 1599 s
+    PASS  rtl          7 of 7 items passed, 1630 s
+    OPEN  drc          3 of 4 items passed, 1766 s
+    PASS  mutants      2 of 2 items passed, 1897 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tou (not signed off): 25 passed; open: antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+An earlier run on the same database without ``--record`` (build folder signoff-Tw) gave the same checks and figures, and failed only the record check, since runs/signoff.csv still held the third run's figures (wire length 5.82 m, 52,506 timed endpoints).
+
+Against the third run, routing (1,241 router violations before), lvs (87 shorts) and clocks (223.7 ps of clock slew) now pass. The open checks, each in signoff/pending:
+
+- antenna: 1,691 nets over the ratio, for example ``_05440_`` on met3 at ``u_wdata.head_length[0]`` D (ratio 4,740 against 400);
+- drc: one npc.2 error at (241.12, 607.66) um, an ``o21ai_0`` abutting an ``and2_0``;
+- slack: setup -2.532 ns at ss_100C_1v60 in func, ``u_tracker.entry_valid[10]`` to ``u_regs.counter[88]``, 154 of 19,263 endpoints, 185.7 ns in all; the output ``mem_bready`` misses by 0.918 ns; hold -0.246 ns at ss_100C_1v60 (18 endpoints), -0.185 ns at tt_025C_1v80 (47) and -0.071 ns at ff_n40C_1v95 (36), into the reorder buffer's SRAM data and select pins; shift mode meets setup (+5.354 ns) and has the same hold misses;
+- electrical: 2,619 slew and 422 capacitance misses at ss_100C_1v60 (worst ``din0[8]`` of replay half 1 at 7.44 ns, ``_55237_`` driving 737.9 fF against 353.4), 164 and 16 at tt_025C_1v80, 22 and 5 at ff_n40C_1v95.
+
+Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells, 9,193 registers); 59,168 placed cells at 53.8% utilization; 6.23 m of wire and 595,117 vias, 0 router violations; 146.1 mW at the workload at tt_025C_1v80 (49.3 mW in the macros, from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 111.2 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.416 ns on ``clk``, 0.493 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (70% of control mutants), 24 of 24 gate-level runs.
+
+Own checks on the final database: the scan shift simulation of the final netlist passes through all eight chains (1,389 flops on chains 0 and 3, 1,388 on chains 1, 2, 4 and 5, 792 on the stream_clk chain, 71 on the reg_clk chain; 1,613 cycles at 50 ns) and catches a chain with one flop skipped; the four-state reset simulation finds no unknown among 96 outputs at 1,209 samples and catches the dropped reset of ``ctl0_rlast``. Insertion delay at the port registers from ``make clock-report`` is in doc/integration.rst.

@@ -8,7 +8,7 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 
 The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off. The last whole sign-off run (the fourth, runs/signoff.rst) judged the final database of the flow run on the new machine: stages to detailed route of commit 90d552e, then the repair stage with no edit, fill, final and GDS (build folder flowT). It ended:
 
-    SIGNOFF_VERDICT_LINE
+    SIGNOFF OPEN tou (not signed off): 25 passed; open: antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Passed, among others: routing (0 router violations, 0 opens, 0 shorts), lvs, clocks (clock slew 111.2 ps; port-register skew 0.416 ns on clk and 0.493 ns on stream_clk at ss_100C_1v60), the function checks, gate-level simulation, power and IR drop. Open, each in signoff/pending with its cause:
 
