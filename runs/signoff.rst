@@ -185,3 +185,9 @@ Against the third run, routing (1,241 router violations before), lvs (87 shorts)
 Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells, 9,193 registers); 59,168 placed cells at 53.8% utilization; 6.23 m of wire and 595,117 vias, 0 router violations; 146.1 mW at the workload at tt_025C_1v80 (49.3 mW in the macros, from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 111.2 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.416 ns on ``clk``, 0.493 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (70% of control mutants), 24 of 24 gate-level runs.
 
 Own checks on the final database: the scan shift simulation of the final netlist passes through all eight chains (1,389 flops on chains 0 and 3, 1,388 on chains 1, 2, 4 and 5, 792 on the stream_clk chain, 71 on the reg_clk chain; 1,613 cycles at 50 ns) and catches a chain with one flop skipped; the four-state reset simulation finds no unknown among 96 outputs at 1,209 samples and catches the dropped reset of ``ctl0_rlast``. Insertion delay at the port registers from ``make clock-report`` is in doc/integration.rst.
+
+The release bars were then run on the same database, on the tree of commit f5b1b96 (``signoff run signoff/tou.toml -D results=build/flowT/results -j 4 --release --out build/signoff-Trel``; its last check ended after 1,978 s)::
+
+    SIGNOFF FAIL tou (not signed off): 26 passed; failed: antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check passes there against the figures written by the run above. Release 1.0 is not made.

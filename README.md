@@ -17,7 +17,13 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), lvs, clo
 - slack: setup -2.532 ns at ss_100C_1v60 in func (154 of 19,263 endpoints, 185.7 ns in all), hold -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80, -0.071 ns at ff_n40C_1v95;
 - electrical: 2,619 slew and 422 capacitance misses at ss_100C_1v60.
 
-This database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration, and its repair stage can edit the routed block; a full run of it has not reached GDS (runs/closure.rst), so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged. Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes. RELEASE_RUN_LINE
+This database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration, and its repair stage edits the routed block only when asked (`POST_ROUTE_REPAIR = 1`), an edit whose incremental route does not yet finish; a full run of it has not reached GDS (runs/closure.rst), so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged. Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+
+The release bars were run on the same database and the tree of commit f5b1b96 (`signoff run signoff/tou.toml -D results=build/flowT/results -j 4 --release`), and ended:
+
+    SIGNOFF FAIL tou (not signed off): 26 passed; failed: antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the four open checks fail, since nothing may be open, and the record check passes against runs/signoff.csv. Each open item and its best figure is listed above and in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
