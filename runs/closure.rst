@@ -312,4 +312,4 @@ A session that repeated the stage's repair step by step on the routed database w
 Not run
 -------
 
-No database of the present flow (commits a8c7ffa and after) has reached GDS: the detailed route of build folder flowE, at 11 threads from 15:50, had 87,814 violations after iteration 0, 440 after iteration 15 and 121 after iteration 19 at 3 hours 37 minutes, and was still running when this record was written; the session's end stops it, and no repair stage has ended with an edit of the routed block. The final database of the fourth whole sign-off run is that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.
+No database of the present flow (commits a8c7ffa and after) has reached GDS: the detailed route of build folder flowE, at 11 threads from 15:50, had 87,814 violations after iteration 0, 440 after iteration 15 and 121 after iteration 19 at 3 hours 37 minutes, and 5 from iteration 30 to 33 (after 4 hours), and was still running when this record was written; the session's end stops it, and no repair stage has ended with an edit of the routed block. The final database of the fourth whole sign-off run is that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.

@@ -355,7 +355,7 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - -6.292 after round 2; -369.9 at the end of the stage
      - -0.202 fast after round 2; -0.761 slow, -0.651 fast at the end
      - none after the first route
-     - 230 antenna nets at global route (1,488 before; 2,816 diodes, 482 jumpers); detailed route 87,814 violations at iteration 0, 440 at iteration 15, 121 at iteration 19, unfinished
+     - 230 antenna nets at global route (1,488 before; 2,816 diodes, 482 jumpers); detailed route 87,814 violations at iteration 0, 440 at iteration 15, 121 at iteration 19, 5 from iteration 30 to 33, unfinished
      - 3,847 s for the stage at 4 threads
      - closure.rst
    * - detailed route run again on the routed block
