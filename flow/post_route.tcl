@@ -65,9 +65,9 @@ if {$::env(POST_ROUTE_REPAIR)} {
 
   global_route -start_incremental
   repair_design
-  # rebuffering fails on every routed net (RSZ-0075) and its tries cost the touched nets their
-  # wires at the incremental reroute (7,125 nets came out without a wire where 2,188 had been
-  # changed); sizing and cloning alone reached the same -1.16 ns (build folder exp/e3)
+  # rebuffering fails on every routed net (RSZ-0075), and sizing and cloning alone reach the same
+  # -1.16 ns (build folder exp/e3); leaving it out did not change the wire loss reported below,
+  # which comes from the incremental global route that closes the edit
   repair_timing -setup -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -repair_tns 100 -skip_pin_swap \
     -skip_buffering -skip_buffer_removal -verbose
 
