@@ -104,7 +104,10 @@ if {$::env(POST_ROUTE_REPAIR)} {
     incr changed
   }
   utl::report "$changed nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+  # with congestion allowed, the incremental route gives guides to the changed nets alone; without
+  # it, the global router also rips up and reroutes nets that cross overflowed edges, destroying
+  # their detailed wires (6,835 signal nets without a wire for 2,188 changed, build folder flowU3)
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/5_3_congestion.rpt
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
