@@ -107,6 +107,12 @@ export ANTENNA_ROUNDS = 0
 # repair on the routed database
 export POST_ROUTE_HOLD_MARGIN = 0.05
 export POST_ROUTE_REPAIR ?= 0
+# every net on a reset or set pin is routed anew ahead of each incremental route (1), or only those
+# that a stopped try names (0)
+export POST_ROUTE_RESET_WIRES ?= 1
+# guides of the nets that the repair changed: from an incremental global route (global), or their
+# own guides extended to each pin (pins)
+export POST_ROUTE_GUIDES ?= pins
 DETAIL_ROUTE_THREADS ?= 11
 
 # repair at global route: rounds of repair and incremental reroute, a setup margin for what

@@ -104,7 +104,10 @@ proc destroy_reset_wires {} {
 # one's markers; once the session has ended and its log is complete, flow/stop_nets.py lists the
 # nets that the log names for the next try
 proc route_or_fail {arguments} {
-  destroy_reset_wires
+  # with POST_ROUTE_RESET_WIRES = 0, only the reset nets that a stopped try names are routed anew
+  if {$::env(POST_ROUTE_RESET_WIRES)} {
+    destroy_reset_wires
+  }
   if {![catch {detailed_route {*}$arguments} message]} {
     return
   }

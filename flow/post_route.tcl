@@ -104,17 +104,35 @@ if {$::env(POST_ROUTE_REPAIR)} {
     incr changed
   }
   utl::report "$changed nets routed again"
-  # with congestion allowed, the incremental route gives guides to the changed nets alone; without
-  # it, the global router also rips up and reroutes nets that cross overflowed edges, destroying
-  # their detailed wires (6,835 signal nets without a wire for 2,188 changed, build folder flowU3)
-  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/5_3_congestion.rpt
+  if {$::env(POST_ROUTE_GUIDES) eq "global"} {
+    # with congestion allowed, the incremental route gives guides to the changed nets alone;
+    # without it, the global router also rips up and reroutes nets that cross overflowed edges,
+    # destroying their detailed wires (6,835 signal nets without a wire for 2,188 changed, build
+    # folder flowU3); on the routed block's full grid it detours the changed nets, up to 15 times
+    # the guides of a two-pin net (build folder flowV)
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/5_3_congestion.rpt
+  } elseif {$::env(POST_ROUTE_GUIDES) eq "pins"} {
+    # the changed nets keep their guides, and each pin gets a guide on every layer from its own
+    # gcell to the nearest point of them; a net without guides, new in the repair, gets the box of
+    # its pins (flow/eco_guides.tcl)
+    source flow/eco_guides.tcl
+    set changed_nets {}
+    dict for {name pins} [net_pins $block] {
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend changed_nets [$block findNet $name]
+      }
+    }
+    add_pin_guides $block $changed_nets
+  } else {
+    utl::error FLW 67 "POST_ROUTE_GUIDES is $::env(POST_ROUTE_GUIDES), not global or pins"
+  }
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
       incr unrouted
     }
   }
-  utl::report "$unrouted signal nets without a wire after the incremental global route"
+  utl::report "$unrouted signal nets without a wire after the edit"
   global_connect
 }
 

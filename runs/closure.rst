@@ -309,6 +309,38 @@ The repair stage of commit 96c1a04 on the same database (build folder flowU2, ``
 
 A session that repeated the stage's repair step by step on the routed database with its parasitics (build folder exp/e3) lost no wire in repair_design, in repair_timing for setup (sizing and cloning only; -1.16 ns, the same as with rebuffering allowed) or in hold repair; so the wires are lost in the legalisation or in the incremental global route that ends the edit (``global_route -end_incremental``), which reroutes nets beyond the changed ones. Repair of the routed block by sizing only (commit dca1d8a, build folder flowU3) made the identical repair, and the stage now reports 6,835 signal nets without a wire after the incremental global route.
 
+The incremental global route with congestion allowed
+----------------------------------------------------
+
+OpenROAD's ``global_route -end_incremental`` routes the nets that the edit changed and then, while its grid still shows overflow, rips up and reroutes nets that cross the overflowed edges; every net that it reroutes loses its detailed wire. The routed block's grid has overflow from the start, so the repair stage's edit took about 4,600 unchanged nets with it (6,835 nets without a wire for 2,188 changed, build folder flowU3). With ``-allow_congestion`` the global router leaves out that loop (commit 6435620). The repair stage of that commit on the routed database of build folder flowT (build folder flowV, ``POST_ROUTE_REPAIR=1 ANTENNA_ROUNDS=0`` on make's command line, 11 threads):
+
+- made the same repair as before: repair_design resized 410 cells and inserted 35 buffers for 514 slew and 63 capacitance misses; repair_timing took setup from -1.888 to -1.157 ns on the routed parasitics (165 cells resized, 16 cloned) and inserted 145 hold buffers; 855 cells were legalised;
+- left 2,188 signal nets without a wire for 2,188 changed; the global router rerouted 698 of them, with a total overflow of 1,113 on its grid;
+- routed them, and the 281 reset nets that had kept a wire, in 2 hours 10 minutes (5_3_post_route.odb, 8,042 s): 37,656 violations after iteration 0, 8,043 after 1, 1,077 after 8, 277 after 12, 120 after 15 to 17, 18, 9, 5, 2, and 0. Iterations 8 to 17 took 4 to 21 minutes each on one or two of the 11 threads;
+- ended with 0 routing violations, every net routed and 1,698 nets over the antenna ratio; fill, final and GDS followed.
+
+A sign-off run of routing, drc, lvs, antenna, slack and electrical on that database (``signoff run signoff/tou.toml -D results=build/flowV/results --only routing,drc,lvs,antenna,slack,electrical -j 4 --out build/signoff-V``) gave routing and lvs PASS; hold met at the slow and fast corners, with 4 endpoints missing by up to 0.023 ns at tt_025C_1v80 (``u_rob.group_write_row[15]`` into ``addr0[5]`` of ROB lane 4, a corner that the repair does not load); and setup at -15.011 ns, with 928 slew and 90 capacitance misses at ss_100C_1v60. The drc check found no error: the npc.2 error of build folder flowT, where an and2_0 abutted an o21ai_0, is gone with the and2_0 padding of the repair stage's legalisation (the check failed only on the pending row that now has nothing under it). Antennas: 1,698 nets.
+
+The cause is in the guides that the incremental global route gave the changed nets. Probes on the two final databases (build folder exp/e3) read:
+
+    net (driver)                 pins  guide boxes flowT  flowV   load on the extracted route
+    _24600_ (_59529_/Y)          2     12                 178     0.518 pF (13.6 ns slew)
+    _24583_ (_59512_/Y)          2     8                  175     0.491 pF
+    _23985_ (_58892_/Y)          6     23                 82      0.405 pF
+    net16711 (wire16720/X, new)  20    -                  390     1.484 pF
+
+On the routed block's grid, where the unchanged nets' guides already fill the dense bins, the global router's maze stage took the changed nets round them, a two-pin net over about fifteen times its guides. So the incremental global route can neither keep the unchanged nets' wires (without ``-allow_congestion``) nor give the changed nets direct guides (with it).
+
+Reset nets named by stopped tries only
+--------------------------------------
+
+The same edit (flowV's 5_3_edited.odb, build folder flowY, 8 threads) was routed with only the reset nets that a stopped try names routed anew (``POST_ROUTE_RESET_WIRES=0``), to spare the 281 reset nets and their 7,706 pins. Each try stopped on DRT-1231 at RESET_B pins of other flops: three in try 1 (the three of build folder exp/e2), one in try 2 (``u_release.g_master[0].u_output.out_data[21]``) and three in try 3 (``u_replay.u_pick.first_of_group[9]``, ``u_replay.u_log_queue.slot_data[27]``, ``u_issue.g_write_queue[0].slot_header[22]``). Try 4 was stopped. Routing every reset net anew, as the stage does by default, is kept.
+
+An antenna round on the routed block
+------------------------------------
+
+One antenna round on the unedited routed database of build folder flowT (build folder flowX, ``POST_ROUTE_REPAIR=0 ANTENNA_ROUNDS=1``, 4 threads): check_antennas found 1,691 nets and 2,125 pins over the ratio, ``repair_antennas`` at a 10% margin inserted 8,113 diodes, and the incremental route, with the reset nets routed anew, read 86,704 violations after iteration 0, 37,974 after 1, 33,723 after 2 and 28,043 after 3, in 1 hour 50 minutes. It was stopped there; at that rate it would not have ended within the session.
+
 Not run
 -------
 

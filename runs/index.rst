@@ -388,3 +388,33 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - routing and LVS clean, 1 npc.2 DRC error, 1,691 antenna nets
      - 59,168 placed cells, 53.8% utilization
      - signoff.rst
+   * - repair stage, incremental global route with congestion allowed
+     - 6435620 on the routed database of 90d552e (build folder flowV)
+     - repair, incremental route, fill, final and GDS; sign-off of routing, drc, lvs, antenna, slack and electrical
+     - -15.011 extracted (detoured guides of changed nets)
+     - -621.4
+     - met at slow and fast; -0.023 at tt_025C_1v80 (4 endpoints)
+     - 1,113 on the incremental grid
+     - routing, drc and lvs clean (npc.2 gone); 1,698 antenna nets; 928 slew and 90 capacitance misses
+     - 2,188 nets routed again; route 8,042 s at 11 threads
+     - closure.rst
+   * - repair stage routing only named reset nets
+     - flowV's edit with POST_ROUTE_RESET_WIRES=0 (build folder flowY)
+     - incremental route, three tries stopped
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - DRT-1231 at 3, 1 and 3 further RESET_B pins in tries 1 to 3
+     - not measured
+     - closure.rst
+   * - antenna round on the routed block
+     - routed database of 90d552e with ANTENNA_ROUNDS=1 (build folder flowX)
+     - antenna repair and four router iterations; stopped
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 8,113 diodes for 1,691 nets; 86,704, 37,974, 33,723 and 28,043 violations after iterations 0 to 3
+     - not measured
+     - closure.rst
