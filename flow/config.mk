@@ -98,10 +98,10 @@ export REPORT_CORNER = slow
 export ROUTING_ADJUSTMENT = met1 0.3 met2 0.3 met3 0 met4 0
 
 # detailed routing to the router's own end, at a thread count of its own; antennas are repaired at
-# global route only: the incremental route of the routed block stopped with DRT-1231 at reset pins
-# (which the repair stage now routes anew) and, after edits, started with over 150,000 violations
-# on nets that the incremental global route had left without wires, so the repair stage runs no
-# antenna round, and what the detailed route leaves over the ratio stays a listed miss
+# global route only: one round of repair on the routed block put 8,113 diodes on it, and its
+# incremental route stood at 28,043 violations after four iterations (build folder flowX), so the
+# repair stage runs no antenna round, and what the detailed route leaves over the ratio stays a
+# listed miss
 export ANTENNA_ROUNDS = 0
 
 # repair on the routed database

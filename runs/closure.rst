@@ -341,7 +341,12 @@ An antenna round on the routed block
 
 One antenna round on the unedited routed database of build folder flowT (build folder flowX, ``POST_ROUTE_REPAIR=0 ANTENNA_ROUNDS=1``, 4 threads): check_antennas found 1,691 nets and 2,125 pins over the ratio, ``repair_antennas`` at a 10% margin inserted 8,113 diodes, and the incremental route, with the reset nets routed anew, read 86,704 violations after iteration 0, 37,974 after 1, 33,723 after 2 and 28,043 after 3, in 1 hour 50 minutes. It was stopped there; at that rate it would not have ended within the session.
 
+Changed nets on their own guides
+--------------------------------
+
+The repair stage of commit 26e271b gives the changed nets no incremental global route: a changed net keeps its guides, and each of its pins gets a box on li1 to met4 from its own gcell to the nearest point of them; a net that the repair made, with no guides, gets the box of its pins (flow/eco_guides.tcl, ``POST_ROUTE_GUIDES = pins``). On the same routed database (build folder flowZ, 8 threads) it made the identical repair, extended 1,992 changed nets and boxed 196 new ones (54,010 guides added), and left 2,113 signal nets without a wire. The nets of the table above now have 22, 18, 53 and 5 guide boxes. The incremental detailed route read 34,153 violations after iteration 0, 7,879 after 1, 1,905 after 7, 411 after 12 and 256 after 14, close to build folder flowV's course, with 6.24 m of wire after iteration 13 against 6.39 m there. The session's end stops it before it ends, so no database of it has been extracted or judged.
+
 Not run
 -------
 
-No database of the present flow (commits a8c7ffa and after) has reached GDS: the detailed route of build folder flowE, at 11 threads from 15:50, had 87,814 violations after iteration 0, 440 after iteration 15 and 121 after iteration 19 at 3 hours 37 minutes, and 5 from iteration 30 to 33 (after 4 hours), and was still running when this record was written; the session's end stops it, and no repair stage has ended with an edit of the routed block. The final database of the fourth whole sign-off run is that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.
+No database of the present flow (commits a8c7ffa and after) has reached GDS from its own global route: the detailed route of build folder flowE stood at 5 violations from iteration 30 to 33 when a session's end stopped it. The repair stage has edited and routed the routed block of commit 90d552e once to GDS (build folder flowV), and its setup is worse there (-15.011 ns) for the reason given above; the route of the stage that replaces the incremental global route (build folder flowZ) had not ended. The final database of the fourth whole sign-off run therefore remains that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.

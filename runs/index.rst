@@ -418,3 +418,13 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 8,113 diodes for 1,691 nets; 86,704, 37,974, 33,723 and 28,043 violations after iterations 0 to 3
      - not measured
      - closure.rst
+   * - repair stage, changed nets on their own guides
+     - 26e271b on the routed database of 90d552e (build folder flowZ)
+     - repair and incremental route to iteration 14; stopped by the session's end
+     - -1.157 by sizing and cloning (estimate on extracted parasitics of the unedited route)
+     - not measured
+     - +0.050 after 145 hold buffers (estimate)
+     - none (no global route)
+     - 34,153, 7,879, 1,905, 411 and 256 violations after iterations 0, 1, 7, 12 and 14; 6.24 m of wire
+     - 1,992 nets extended, 196 boxed
+     - closure.rst

@@ -17,7 +17,7 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), lvs, clo
 - slack: setup -2.532 ns at ss_100C_1v60 in func (154 of 19,263 endpoints, 185.7 ns in all), hold -0.246 ns at ss_100C_1v60, -0.185 ns at tt_025C_1v80, -0.071 ns at ff_n40C_1v95;
 - electrical: 2,619 slew and 422 capacitance misses at ss_100C_1v60.
 
-This database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration, and its repair stage edits the routed block only when asked (`POST_ROUTE_REPAIR = 1`), an edit whose incremental route does not yet finish; a full run of it has not reached GDS (runs/closure.rst), so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged. Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+This database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration, and its repair stage edits the routed block only when asked (`POST_ROUTE_REPAIR = 1`). A full run of the present flow has not reached GDS from its own global route, and the repair stage's edit of the routed block of 90d552e has not yet given a better database (runs/closure.rst), so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged. Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
 The release bars were run on the same database and the tree of commit f5b1b96 (`signoff run signoff/tou.toml -D results=build/flowT/results -j 4 --release`), and ended:
 
@@ -61,7 +61,8 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
 - Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
 - The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
-- A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; the repair stage now routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075), and the incremental global route that closes the edit leaves about 6,800 nets without a wire for a repair that changed 2,188, so the incremental detailed route starts with over 150,000 violations. Timing, slew and antenna repair on the routed block is therefore not yet usable, and what the detailed route leaves stays a listed miss.
+- A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
+- The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins (a two-pin net on 178 guide boxes for 12), and the repaired, routed database of build folder flowV, clean in routing, DRC and LVS and with hold met at the slow and fast corners, read -15.011 ns of setup. The repair stage now keeps the changed nets' own guides and extends them to each pin; its route (build folder flowZ) had not ended, about two hours in at 8 threads.
 
 ## Use
 
