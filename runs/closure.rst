@@ -344,9 +344,9 @@ One antenna round on the unedited routed database of build folder flowT (build f
 Changed nets on their own guides
 --------------------------------
 
-The repair stage of commit 26e271b gives the changed nets no incremental global route: a changed net keeps its guides, and each of its pins gets a box on li1 to met4 from its own gcell to the nearest point of them; a net that the repair made, with no guides, gets the box of its pins (flow/eco_guides.tcl, ``POST_ROUTE_GUIDES = pins``). On the same routed database (build folder flowZ, 8 threads) it made the identical repair, extended 1,992 changed nets and boxed 196 new ones (54,010 guides added), and left 2,113 signal nets without a wire. The nets of the table above now have 22, 18, 53 and 5 guide boxes. The incremental detailed route read 34,153 violations after iteration 0, 7,879 after 1, 1,905 after 7, 411 after 12 and 256 after 14, close to build folder flowV's course, with 6.24 m of wire after iteration 13 against 6.39 m there. The session's end stops it before it ends, so no database of it has been extracted or judged.
+The repair stage of commit 26e271b gives the changed nets no incremental global route: a changed net keeps its guides, and each of its pins gets a box on li1 to met4 from its own gcell to the nearest point of them; a net that the repair made, with no guides, gets the box of its pins (flow/eco_guides.tcl, ``POST_ROUTE_GUIDES = pins``). On the same routed database (build folder flowZ, 8 threads) it made the identical repair, extended 1,992 changed nets and boxed 196 new ones (54,010 guides added), and left 2,113 signal nets without a wire. The nets of the table above now have 22, 18, 53 and 5 guide boxes. The incremental detailed route read 34,153 violations after iteration 0, 7,879 after 1, 1,905 after 7, 411 after 12, 256 after 14 and 116 after 18, close to build folder flowV's course, with 6.24 m of wire after iteration 13 against 6.39 m there. In iteration 21, the router's "guides tiles" pass, at 101 violations, OpenROAD stopped with signal 11 in ``drt::FlexGridGraph::isExpandable`` (called from ``FlexDRWorker::routeNet``) after 7,377 s, with a peak of 39.3 GB against about 5 GB in flowV's route. No database of it was written. The likely cause is the one-box guides of the new nets, which span their pins' whole box on every layer (1.85 mm for the 20 pins of ``net16711``), so that a worker's grid graph grows with them; this was not confirmed. Giving such nets guides along their pins' spanning tree instead of one box is the next change.
 
 Not run
 -------
 
-No database of the present flow (commits a8c7ffa and after) has reached GDS from its own global route: the detailed route of build folder flowE stood at 5 violations from iteration 30 to 33 when a session's end stopped it. The repair stage has edited and routed the routed block of commit 90d552e once to GDS (build folder flowV), and its setup is worse there (-15.011 ns) for the reason given above; the route of the stage that replaces the incremental global route (build folder flowZ) had not ended. The final database of the fourth whole sign-off run therefore remains that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.
+No database of the present flow (commits a8c7ffa and after) has reached GDS from its own global route: the detailed route of build folder flowE stood at 5 violations from iteration 30 to 33 when a session's end stopped it. The repair stage has edited and routed the routed block of commit 90d552e once to GDS (build folder flowV), and its setup is worse there (-15.011 ns) for the reason given above; the route of the stage that replaces the incremental global route (build folder flowZ) stopped with signal 11 in iteration 21 at 101 violations. The final database of the fourth whole sign-off run therefore remains that of the flow of commit 90d552e with no edit after routing. The clean-checkout ``make signoff`` of release 1.0 has not been run.

@@ -420,11 +420,11 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - closure.rst
    * - repair stage, changed nets on their own guides
      - 26e271b on the routed database of 90d552e (build folder flowZ)
-     - repair and incremental route to iteration 14; stopped by the session's end
+     - repair and incremental route to iteration 21, where OpenROAD stopped with signal 11 (39.3 GB peak)
      - -1.157 by sizing and cloning (estimate on extracted parasitics of the unedited route)
      - not measured
      - +0.050 after 145 hold buffers (estimate)
      - none (no global route)
-     - 34,153, 7,879, 1,905, 411 and 256 violations after iterations 0, 1, 7, 12 and 14; 6.24 m of wire
+     - 34,153, 7,879, 1,905, 411, 256 and 116 violations after iterations 0, 1, 7, 12, 14 and 18; 6.24 m of wire
      - 1,992 nets extended, 196 boxed
      - closure.rst
