@@ -113,6 +113,9 @@ export POST_ROUTE_RESET_WIRES ?= 1
 # guides of the nets that the repair changed: from an incremental global route (global), or their
 # own guides extended to each pin (pins)
 export POST_ROUTE_GUIDES ?= pins
+# gcells added on each side of every guide strip and pin box that the pins option makes, so that
+# the detailed router has room beside a one-gcell strip
+export POST_ROUTE_GUIDE_HALO ?= 0
 DETAIL_ROUTE_THREADS ?= 11
 
 # repair at global route: rounds of repair and incremental reroute, a setup margin for what

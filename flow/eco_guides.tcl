@@ -1,16 +1,46 @@
 # guides for the nets that the repair stage changed on the routed block, in place of an
-# incremental global route: a net keeps the guides that it has, and each of its pins gets one box,
-# on every layer from li1 to the top routing layer, that spans the pin's gcell and the nearest
-# point of those guides; a net with no guide gets the box of all its pins on every layer
+# incremental global route: a net keeps the guides that it has, and each of its pins gets an
+# L-shaped strip of guides, one gcell wide, on every layer from li1 to the top routing layer, from
+# the pin's centre to the nearest point of those guides; a net with no guide gets such strips along
+# the rectilinear spanning tree of its pins. Boxes are snapped outward to the global router's own
+# gcell grid, whose last row and column run to the die edge, so no guide leaves the die, and are
+# then widened by POST_ROUTE_GUIDE_HALO gcells on each side.
 
-proc gcell_floor {value} {
-  set pitch $::eco_gcell
-  return [expr {($value / $pitch) * $pitch}]
+# grid lines of one axis: the gcell origins and the die edge
+proc eco_grid_lines {origins edge} {
+  set lines [lsort -integer -unique $origins]
+  if {[lindex $lines end] < $edge} {
+    lappend lines $edge
+  }
+  return $lines
 }
 
-proc gcell_ceil {value} {
-  set pitch $::eco_gcell
-  return [expr {(($value + $pitch - 1) / $pitch) * $pitch}]
+# largest grid line at or below a value, and smallest grid line above it
+proc eco_snap_low {lines value} {
+  set low [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      break
+    }
+    set low $line
+  }
+  return $low
+}
+
+proc eco_snap_high {lines value} {
+  foreach line $lines {
+    if {$line > $value} {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
+
+# a grid line a number of lines further out, bounded by the first and last
+proc eco_widen {lines value steps} {
+  set index [lsearch -exact -integer $lines $value]
+  set index [expr {max(0, min([llength $lines] - 1, $index + $steps))}]
+  return [lindex $lines $index]
 }
 
 proc guide_layers {block} {
@@ -30,46 +60,101 @@ proc guide_layers {block} {
 # one box, snapped outward to the gcell grid, on every guide layer; each layer's via layer is the
 # one above it, and the top one's the one below
 proc add_box_guides {net layers x0 y0 x1 y1} {
+  set xa [eco_snap_low $::eco_xlines [expr {min($x0, $x1)}]]
+  set xb [eco_snap_high $::eco_xlines [expr {max($x0, $x1)}]]
+  set ya [eco_snap_low $::eco_ylines [expr {min($y0, $y1)}]]
+  set yb [eco_snap_high $::eco_ylines [expr {max($y0, $y1)}]]
+  set halo $::env(POST_ROUTE_GUIDE_HALO)
+  set xa [eco_widen $::eco_xlines $xa -$halo]
+  set xb [eco_widen $::eco_xlines $xb $halo]
+  set ya [eco_widen $::eco_ylines $ya -$halo]
+  set yb [eco_widen $::eco_ylines $yb $halo]
+  if {$xb <= $xa || $yb <= $ya} {
+    utl::error FLW 69 "empty guide box for net [$net getName] at $x0 $y0 $x1 $y1"
+  }
   set rect [odb::Rect]
-  $rect init [gcell_floor $x0] [gcell_floor $y0] [gcell_ceil $x1] [gcell_ceil $y1]
+  $rect init $xa $ya $xb $yb
   set count [llength $layers]
   for {set i 0} {$i < $count} {incr i} {
     set via [lindex $layers [expr {$i + 1 < $count ? $i + 1 : $i - 1}]]
     odb::dbGuide_create $net [lindex $layers $i] $via $rect 0
   }
+  incr ::eco_added $count
 }
 
-proc pin_boxes {net} {
-  set boxes {}
+# an L from a to b: along x at a's row, then along y at b's column
+proc add_l_guides {net layers ax ay bx by} {
+  add_box_guides $net $layers $ax $ay $bx $ay
+  if {$ay != $by} {
+    add_box_guides $net $layers $bx $ay $bx $by
+  }
+}
+
+proc pin_centres {net} {
+  set centres {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  return $boxes
+  return $centres
+}
+
+# rectilinear minimum spanning tree of points (Prim), as a list of index pairs
+proc spanning_tree {points} {
+  set count [llength $points]
+  set in_tree [lrepeat $count 0]
+  set best [lrepeat $count 1e18]
+  set parent [lrepeat $count -1]
+  lset in_tree 0 1
+  set last 0
+  set edges {}
+  for {set step 1} {$step < $count} {incr step} {
+    lassign [lindex $points $last] lx ly
+    set next -1
+    set next_cost 1e18
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $in_tree $i]} {
+        continue
+      }
+      lassign [lindex $points $i] x y
+      set cost [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$cost < [lindex $best $i]} {
+        lset best $i $cost
+        lset parent $i $last
+      }
+      if {[lindex $best $i] < $next_cost} {
+        set next_cost [lindex $best $i]
+        set next $i
+      }
+    }
+    lset in_tree $next 1
+    lappend edges [list [lindex $parent $next] $next]
+    set last $next
+  }
+  return $edges
 }
 
 proc add_pin_guides {block nets} {
-  set ::eco_gcell 6900
   set grid [$block getGCellGrid]
-  if {$grid ne "NULL"} {
-    set xs [$grid getGridX]
-    if {[llength $xs] > 1} {
-      set ::eco_gcell [expr {[lindex $xs 1] - [lindex $xs 0]}]
-    }
+  if {$grid eq "NULL"} {
+    utl::error FLW 70 "the routed block has no gcell grid"
   }
+  set die [$block getDieArea]
+  set ::eco_xlines [eco_grid_lines [$grid getGridX] [$die xMax]]
+  set ::eco_ylines [eco_grid_lines [$grid getGridY] [$die yMax]]
   set layers [guide_layers $block]
   set extended 0
-  set boxed 0
-  set added 0
+  set treed 0
+  set ::eco_added 0
   foreach net $nets {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set pins [pin_boxes $net]
+    set pins [pin_centres $net]
     if {[llength $pins] < 2} {
       continue
     }
@@ -79,27 +164,22 @@ proc add_pin_guides {block nets} {
       lappend guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     if {![llength $guides]} {
-      set x0 1e18; set y0 1e18; set x1 -1e18; set y1 -1e18
-      foreach pin $pins {
-        lassign $pin a b c d
-        set x0 [expr {min($x0, $a)}]; set y0 [expr {min($y0, $b)}]
-        set x1 [expr {max($x1, $c)}]; set y1 [expr {max($y1, $d)}]
+      foreach edge [spanning_tree $pins] {
+        lassign [lindex $pins [lindex $edge 0]] ax ay
+        lassign [lindex $pins [lindex $edge 1]] bx by
+        add_l_guides $net $layers $ax $ay $bx $by
       }
-      add_box_guides $net $layers [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
-      incr boxed
-      incr added [llength $layers]
+      incr treed
       continue
     }
     foreach pin $pins {
-      lassign $pin a b c d
-      set cx [expr {($a + $c) / 2}]
-      set cy [expr {($b + $d) / 2}]
+      lassign $pin cx cy
       # nearest point of the net's guides to the pin's centre
       set best 1e18
       foreach guide $guides {
         lassign $guide gx0 gy0 gx1 gy1
-        set px [expr {min(max($cx, $gx0), $gx1)}]
-        set py [expr {min(max($cy, $gy0), $gy1)}]
+        set px [expr {min(max($cx, $gx0), $gx1 - 1)}]
+        set py [expr {min(max($cy, $gy0), $gy1 - 1)}]
         set distance [expr {abs($px - $cx) + abs($py - $cy)}]
         if {$distance < $best} {
           set best $distance
@@ -107,11 +187,9 @@ proc add_pin_guides {block nets} {
           set ny $py
         }
       }
-      add_box_guides $net $layers [expr {min($a, $nx)}] [expr {min($b, $ny)}] \
-        [expr {max($c, $nx)}] [expr {max($d, $ny)}]
-      incr added [llength $layers]
+      add_l_guides $net $layers $cx $cy $nx $ny
     }
     incr extended
   }
-  utl::report "guides: $extended changed nets extended to their pins, $boxed new nets boxed, $added guides added"
+  utl::report "guides: $extended changed nets extended to their pins, $treed new nets given spanning-tree guides, $::eco_added guides added"
 }

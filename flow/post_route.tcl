@@ -112,9 +112,9 @@ if {$::env(POST_ROUTE_REPAIR)} {
     # the guides of a two-pin net (build folder flowV)
     global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/5_3_congestion.rpt
   } elseif {$::env(POST_ROUTE_GUIDES) eq "pins"} {
-    # the changed nets keep their guides, and each pin gets a guide on every layer from its own
-    # gcell to the nearest point of them; a net without guides, new in the repair, gets the box of
-    # its pins (flow/eco_guides.tcl)
+    # the changed nets keep their guides, and each pin gets an L-shaped strip of guides on every
+    # layer from its own gcell to the nearest point of them; a net without guides, new in the
+    # repair, gets such strips along its pins' spanning tree (flow/eco_guides.tcl)
     source flow/eco_guides.tcl
     set changed_nets {}
     dict for {name pins} [net_pins $block] {
