@@ -428,3 +428,23 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 34,153, 7,879, 1,905, 411, 256 and 116 violations after iterations 0, 1, 7, 12, 14 and 18; 6.24 m of wire
      - 1,992 nets extended, 196 boxed
      - closure.rst
+   * - repair stage, guides on the router's own grid
+     - c10d522 on the routed database of 90d552e (build folder flowS)
+     - repair, incremental route to the router's last iteration (63), fill and GDS
+     - -1.291 (sign-off slack check, build folder signoff-S)
+     - -59.5
+     - +0.116 slow, +0.050 fast
+     - none (no global route)
+     - 1 (a met2 short of a new net across ROB lane 1's macro); 34,344, 1,522, 580, 66 and 9 violations after iterations 0, 9, 12, 22 and 46
+     - 1,992 nets extended, 196 on spanning-tree strips
+     - closure.rst
+   * - as flowS, strips one gcell wider
+     - c10d522 with POST_ROUTE_GUIDE_HALO=1 (build folder flowQ)
+     - repair and ten router iterations; stopped
+     - -1.157 by sizing and cloning (estimate on extracted parasitics of the unedited route)
+     - not measured
+     - +0.050 after 145 hold buffers (estimate)
+     - none (no global route)
+     - 36,794, 7,750 and 1,746 violations after iterations 0, 1 and 9 (flowS: 34,344, 8,393 and 1,522)
+     - 1,992 nets extended, 196 on spanning-tree strips
+     - closure.rst

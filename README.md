@@ -62,7 +62,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
 - The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
 - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
-- The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins (a two-pin net on 178 guide boxes for 12), and the repaired, routed database of build folder flowV, clean in routing, DRC and LVS and with hold met at the slow and fast corners, read -15.011 ns of setup. The repair stage now keeps the changed nets' own guides and extends them to each pin; its route (build folder flowZ) reached 101 violations and then OpenROAD's detailed router stopped with signal 11 in iteration 21 (39.3 GB peak), probably on the one-box guides that the stage gives new nets.
+- The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins (a two-pin net on 178 guide boxes for 12), and the repaired, routed database of build folder flowV, clean in routing, DRC and LVS and with hold met at the slow and fast corners, read -15.011 ns of setup. The repair stage now keeps the changed nets' own guides and extends them to each pin; its route (build folder flowZ) reached 101 violations and then OpenROAD's detailed router stopped with signal 11 in iteration 21 (39.3 GB peak). With every guide snapped to the global router's own grid and kept within the die, L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS), the route ran at about 5 GB to the router's last iteration in 4 hours 27 minutes at 8 threads and left one short, where a new net's strips cross an SRAM macro; the sign-off slack check reads setup -1.291 ns there with every hold item met, and the electrical check 470 slew and 33 capacitance misses at ss_100C_1v60, against 2,619 and 422 in the final database. It is not yet the final database.
 
 ## Use
 
