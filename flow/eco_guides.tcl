@@ -2,9 +2,10 @@
 # incremental global route: a net keeps the guides that it has, and each of its pins gets an
 # L-shaped strip of guides, one gcell wide, on every layer from li1 to the top routing layer, from
 # the pin's centre to the nearest point of those guides; a net with no guide gets such strips along
-# the rectilinear spanning tree of its pins. Boxes are snapped outward to the global router's own
-# gcell grid, whose last row and column run to the die edge, so no guide leaves the die, and are
-# then widened by POST_ROUTE_GUIDE_HALO gcells on each side.
+# the rectilinear spanning tree of its pins. Each L is turned so as to run least over the macros.
+# Boxes are snapped outward to the global router's own gcell grid, whose last row and column run
+# to the die edge, so no guide leaves the die, and are then widened by POST_ROUTE_GUIDE_HALO
+# gcells on each side.
 
 # grid lines of one axis: the gcell origins and the die edge
 proc eco_grid_lines {origins edge} {
@@ -82,8 +83,37 @@ proc add_box_guides {net layers x0 y0 x1 y1} {
   incr ::eco_added $count
 }
 
-# an L from a to b: along x at a's row, then along y at b's column
+# length of a horizontal or vertical segment that runs over the macros
+proc eco_macro_overlap {x0 y0 x1 y1} {
+  set length 0
+  set xa [expr {min($x0, $x1)}]; set xb [expr {max($x0, $x1)}]
+  set ya [expr {min($y0, $y1)}]; set yb [expr {max($y0, $y1)}]
+  foreach box $::eco_macros {
+    lassign $box mx0 my0 mx1 my1
+    if {$xb < $mx0 || $xa > $mx1 || $yb < $my0 || $ya > $my1} {
+      continue
+    }
+    incr length [expr {max(0, min($xb, $mx1) - max($xa, $mx0)) + max(0, min($yb, $my1) - max($ya, $my0)) + 1}]
+  }
+  return $length
+}
+
+# an L from a to b: along x at a's row and then along y at b's column, or along y at a's column
+# and then along x at b's row, whichever runs less over the macros (the first on a tie); an L that
+# crosses a macro either way is counted
 proc add_l_guides {net layers ax ay bx by} {
+  set first [expr {[eco_macro_overlap $ax $ay $bx $ay] + [eco_macro_overlap $bx $ay $bx $by]}]
+  set second [expr {[eco_macro_overlap $ax $ay $ax $by] + [eco_macro_overlap $ax $by $bx $by]}]
+  if {$first > 0 && $second > 0} {
+    incr ::eco_over_macro
+  }
+  if {$second < $first} {
+    add_box_guides $net $layers $ax $ay $ax $by
+    if {$ax != $bx} {
+      add_box_guides $net $layers $ax $by $bx $by
+    }
+    return
+  }
   add_box_guides $net $layers $ax $ay $bx $ay
   if {$ay != $by} {
     add_box_guides $net $layers $bx $ay $bx $by
@@ -147,6 +177,14 @@ proc add_pin_guides {block nets} {
   set ::eco_xlines [eco_grid_lines [$grid getGridX] [$die xMax]]
   set ::eco_ylines [eco_grid_lines [$grid getGridY] [$die yMax]]
   set layers [guide_layers $block]
+  set ::eco_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::eco_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::eco_over_macro 0
   set extended 0
   set treed 0
   set ::eco_added 0
@@ -191,5 +229,5 @@ proc add_pin_guides {block nets} {
     }
     incr extended
   }
-  utl::report "guides: $extended changed nets extended to their pins, $treed new nets given spanning-tree guides, $::eco_added guides added"
+  utl::report "guides: $extended changed nets extended to their pins, $treed new nets given spanning-tree guides, $::eco_added guides added, $::eco_over_macro strips over a macro either way"
 }
