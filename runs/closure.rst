@@ -349,7 +349,7 @@ The repair stage of commit 26e271b gives the changed nets no incremental global 
 Spanning-tree guides on the router's own grid
 ---------------------------------------------
 
-A read of flowZ's edited database found guides outside the die: the stage snapped boxes to a 6.9 um pitch from the origin, while the global router's last gcell row runs from y 1,587.0 um to the die edge at 1,600.32 um, so the pin boxes of ``ctl1_rready`` and ``dma1_awaddr[2]`` on the north edge reached y 1,600.8 um on all five layers (10 guides). Whether this or the one-box guides of the new nets caused the signal 11 was not found. flow/eco_guides.tcl now snaps every box outward to the grid's own lines and the die edge, extends each pin of a changed net by an L-shaped strip one gcell wide (along x at the pin's row, then along y) to the nearest point of the net's guides, in place of the box of the two, and gives a new net such strips along the rectilinear minimum spanning tree of its pins, in place of their bounding box. On the routed database of build folder flowT (build folder flowS, 8 threads) the repair was the same as in flowZ; 1,992 changed nets were extended and 196 new nets given spanning-tree guides, 59,350 guides in all, with 2,113 signal nets left without a wire. The route's peak stayed near 5.5 GB. It read 34,344 violations after iteration 0, 8,393 after 1, 1,522 after 9, 580 after 12, 314 after 15, 304 after 16 and 755 after 17, slower than flowZ (116 after 18); after that the count fell again, to 66 after iteration 22, 28 after 29, 9 after 46, 3 after 53 and 1 after 59, and the route ended at the router's own last iteration (63) with one violation, after 4 hours 27 minutes: a met2 short of ``net16710``, 445 um long (x 1,778.1 um, y 1,004.3 to 1,449.5 um) across the macro of ROB lane 1. That net is new in the repair, so its spanning-tree strips cross the macro on every layer and give the router no way round it; strips that avoid the macros, or the other L of an edge where one crosses a macro, are the next change. Wire length is 6.24 m. On extracted parasitics of the repaired route the slow corner reads setup -1.289 ns (TNS -59.2 ns) and hold +0.116 ns, the fast corner hold +0.050 ns, against -2.532 ns (TNS -188.3 ns), -0.243 ns and -0.069 ns before the repair; the stage's report lists 462 slew and 33 capacitance violators at the corners it loads, against 2,617 and 422 in the same report before the repair, and check_antennas 1,708 nets over the ratio (1,691 before). The sign-off subset on its GDS (build folder signoff-S) gave: routing FAIL on that one short; slack OPEN only on setup in func at ss_100C_1v60, -1.291 ns (``u_tracker.entry_valid[0]`` to ``u_scrub.countdown[5]``, 95 of 19,263 endpoints, -59.5 ns in all) and on the output ``mem_bready``, -0.060 ns, with every hold item met, tt_025C_1v80 included; electrical OPEN with 470 slew and 33 capacitance misses at ss_100C_1v60 (worst 4.174 ns at ``u_replay.half_write_row[0]``), 67 and 4 at tt_025C_1v80 and 14 and 2 at ff_n40C_1v95; antenna OPEN with 1,708 nets. The lvs check failed on the same short: the wire touches the macro's inner met2 at 463 points along x 1,778.13 um; its other items passed. The drc check found no error (it sees the SRAMs as black boxes, so not the short either) and failed only because its pending row, written for the npc.2 error of the final database, had nothing under it.
+A read of flowZ's edited database found guides outside the die: the stage snapped boxes to a 6.9 um pitch from the origin, while the global router's last gcell row runs from y 1,587.0 um to the die edge at 1,600.32 um, so the pin boxes of ``ctl1_rready`` and ``dma1_awaddr[2]`` on the north edge reached y 1,600.8 um on all five layers (10 guides). Whether this or the one-box guides of the new nets caused the signal 11 was not found. flow/eco_guides.tcl now snaps every box outward to the grid's own lines and the die edge, extends each pin of a changed net by an L-shaped strip one gcell wide (along x at the pin's row, then along y) to the nearest point of the net's guides, in place of the box of the two, and gives a new net such strips along the rectilinear minimum spanning tree of its pins, in place of their bounding box. On the routed database of build folder flowT (build folder flowS, 8 threads) the repair was the same as in flowZ; 1,992 changed nets were extended and 196 new nets given spanning-tree guides, 59,350 guides in all, with 2,113 signal nets left without a wire. The route's peak stayed near 5.5 GB. It read 34,344 violations after iteration 0, 8,393 after 1, 1,522 after 9, 580 after 12, 314 after 15, 304 after 16 and 755 after 17, slower than flowZ (116 after 18); after that the count fell again, to 66 after iteration 22, 28 after 29, 9 after 46, 3 after 53 and 1 after 59, and the route ended at the router's own last iteration (63) with one violation, after 4 hours 27 minutes: a met2 short of ``net16710``, 445 um long (x 1,778.1 um, y 1,004.3 to 1,449.5 um) across the macro of ROB lane 1. That net is new in the repair, so its spanning-tree strips cross the macro on every layer and give the router no way round it; strips that avoid the macros, or the other L of an edge where one crosses a macro, are the next change. Wire length is 6.24 m. On extracted parasitics of the repaired route the slow corner reads setup -1.289 ns (TNS -59.2 ns) and hold +0.116 ns, the fast corner hold +0.050 ns, against -2.532 ns (TNS -188.3 ns), -0.243 ns and -0.069 ns before the repair; the stage's report lists 462 slew and 33 capacitance violators at the corners it loads, against 2,617 and 422 in the same report before the repair, and check_antennas 1,708 nets over the ratio (1,691 before). The sign-off subset on its GDS (build folder signoff-S, excerpt in runs/signoff_flowS.txt) gave: routing FAIL on that one short; slack OPEN only on setup in func at ss_100C_1v60, -1.291 ns (``u_tracker.entry_valid[0]`` to ``u_scrub.countdown[5]``, 95 of 19,263 endpoints, -59.5 ns in all) and on the output ``mem_bready``, -0.060 ns, with every hold item met, tt_025C_1v80 included; electrical OPEN with 470 slew and 33 capacitance misses at ss_100C_1v60 (worst 4.174 ns at ``u_replay.half_write_row[0]``), 67 and 4 at tt_025C_1v80 and 14 and 2 at ff_n40C_1v95; antenna OPEN with 1,708 nets. The lvs check failed on the same short: the wire touches the macro's inner met2 at 463 points along x 1,778.13 um; its other items passed. The drc check found no error (it sees the SRAMs as black boxes, so not the short either) and failed only because its pending row, written for the npc.2 error of the final database, had nothing under it.
 
 The stage now turns each L, for a pin strip or a spanning-tree edge, the way that runs least over the macros (commit after c10d522). Its edit alone, on the same routed database (build folder flowR, 8 threads, not routed), made the same repair and the same 59,350 guides; 11 strips cross a macro either way. In a read of the two edited databases, ``net16710`` has 5 of its 70 guides over a macro in flowS and none in flowR, and the guides of nets without a wire that overlap a macro fall from 338 to 263 (the rest are guides kept from the global route, which reach the macros' pins). Its route has not been run.
 
