@@ -106,7 +106,10 @@ export ANTENNA_ROUNDS = 0
 
 # repair on the routed database
 export POST_ROUTE_HOLD_MARGIN = 0.05
-export POST_ROUTE_REPAIR ?= 0
+# the routed block is repaired on its extracted parasitics (1: design rules, setup by sizing and
+# cloning, hold by buffers, then the incremental route and the ECO of its last violations), or
+# passed on unedited (0)
+export POST_ROUTE_REPAIR ?= 1
 # every net on a reset or set pin is routed anew ahead of each incremental route (1), or only those
 # that a stopped try names (0)
 export POST_ROUTE_RESET_WIRES ?= 1
@@ -117,6 +120,10 @@ export POST_ROUTE_GUIDES ?= pins
 # the detailed router has room beside a one-gcell strip
 export POST_ROUTE_GUIDE_HALO ?= 0
 DETAIL_ROUTE_THREADS ?= 11
+# the repair stage's edit and route, and the ECO of the last violations, each at a pinned thread
+# count, since the router repeats a run exactly only at the same count
+POST_ROUTE_THREADS ?= 8
+ECO_THREADS ?= 4
 
 # repair at global route: rounds of repair and incremental reroute, a setup margin for what
 # extraction of the detailed routes takes away, slew and capacitance margins, a wire length above
