@@ -107,8 +107,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(KLAYOUT_TECH)
 CLOCK_STAGE ?= 6_final
 
 clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
-	@$(FLOW_ENV) STAGE_INPUT=$< openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(FLOW_LOGS)/clock_report_$(CLOCK_STAGE).log scripts/clock_report.tcl
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) STAGE_INPUT=$< CLOCK_CORNER=$$corner openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -log $(FLOW_LOGS)/clock_report_$(CLOCK_STAGE)_$$corner.log scripts/clock_report.tcl || exit 1; \
+	done
 
 # layout picture of the routed block, under a name of its own so that its log leaves the final stage's alone
 picture: $(FLOW_REPORTS)/6_layout.png

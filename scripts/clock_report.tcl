@@ -1,11 +1,20 @@
+# one corner a session (CLOCK_CORNER): with both loaded, a clock's latency mixes them
 set ::clock_tree_built 1
-source flow/open.tcl
+set corner $::env(CLOCK_CORNER)
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(STAGE_INPUT)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/checks.tcl
+read_constraints $::env(SDC_FILE)
+set block [ord::get_db_block]
 
 # extracted parasitics where the final stage wrote them, else the routes' or the placement's estimate
 set stem [file rootname $::env(STAGE_INPUT)]
-if {[file exists ${stem}_slow.spef] && [file exists ${stem}_fast.spef]} {
-  read_spef -corner slow ${stem}_slow.spef
-  read_spef -corner fast ${stem}_fast.spef
+if {[file exists ${stem}_$corner.spef]} {
+  read_spef ${stem}_$corner.spef
   set parasitics "extracted"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
@@ -107,7 +116,7 @@ proc latency {pin clock corner} {
 
 # insertion delay midway between early and late arrival; skew and the largest offset from the mean
 set rows {}
-foreach corner {slow fast} {
+foreach corner [list $corner] {
   foreach clock $clocks {
     if {![dict exists $port_registers $clock]} {
       utl::error FLW 62 "no register on a port path of $clock"
