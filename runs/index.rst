@@ -448,3 +448,33 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 36,794, 7,750 and 1,746 violations after iterations 0, 1 and 9 (flowS: 34,344, 8,393 and 1,522)
      - 1,992 nets extended, 196 on spanning-tree strips
      - closure.rst
+   * - ECO of the last routing violations
+     - 8b62eab on the repaired route of flowS (build folder flowSe)
+     - ECO route of the short's net and the 318 reset nets, fill, GDS; fifth whole sign-off
+     - -1.294 (fifth sign-off run)
+     - -59.8
+     - +0.113 slow, +0.002 tt, +0.032 fast (fifth sign-off run)
+     - none (no global route)
+     - 0; 7,647, 629, 420, 122, 60, 40, 40 and 0 violations after iterations 0 to 7, 22 minutes at 4 threads; 6.24 m of wire, 600,617 vias
+     - 59,364 placed cells, 53.9% utilization
+     - closure.rst, signoff.rst
+   * - second round of the repair stage
+     - 8b62eab on flowSe's final route (build folder flowS2)
+     - repair, incremental route (0 violations), fill and GDS
+     - -1.475 (stage estimate on extracted parasitics)
+     - -60.8
+     - +0.115 slow, +0.050 fast (estimate)
+     - none (no global route)
+     - 0
+     - 13 resized, 6 buffers, 1 clone, 1 hold buffer; 111 nets routed again
+     - closure.rst
+   * - edit of 87a24ac routed
+     - 87a24ac on the routed database of 90d552e (build folder flowR)
+     - repair and four router iterations; stopped once flowSe had routed clean
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 34,271, 8,297, 7,017 and 4,023 violations after iterations 0 to 3
+     - 1,992 nets extended, 196 on spanning-tree strips
+     - closure.rst

@@ -191,3 +191,61 @@ The release bars were then run on the same database, on the tree of commit f5b1b
     SIGNOFF FAIL tou (not signed off): 26 passed; failed: antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The record check passes there against the figures written by the run above. Release 1.0 is not made.
+
+Fifth whole sign-off
+====================
+
+The fifth run judged the repaired database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on that route (sizing, cloning, design-rule buffers and hold buffers; build folder flowS, 8 threads), then the ECO stage of commit 8b62eab on flowS's route, which gave the one net left in a short new guides off the macros and routed it again with the reset nets, fill, final and GDS (build folder flowSe, runs/closure.rst). Beside it, ``make views`` built the hand-off views and read them back, ``make gate-checks`` ran on the final netlist and ``make clock-report`` on the final database. The pending row of drc was removed before the run, since the repaired route of flowS had shown no drc error. The run, at 11 checks at a time, renewed runs/signoff.csv::
+
+    signoff run signoff/tou.toml -D results=build/flowSe/results -j 11 --record --out build/signoff-Se
+
+It ended open, with every miss on the pending list::
+
+    signoff 1.6d: tou (block, sky130hd); logs in /var/cache/tou/build/signoff-Se
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  bench        17 of 17 items passed, 52 s
+    PASS  crossings    7 of 7 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 110 s
+    OPEN  antenna      0 of 1 items passed, 113 s
+    PASS  grid         7 of 7 items passed, 126 s
+    PASS  parasitics   3 of 3 items passed, 131 s
+    OPEN  electrical   7 of 19 items passed, 135 s
+    OPEN  slack        43 of 45 items passed, 138 s
+    PASS  corners      12 of 12 items passed, 151 s
+    PASS  placement    4 of 4 items passed, 168 s
+    PASS  macros       11 of 11 items passed, 194 s
+    PASS  coverage     5 of 5 items passed, 194 s
+    PASS  gatesim      24 of 24 items passed, 273 s
+    PASS  power        5 of 5 items passed, 362 s
+    PASS  routing      6 of 6 items passed, 396 s
+    PASS  ir           2 of 2 items passed, 415 s
+    PASS  mutants      2 of 2 items passed, 499 s
+    PASS  clocks       22 of 22 items passed, 528 s
+    PASS  constrained  19 of 19 items passed, 528 s
+    PASS  exceptions   3 of 3 items passed, 528 s
+    PASS  sdc          24 of 24 items passed, 529 s
+    PASS  rtl          7 of 7 items passed, 590 s
+    PASS  lvs          11 of 11 items passed, 760 s
+    PASS  drc          3 of 3 items passed, 1319 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tou (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+A first start of the same run, with the drc row still pending, was stopped after 7 minutes, before its drc check ended, so that the run would judge the present pending list.
+
+Against the fourth run, drc (one npc.2 error before) now passes, and every hold item is met. The open checks, each in signoff/pending:
+
+- antenna: 1,707 nets over the ratio (1,691 before), for example ``_05440_`` on met3 at ``u_wdata.head_length[0]`` D (ratio 1,635.5 against 400);
+- slack: setup -1.294 ns at ss_100C_1v60 in func (-2.532 before), ``u_tracker.entry_valid[0]`` to ``u_scrub.countdown[5]``, 95 of 19,263 endpoints, 59.77 ns in all (185.7 before); the output ``mem_bready`` misses by 0.058 ns (0.918 before); hold +0.113 ns at ss_100C_1v60, +0.002 ns at tt_025C_1v80 and +0.032 ns at ff_n40C_1v95 (-0.246, -0.185 and -0.071 before); shift mode meets setup (+8.919 ns) and hold;
+- electrical: 477 slew and 33 capacitance misses at ss_100C_1v60 (2,619 and 422 before; worst ``u_replay.half_write_row[0]`` D at 4.179 ns, ``_44114_`` driving 390.6 fF against 138.3), 67 and 4 at tt_025C_1v80 (164 and 16), 14 and 2 at ff_n40C_1v95 (22 and 5).
+
+Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells); 59,364 placed cells (59,168 before) at 53.9% utilization; 6.24 m of wire and 600,617 vias, 0 router violations, 0 opens of 60,008 signal nets; 146.3 mW at the workload at tt_025C_1v80 (SRAM power from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 114.7 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.418 ns on ``clk``, 0.495 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; lvs compared 265,389 instances, 60,960 nets and 2,134 ports; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (28 of 30) and 70% of control mutants (14 of 20), 24 of 24 gate-level runs.
+
+Own checks on the final database (``make gate-checks`` on build folder flowSe): the scan shift simulation of the final netlist passes through all eight chains, with the lengths of the fourth run, and catches a chain with one flop skipped; the four-state reset simulation passes and catches the dropped reset of ``ctl0_rlast``. Insertion delay at the port registers from ``make clock-report`` is in doc/integration.rst.
