@@ -18,11 +18,11 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs
 
 The final database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration; it has not reached GDS from its own global route, so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged, and would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
-The release bars were last run on the fourth run's database (build folder flowT) and the tree of commit f5b1b96 (`signoff run signoff/tou.toml -D results=build/flowT/results -j 4 --release`), and ended:
+The release bars were run on the same database and the tree of commit f7548b5 (`signoff run signoff/tou.toml -D results=build/flowSe/results -j 6 --release`), and ended:
 
-    SIGNOFF FAIL tou (not signed off): 26 passed; failed: antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
-Under the release bars an open check fails, since nothing may be open. They have not been run on the fifth run's database. Each open item and its best figure is listed above and in signoff/pending.
+Under the release bars an open check fails, since nothing may be open; the record check passes against runs/signoff.csv. Each open item and its best figure is listed above and in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
