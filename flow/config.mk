@@ -110,6 +110,12 @@ export POST_ROUTE_HOLD_MARGIN = 0.05
 # cloning, hold by buffers, then the incremental route and the ECO of its last violations), or
 # passed on unedited (0)
 export POST_ROUTE_REPAIR ?= 1
+# repeaters (buf_8) on the nets that the extracted routes leave over the slew or capacitance limit
+# after repair_design: a buffer for each tile of loads, and repeaters no further apart than the span,
+# in um (flow/eco_repeaters.tcl)
+export POST_ROUTE_REPEATERS ?= 0
+export POST_ROUTE_REPEATER_TILE ?= 300
+export POST_ROUTE_REPEATER_SPAN ?= 400
 # every net on a reset or set pin is routed anew ahead of each incremental route (1), or only those
 # that a stopped try names (0)
 export POST_ROUTE_RESET_WIRES ?= 1

@@ -65,6 +65,11 @@ if {$::env(POST_ROUTE_REPAIR)} {
 
   global_route -start_incremental
   repair_design
+  # the long nets that repair_design leaves over the limits get repeaters (flow/eco_repeaters.tcl)
+  if {$::env(POST_ROUTE_REPEATERS)} {
+    source flow/eco_repeaters.tcl
+    eco_repeaters $block sky130_fd_sc_hd__buf_8
+  }
   # rebuffering fails on every routed net (RSZ-0075), and sizing and cloning alone reach the same
   # -1.16 ns (build folder exp/e3); leaving it out did not change the wire loss reported below,
   # which comes from the incremental global route that closes the edit

@@ -28,7 +28,7 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/
 post-route: $(FLOW_RESULTS)/5_3_post_route.odb
 
 $(FLOW_RESULTS)/5_3_edited.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl \
-  flow/wire_check.py flow/extract.tcl flow/extract_routed.tcl flow/eco_guides.tcl
+  flow/wire_check.py flow/extract.tcl flow/extract_routed.tcl flow/eco_guides.tcl flow/eco_repeaters.tcl
 	$(subst -threads $(FLOW_THREADS),-threads $(POST_ROUTE_THREADS),$(STAGE)) flow/post_route.tcl
 	$(CHECK_CELLS) $@
 

@@ -478,3 +478,23 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 34,271, 8,297, 7,017 and 4,023 violations after iterations 0 to 3
      - 1,992 nets extended, 196 on spanning-tree strips
      - closure.rst
+   * - repeaters on the nets over the limits, spanning-tree guides
+     - repeater step (flow/eco_repeaters.tcl) on flowSe's final route (build folder flowS3)
+     - repair with 412 repeaters, five router iterations; stopped
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 33,147, 16,465, 15,523, 13,094 and 11,896 violations after iterations 0 to 4
+     - 655 nets routed again, 420 on spanning-tree strips
+     - closure.rst
+   * - repeaters on the original nets' corridors
+     - as flowS3, repeaters on the nets' guides (build folder flowS4)
+     - repair with 412 repeaters, incremental route
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 22,695, 6,432, 5,185, 3,743, 3,287 and 3,002 violations after iterations 0 to 5
+     - 650 nets routed again, 642 extended
+     - closure.rst
