@@ -114,6 +114,11 @@ export POST_ROUTE_REPAIR ?= 1
 # after repair_design: a buffer for each tile of loads, and repeaters no further apart than the span,
 # in um (flow/eco_repeaters.tcl)
 export POST_ROUTE_REPEATERS ?= 0
+# the ECO stage buffers, beside them, the drivers on failing setup paths (up to 50 an endpoint)
+# whose slew is over this many ns on the routed database's extracted parasitics (0: none); at
+# 1.5 ns, the limit, only two drivers qualified on the final database and setup moved from
+# -1.292 to -1.250 ns, as the next entry_valid bit took the worst path (build folder flowS5)
+export ECO_SETUP_SLEW ?= 1.3
 export POST_ROUTE_REPEATER_TILE ?= 300
 export POST_ROUTE_REPEATER_SPAN ?= 400
 # every net on a reset or set pin is routed anew ahead of each incremental route (1), or only those

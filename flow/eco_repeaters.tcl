@@ -99,7 +99,13 @@ proc eco_on_guides {boxes x y} {
 }
 
 proc eco_insert {block cell net loads x y boxes} {
-  set name "eco_repeater_$::eco_repeater_count"
+  if {![info exists ::eco_prefix]} {
+    set ::eco_prefix eco_repeater
+  }
+  if {![info exists ::eco_repeater_count]} {
+    set ::eco_repeater_count 0
+  }
+  set name "${::eco_prefix}_$::eco_repeater_count"
   incr ::eco_repeater_count
   if {[llength $boxes]} {
     lassign [eco_on_guides $boxes $x $y] x y

@@ -56,7 +56,7 @@ eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: ROUTE_TRY_THREADS = $(ECO_THREADS)
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_post_route.odb flow/route_eco.tcl flow/eco_route.tcl \
-  flow/eco_guides.tcl flow/extract.tcl flow/stop_nets.py
+  flow/eco_guides.tcl flow/eco_repeaters.tcl flow/extract.tcl flow/stop_nets.py
 	@rm -f $(FLOW_RESULTS)/5_4_destroy.txt; for try in 1 2 3 4; do \
 	  echo "$(notdir $@) from $<, try $$try, $$(cat $(FLOW_RESULTS)/5_4_destroy.txt 2>/dev/null | wc -l) pins and nets listed"; \
 	  $(ROUTE_TRY) flow/route_eco.tcl && exit 0; \

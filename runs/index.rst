@@ -498,3 +498,23 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 22,695, 6,432, 5,185, 3,743, 3,287 and 3,002 violations after iterations 0 to 5
      - 650 nets routed again, 642 extended
      - closure.rst
+   * - setup ECO at 1.5 ns
+     - ECO stage with setup buffers on flowSe's final route (build folder flowS5)
+     - 2 buf_16, ECO route, fill and GDS; sign-off run signoff-S5
+     - -1.251 (sign-off run)
+     - -57.2
+     - +0.122 slow, +0.050 fast (stage estimate)
+     - none (no global route)
+     - 0; 7,670, 534, 75, 6, 8, 1 and 0 violations after iterations 0, 1, 3, 6, 8, 11 and 13
+     - 468 slew and 31 capacitance misses at ss_100C_1v60
+     - closure.rst
+   * - setup ECO at 1.3 ns
+     - ECO stage with setup buffers on flowS5's final route (build folder flowS6)
+     - 21 buf_16, ECO route, fill and GDS
+     - -0.991 (stage estimate on extracted parasitics)
+     - -39.9
+     - +0.116 slow, +0.050 fast (stage estimate)
+     - none (no global route)
+     - 0; 8,501, 613, 276, 111, 81, 30, 30 and 0 violations after iterations 0 to 7
+     - 1,713 antenna nets (check_antennas)
+     - closure.rst
