@@ -490,12 +490,12 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - closure.rst
    * - repeaters on the original nets' corridors
      - as flowS3, repeaters on the nets' guides (build folder flowS4)
-     - repair with 412 repeaters, incremental route
+     - repair with 412 repeaters, eleven router iterations; stopped
      - not measured
      - not measured
      - not measured
      - none (no global route)
-     - 22,695, 6,432, 5,185, 3,743, 3,287 and 3,002 violations after iterations 0 to 5
+     - 22,695, 6,432, 3,002 and 2,192 violations after iterations 0, 1, 5 and 10
      - 650 nets routed again, 642 extended
      - closure.rst
    * - setup ECO at 1.5 ns
@@ -510,11 +510,11 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - closure.rst
    * - setup ECO at 1.3 ns
      - ECO stage with setup buffers on flowS5's final route (build folder flowS6)
-     - 21 buf_16, ECO route, fill and GDS
-     - -0.991 (stage estimate on extracted parasitics)
-     - -39.9
-     - +0.116 slow, +0.050 fast (stage estimate)
+     - 21 buf_16, ECO route, fill and GDS; sixth whole sign-off
+     - -0.995 (sixth sign-off run)
+     - -40.2
+     - +0.113 slow, +0.002 tt, +0.032 fast (sixth sign-off run)
      - none (no global route)
-     - 0; 8,501, 613, 276, 111, 81, 30, 30 and 0 violations after iterations 0 to 7
-     - 1,713 antenna nets (check_antennas)
+     - 0; 8,501, 613, 276, 111, 81, 30, 30 and 0 violations after iterations 0 to 7; 6.24 m of wire, 600,847 vias
+     - 59,387 placed cells, 53.9% utilization
      - closure.rst

@@ -255,3 +255,59 @@ The release bars were then run on the same database, on the tree of commit f7548
     SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The record check passes there (19 of 19 items) against the figures written by the run above. Release 1.0 is not made.
+
+Sixth whole sign-off
+====================
+
+The sixth run judged the database of two further runs of the ECO stage on the fifth run's database, with the setup buffers of commit a970a02: at a slew threshold of 1.5 ns (build folder flowS5, two buf_16) and then at 1.3 ns on its result (build folder flowS6, 21 buf_16), each routed to 0 violations, then fill, final and GDS (runs/closure.rst). A whole sign-off run on flowS5 (build folder signoff-S5) had ended SIGNOFF OPEN with 26 passed and antenna, slack (setup -1.251 ns) and electrical open. Beside the run on flowS6, ``make views`` built the hand-off views and read them back, ``make gate-checks`` ran on the final netlist and ``make clock-report`` on the final database. The run, at 9 checks at a time, renewed runs/signoff.csv::
+
+    signoff run signoff/tou.toml -D results=build/flowS6/results -j 9 --record --out build/signoff-S6
+
+It ended open, with every miss on the pending list::
+
+    signoff 1.6d: tou (block, sky130hd); logs in /var/cache/tou/build/signoff-S6
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  design       14 of 14 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  bench        17 of 17 items passed, 113 s
+    PASS  crossings    7 of 7 items passed, 113 s
+    PASS  coverage     5 of 5 items passed, 139 s
+    OPEN  antenna      0 of 1 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  placement    4 of 4 items passed, 171 s
+    PASS  macros       11 of 11 items passed, 187 s
+    PASS  parasitics   3 of 3 items passed, 193 s
+    OPEN  electrical   7 of 19 items passed, 201 s
+    OPEN  slack        43 of 45 items passed, 205 s
+    PASS  corners      12 of 12 items passed, 227 s
+    PASS  gatesim      24 of 24 items passed, 405 s
+    PASS  power        5 of 5 items passed, 453 s
+    PASS  routing      6 of 6 items passed, 466 s
+    PASS  ir           2 of 2 items passed, 525 s
+    PASS  clocks       22 of 22 items passed, 702 s
+    PASS  constrained  19 of 19 items passed, 703 s
+    PASS  exceptions   3 of 3 items passed, 703 s
+    PASS  sdc          24 of 24 items passed, 706 s
+    PASS  mutants      2 of 2 items passed, 744 s
+    PASS  rtl          7 of 7 items passed, 764 s
+    PASS  lvs          11 of 11 items passed, 975 s
+    PASS  drc          3 of 3 items passed, 1646 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tou (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Against the fifth run, setup improves from -1.294 to -0.995 ns and the failing endpoints from 95 to 60. The open checks, each in signoff/pending:
+
+- antenna: 1,713 nets over the ratio (1,707 in the fifth run);
+- slack: setup -0.995 ns at ss_100C_1v60 in func, ``u_tracker.entry_valid[8]`` to ``u_scrub.countdown[5]``, 60 of 19,263 endpoints, 40.2 ns in all; the output ``mem_bready`` misses by 0.063 ns; hold +0.113 ns at ss_100C_1v60, +0.002 ns at tt_025C_1v80 and +0.032 ns at ff_n40C_1v95; shift mode meets setup (+8.919 ns) and hold;
+- electrical: 461 slew and 30 capacitance misses at ss_100C_1v60 (worst ``u_replay.half_write_row[0]`` D at 4.179 ns, ``_44114_`` driving 390.6 fF against 138.3), 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95.
+
+Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells); 59,387 placed cells at 53.9% utilization; 6.24 m of wire and 600,847 vias, 0 router violations, 0 opens of 60,031 signal nets; 146.3 mW at the workload at tt_025C_1v80 (SRAM power from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 115.6 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.419 ns on ``clk``, 0.494 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; lvs compared 265,375 instances, 60,983 nets and 2,134 ports; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (28 of 30) and 70% of control mutants (14 of 20), 24 of 24 gate-level runs.
+
+Own checks on the final database (``make gate-checks`` on build folder flowS6): the scan shift simulation of the final netlist passes through all eight chains and catches a chain with one flop skipped; the four-state reset simulation passes and catches the dropped reset of ``ctl0_rlast``. The release bars have not been run on this database.
