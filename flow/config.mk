@@ -117,7 +117,9 @@ export POST_ROUTE_REPEATERS ?= 0
 # the ECO stage buffers, beside them, the drivers on failing setup paths (up to 50 an endpoint)
 # whose slew is over this many ns on the routed database's extracted parasitics (0: none); at
 # 1.5 ns, the limit, only two drivers qualified on the final database and setup moved from
-# -1.292 to -1.250 ns, as the next entry_valid bit took the worst path (build folder flowS5)
+# -1.292 to -1.250 ns, as the next entry_valid bit took the worst path (build folder flowS5); at
+# 1.3 ns, 21 drivers, -0.995 ns (flowS6, the final database); at 1.0 ns on that, 42 drivers, -0.683 ns
+# in a sign-off subset (flowS7)
 export ECO_SETUP_SLEW ?= 1.3
 export POST_ROUTE_REPEATER_TILE ?= 300
 export POST_ROUTE_REPEATER_SPAN ?= 400

@@ -518,3 +518,13 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 0; 8,501, 613, 276, 111, 81, 30, 30 and 0 violations after iterations 0 to 7; 6.24 m of wire, 600,847 vias
      - 59,387 placed cells, 53.9% utilization
      - closure.rst
+   * - setup ECO at 1.0 ns
+     - ECO stage with ECO_SETUP_SLEW=1.0 on flowS6's final route (build folder flowS7)
+     - 42 buf_16, ECO route, fill and GDS; sign-off subset signoff-S7
+     - -0.683 (sign-off subset)
+     - -3.25
+     - +0.119 slow, +0.005 tt, +0.031 fast (sign-off subset)
+     - none (no global route)
+     - 0; 8,959, 810, 216, 82, 5 and 0 violations after iterations 0, 1, 3, 7, 9 and 11
+     - 462 slew and 30 capacitance misses at ss_100C_1v60
+     - closure.rst

@@ -310,4 +310,8 @@ Against the fifth run, setup improves from -1.294 to -0.995 ns and the failing e
 
 Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells); 59,387 placed cells at 53.9% utilization; 6.24 m of wire and 600,847 vias, 0 router violations, 0 opens of 60,031 signal nets; 146.3 mW at the workload at tt_025C_1v80 (SRAM power from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 115.6 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.419 ns on ``clk``, 0.494 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; lvs compared 265,375 instances, 60,983 nets and 2,134 ports; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (28 of 30) and 70% of control mutants (14 of 20), 24 of 24 gate-level runs.
 
-Own checks on the final database (``make gate-checks`` on build folder flowS6): the scan shift simulation of the final netlist passes through all eight chains and catches a chain with one flop skipped; the four-state reset simulation passes and catches the dropped reset of ``ctl0_rlast``. The release bars have not been run on this database.
+Own checks on the final database (``make gate-checks`` on build folder flowS6): the scan shift simulation of the final netlist passes through all eight chains and catches a chain with one flop skipped; the four-state reset simulation passes and catches the dropped reset of ``ctl0_rlast``. The release bars were then run on the same database, on the tree of commit 7514867 (``signoff run signoff/tou.toml -D results=build/flowS6/results -j 10 --release --out build/signoff-S6rel``; its last check ended after 1,700 s)::
+
+    SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check passes there (19 of 19 items) against the figures written by the run above. Release 1.0 is not made.

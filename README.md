@@ -18,11 +18,11 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs
 
 The final database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration; it has not reached GDS from its own global route, so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged, and would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in three (its short, then setup buffers at 1.5 and 1.3 ns of slew). Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
-The release bars were run on the fifth run's database (build folder flowSe) and the tree of commit f7548b5 (`signoff run signoff/tou.toml -D results=build/flowSe/results -j 6 --release`), and ended:
+The release bars were run on the same database and the tree of commit 7514867 (`signoff run signoff/tou.toml -D results=build/flowS6/results -j 10 --release`), and ended:
 
     SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
-Under the release bars an open check fails, since nothing may be open; the record check passed against the runs/signoff.csv of that run. They have not yet been run on the sixth run's database.
+Under the release bars an open check fails, since nothing may be open; the record check passes against runs/signoff.csv.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
 - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
 - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
-- On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over 1.3 ns (-1.294 to -0.995 ns in two runs, build folders flowS5 and flowS6). Repeaters on the nets over the slew limit (`POST_ROUTE_REPEATERS = 1`, 412 buffers) slowed the repair stage's route to about flowS's pace (build folder flowS4, stopped at 2,192 violations after iteration 10), so they stay off.
+- On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over 1.3 ns (-1.294 to -0.995 ns in two runs, build folders flowS5 and flowS6). A third run at 1.0 ns (build folder flowS7, 42 buffers) read -0.683 ns on 18 endpoints in a sign-off subset (slack, electrical, antenna, routing), with hold met and routing clean; no whole sign-off has judged it yet, so it is not the final database. Repeaters on the nets over the slew limit (`POST_ROUTE_REPEATERS = 1`, 412 buffers) slowed the repair stage's route to about flowS's pace (build folder flowS4, stopped at 2,192 violations after iteration 10), so they stay off.
 
 ## Use
 
