@@ -121,6 +121,15 @@ export POST_ROUTE_REPEATERS ?= 0
 # 1.3 ns, 21 drivers, -0.995 ns (flowS6, the final database); at 1.0 ns on that, 42 drivers, -0.683 ns
 # in a sign-off subset (flowS7)
 export ECO_SETUP_SLEW ?= 1.3
+# a net on a failing setup path whose load pin there is over ECO_SETUP_SLEW and over its driver's
+# slew by more than this many ns is slow in its wire; the ECO stage routes it anew on spanning-tree
+# guides (guides), gives it repeaters (repeaters) or leaves it (none), and the same for the nets
+# over the slew or capacitance limit (ECO_LIMIT_FIX)
+export ECO_WIRE_SLEW ?= 0.3
+export ECO_WIRE_FIX ?= guides
+export ECO_LIMIT_FIX ?= none
+# the ECO stage puts a diode_2 beside each gate pin over the antenna ratio on the detailed routes
+export ECO_ANTENNA_DIODES ?= 0
 export POST_ROUTE_REPEATER_TILE ?= 300
 export POST_ROUTE_REPEATER_SPAN ?= 400
 # every net on a reset or set pin is routed anew ahead of each incremental route (1), or only those

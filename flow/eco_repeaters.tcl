@@ -123,6 +123,7 @@ proc eco_insert {block cell net loads x y boxes} {
   if {$inst eq "NULL" || $inst eq ""} {
     utl::error FLW 75 "insert_buffer made no instance $name on net [$net getName]"
   }
+  lappend ::eco_inserted $inst
   # the new net, from the repeater to its loads, takes the original net's guides as its own
   set output [[$inst findITerm X] getNet]
   foreach box $boxes {
@@ -142,7 +143,6 @@ proc eco_repeaters {block cell} {
   if {![info exists ::eco_repeater_count]} {
     set ::eco_repeater_count 0
   }
-  set first $::eco_repeater_count
   set names [eco_violating_pins]
   set nets {}
   set unresolved 0
@@ -154,6 +154,22 @@ proc eco_repeaters {block cell} {
       continue
     }
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set first $::eco_repeater_count
+  lassign [eco_repeat_nets $block $cell $nets] buffered skipped
+  utl::report "repeaters: [llength $names] violating pins on [dict size $nets] nets, $buffered nets\
+    buffered with [expr {$::eco_repeater_count - $first}] $cell, $skipped clock, supply or\
+    undriven nets and $unresolved pins without an instance left"
+}
+
+# repeaters on the given nets (a dict of name and net), as above; returns the counts of nets
+# buffered and of nets left alone (not signal, or without a driver or a load)
+proc eco_repeat_nets {block cell nets} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tile [expr {$::env(POST_ROUTE_REPEATER_TILE) * $dbu}]
+  set span [expr {$::env(POST_ROUTE_REPEATER_SPAN) * $dbu}]
+  if {![info exists ::eco_repeater_count]} {
+    set ::eco_repeater_count 0
   }
   set skipped 0
   set buffered 0
@@ -206,7 +222,5 @@ proc eco_repeaters {block cell} {
     }
     incr buffered
   }
-  utl::report "repeaters: [llength $names] violating pins on [dict size $nets] nets, $buffered nets\
-    buffered with [expr {$::eco_repeater_count - $first}] $cell, $skipped clock, supply or\
-    undriven nets and $unresolved pins without an instance left"
+  return [list $buffered $skipped]
 }

@@ -44,73 +44,203 @@ if {$before > 0} {
 }
 utl::report "route before: $before violations, on [llength $names] nets: $names"
 
-# drivers on failing setup paths, on the extracted parasitics of the routed database, whose slew is
-# over ECO_SETUP_SLEW ns get a buffer beside them that drives all their loads, and the new net takes
-# the original net's guides (flow/eco_repeaters.tcl); 0 turns this off
+# edits on the extracted parasitics of the routed database (5_3_*.spef), each chosen before any
+# is made:
+# - drivers on failing setup paths (up to 50 an endpoint) whose slew is over ECO_SETUP_SLEW ns get
+#   a buf_16 beside them that drives all their loads (0 turns this off);
+# - a net on such a path whose load pin there is over ECO_SETUP_SLEW ns of slew and over its
+#   driver's by more than ECO_WIRE_SLEW ns is slow in its wire, not its driver: with ECO_WIRE_FIX
+#   = guides it loses its wire and its guides and is routed anew on strips along its pins'
+#   spanning tree (the global route's corridors of such nets run up to several times their pins'
+#   span), with repeaters it gets repeaters (flow/eco_repeaters.tcl: a buf_8 for each tile of
+#   loads and repeaters between them and the driver, on the net's guide corridor);
+# - the nets over the slew or capacitance limit get the same, by ECO_LIMIT_FIX (none, guides or
+#   repeaters);
+# - each gate pin over the antenna ratio on the detailed routes gets a diode_2 beside it
+#   (ECO_ANTENNA_DIODES = 1).
+# New cells take the original net's guides; only they are legalised, and the changed nets are
+# routed anew on their guides extended to their pins
 set setup_nets {}
-if {$::env(ECO_SETUP_SLEW) > 0} {
+set ::eco_inserted {}
+set ::eco_prefix eco_setup
+set ::eco_repeater_halo [expr {5 * [$block getDbUnitsPerMicron]}]
+source flow/eco_repeaters.tcl
+if {$::env(ECO_SETUP_SLEW) > 0 || $::env(ECO_LIMIT_FIX) ne "none"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(FLOW_BUILD)/results/5_3_$corner.spef
   }
-  source flow/eco_repeaters.tcl
-  set ::eco_prefix eco_setup
-  set ::eco_repeater_halo [expr {5 * [$block getDbUnitsPerMicron]}]
+}
+set drivers {}
+set wire_nets {}
+if {$::env(ECO_SETUP_SLEW) > 0} {
   set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 50 -slack_max 0]
-  set drivers {}
   foreach path $paths {
+    set previous ""
     foreach pin [[$path path] pins] {
-      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq "" ||
-          ![$iterm isOutputSignal]} {
+      set last $previous
+      set previous $pin
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
         continue
       }
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      if {[get_property $pin slew_max] > $::env(ECO_SETUP_SLEW)} {
-        dict set drivers [$net getName] $iterm
+      set slew [get_property $pin slew_max]
+      if {[$iterm isOutputSignal]} {
+        if {$slew > $::env(ECO_SETUP_SLEW)} {
+          dict set drivers [$net getName] $iterm
+        }
+      } elseif {$last ne "" && $slew > $::env(ECO_SETUP_SLEW) &&
+                $slew - [get_property $last slew_max] > $::env(ECO_WIRE_SLEW)} {
+        dict set wire_nets [$net getName] $net
       }
     }
   }
-  utl::report "setup: [llength $paths] failing paths, up to 50 an endpoint, [dict size $drivers] drivers on them over $::env(ECO_SETUP_SLEW) ns of slew"
-  set added {}
-  dict for {name driver} $drivers {
-    set net [$driver getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+  utl::report "setup: [llength $paths] failing paths, up to 50 an endpoint; [dict size $drivers] drivers on them over $::env(ECO_SETUP_SLEW) ns of slew, [dict size $wire_nets] nets whose load pin there is over it and over its driver's by $::env(ECO_WIRE_SLEW) ns"
+}
+foreach fix [list $::env(ECO_WIRE_FIX) $::env(ECO_LIMIT_FIX)] {
+  if {$fix ni {none guides repeaters}} {
+    utl::error FLW 77 "ECO_WIRE_FIX and ECO_LIMIT_FIX take none, guides or repeaters, not $fix"
+  }
+}
+set fixes [dict create none {} guides {} repeaters {}]
+dict set fixes $::env(ECO_WIRE_FIX) $wire_nets
+if {$::env(ECO_LIMIT_FIX) ne "none"} {
+  set limit_pins [eco_violating_pins]
+  set limit_nets {}
+  foreach name $limit_pins {
+    set iterm [eco_find_iterm $block $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set limit_nets [[$iterm getNet] getName] [$iterm getNet]
     }
-    if {![llength $loads]} {
+  }
+  utl::report "limits: [llength $limit_pins] pins over the slew or capacitance limit, on [dict size $limit_nets] signal nets"
+  dict set fixes $::env(ECO_LIMIT_FIX) [dict merge [dict get $fixes $::env(ECO_LIMIT_FIX)] $limit_nets]
+}
+set repeat_nets [dict get $fixes repeaters]
+set guide_nets [dict get $fixes guides]
+foreach name [dict keys $guide_nets] {
+  set repeat_nets [dict remove $repeat_nets $name]
+}
+foreach name [concat [dict keys $repeat_nets] [dict keys $guide_nets]] {
+  set drivers [dict remove $drivers $name]
+}
+
+# drivers: a buffer beside each
+dict for {name driver} $drivers {
+  set net [$driver getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set boxes [eco_guide_boxes $net]
+  lassign [eco_centre $driver] x y
+  set buffer [eco_insert $block sky130_fd_sc_hd__buf_16 $net $loads $x $y $boxes]
+  destroy_wire $net
+  lappend setup_nets $net [[$buffer findITerm X] getNet]
+  utl::report "setup: [$buffer getName] beside [[$driver getInst] getName]/[[$driver getMTerm] getName], [llength $loads] loads"
+}
+
+# slow wires and nets over the limits: repeaters
+if {[dict size $repeat_nets]} {
+  set ::eco_prefix eco_repeater
+  set first [llength $::eco_inserted]
+  lassign [eco_repeat_nets $block sky130_fd_sc_hd__buf_8 $repeat_nets] buffered skipped
+  set added [lrange $::eco_inserted $first end]
+  utl::report "repeaters: [dict size $repeat_nets] nets, $buffered buffered with [llength $added] buf_8, $skipped left alone"
+  dict for {name net} $repeat_nets {
+    destroy_wire $net
+    lappend setup_nets $net
+  }
+  foreach inst $added {
+    lappend setup_nets [[$inst findITerm X] getNet]
+  }
+}
+
+# nets routed anew on spanning-tree guides
+dict for {name net} $guide_nets {
+  destroy_wire $net
+  $net clearGuides
+  lappend setup_nets $net
+}
+if {[dict size $guide_nets]} {
+  utl::report "guides: [dict size $guide_nets] nets lose their wires and guides, to be routed on spanning-tree strips"
+}
+
+# antennas: a diode beside each gate pin over the ratio
+if {$::env(ECO_ANTENNA_DIODES)} {
+  check_antennas -report_file $reports/5_4_antennas_before.rpt
+  set file [open $reports/5_4_antennas_before.rpt]
+  set pins {}
+  set net_name ""
+  set pin_name ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
       continue
     }
-    set boxes [eco_guide_boxes $net]
-    lassign [eco_centre $driver] x y
-    set buffer [eco_insert $block sky130_fd_sc_hd__buf_16 $net $loads $x $y $boxes]
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+      continue
+    }
+    if {[string match "*VIOLATED*" $line]} {
+      dict set pins $pin_name $net_name
+    }
+  }
+  close $file
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diode_nets {}
+  set count 0
+  dict for {pin_name net_name} $pins {
+    set iterm [eco_find_iterm $block $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 76 "the antenna report names pin $pin_name, which the block does not have"
+    }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $master eco_diode_$count]
+    incr count
+    set location [[$iterm getInst] getLocation]
+    $diode setLocation [lindex $location 0] [lindex $location 1]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend ::eco_inserted $diode
+    dict set diode_nets [$net getName] $net
+  }
+  dict for {name net} $diode_nets {
     destroy_wire $net
-    lappend setup_nets $net [[$buffer findITerm X] getNet]
-    dict set added [$buffer getName] 1
-    utl::report "setup: [$buffer getName] beside [[$driver getInst] getName]/[[$driver getMTerm] getName], [llength $loads] loads"
+    lappend setup_nets $net
   }
-  if {[llength $setup_nets]} {
-    # the buffers are legalised with every other cell locked
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    add_pin_guides $block $setup_nets
-    global_connect
+  utl::report "antennas: [dict size $pins] gate pins over the ratio, on [dict size $diode_nets] nets, each given a diode_2"
+}
+
+if {[llength $::eco_inserted]} {
+  # the new cells are legalised with every other cell locked
+  set added {}
+  foreach inst $::eco_inserted {
+    dict set added [$inst getName] 1
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+if {[llength $setup_nets]} {
+  set setup_nets [lsort -unique $setup_nets]
+  add_pin_guides $block $setup_nets
 }
 
 set violations $before

@@ -520,10 +520,10 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - closure.rst
    * - setup ECO at 1.0 ns
      - ECO stage with ECO_SETUP_SLEW=1.0 on flowS6's final route (build folder flowS7)
-     - 42 buf_16, ECO route, fill and GDS; sign-off subset signoff-S7
-     - -0.683 (sign-off subset)
+     - 42 buf_16, ECO route, fill and GDS; sign-off subset signoff-S7, then the seventh whole sign-off
+     - -0.683 (seventh sign-off run)
      - -3.25
-     - +0.119 slow, +0.005 tt, +0.031 fast (sign-off subset)
+     - +0.119 slow, +0.005 tt, +0.031 fast (seventh sign-off run)
      - none (no global route)
      - 0; 8,959, 810, 216, 82, 5 and 0 violations after iterations 0, 1, 3, 7, 9 and 11
      - 462 slew and 30 capacitance misses at ss_100C_1v60

@@ -315,3 +315,57 @@ Own checks on the final database (``make gate-checks`` on build folder flowS6): 
     SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The record check passes there (19 of 19 items) against the figures written by the run above. Release 1.0 is not made.
+
+Seventh whole sign-off
+======================
+
+The seventh run judged the database of a third run of the ECO stage of commit a970a02 on the sixth run's database, at a slew threshold of 1.0 ns (build folder flowS7: 42 buf_16 beside drivers on the failing setup paths, routed to 0 violations, then fill, final and GDS; runs/closure.rst). A sign-off subset on it (``--only slack,electrical,antenna,routing``, build folder signoff-S7) had read setup -0.683 ns. The run, at 10 checks at a time, renewed runs/signoff.csv::
+
+    signoff run signoff/tou.toml -D results=build/flowS7/results -j 10 --record --out build/signoff-S7full
+
+It ended open, with every miss on the pending list::
+
+    signoff 1.6d: tou (block, sky130hd); logs in /var/cache/tou/build/signoff-S7full
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  bench        17 of 17 items passed, 61 s
+    PASS  crossings    7 of 7 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 103 s
+    OPEN  antenna      0 of 1 items passed, 106 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  parasitics   3 of 3 items passed, 127 s
+    PASS  macros       11 of 11 items passed, 127 s
+    OPEN  electrical   7 of 19 items passed, 128 s
+    OPEN  slack        43 of 45 items passed, 130 s
+    PASS  corners      12 of 12 items passed, 140 s
+    PASS  placement    4 of 4 items passed, 152 s
+    PASS  coverage     5 of 5 items passed, 198 s
+    PASS  gatesim      24 of 24 items passed, 260 s
+    PASS  power        5 of 5 items passed, 305 s
+    PASS  routing      6 of 6 items passed, 390 s
+    PASS  ir           2 of 2 items passed, 410 s
+    PASS  mutants      2 of 2 items passed, 532 s
+    PASS  clocks       22 of 22 items passed, 539 s
+    PASS  exceptions   3 of 3 items passed, 539 s
+    PASS  constrained  19 of 19 items passed, 539 s
+    PASS  sdc          24 of 24 items passed, 541 s
+    PASS  rtl          7 of 7 items passed, 587 s
+    PASS  lvs          11 of 11 items passed, 764 s
+    PASS  drc          3 of 3 items passed, 1371 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tou (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Against the sixth run, setup improves from -0.995 to -0.683 ns and the failing endpoints from 60 to 18. The open checks, each in signoff/pending:
+
+- antenna: 1,713 nets over the ratio, as in the sixth run;
+- slack: setup -0.683 ns at ss_100C_1v60 in func, ``u_alloc.alloc_id[0]`` to ``u_issue.g_read_queue[0].slot_ordered[1]``, 18 of 19,263 endpoints, 3.25 ns in all; the output ``mem_bready`` misses by 0.061 ns (from ``u_rob.init_count[10]``); hold +0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80 and +0.031 ns at ff_n40C_1v95; shift mode meets setup (+6.114 ns) and hold;
+- electrical: 462 slew and 30 capacitance misses at ss_100C_1v60 (worst ``u_replay.half_write_row[0]`` D at 4.18 ns, ``_44114_`` driving 390.6 fF against 138.3), 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95.
+
+Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells); 59,429 placed cells at 54.0% utilization; 6.24 m of wire and 601,294 vias, 0 router violations, 0 opens of 60,073 signal nets; 146.3 mW at the workload at tt_025C_1v80 (SRAM power from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 115.1 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.418 ns on ``clk``, 0.494 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; lvs compared 265,350 instances, 61,025 nets and 2,134 ports; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (28 of 30) and 70% of control mutants (14 of 20), 24 of 24 gate-level runs.
