@@ -3,7 +3,7 @@ Gardon-TOU integration
 
 Gardon-TOU is a flat hard block of 2,551.84 um by 1,600.32 um on sky130_fd_sc_hd, with seven SRAM macros inside. The top level sees it as the abstract ``tou`` with its pins on the die edge, two supply nets on met5 straps, and a timing model for each mode and corner. What the ports do is specified in the Gardon-TOU interface document.
 
-The figures below come from the final database (stages to detailed route of commit 90d552e, then the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab for its one short, two runs of the ECO stage's setup buffers of commit a970a02, fill, final and GDS; build folder flowS6) and from the sixth whole sign-off run on it (runs/signoff.rst). The block is not signed off, and the open items are listed at the end.
+The figures below come from the final database (stages to detailed route of commit 90d552e, then the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab for its one short, three runs of the ECO stage's setup buffers of commit a970a02, fill, final and GDS; build folder flowS7) and from the seventh whole sign-off run on it (runs/signoff.rst). The block is not signed off, and the open items are listed at the end.
 
 Pins
 ----
@@ -55,7 +55,7 @@ The block has two supply pins, ``VDD`` and ``VSS``, and they are its met5 straps
 
 The top level connects on met5, either by running its own met5 straps on the block's strap positions across the block, or by carrying met5 from its grid into each strap end over the 10.12 um margin at the west and east edges. Every strap should be fed, and from both ends where the top grid allows.
 
-The static IR drop of the block, fed ideally at all 58 met5 pin shapes of each net, is 0.033% of VDD on ``VDD`` (0.594 mV, at ROB lane 2) and 0.035% on ``VSS`` (0.63 mV, at ROB lane 3) in the sixth whole sign-off run. Against the limit of 3% per rail, that leaves 2.967% on ``VDD`` and 2.965% on ``VSS`` to the levels above. The figure is optimistic, because real feeds reach the straps through the top grid and the bumps, so the top level should analyse the drop at the block's straps with its own grid and count the block's share from there.
+The static IR drop of the block, fed ideally at all 58 met5 pin shapes of each net, is 0.033% of VDD on ``VDD`` (0.594 mV, at ROB lane 2) and 0.035% on ``VSS`` (0.63 mV, at ROB lane 3) in the seventh whole sign-off run. Against the limit of 3% per rail, that leaves 2.967% on ``VDD`` and 2.965% on ``VSS`` to the levels above. The figure is optimistic, because real feeds reach the straps through the top grid and the bumps, so the top level should analyse the drop at the block's straps with its own grid and count the block's share from there.
 
 Obstructions and routing over the block
 ---------------------------------------
@@ -67,7 +67,7 @@ Inside the block the macros are fixed and obstruct met1 to met4. The placement k
 Clocks
 ------
 
-The block has three clocks, asynchronous to one another, each with its own tree inside the block. The table gives the insertion delay from the clock pin to the registers on port paths, midway between early and late arrival, as ``make clock-report`` measures it on the final database (build folder flowS6) with extracted parasitics, one corner loaded in each session. Skew is the spread over those registers, and offset the largest distance of one of them from the mean.
+The block has three clocks, asynchronous to one another, each with its own tree inside the block. The table gives the insertion delay from the clock pin to the registers on port paths, midway between early and late arrival, as ``make clock-report`` measures it on the final database (build folder flowS7) with extracted parasitics, one corner loaded in each session. Skew is the spread over those registers, and offset the largest distance of one of them from the mean.
 
 .. list-table:: Insertion delay at the port registers (ns)
    :header-rows: 1
@@ -83,16 +83,16 @@ The block has three clocks, asynchronous to one another, each with its own tree 
    * - ``clk``
      - ss_100C_1v60
      - 1,673
-     - 4.773
-     - 5.027
-     - 5.486
-     - 0.713
+     - 4.775
+     - 5.028
+     - 5.487
+     - 0.712
      - 0.459
    * - ``stream_clk``
      - ss_100C_1v60
      - 528
-     - 5.086
-     - 5.511
+     - 5.085
+     - 5.510
      - 5.952
      - 0.866
      - 0.441
@@ -107,10 +107,10 @@ The block has three clocks, asynchronous to one another, each with its own tree 
    * - ``clk``
      - ff_n40C_1v95
      - 1,673
-     - 1.679
+     - 1.680
      - 1.773
      - 1.924
-     - 0.245
+     - 0.244
      - 0.151
    * - ``stream_clk``
      - ff_n40C_1v95
@@ -129,7 +129,7 @@ The block has three clocks, asynchronous to one another, each with its own tree 
      - 0.005
      - 0.003
 
-Sign-off's clocks check, which loads one corner at a time and measures the port registers' spread about their mean arrival, reads 0.419 ns on ``clk`` and 0.494 ns on ``stream_clk`` at ss_100C_1v60 (limit 0.5 ns), 0.235 and 0.268 ns at tt_025C_1v80 and 0.143 and 0.162 ns at ff_n40C_1v95, with mean arrivals of 5.071, 5.464 and 0.864 ns on ``clk``, ``stream_clk`` and ``reg_clk`` at ss_100C_1v60 (sixth whole sign-off run). The project's script reads the wider spread of the table; the cause of the difference was not traced. Run with both corners in one session, as before, the script gave the same figures to the picosecond on the fifth run's database. The top level should take sign-off's figures and the table as the bounds.
+Sign-off's clocks check, which loads one corner at a time and measures the port registers' spread about their mean arrival, reads 0.418 ns on ``clk`` and 0.494 ns on ``stream_clk`` at ss_100C_1v60 (limit 0.5 ns), 0.235 and 0.268 ns at tt_025C_1v80 and 0.143 and 0.162 ns at ff_n40C_1v95, with mean arrivals of 5.072, 5.464 and 0.864 ns on ``clk``, ``stream_clk`` and ``reg_clk`` at ss_100C_1v60 (seventh whole sign-off run). The project's script reads the wider spread of the table; the cause of the difference was not traced. Run with both corners in one session, as before, the script gave the same figures to the picosecond on the fifth run's database. The top level should take sign-off's figures and the table as the bounds.
 
 The top level should balance each clock to the block's mean insertion delay, since the port budgets below are measured from it.
 
@@ -221,7 +221,7 @@ Scan
 
 Every flop of the block is a scan flop on one of eight chains. ``scan_mode`` high selects test mode, which bypasses the reset synchronizers and holds the SRAM chip selects inactive, and ``scan_en`` high shifts. Both are 0 in functional use, and the top level must tie or drive them so. The chains are stitched by flow/scan_stitch.tcl after global placement, and no chain mixes clocks, so no lockup latch is needed.
 
-.. list-table:: Scan chains (scan shift simulation of the final netlist, build folder flowS6)
+.. list-table:: Scan chains (scan shift simulation of the final netlist, build folder flowS7)
    :header-rows: 1
 
    * - Chain
@@ -247,7 +247,7 @@ Stream bus
 
 The stream bus passes through three stages of 264 flops on ``stream_clk``, so ``stream_out`` equals ``stream_in`` three ``stream_clk`` cycles earlier. The stages are ``u_stream.stage1``, ``u_stream.stage2`` and ``u_stream.data_out`` in the netlist. They stand along the data's path across the die, stage 1 beside the west pins, stage 2 at the west end of the channel between the east macro groups and stage 3 beside the east pins, so that each stage drives about 1.2 to 1.5 mm of wire. The flow fixes each stage in a strip 60 um wide over the channel height during global placement, and the placement check holds every flop within 20 um of its strip.
 
-.. list-table:: Stream stage positions in the final database (build folder flowS6, the same as in build folder flowT; um, cell bounding boxes)
+.. list-table:: Stream stage positions in the final database (build folder flowS7; the repair and ECO stages legalise only the cells they add, so the stages stand as measured in build folder flowT; um, cell bounding boxes)
    :header-rows: 1
 
    * - Stage
@@ -268,7 +268,7 @@ In the routed database of the flow of commit 55caa47 (the third whole sign-off r
 SRAM estimates
 --------------
 
-The SRAM macros have a typical Liberty model only, at 25 C and 1.8 V, and the flow applies it at both corners with a 10% derate. Every figure that includes an SRAM path is therefore an estimate. Among them are the worst hold slacks of the sixth whole sign-off run, +0.113 ns at ss_100C_1v60 at the ``din0[3]`` pin of reorder-buffer lane 4 and +0.002 ns at tt_025C_1v80 at its ``addr0[3]`` pin, and the power at the workload, 146.3 mW at tt_025C_1v80 (the macros' share from their Liberty only), with the IR drop that follows from it. The worst setup path of that run, -0.995 ns from ``u_tracker.entry_valid[8]`` to ``u_scrub.countdown[5]``, touches no SRAM.
+The SRAM macros have a typical Liberty model only, at 25 C and 1.8 V, and the flow applies it at both corners with a 10% derate. Every figure that includes an SRAM path is therefore an estimate. Among them are the worst hold slacks of the seventh whole sign-off run, +0.119 ns at ss_100C_1v60 at the ``din0[3]`` pin of reorder-buffer lane 4 and +0.005 ns at tt_025C_1v80 at its ``addr0[3]`` pin, and the power at the workload, 146.3 mW at tt_025C_1v80 (the macros' share from their Liberty only), with the IR drop that follows from it. The worst setup path of that run, -0.683 ns from ``u_alloc.alloc_id[0]`` to ``u_issue.g_read_queue[0].slot_ordered[1]``, touches no SRAM.
 
 Views
 -----
@@ -308,7 +308,7 @@ The parasitics name the antenna diodes, so they go with ``tou_physical.v``. The 
 Not signed off
 --------------
 
-The sixth whole sign-off run ended open with three checks, each listed with its cause in signoff/pending; routing, drc, lvs and clocks pass, and hold is met at every corner.
+The seventh whole sign-off run ended open with three checks, each listed with its cause in signoff/pending; routing, drc, lvs and clocks pass, and hold is met at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +318,8 @@ The sixth whole sign-off run ended open with three checks, each listed with its 
    * - antenna
      - 1,713 nets over the antenna ratio: the flow repairs no antennas after detailed routing
    * - slack
-     - setup -0.995 ns at ss_100C_1v60 in func on extracted parasitics, 60 of 19,263 endpoints, 40.2 ns in all; one output path to ``mem_bready`` misses by 0.063 ns
+     - setup -0.683 ns at ss_100C_1v60 in func on extracted parasitics, 18 of 19,263 endpoints, 3.25 ns in all; one output path to ``mem_bready`` misses by 0.061 ns
    * - electrical
-     - 461 pins over the 1.5 ns slew limit and 30 over their capacitance limit at ss_100C_1v60 (worst ``u_replay.half_write_row[0]`` D at 4.179 ns); 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95
+     - 462 pins over the 1.5 ns slew limit and 30 over their capacitance limit at ss_100C_1v60 (worst ``u_replay.half_write_row[0]`` D at 4.18 ns); 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95
 
-The views describe this database as it stands. Their port timing is that of a block with the misses above: an output path to ``mem_bready`` that misses its budget by 0.063 ns at ss_100C_1v60.
+The views describe this database as it stands. Their port timing is that of a block with the misses above: an output path to ``mem_bready`` that misses its budget by 0.061 ns at ss_100C_1v60.

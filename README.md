@@ -2,23 +2,23 @@
 
 Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made.**
 
-![final routed layout: detailed route of commit 90d552e, repaired on the routed block by the repair stage of commit c10d522 and closed by the ECO stage (commits 8b62eab and a970a02; build folder flowS6); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
+![final routed layout: detailed route of commit 90d552e, repaired on the routed block by the repair stage of commit c10d522 and closed by the ECO stage (commits 8b62eab and a970a02; build folder flowS7); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
 
 ## Sign-off status
 
-The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off. The last whole sign-off run (the sixth, runs/signoff.rst) judged the final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, two runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths), then fill, final and GDS (build folder flowS6). It ended:
+The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off. The last whole sign-off run (the seventh, runs/signoff.rst) judged the final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, three runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths, at slew thresholds of 1.5, 1.3 and 1.0 ns), then fill, final and GDS (build folder flowS7). It ended:
 
     SIGNOFF OPEN tou (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs, clocks (clock slew 115.6 ps; port-register skew 0.419 ns on clk and 0.494 ns on stream_clk at ss_100C_1v60), hold at every corner and mode, the function checks, gate-level simulation, power and IR drop. Open, each in signoff/pending with its cause:
+Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs, clocks (clock slew 115.1 ps; port-register skew 0.418 ns on clk and 0.494 ns on stream_clk at ss_100C_1v60), hold at every corner and mode, the function checks, gate-level simulation, power and IR drop. Open, each in signoff/pending with its cause:
 
 - antenna: 1,713 nets over the ratio;
-- slack: setup -0.995 ns at ss_100C_1v60 in func (60 of 19,263 endpoints, 40.2 ns in all), and the output `mem_bready` by 0.063 ns; hold is met (+0.113 ns at ss_100C_1v60, +0.002 ns at tt_025C_1v80, +0.032 ns at ff_n40C_1v95);
-- electrical: 461 slew and 30 capacitance misses at ss_100C_1v60.
+- slack: setup -0.683 ns at ss_100C_1v60 in func (18 of 19,263 endpoints, 3.25 ns in all), and the output `mem_bready` by 0.061 ns; hold is met (+0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95);
+- electrical: 462 slew and 30 capacitance misses at ss_100C_1v60.
 
-The final database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration; it has not reached GDS from its own global route, so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged, and would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in three (its short, then setup buffers at 1.5 and 1.3 ns of slew). Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+The final database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration; it has not reached GDS from its own global route, so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged, and would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew). Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
-The release bars were run on the same database and the tree of commit 7514867 (`signoff run signoff/tou.toml -D results=build/flowS6/results -j 10 --release`), and ended:
+The release bars were last run on the sixth run's database (build folder flowS6) and the tree of commit 7514867 (`signoff run signoff/tou.toml -D results=build/flowS6/results -j 10 --release`), and ended:
 
     SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
@@ -26,7 +26,7 @@ Under the release bars an open check fails, since nothing may be open; the recor
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| read beats per cycle (workload) | at least 0.99 | 1.00 | sixth sign-off run (bench, RTL of commit d7e24da) |
+| read beats per cycle (workload) | at least 0.99 | 1.00 | seventh sign-off run (bench, RTL of commit d7e24da) |
 | write beats per cycle (workload) | at least 0.99 | 1.00 | same run |
 | release latency | at most 7 cycles | 7, of which the `mem_` R port register takes one | same run |
 | control B wait with the DMA master fenced and holding its W beats | at most 64 cycles (bench bound) | 36 (was 1,018 before the fix) | same run, test fence_b |
@@ -34,16 +34,16 @@ Under the release bars an open check fails, since nothing may be open; the recor
 | mutants caught, control logic | at least 14 of 20 | 14 of 20 (70%) | same run |
 | coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | same run |
 | die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | same run |
-| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,179 logic cells, buffers and ties aside (size check); 47,924 at synthesis; 59,387 placed cells in the final database | same run |
+| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,179 logic cells, buffers and ties aside (size check); 47,924 at synthesis; 59,429 placed cells in the final database | same run |
 | synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,179 | same run |
 | setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.001 ns after the clock tree, placement parasitics | clock tree of commit 90d552e, runs/closure.rst |
 | global route overflow | none | none, 7.40 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | flow run of commit 90d552e |
-| detailed route on met1 to met4 | no violation | none after the ECO stage's route; 0 opens of 60,031 signal nets, 0 shorts, 6.24 m of wire, 600,847 vias | sixth sign-off run |
-| setup slack, extracted, every mode and corner | not negative | -0.995 ns at ss_100C_1v60 in func, 60 of 19,263 endpoints; output mem_bready -0.063 ns (open) | same run |
-| hold slack, extracted, every mode and corner | not negative | +0.113 ns at ss_100C_1v60, +0.002 ns at tt_025C_1v80, +0.032 ns at ff_n40C_1v95 | same run |
-| slew and capacitance limits | met | 461 slew and 30 capacitance misses at ss_100C_1v60, 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95 (open) | same run |
-| clock slew | at most 150 ps | 115.6 ps at tt_025C_1v80 | same run |
-| port-register skew | at most 0.5 ns in func | 0.419 ns on clk, 0.494 ns on stream_clk, 0.007 ns on reg_clk at ss_100C_1v60 | same run |
+| detailed route on met1 to met4 | no violation | none after the ECO stage's route; 0 opens of 60,073 signal nets, 0 shorts, 6.24 m of wire, 601,294 vias | seventh sign-off run |
+| setup slack, extracted, every mode and corner | not negative | -0.683 ns at ss_100C_1v60 in func, 18 of 19,263 endpoints; output mem_bready -0.061 ns (open) | same run |
+| hold slack, extracted, every mode and corner | not negative | +0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95 | same run |
+| slew and capacitance limits | met | 462 slew and 30 capacitance misses at ss_100C_1v60, 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95 (open) | same run |
+| clock slew | at most 150 ps | 115.1 ps at tt_025C_1v80 | same run |
+| port-register skew | at most 0.5 ns in func | 0.418 ns on clk, 0.494 ns on stream_clk, 0.007 ns on reg_clk at ss_100C_1v60 | same run |
 | antenna rules | no violation | 1,713 nets (open) | same run |
 | DRC and LVS | clean | clean, both (SRAM macros as black boxes) | same run |
 | static IR drop | at most 3% per rail | 0.033% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
@@ -62,7 +62,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
 - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
 - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
-- On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over 1.3 ns (-1.294 to -0.995 ns in two runs, build folders flowS5 and flowS6). A third run at 1.0 ns (build folder flowS7, 42 buffers) read -0.683 ns on 18 endpoints in a sign-off subset (slack, electrical, antenna, routing), with hold met and routing clean; no whole sign-off has judged it yet, so it is not the final database. Repeaters on the nets over the slew limit (`POST_ROUTE_REPEATERS = 1`, 412 buffers) slowed the repair stage's route to about flowS's pace (build folder flowS4, stopped at 2,192 violations after iteration 10), so they stay off.
+- On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over `ECO_SETUP_SLEW` (-1.294 to -0.683 ns in three runs at 1.5, 1.3 and 1.0 ns, build folders flowS5, flowS6 and flowS7). The remaining worst paths lose their time in wires whose global-route corridors detour: on the worst path, the net of `gain612` has 4.2 kOhm and 0.54 pF for pins about 450 by 200 um apart, and a net routed again inside its own guides keeps the detour. Repeaters on such nets, moved onto their corridors, made setup worse (-1.525 ns, build folder flowS10), and repeaters on all the nets over the slew limit slowed the route until it was stopped (`POST_ROUTE_REPEATERS`, build folder flowS4; the ECO stage's repeaters, flowS8). The ECO stage can now route such nets anew on spanning-tree guides (`ECO_WIRE_FIX = guides`); runs/closure.rst has the outcome.
 
 ## Use
 
