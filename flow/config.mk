@@ -118,17 +118,21 @@ export POST_ROUTE_REPEATERS ?= 0
 # whose slew is over this many ns on the routed database's extracted parasitics (0: none); at
 # 1.5 ns, the limit, only two drivers qualified on the final database and setup moved from
 # -1.292 to -1.250 ns, as the next entry_valid bit took the worst path (build folder flowS5); at
-# 1.3 ns, 21 drivers, -0.995 ns (flowS6, the final database); at 1.0 ns on that, 42 drivers, -0.683 ns
-# in a sign-off subset (flowS7)
+# 1.3 ns, 21 drivers, -0.995 ns (flowS6); at 1.0 ns on that, 42 drivers, -0.683 ns (flowS7, the
+# final database, seventh sign-off run)
 export ECO_SETUP_SLEW ?= 1.3
 # a net on a failing setup path whose load pin there is over ECO_SETUP_SLEW and over its driver's
 # slew by more than this many ns is slow in its wire; the ECO stage routes it anew on spanning-tree
 # guides (guides), gives it repeaters (repeaters) or leaves it (none), and the same for the nets
-# over the slew or capacitance limit (ECO_LIMIT_FIX)
+# over the slew or capacitance limit (ECO_LIMIT_FIX); repeaters on those corridors made setup worse
+# (flowS10), and neither the slow wires (flowS12) nor the nets over the limits (flowS13, flowS15)
+# on spanning-tree guides routed to the end within a session, so both are off (none)
 export ECO_WIRE_SLEW ?= 0.3
-export ECO_WIRE_FIX ?= guides
+export ECO_WIRE_FIX ?= none
 export ECO_LIMIT_FIX ?= none
 # the ECO stage puts a diode_2 beside each gate pin over the antenna ratio on the detailed routes
+# (1); off, since on the final database 2,168 diodes left the ECO route short of its end when it
+# was stopped (build folder flowS11)
 export ECO_ANTENNA_DIODES ?= 0
 export POST_ROUTE_REPEATER_TILE ?= 300
 export POST_ROUTE_REPEATER_SPAN ?= 400

@@ -51,8 +51,8 @@ utl::report "route before: $before violations, on [llength $names] nets: $names"
 # - a net on such a path whose load pin there is over ECO_SETUP_SLEW ns of slew and over its
 #   driver's by more than ECO_WIRE_SLEW ns is slow in its wire, not its driver: with ECO_WIRE_FIX
 #   = guides it loses its wire and its guides and is routed anew on strips along its pins'
-#   spanning tree (the global route's corridors of such nets run up to several times their pins'
-#   span), with repeaters it gets repeaters (flow/eco_repeaters.tcl: a buf_8 for each tile of
+#   spanning tree (the global route runs such nets mostly on met1 and met2, some along detours),
+#   with repeaters it gets repeaters (flow/eco_repeaters.tcl: a buf_8 for each tile of
 #   loads and repeaters between them and the driver, on the net's guide corridor);
 # - the nets over the slew or capacitance limit get the same, by ECO_LIMIT_FIX (none, guides or
 #   repeaters);

@@ -369,3 +369,9 @@ Against the sixth run, setup improves from -0.995 to -0.683 ns and the failing e
 - electrical: 462 slew and 30 capacitance misses at ss_100C_1v60 (worst ``u_replay.half_write_row[0]`` D at 4.18 ns, ``_44114_`` driving 390.6 fF against 138.3), 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95.
 
 Figures of the passing checks: 47,924 cells at synthesis (44,179 logic cells); 59,429 placed cells at 54.0% utilization; 6.24 m of wire and 601,294 vias, 0 router violations, 0 opens of 60,073 signal nets; 146.3 mW at the workload at tt_025C_1v80 (SRAM power from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 115.1 ps at tt_025C_1v80; port-register skew at ss_100C_1v60 0.418 ns on ``clk``, 0.494 ns on ``stream_clk`` and 0.007 ns on ``reg_clk``; lvs compared 265,350 instances, 61,025 nets and 2,134 ports; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% (28 of 30) and 70% of control mutants (14 of 20), 24 of 24 gate-level runs.
+
+Own checks on the final database (``make gate-checks`` on build folder flowS7): the scan shift simulation of the final netlist passes through all eight chains and catches a chain with one flop skipped; the four-state reset simulation passes and catches the dropped reset of ``ctl0_rlast``. ``make views`` built the hand-off views of flowS7 and read them back, and ``make clock-report`` measured its clocks (doc/integration.rst). The release bars were then run on the same database, on the tree of commit 492408f (``signoff run signoff/tou.toml -D results=build/flowS7/results -j 6 --release --out build/signoff-S7rel``; its last check, drc, ended after 1,435 s)::
+
+    SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check passes there (19 of 19 items) against the figures written by the seventh run. Release 1.0 is not made.
