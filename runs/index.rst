@@ -528,3 +528,63 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - 0; 8,959, 810, 216, 82, 5 and 0 violations after iterations 0, 1, 3, 7, 9 and 11
      - 462 slew and 30 capacitance misses at ss_100C_1v60
      - closure.rst
+   * - repeaters on slow wires and limit nets
+     - ECO stage on flowS7: setup buffers at 0.8 ns, repeaters on 18 slow wires and 121 nets over the limits (build folder flowS8)
+     - 22 drivers, 136 nets given 519 buf_8, 673 nets routed again; stopped
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 23,294, 6,938, 3,540 and 2,918 violations after iterations 0, 1, 5 and 9
+     - the same with diodes (flowS9) stopped at 13,197 after iteration 1
+     - closure.rst
+   * - repeaters on slow wires
+     - ECO stage on flowS7: setup buffers at 0.8 ns, repeaters on the 18 slow wires only (build folder flowS10)
+     - 9 buf_16 and 59 buf_8, ECO route, fill and GDS; sign-off subset signoff-S10
+     - -1.525 (sign-off subset)
+     - -10.92
+     - +0.116 slow, +0.002 tt, +0.032 fast (sign-off subset)
+     - none (no global route)
+     - 0; 9,010, 808, 126, 35 and 0 violations after iterations 0, 1, 5, 13 and 16
+     - repeaters stand beside the loads; the detoured wire stays before them
+     - closure.rst
+   * - diodes on the routed block
+     - ECO stage on flowS7: a diode_2 beside each of 2,168 gate pins over the antenna ratio (build folder flowS11)
+     - 1,713 nets routed again; stopped
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 39,481, 6,978, 2,075 and 176 after iteration 20
+     - 7,828 um of displacement, 42.8 um at most
+     - closure.rst
+   * - slow wires on spanning-tree strips
+     - ECO stage on flowS7: setup buffers at 0.8 ns, 18 slow wires routed anew on spanning-tree strips (build folder flowS12)
+     - 9 buf_16, 36 nets routed again; stopped
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 9,560, 1,555, 804 and 136 after iteration 20
+     - -
+     - closure.rst
+   * - limit nets on spanning-tree strips
+     - ECO stage on flowS7: 136 slow or over-limit nets on spanning-tree strips (flowS13), then the 121 over-limit nets on strips widened by two gcells (flowS15)
+     - stopped, both
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - flowS13: 25,865, 13,120 and 11,864 after iterations 0 to 2; flowS15: 23,062, 8,630 and 4,555 after iteration 9
+     - -
+     - closure.rst
+   * - setup, slow wires and diodes
+     - ECO stage on flowS7: flowS12 and flowS11 together (build folder flowS14)
+     - 1,742 nets routed again; stopped
+     - not measured
+     - not measured
+     - not measured
+     - none (no global route)
+     - 41,223, 8,148, 3,215 and 464 after iteration 15
+     - -
+     - closure.rst

@@ -62,7 +62,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
 - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
 - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
-- On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over `ECO_SETUP_SLEW` (-1.294 to -0.683 ns in three runs at 1.5, 1.3 and 1.0 ns, build folders flowS5, flowS6 and flowS7). The remaining worst paths lose their time in wires whose global-route corridors detour: on the worst path, the net of `gain612` has 4.2 kOhm and 0.54 pF for pins about 450 by 200 um apart, and a net routed again inside its own guides keeps the detour. Repeaters on such nets, moved onto their corridors, made setup worse (-1.525 ns, build folder flowS10), and repeaters on all the nets over the slew limit slowed the route until it was stopped (`POST_ROUTE_REPEATERS`, build folder flowS4; the ECO stage's repeaters, flowS8). The ECO stage can now route such nets anew on spanning-tree guides (`ECO_WIRE_FIX = guides`, off by default), and put a diode beside each gate pin over the antenna ratio (`ECO_ANTENNA_DIODES`); on the final database each of these, and the nets over the slew limit on spanning-tree guides, left the ECO route short of its end when the session's runs were stopped (build folders flowS11 to flowS15). On nets whose pins span 100 um or more, the final database has a median of 1.99 ohm per um of span at the slow corner, against 0.89 ohm/um on met1 and met2 and 0.16 on met3 and met4 in the platform's layer table: long nets run mostly on met1 and met2. The open slack, electrical and antenna items therefore point at the first global route (layer assignment of long and critical nets, which the flow leaves off with `GRT_CRITICAL_NETS = 0`) and at antenna repair within the first detailed route, rather than at further edits of the routed block.
+- On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over `ECO_SETUP_SLEW` (-1.294 to -0.683 ns in three runs at 1.5, 1.3 and 1.0 ns, build folders flowS5, flowS6 and flowS7). The remaining worst paths lose their time in wires whose global-route corridors detour: on the worst path, the net of `gain612` has 4.2 kOhm and 0.54 pF for pins about 450 by 200 um apart, and a net routed again inside its own guides keeps the detour. Repeaters on such nets, moved onto their corridors, made setup worse (-1.525 ns, build folder flowS10), and repeaters on all the nets over the slew limit slowed the route until it was stopped (`POST_ROUTE_REPEATERS`, build folder flowS4; the ECO stage's repeaters, flowS8). The ECO stage can now route such nets anew on spanning-tree guides (`ECO_WIRE_FIX = guides`, off by default), and put a diode beside each gate pin over the antenna ratio (`ECO_ANTENNA_DIODES`); on the final database each of these, and the nets over the slew limit on spanning-tree guides, left the ECO route short of its end when the session's runs were stopped (build folders flowS11 to flowS15). On nets whose pins span 100 um or more, the final database has a median of 1.99 ohm per um of span at the slow corner, against 0.89 ohm/um on met1 and met2 and 0.16 on met3 and met4 in the platform's layer table: which points to long nets run mostly on met1 and met2 (layer use per net was not measured). The open slack, electrical and antenna items therefore point at the first global route (layer assignment of long and critical nets, which the flow leaves off with `GRT_CRITICAL_NETS = 0`) and at antenna repair within the first detailed route, rather than at further edits of the routed block.
 
 ## Use
 
