@@ -79,17 +79,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,fence_burst",
       "+test=order",
-      "+test=iso",
+      "+test=iso,fence_slice",
       "+test=voter,fence_b",
       "+test=ecc",
       "+test=scrub",
       "+test=regs",
       "+test=resets",
-      "+test=protocol",
+      "+test=protocol,fence_order",
       "+test=stream",
-      "+test=tail"
+      "+test=tail,starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,8 +6,8 @@ it: area and pins against the floorplan, timing budgets, and the block's own
 ordering and error hazards. Each finding below is a fault shown by a failing
 case, and the plan was changed as stated. Rows R1 to R11 come from the review
 of the plan. Rows S1 to S4 come from the review of the ordering rules that
-followed, and each was reproduced by the protocol models. Row S5 comes from
-a directed bench case.
+followed, and each was reproduced by the protocol models. Rows S5 and S6 come
+from directed bench cases, and S6 was then reproduced by the message model.
 
 Bench runs are named by their ``test`` argument. Model runs are those of
 ``make model`` described in the Ordering protocol chapter.
@@ -87,11 +87,17 @@ Bench runs are named by their ``test`` argument. Model runs are those of
      - The core's acknowledge of a register read is in the ``reg_clk``
        synchronizer when ``rst_n`` falls. ``reg_ack`` rises a cycle later
        while the core is in reset, with half-cleared read data.
-     - A core-ready level in the ``reg_clk`` domain, cleared at once by
-       ``rst_n`` and released by two flops, gates ``reg_ack`` and the read
-       data capture. The request completes after the reset.
+     - The core reset reaches the ``reg_clk`` domain only through a
+       core-live level, cleared by the core reset and set again once the port
+       has seen it low, synchronized by two flops that only the port reset
+       clears. The port withdraws its request while the core is not live, the
+       core copies the read data into a register without reset one cycle
+       ahead of its acknowledge, and a transfer not yet performed completes
+       once after the reset.
      - ``test=resets`` (core reset in mid-handshake, access in the first
-       cycle after reset), ``test=regs``
+       cycle after reset), ``test=regs``, unit bench
+       ``tou_reg_port_reset_tb`` (delays on the reset's leaves, ``rst_n``
+       swept against ``reg_clk``)
    * - R7
      - medium
      - The scrubber reads replay row 9 on port 1 in the cycle in which
@@ -185,12 +191,14 @@ Bench runs are named by their ``test`` argument. Model runs are those of
      - A DMA master presents a read and then writes whose W data come from
        that read. The writes take every general entry, the read gets none,
        and the block stops.
-     - A write is allocated a general entry only while at least three general
-       entries are free, which leaves two to reads. An isochronous write may
-       also take a free isochronous entry.
+     - Writes hold at most ``TRACKER_DEPTH`` - 18 general entries, so two are
+       always free or held by reads, which need no write to complete. An
+       isochronous write may also take a free isochronous entry. S6 changed
+       the rule from three free general entries to this limit.
      - ``test=iso`` (writes held without their W data fill the general
-       entries, and reads of both masters still complete), model run
-       ``messages-reserve``, case ``case-s4``
+       entries, and reads of both masters still complete), model runs
+       ``messages-reserve`` and ``messages-turn``, cases ``case-s4`` and
+       ``case-turn-limit``
    * - S5
      - high
      - The DMA master is fenced with two issued writes on one AWID and holds
@@ -206,5 +214,22 @@ Bench runs are named by their ``test`` argument. Model runs are those of
        its beats are drained.
      - ``test=voter,fence_b`` (fenced writes on two AWIDs and on one AWID,
        with none and with three of eight W beats sent): fenced writes are
-       answered SLVERR after their beats, and the worst control B wait is 24
+       answered SLVERR after their beats, and the worst control B wait is 32
        cycles (``fence_control_b_wait_cycles``)
+   * - S6
+     - high
+     - The DMA master streams 16-beat reads with four always waiting at its AR
+       port, at a downstream latency of 20 cycles, and the control master sends
+       one single-beat write at a time. Reads take every general entry as it
+       frees, the count of free entries never reaches the three a write needed,
+       and no write is answered in 40,000 cycles. The same happens with the
+       DMA master fenced, its reads answered SLVERR by the block.
+     - Free general entries go round-robin over the requesters that want one,
+       so a request is passed at most once by each other requester. A write
+       wants one only below the write limit of S4, so while it waits at least
+       three general entries are held by reads and the turn never stalls the
+       reads it may depend on. A write waits for at most four general entry
+       releases.
+     - ``test=starve`` (control writes beside streaming DMA reads, with the
+       DMA master unfenced and fenced), model runs ``messages-reserve`` and
+       ``messages-turn``, cases ``case-write-wait`` and ``case-turn-limit``

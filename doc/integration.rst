@@ -207,7 +207,7 @@ Resets
      - Stream bus
    * - ``rst_n`` alone
      - no upstream ready, no upstream ``bvalid`` or ``rvalid``, no ``mem_`` valid and ``mem_rready`` low, from the fall of ``rst_n`` until store initialisation ends 1,024 cycles after the reset is released. Transactions in flight are lost, so the masters and the interconnect must be reset with it.
-     - a transfer not yet acknowledged waits and is performed after the core reset, and ``reg_ack`` does not rise while the core is in reset. An acknowledge already high stays high until ``reg_req`` falls.
+     - a transfer that the core performed before the reset can still be acknowledged at the first or second ``reg_clk`` edge after ``rst_n`` falls, with the data read before the reset. Every other transfer not yet acknowledged waits and is performed once after the core reset, and ``reg_ack`` does not rise while the core is in reset. An acknowledge already high stays high until ``reg_req`` falls.
      - unaffected
    * - ``reg_rst_n`` alone
      - unaffected

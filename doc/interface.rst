@@ -87,15 +87,15 @@ Triplets and the vote
 
 The three copies of a master (``ctl0_`` to ``ctl2_`` for the control master, ``dma0_`` to ``dma2_`` for the DMA master) are driven in lockstep. Every input of a triplet is voted bit by bit, 2 of 3, and the voted master is what the rest of the block sees. Every output of a master is driven identically on its three copies.
 
-A port disagrees when one of its inputs differs from the voted value. Valid and ready inputs (``awvalid wvalid arvalid bready rready``) are compared in every cycle. A channel's payload is compared only while that channel's voted valid is high. ``bready`` and ``rready`` are compared only while the block drives ``bvalid`` or ``rvalid``.
+A port disagrees when one of its inputs differs from the voted value. Valid inputs (``awvalid wvalid arvalid``) are compared in every cycle. A channel's payload is compared only while that channel's voted valid is high. ``bready`` and ``rready`` are compared only while the block drives ``bvalid`` or ``rvalid``.
 
-* With no port masked, every disagreeing port is flagged in the VOTER register, and the cycle is counted and logged. With auto-mask on (CONTROL bit 0, reset 1), a port that disagrees alone is also masked from the second cycle after the disagreement. Its inputs are then ignored and the vote is taken from the two other ports. Ports that disagree together in one cycle are flagged and stay in the vote.
-* With one port masked, a disagreement between the two others fences the master (below). Voting continues on port-by-port AND of the two unmasked ports' valids and the lower-numbered unmasked port's payload.
+* With no port masked, every disagreeing port is flagged in the VOTER register, and the cycle is counted and logged. With auto-mask on (CONTROL bit 0, reset 1), a port that disagrees alone is also masked from the second cycle after the disagreement. Its inputs are then ignored and the vote is taken from the two other ports. Ports that disagree together in one cycle are flagged and stay in the vote. A port is masked only while no other port is masked, so a second port that disagrees alone in the next cycle is only flagged.
+* With one port masked, a disagreement between the two others fences the master (below). Voting continues on port-by-port AND of the two unmasked ports' valids and readies (``bready``, ``rready``) and the lower-numbered unmasked port's payload. The fencing disagreement is counted in VOTE_DISAGREEMENTS and logged with cause 5, and no port is flagged.
 * A masked port stays masked until software writes 1 to its VOTER bit.
 
-The fence takes effect in the second cycle after the disagreement and lasts until software writes 1 to the master's fence bit in VOTER. The master's outstanding and later transactions are then answered SLVERR (read data zero) in stream order, except read beats already launched towards its R channel, which keep the data read. Its ARs and AWs not yet presented on ``mem_`` are never sent, apart from a reissue already under way, whose data the block awaits before it frees the entry. The other master is not affected.
+The fence takes effect in the second cycle after the disagreement and lasts until software writes 1 to the master's fence bit in VOTER. The fence lifts in the core cycle in which the VOTER write is performed, between the rise of ``reg_req`` and the rise of ``reg_ack``. The master's outstanding and later transactions are answered SLVERR (read data zero) in stream order. A request accepted from the vote before that cycle is answered as fenced, wherever it waits. Its ARs and AWs not presented on ``mem_`` by the third cycle after the disagreement are never sent, apart from a reissue already under way, whose data the block awaits before it frees the entry. Which read beats keep the data read is given under Requests that meet. A write whose B was accepted on ``mem_`` by the disagreement cycle is answered with that BRESP or with SLVERR, which is free, and one whose B arrives later with SLVERR. The other master is not affected.
 
-Each burst of the fenced master whose AW is already presented on ``mem_`` is completed in downstream AW order. Its W beats taken from the vote before the disagreement cycle go out with their data, or with data zero and ``wstrb`` 0 where they are still in the W FIFO when the fence takes effect. The beat taken in the disagreement cycle and every later beat of the burst go out with data zero and ``wstrb`` 0, and ``wlast`` is on the beat that AWLEN gives. The block supplies the beats that the master has not sent yet. No new AW of the master is sent until these bursts are complete, even when the fence is lifted earlier.
+Each burst of the fenced master whose AW is already presented on ``mem_`` is completed in downstream AW order. Its W beats taken from the vote before the disagreement cycle go out with their data, or with data zero and ``wstrb`` 0 where they are still in the W FIFO when the fence takes effect. The beat taken in the disagreement cycle and every later beat of the burst go out with data zero and ``wstrb`` 0, and ``wlast`` is on the beat that AWLEN gives. The block supplies the beats that the master has not sent yet. No new AW of the master is sent until the last beat of these bursts has left the W order queue, even when the fence is lifted earlier. The new AW may therefore be sent while those beats still wait in the ``mem_`` W registers.
 
 The fenced master must still send every W beat of the bursts accepted from it. Beats that are not forwarded are taken at the rate of its W FIFO and drained. A burst is counted as AWLEN+1 beats, including those taken before the fence, and a rejected burst ends at ``wlast``. The master's later beats therefore belong to their own bursts when the fence is lifted. Each B of the master waits until the W beats of its burst have been drained.
 
@@ -104,7 +104,7 @@ Transactions
 
 A stream is one (master, direction, upstream ID). There are 64 streams. Reads of one stream return in AR acceptance order, and B responses of one stream in AW acceptance order. Nothing is ordered between streams, or between reads and writes: where a read and a write of the same address are both outstanding, the read may return either value.
 
-Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (32 as built) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. A write takes a general entry only while at least three general entries are free, so two are always left for reads. A request that finds no entry waits in the register slice behind the vote, which holds two requests of each channel. A port therefore holds at most two accepted requests without an entry, and its ready stays low until an entry is free. One request is allocated per cycle over AR and AW of both masters, and one channel at most every second cycle.
+Every accepted request takes one of ``TRACKER_DEPTH`` tracker entries (32 as built) until it retires. Entries 0 to 15 are kept for isochronous requests, whose AxQOS is at or above the threshold in CONTROL bits [11:8] (reset 12). An isochronous request takes an isochronous entry first, then a general one. Writes hold at most ``TRACKER_DEPTH`` - 18 general entries, so two are always free or held by reads. Free general entries go in turn to the AR and AW channels of both masters that wait for one, so a write that waits below that limit, with room in its queues, takes at most the fourth general entry released after it reaches the allocator. A request that finds no entry waits in the register slice behind the vote, which holds two requests of each channel. A port therefore holds at most two accepted requests without an entry, and its ready stays low until an entry is free. One request is allocated per cycle over AR and AW of both masters, and one channel at most every second cycle.
 
 Reads are issued downstream with ``mem_arid`` equal to the entry index. Writes are issued with ``mem_awid`` equal to the stream number {0, master, AWID}, where master is 0 for control and 1 for DMA, so that the interconnect keeps a stream's writes and their B responses in order. ``mem_axlock`` is always 0. Other request fields pass unchanged. Each master's AWs are issued in its own acceptance order. Between the two masters the older waiting AW goes first, unless one master's queue holds an isochronous AW, which then wins. Isochronous reads are issued before general reads, and reissues before new reads of their class.
 
@@ -112,7 +112,7 @@ A read is ordered when it is a Device read (AxCACHE[1] = 0) or when it may overl
 
 W beats are sent downstream in ``mem_`` AW issue order. Each master has a W FIFO of four beats behind its vote.
 
-Read data returns out of order on ``mem_`` and is stored in the reorder buffer. ``mem_rready`` is high outside reset and store initialisation. Beats are released to the master in stream order, one beat per cycle over both masters. A next-in-order beat without contention reaches the master's ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it (7 as built: the port register takes one of them). A master must accept R and B without waiting for other responses, as AXI4 requires.
+Read data returns out of order on ``mem_`` and is stored in the reorder buffer. ``mem_rready`` is high outside reset and store initialisation. Beats are released to the master in stream order, one beat per cycle over both masters. A next-in-order beat without contention reaches the master's ``rvalid`` at most 7 cycles after the cycle in which ``mem_`` accepted it (7 as built: the port register takes one of them). A master must accept R and B without waiting for other responses, as AXI4 requires. A master that holds ``bready`` low holds back the other master's B responses once the two-entry downstream B queue is full.
 
 Responses
 ---------
@@ -125,7 +125,7 @@ Responses
    * - normal read beat
      - OKAY, data as read downstream (after correction of a single-bit error in the reorder buffer)
    * - downstream beat with SLVERR or DECERR
-     - the first error code of the burst, on every beat of the burst that had an error
+     - the first error code received for the burst over all its attempts, on every beat of the burst that had an error, with the data as read downstream
    * - beat uncorrectable after two reissues
      - SLVERR with data zero, that beat only; later beats continue
    * - Device read with an uncorrectable beat
@@ -144,14 +144,14 @@ Error correction and replay
 
 Each request header is kept in the replay store, 56 bits under a SEC-DED code with 7 check bits. Each read beat is kept in the reorder buffer as 32 data bits and a poison bit (the beat had an error response) under a SEC-DED code with 7 check bits. A single-bit error is corrected on every read and counted. A beat found uncorrectable on release has its read issued again from the replay store, at most twice, with the same downstream ID. Release then resumes at the failed beat, so the master sees the burst once and in order. A header found uncorrectable when it is read for a reissue ends the burst's remaining beats with SLVERR.
 
-After a core reset both stores are written with the all-zero codeword for 1,024 cycles. No upstream port is ready and ``mem_rready`` is low until this ends (STATUS bit 0).
+After a core reset both stores are written with the all-zero codeword for 1,024 cycles, and STATUS bit 0 is set when this ends. Counting the cycle that begins at the ``clk`` edge at which the core leaves reset as cycle 1, ``mem_rready`` and the AR, AW and W readies of every upstream port rise in cycle 1,026, the first cycle in which an upstream port can be ready.
 
-The scrubber reads one row of each store in idle port slots, corrects a single-bit error by writing the row back, and counts uncorrectable rows without writing them. Where it meets the normal path on a row, the outcome is given under Requests that meet. A full pass covers the 1,024 rows of the reorder buffer and the ``TRACKER_DEPTH`` rows of the replay store in use. CONTROL bits [23:16] give the number of idle cycles between two scrub steps.
+The scrubber reads one row of each store in idle port slots, corrects a single-bit error by writing the row back, and counts uncorrectable rows without writing them. Where it meets the normal path on a row, the outcome is given under Requests that meet. A full pass covers the 1,024 rows of the reorder buffer and the ``TRACKER_DEPTH`` rows of the replay store in use. CONTROL bits [23:16] give the number of idle cycles between two scrub steps. On an idle block each row takes about five cycles plus that interval (5,312 cycles a pass at interval 0 and depth 32). A pass has no bound under a full read load, because scrub reads use only idle port slots.
 
 Register port
 -------------
 
-A transfer is four-phase. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The request signals must stay stable while ``reg_req`` is high, and ``reg_rdata`` stays stable from the rise of ``reg_ack`` until the next request or a register-port reset. Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored. An address not in the map reads zero and ignores writes.
+A transfer is four-phase. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then raises ``reg_req``. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The request signals must stay stable while ``reg_req`` is high, and ``reg_rdata`` stays stable from the rise of ``reg_ack`` until the next request or a register-port reset. Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored. An address not in the map reads zero and ignores writes. Bits outside the listed fields read 0 and ignore writes. LOG_POP reads 0.
 
 A register access during either reset, or in the first cycle after it, is given under Requests that meet.
 
@@ -261,29 +261,37 @@ A register access during either reset, or in the first cycle after it, is given 
 
 Counters are 16 bits wide in bits [15:0], saturate at 0xFFFF, and are cleared by any write. A counter event in the same cycle as the clearing write is lost.
 
-Error injection flips the chosen bits of the next write of a request header (store 1) or of a read beat (store 0) made by the normal path, not by initialisation or the scrubber. Bit numbers count within the stored word: for a beat, [31:0] data, [38:32] check bits, [39] poison; for a header, [55:0] header, [62:56] check bits, [63] zero. Numbers beyond the word flip nothing. The armed bit clears when the injection has been applied.
+Error injection flips the chosen bits of the next write of a request header (store 1) or of a read beat (store 0) made by the normal path, not by initialisation or the scrubber. Bit numbers count within the stored word: for a beat, [31:0] data, [38:32] check bits, [39] poison; for a header, [55:0] header, [62:56] check bits, [63] zero. Numbers beyond the word flip nothing. A bit given as both first and second bit is flipped once. Bit 63 of a header word is stored but not checked, so its flip is never detected or counted. The armed bit clears when the injection has been applied.
 
 .. list-table:: Error log causes
    :header-rows: 1
 
    * - Cause
      - Event
+     - Fields filled
    * - 1
      - reorder-buffer beat uncorrectable on release, read issued again, or uncorrectable in the cycle in which its master's fence takes effect, with no reissue
+     - master, ID, entry, beat, address (0 when the header is uncorrectable)
    * - 2
      - beat released SLVERR: uncorrectable after two reissues, or in a Device read
+     - master, ID, entry, beat, address (0 when the header is uncorrectable)
    * - 3
      - header uncorrectable when read for reissue
+     - master, ID, entry, beat
    * - 4
      - voter disagreement with no port masked (port flagged)
+     - master, ports
    * - 5
      - master fenced
+     - master
    * - 6
      - protocol error (AxLEN above 15 or AxSIZE above 2)
+     - master, direction, ID, entry, address
    * - 7
      - scrubber found an uncorrectable row
+     - the row in entry and beat: reorder-buffer row {entry, beat}, or replay row e as entry e and beat 0, which logs like reorder-buffer row {e, 0}
 
-The log holds eight entries and takes one event a cycle. Events of one cycle are logged in cause order, lowest first. An event that finds the log full, or arrives while an earlier event of the same source still waits to be logged, is dropped and sets the overflow bit.
+Every field that a cause does not fill reads 0. The log holds eight entries and takes one event a cycle. Events of one cycle are logged in cause order, lowest first. An event that finds the log full, or arrives while an earlier event of the same source still waits to be logged, is dropped and sets the overflow bit. An event that waits to be logged when the log becomes full is kept and logged after the next LOG_POP.
 
 Resets
 ------
@@ -314,7 +322,7 @@ Where two requests meet on one address or one resource, the block gives the outc
    * - a fence in the middle of a write burst
      - As given under Triplets and the vote, which covers the beats taken before and after the disagreement and those the master has not yet sent.
    * - a fence in the middle of a read burst
-     - Beats launched towards the R channel before the fence takes effect keep the data read. The burst then continues from its first beat not yet launched with SLVERR and data zero, and ends with ``rlast`` on the beat that ARLEN gives.
+     - A beat keeps the data read if it is launched towards the R channel no later than the cycle in which the fence takes effect, which needs its acceptance on ``mem_`` by the disagreement cycle. From the first beat not so launched, the burst is answered SLVERR with data zero up to ``rlast``, which is on the beat that ARLEN gives.
    * - an uncorrectable beat at the fence
      - A beat found uncorrectable by the release decision in the cycle in which its master's fence takes effect is logged with cause 1, but no reissue is made and REISSUES does not count it. A beat still on its way to release when the fence takes effect, and found uncorrectable later, is logged with cause 2 and not reissued. Both beats and the rest of their bursts are answered SLVERR with data zero, and ROB_UNCORRECTABLE counts each failed beat.
    * - a reissue and the younger beats of its stream
@@ -326,7 +334,7 @@ Where two requests meet on one address or one resource, the block gives the outc
    * - a scrub write-back and an access to the same row
      - A row that the normal path writes after the scrub read is not written back and not counted in SCRUB_CORRECTED, so the row keeps the newer data. A write-back waits while the normal path reads or writes the row. An uncorrectable row is counted and logged in either case, since it is never written back.
    * - a register access while ``rst_n`` is low
-     - ``reg_ack`` does not rise while the core is in reset. A transfer not yet acknowledged when ``rst_n`` falls, or started while it is low, is performed once the core has left reset, so a read returns the value after the reset and a write takes effect on the reset registers. This holds also where the core had performed the access before the reset. A ``reg_ack`` already high when ``rst_n`` falls stays high until ``reg_req`` falls.
+     - The register port takes the core reset through a synchronizer. A transfer that the core had already performed when ``rst_n`` falls can still be acknowledged at the first or second ``reg_clk`` edge after the fall (the third, where ``rst_n`` falls within about 1 ns of the first). A read then returns the value read before the reset, and the transfer is not performed again. From the next edge on, ``reg_ack`` does not rise while the core is in reset. Every other transfer not yet acknowledged when ``rst_n`` falls, or started while it is low, is performed exactly once after the core has left reset, so a read returns the value after the reset and a write takes effect on the reset registers. A ``reg_ack`` already high when ``rst_n`` falls stays high until ``reg_req`` falls.
    * - a register access in the first ``reg_clk`` cycle after ``rst_n`` rises
      - The transfer starts at once and is performed once the core has left reset. ``reg_ack`` rises no earlier than the second ``reg_clk`` edge after the core leaves reset. The access sees the registers at their reset values, with STATUS showing initialisation not done and no entry in use, and a write takes effect.
    * - a register access while ``reg_rst_n`` is low

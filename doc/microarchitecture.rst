@@ -42,17 +42,20 @@ Allocation chooses a request one cycle ahead, grants it, and completes it in a s
 
 A requester can be chosen when store initialisation is done, an entry of the right pool is offered, and its queues have room. Entries and queue room are judged as they will be after the grant of the current cycle and the pushes of the second stage. Retires and queue pops of the current cycle are not counted, which can only delay a grant.
 
-* Reads take the offered isochronous entry when they are isochronous and one is free, otherwise the offered general entry while at least one general entry is free.
-* Writes take the offered isochronous entry in the same way, otherwise the offered general entry while at least three general entries are free.
-* A read that passes the protocol check needs room in the read queue of its class, and such a write needs room in its master's write queue. Every write, rejected and fenced ones included, needs room in its master's descriptor queue. A fence is only seen when the request is taken, so a request of a fenced master needs room in the issue queues as well, although it is never pushed there.
+* Reads take the offered isochronous entry when they are isochronous and one is free, otherwise the offered general entry when one is free and it is their turn.
+* Writes take the offered isochronous entry in the same way, otherwise the offered general entry when one is free, it is their turn, and writes hold fewer than ``TRACKER_DEPTH`` - 18 general entries. The count of general entries held by writes goes up at the grant and down at a write's retire.
+* The turn at a general entry goes round-robin over the requesters that want one, by a pointer of its own that only general grants move. A requester wants one when it could be chosen but for a free general entry and cannot take an isochronous entry. It is found before the round-robin choice over all four requesters, which it only narrows.
+* A read that passes the protocol check needs room in the read queue of its class, and such a write needs room in its master's write queue. Every write, rejected and fenced ones included, needs room in its master's descriptor queue. A fenced request needs room in the issue queues as well, although it is never pushed there, because the fence is applied only at the grant.
 
-The free entries of each pool (0 to 15, and the rest) wait in a ring, which holds every entry of the pool after reset. The ring's head is offered, and taken in the grant cycle when the grant uses that pool. A retiring entry is returned at the tail, up to two a cycle (one read and one write). The number of free general entries is the ring's count, so the read-only reserve is exact, and no 64-way search lies on the allocation path.
+Requests held in the voter's AR and AW register slices carry a fence mark. It is set for entries held when the fence event comes and for entries accepted while the master is fenced, and it stays with the entry until the grant takes it. A request is fenced when its mark is set or its master is fenced in the grant cycle, so a request accepted before the lift is answered as fenced wherever it waits.
+
+The free entries of each pool (0 to 15, and the rest) wait in a ring, which holds every entry of the pool after reset. The ring's head is offered, and taken in the grant cycle when the grant uses that pool. A retiring entry is returned at the tail, up to two a cycle (one read and one write). The number of free general entries is the ring's count, so no 64-way search lies on the allocation path.
 
 In the grant cycle the tail of each requester's stream is looked up in the stream table by its ID, and the granted request's tail is registered with it. When the request in the second stage belongs to the same stream, it is taken as the tail instead, because the table does not show it yet.
 
 The second stage holds the granted request in registers. In this cycle the tracker entry is written, the header is written into the replay store at the entry's row, the entry is linked behind the registered tail, a read is compared with the earlier reads of its stream, and the request is pushed into its issue queue and, for a write, into its master's descriptor queue. When the tail has retired since the lookup, or retires in this cycle, the new entry becomes head of its stream. A request with AxLEN above 15 or AxSIZE above 2 is logged here with its address and counted. A fence event in this cycle marks the new entry synthetic as well.
 
-A request is synthetic when it fails the protocol check or its master is fenced. It takes an entry and a place in its stream like any other, but is never queued for issue, and the block answers it itself.
+A request is synthetic when it fails the protocol check, when its master is fenced in the grant cycle, or when its register-slice entry carries the fence mark. It takes an entry and a place in its stream like any other, but is never queued for issue, and the block answers it itself.
 
 Tracker
 -------
@@ -121,9 +124,9 @@ Each master has a W FIFO behind its voter and a descriptor queue in upstream AW 
 
 A descriptor leaves its queue with the last W beat of its burst, whether that beat is forwarded, drained or dropped, and the pop sets the wdone bit of its entry. The tracker has one wdone port for each master, so both masters can finish a burst in the same cycle. The wdone bit is cleared at allocation and set only here.
 
-A fence event does not empty the master's W FIFO or descriptor queue. Instead, a count per master is loaded with the number of descriptors queued at the event, goes up for each descriptor of a write taken while the master is fenced, which carries a fenced flag from the allocator, and goes down as they leave. These fenced descriptors are at the front of the queue and are never forwarded. Each one drops AWLEN+1 beats of its burst, including beats taken before the fence, so the master's later beats stay with their own bursts when the fence is lifted. AWLEN is read from the tracker at the head entry and registered, so a fenced descriptor starts dropping one cycle after it reaches the head. A rejected write among them is still drained to ``wlast``. The fenced master's ``wready`` follows the room in its FIFO, as for any master.
+A fence event does not empty the master's W FIFO or descriptor queue. Instead, a count per master is loaded with the number of descriptors queued at the event, goes up for each descriptor of a fenced write granted later, which carries a fenced flag from the allocator, and goes down as they leave. These fenced descriptors are at the front of the queue and are never forwarded. Each one drops AWLEN+1 beats of its burst, including beats taken before the fence, so the master's later beats stay with their own bursts when the fence is lifted. AWLEN is read from the tracker at the head entry and registered, so a fenced descriptor starts dropping one cycle after it reaches the head. A rejected write among them is still drained to ``wlast``. The fenced master's ``wready`` follows the room in its FIFO, as for any master.
 
-Bursts of the fenced master still in the W order queue, or whose AW is in the ``mem_`` register, are completed by the block with data zero and ``wstrb`` 0. This goes on after the fence is lifted until the last of them has left, and no new AW of the master is sent before.
+Bursts of the fenced master still in the W order queue, or whose AW is in the ``mem_`` register, are completed by the block with data zero and ``wstrb`` 0. This goes on after the fence is lifted until the last of them has left the W order queue, and no new AW of the master is sent before. Its last beats may then still wait in the ``mem_`` W registers.
 
 Write responses
 ---------------
@@ -134,7 +137,7 @@ A fenced entry whose wdone bit is still clear cannot be answered at the match, b
 
 Synthetic writes at the head of their stream that are not issued are found by a two-step pick and answered SLVERR once their wdone bit is set. One response a cycle goes to the masters' B registers, each a two-entry queue with an output register, and a downstream B goes before a B made by the block. The entry retires in the tracker one cycle later, from a register. It still looks ready in the two cycles after its answer, so it is left out of both matches in them, and one stream receives at most one B every three cycles.
 
-The downstream B queue is shared by both masters, so a fenced master must not leave a B in it. A fenced write whose B was taken early stays head of its stream until its beats are drained. Any downstream B of the stream that arrives while that head's wdone bit is clear belongs to a fenced write behind it, because the master's later writes send no W beat before the head's beats are drained. Such a B is removed from the queue without an upstream response and added to its stream's count, a six-bit count kept for each of the 32 write streams. When a write retires while its stream's count is above zero, the count drops by one, and in the next cycle the new head, looked up in the stream table, is treated as a fenced write whose B was taken early: its issued bit clears one cycle later, and it is answered SLVERR once its wdone bit is set. No downstream B or B made by the block is taken in that cycle. The other master's B responses therefore never wait for a fenced master's beats. With the DMA master fenced and holding its W beats for 1,000 cycles behind two issued writes with the same ID, no control B waits more than 24 cycles after its last W beat in simulation.
+The downstream B queue is shared by both masters, so a fenced master must not leave a B in it. A synthetic write that is not on ``mem_``, because it was never sent or its B was taken early, stays head of its stream until its beats are drained. Any downstream B of the stream that arrives while such a head's wdone bit is clear belongs to an issued fenced write behind it, because the master's later writes send no W beat before the head's beats are drained. Such a B is removed from the queue without an upstream response and added to its stream's count, a six-bit count kept for each of the 32 write streams. A count goes only to an issued write, and otherwise stays for the next issued write of the stream. When a write retires while its stream's count is above zero, the new head is looked up in the stream table in the next cycle. An issued head takes one count and is treated as a fenced write whose B was taken early, so its issued bit clears one cycle later and it is answered SLVERR once its wdone bit is set. No downstream B or B made by the block is taken in that cycle. The other master's B responses therefore never wait for a fenced master's beats. With the DMA master fenced and holding its W beats for 1,000 cycles behind two issued writes with the same ID, no control B waits more than 24 cycles after its last W beat in simulation.
 
 Reorder buffer
 --------------
@@ -236,7 +239,7 @@ A scrub read waits for a free port-1 cycle. It is dropped and repeated when port
 Initialisation, injection and events
 ------------------------------------
 
-After the core reset a counter writes the all-zero codeword into reorder-buffer rows 0 to 1,023 and replay rows 0 to 255 on port 0 (1,024 cycles), and ``mem_rready`` rises in the cycle after it ends.
+After the core reset a counter writes the all-zero codeword into reorder-buffer rows 0 to 1,023 and replay rows 0 to 255 on port 0 (1,024 cycles). ``mem_rready`` is registered from the counter's done flag, and in the first cycle of that flag the allocator gives the empty register slices a ready pulse, so ``mem_rready`` and the upstream readies rise together one cycle after the flag is set.
 
 An armed injection is applied to the next beat write (store 0) or header write (store 1) of the normal path, and ``inject_done`` is raised in that cycle.
 
@@ -268,7 +271,9 @@ An armed injection is applied to the next beat write (store 0) or header write (
 Fence
 -----
 
-A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent, reads already on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes already on ``mem_`` are answered SLVERR once their B has arrived and their W beats have been drained. A reissue whose header read has already started is still sent, and its entry retires only after that burst has completed. Beats already in the release pipeline when the fence arrives are delivered as read. Requests of the master accepted while it stays fenced are synthetic.
+A fence event marks every entry of the master synthetic and clears its pending reissue. Its queued reads and writes are removed from the issue queues without being sent. The queue slots are marked at the end of the event cycle, so a request chosen in that cycle is still presented on ``mem_`` in the next one, the third cycle after the disagreement, and sent. Reads on ``mem_`` release their remaining beats as SLVERR and retire when their downstream burst completes, and writes on ``mem_`` not yet answered are answered SLVERR once their B has arrived and their W beats have been drained. A reissue whose header read has already started is still sent, and its entry retires only after that burst has completed. Requests waiting in the register slices are made synthetic at the grant by their fence mark.
+
+A beat launched into the release pipeline no later than the event cycle is delivered as read. A candidate or standby loaded in the event cycle of its master is dropped, because its copy of the synthetic bit is taken before the tracker sets it, and the pick finds the entry again. From the first beat not launched by the event cycle, the burst is therefore released SLVERR with data zero up to ``rlast``, and no data beat follows a SLVERR beat.
 
 Test
 ----

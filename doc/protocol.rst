@@ -34,21 +34,47 @@ A request is isochronous when AxQOS is at or above the threshold in CONTROL
    * - Request
      - Entries it may take
    * - isochronous read
-     - a free isochronous entry, else any free general entry
+     - a free isochronous entry, else a free general entry
    * - general read
-     - any free general entry
+     - a free general entry
    * - isochronous write
-     - a free isochronous entry, else a general entry while at least three
-       general entries are free
+     - a free isochronous entry, else a free general entry while writes hold
+       fewer than ``TRACKER_DEPTH`` - 18 general entries
    * - general write
-     - a general entry while at least three general entries are free
+     - a free general entry while writes hold fewer than ``TRACKER_DEPTH`` - 18
+       general entries
 
-The three-entry condition leaves two general entries to reads at all times.
-It exists because a master may hold back the W data of an accepted write
-until one of its own reads returns.
+Writes therefore never hold more than ``TRACKER_DEPTH`` - 18 general entries
+(14 at depth 32, 46 at depth 64), and two general entries are always free or
+held by reads. This read-only reserve exists because a master may hold back
+the W data of an accepted write until one of its own reads returns. A read
+needs no write to complete, so a read that waits for a general entry is served
+as the reads in the reserve retire, whatever the writes wait for.
 
-AR and AW are allocated independently. A write that finds no entry waits on
-its own channel and never holds back the allocation of a read.
+Free general entries go round-robin over the four requesters (control AR,
+control AW, DMA AR, DMA AW) that want one. A requester wants a general entry
+when its request is at the allocator, its issue and descriptor queues have
+room, it cannot take an isochronous entry, and, for a write, writes hold fewer
+than ``TRACKER_DEPTH`` - 18 general entries. The turn passes to the requester
+after the one served, and only a general grant moves it. A request that wants a
+general entry is therefore passed at most once by each of the three other
+requesters, and is allocated with the fourth general entry granted after it
+starts to want one at the latest. While it waits and no general entry is free,
+the write limit leaves at least three general entries to reads, which retire
+without waiting for W data, so the turn never holds a read back for a write
+that cannot be served.
+
+A write that wants an entry thus waits for at most four general entry
+releases. When the release port streams 16-beat general reads at one beat a
+cycle, a general entry is released at least every 16 cycles, so such a write is
+granted within 4 × 16 + 2 = 66 cycles of reaching the allocator, the two cycles
+being the registered free count and the grant register. A write held at the
+write limit waits instead for one of the writes to retire, which depends on
+those writes' W data and B responses, not on reads.
+
+AR and AW wait on their own channels. A read is held back by a write only for
+the write's turn at a free general entry, never by a write held at the write
+limit or for queue room.
 
 A read is ordered when it is a Device read (AxCACHE[1] = 0) or when it may
 overlap an earlier read of its stream that is still in the tracker. The
@@ -230,7 +256,8 @@ property below is checked in every state or at the step named.
    * - order
      - R beats and B responses reach the master in stream order and beat
        order, a fenced master sees only SLVERR, B never precedes the burst's
-       last W beat
+       last W beat, a request that wants a general entry is passed by each
+       other requester at most once
      - beats reach the master in stream order, none twice and none lost
    * - deadlock
      - a state with an open request and no enabled rule is an error
@@ -257,8 +284,8 @@ Message model
 ~~~~~~~~~~~~~
 
 The message model holds two masters with one AXI ID each, four entries of
-which entry 0 is isochronous, the read-only reserve of two general entries
-and at most two reissues. Its masters present requests freely within a
+which entry 0 is isochronous, the write limit that keeps two general entries
+from writes, the turn at a general entry and at most two reissues. Its masters present requests freely within a
 budget. The interconnect serves a read when it returns it, in any order
 across IDs, and keeps B in order per ID. Memory has a normal location X whose
 value counts the writes to it, a normal location Y in another 64-byte block,
@@ -266,7 +293,7 @@ and two Device blocks A and B of one peripheral that serves reads in
 sequence. A write may hold back its W data until the master's latest open
 read has returned.
 
-The model runs in three sizes, each of which finishes on its own.
+The model runs in four sizes, each of which finishes on its own.
 
 .. list-table:: Message model runs
    :header-rows: 1
@@ -278,20 +305,25 @@ The model runs in three sizes, each of which finishes on its own.
    * - ``messages-reads``
      - control 2 reads, DMA 1 read, up to 2 beats, any class and location,
        3 uncorrectable beats, 1 write to X by another master
-     - 6,711,336
-     - 88
+     - 7,523,468
+     - 102
    * - ``messages-writes``
      - control 2 requests, DMA 1, single-beat Normal reads, writes up to
        2 beats, W data that waits for a read, 1 fence
-     - 1,185,460
-     - 13
+     - 1,791,047
+     - 24
    * - ``messages-reserve``
      - DMA alone, 4 single-beat Normal requests, W data that waits for a read
-     - 570,328
-     - 7
+     - 992,534
+     - 14
+   * - ``messages-turn``
+     - control 3 requests, DMA 1, single-beat Normal requests, W data that
+       waits for a read
+     - 3,088,277
+     - 43
 
-A state is 591 bits. Times are wall clock on four threads of the build
-machine (15 cores, 2.6 GHz). The runs together take about 110 s.
+A state is 658 bits. Times are wall clock on four threads of the build
+machine (15 cores, 2.6 GHz). The runs together take about 180 s.
 
 The message model leaves out protocol errors (AxLEN above 15), downstream
 error responses, the scrubber, the register port and the clearing of a fence.
@@ -398,31 +430,39 @@ model cases list.
    * - ``case-s1``
      - ordered Device reads wait to be head
      - Device reads of one ID returned out of order
-     - 706,473
+     - 788,690
    * - ``case-s2``
      - overlap-ordered reads
      - location went backwards for one ID
-     - 894,601
+     - 1,017,236
    * - ``case-s3``
      - the block completes a fenced master's issued bursts
      - W beat carries another burst's data
-     - 215,089
+     - 284,077
    * - ``case-s4``
-     - read-only reserve
+     - write limit and the turn at a general entry
      - deadlock
      - 249,119
+   * - ``case-write-wait``
+     - the turn passes on after a general grant
+     - request passed twice by one requester
+     - 570
+   * - ``case-turn-limit``
+     - a write at the write limit does not take the turn
+     - deadlock
+     - 431,578
    * - ``case-r1``
      - per-master AW order
      - master W beat steered to another burst
-     - 78,096
+     - 95,665
    * - ``case-fenced-read``
      - a fenced master's issued read retires only after its data
      - downstream read ID owned by its entry
-     - 6,962
+     - 7,454
    * - ``case-fenced-write``
      - a fenced master's B waits for its W beats
      - B before the last W beat
-     - 4,473
+     - 4,637
    * - ``case-r3``
      - stream table written in one place
      - stream table lists every entry of its stream
@@ -448,7 +488,7 @@ model cases list.
      - beat written for a stale attempt
      - 41,585
 
-Cases S1 to S4, R1, R3 and R4 repeat findings of the design review. The
+Cases S1 to S4, S6, R1, R3 and R4 repeat findings of the design review. The
 other five are rules that the plan left open and the models settled: the
 rewind of a successor's cancelled beats, the clearing of the candidate, the
 start of a reissue, and the two waits of a fenced master. Case runs use one

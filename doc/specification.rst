@@ -90,7 +90,7 @@ Clocks and resets
      - 50 ns
      - the register port's handshake logic
 
-The three clocks are asynchronous to one another. The only crossings are between ``reg_clk`` and ``clk``: request and acknowledge as levels through two-flop synchronizers, and address, write data and read data held stable by the handshake. Every crossing is bounded by one core period (12.5 ns) in the constraints.
+The three clocks are asynchronous to one another. ``reg_clk`` and ``stream_clk`` may be stopped, or started after power-up, while their port is idle. The only crossings are between ``reg_clk`` and ``clk``: request and acknowledge as levels through two-flop synchronizers, and address, write data and read data held stable by the handshake. Every crossing is bounded by one core period (12.5 ns) in the constraints.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a reset synchronizer in their own domain. In scan shift the synchronizers are bypassed, so that the test clock alone controls every flop. The stream stages have no reset.
 

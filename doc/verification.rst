@@ -24,7 +24,7 @@ The models and tests are classes, which compute every input value. The top modul
    * - ``tb/tou_harness.sv``
      - per-cycle work, copy and reset checks, disagreement injection, the four-phase register requester, resets and helpers
    * - ``tb/tou_tests.sv``
-     - the thirteen tests
+     - the seventeen tests
    * - ``tb/tou_stream_check.sv``
      - random data on ``stream_in`` at every ``stream_clk`` edge and comparison of ``stream_out``
    * - ``tb/tou_bench_if.sv``
@@ -84,7 +84,7 @@ Checks in every run
 Runs
 ----
 
-A run is selected with ``+test=NAME``, or with several names separated by commas, which run in turn after one reset. The bench has twelve runs, so ``fence_b`` runs after ``voter`` in the run ``+test=voter,fence_b``. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
+A run is selected with ``+test=NAME``, or with several names separated by commas, which run in turn after one reset. The bench has twelve runs, so five tests run after another one: ``fence_b`` after ``voter``, ``fence_burst`` after ``latency``, ``fence_slice`` after ``iso``, ``fence_order`` after ``protocol`` and ``starve`` after ``tail``. Each of these sets the model settings it needs, so it does not depend on the test before it. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,22 @@ A run is selected with ``+test=NAME``, or with several names separated by commas
      - a one- or four-beat read held downstream, released 3 cycles before to 12 cycles after a same-ID read is presented; the same with a write whose B is held; twelve back-to-back same-ID reads and writes with immediate answers
      - every linked request completes in order, over link times that span the tail's retire
      - R3
+   * - ``fence_slice``
+     - with one DMA copy masked, the control master holds every general entry with one-beat reads held downstream, or every general entry but the two kept for reads with writes whose B is held; a two-beat DMA read (ARADDR 0x000F8000, ARID 6), or write, then waits in its register slice, accepted 5 cycles before the fence or 4 cycles after it; the fence is lifted 50 cycles later and the control requests are released 50 cycles after that
+     - STATUS shows the DMA request without an entry; the read is answered with two SLVERR beats of data zero and ``rlast`` on the second, the write with SLVERR after its last W beat; neither reaches ``mem_`` and memory is unchanged
+     -
+   * - ``fence_burst``
+     - with one DMA copy masked, a 16-beat DMA read held downstream before its first beat, or before its fifth after a 30-cycle pause, then returned one beat a cycle, with a fencing disagreement 0 to 3 cycles after that beat is accepted on ``mem_``; the same with a beat every third cycle, and with ``rready`` high half the time
+     - every beat accepted on ``mem_`` after the disagreement cycle is released SLVERR with data zero, no data beat follows a SLVERR beat of the burst, and ``rlast`` is on the 16th beat
+     -
+   * - ``starve``
+     - the DMA master reads sequential 64-byte blocks in 16-beat bursts on IDs 0 to 15 in turn, with four ARs always waiting and no limit on reads outstanding, at a read latency of 20 cycles; beside it the control master offers six one-beat writes on AWID 9, one at a time; then the same with the DMA master fenced, so that the block answers its reads
+     - every control write answered within 200 cycles of being offered
+     -
+   * - ``fence_order``
+     - with one DMA copy masked and every W beat held back, four DMA writes on AWID 5 of 2, 21, 1 and 4 beats, the second rejected for its AWLEN and the others on ``mem_``, then the fence, and the W beats once the block has completed the three bursts and their downstream B responses have arrived; two writes on AWID 5 taken while the master is fenced, the fence lifted, a third sent on ``mem_``, the master fenced again, and the W beats after the third burst's downstream B
+     - every write answered SLVERR, in stream order and after its last W beat; nothing taken while fenced reaches ``mem_``; memory unchanged
+     -
 
 Readings of the interface document
 ----------------------------------
@@ -159,22 +175,23 @@ Where the interface document leaves a choice, the bench takes the reading below 
 * The data of a read beat that carries an error response is not compared, since only the response is specified.
 * A fenced burst must carry ``wstrb`` 0 from the beat on which the disagreement occurred. Earlier beats of the burst may carry their data or ``wstrb`` 0.
 * "The other master is not affected" by a fence is read as a bound on its write responses: a healthy block answers a control write within 64 cycles of its last W beat, or of the fence taking effect where that beat came first, whatever the fenced master does with its W beats. The bound is twice the 30 cycles that a control burst can take behind the 12 beats supplied for the fenced bursts and one earlier control burst, through the W path, the memory model's B latency and the B path, rounded up to 64.
-* Responses of the fenced master within 12 cycles of the disagreement may still be normal. Later ones must be SLVERR with data zero. Reads accepted while the master is fenced may be sent on ``mem_`` or not, but writes may not.
+* Responses of the fenced master within 12 cycles of the disagreement may still be normal. Later ones must be SLVERR with data zero. The scoreboard lets a read accepted while the master is fenced reach ``mem_``, but the ``fence_slice`` run checks that no request accepted before the fence is lifted reaches it, wherever it waited.
 * LOG_ADDRESS of causes 1, 2 and 6 is the request address (AxADDR), not the address of the failing beat. LOG_ADDRESS of causes 3, 4, 5 and 7, and the entry and beat fields of causes 4 to 7, are not compared.
 * A header found uncorrectable for a reissue may log cause 1 before cause 3, and REISSUES does not count it.
 * Bits of CONTROL and INJECT outside their fields are not compared.
 * The first issue of a read takes its fields from the request, not from the replay store, so an injected header error is seen only by a reissue or by the scrubber.
-* A register read still waiting for ``reg_ack`` when ``rst_n`` falls is performed after the reset and returns the reset value.
+* A register read still waiting for ``reg_ack`` when ``rst_n`` falls, and not yet performed by the core, is performed after the reset and returns the reset value.
 * When both masters hold an isochronous AW, the older AW goes first.
 * The issue order within a class is not stated, so a read that is not ordered may wait behind an ordered read of its class. A read with no ordered read ahead of it, whose blocks meet none of an earlier outstanding read of its stream, leaves within 60 cycles while that earlier read is held downstream.
 * The scrubber counts and logs a row that it finds uncorrectable again in each pass until the row is written.
 * How long a scrub pass takes beside release reads is not stated. The scrub run requires a full pass at interval 0 within 7,500 cycles while release reads take every second cycle of the reorder buffer's read port, which leaves the scrubber half the cycles.
+* A control write offered beside a DMA read stream is due within 200 cycles. Reads retire at most one every 16 cycles, so a write given one of the next three entries to free waits 48 cycles for it, and about 30 more through issue, W, the memory model's B latency and the B path. The limit is twice that, rounded up.
 * The W FIFO depth and the number of log entries made by a disagreement that lasts several cycles are not observed.
 
 Not checked
 -----------
 
-Counter saturation at 0xFFFF needs 65,536 events and is not run. The order of one request accepted per cycle over both masters is not observable at the ports once a register slice stands in front of the allocator. A counter event in the cycle of a clearing write, two log events in one cycle and an event dropped because its source is still waiting are not produced. Reissues ahead of new reads of their class, the scrub interval other than 0 and the exact time a port is masked (other than through the disagreement count) are not observed. Scan is not exercised.
+Counter saturation at 0xFFFF needs 65,536 events and is not run. Skew between the core reset's paths inside the register port is not modelled, since the unit bench delays only the port's reset input and the register file's. The order of one request accepted per cycle over both masters is not observable at the ports once a register slice stands in front of the allocator. A counter event in the cycle of a clearing write, two log events in one cycle and an event dropped because its source is still waiting are not produced. Reissues ahead of new reads of their class, the scrub interval other than 0 and the exact time a port is masked (other than through the disagreement count) are not observed. Scan is not exercised.
 
 Known weaknesses
 ----------------
@@ -204,11 +221,17 @@ The runs pass, but the cases below are covered thinly or rest on a property of t
      - Built with ``BENCH_DEPTH=64``, the ``ecc`` run takes 44,853 cycles and the ``scrub`` run 56,269, against the 80,000-cycle watchdog of the harness.
      - Both runs visit every tracker entry, so their length grows with the depth. A slower block or a few more cases would fire the watchdog, which reports a run still going rather than the check that failed.
    * - acknowledge during a core reset
-     - The harness flags any ``reg_ack`` while ``rst_n`` is low, but the interface document lets an acknowledge that is already high stay high until ``reg_req`` falls.
-     - The check is stricter than the document in one window, which no run reaches, so a run that reached it would fail a correct block.
+     - The harness flags any ``reg_ack`` while ``rst_n`` is low, but the interface document lets an acknowledge that is already high stay high until ``reg_req`` falls, and lets a transfer that the core performed before the reset be acknowledged at the first or second ``reg_clk`` edge after ``rst_n`` falls.
+     - The check is stricter than the document in these windows, which no run of the top-level bench reaches, so a run that reached them would fail a correct block. The unit bench of the register port's reset checks the windows themselves.
    * - release latency at its limit
      - The ``latency`` run measures 7 cycles from the ``mem_`` handshake to ``rvalid``, the limit of the interface document, since the port register takes one cycle.
      - Any further stage on the read path would fail the run; the figure has no margin left.
+   * - fence window of the scoreboard
+     - The scoreboard accepts a beat with data up to 12 cycles after a fence takes effect and expects SLVERR after that. A beat launched before the fence keeps its data by rule, but with ``rready`` held low it can reach the master 13 or more cycles after the disagreement.
+     - A run that fences a master while it holds ``rready`` low would fail a correct block. No run of the bench does; the ``fence_burst`` test checks the release of a fenced burst with its own checks at the ports.
+   * - fenced reads in the scoreboard
+     - The scoreboard does not fail a read accepted while its master is fenced that is still sent on ``mem_``.
+     - The ``fence_slice`` test checks that such reads and writes are never sent, with its own checks; other runs rely on the scoreboard alone.
    * - placements that do not repeat
      - The installed global placer gives a different placement on each run of a byte-identical database, at 1 and at 6 threads (runs/closure.rst), so the netlists of the placed-design simulations in CI differ from run to run in their buffers and scan order.
      - The scan, reset and gate-level checks run on whichever placement CI makes; a fault that only one placement shows would come and go between runs.
@@ -243,6 +266,26 @@ The mutants below survive the sign-off mutant check with the drawing of the curr
      - A read does not change the array, and the replay store captures the read port only in the cycle after a read that it asked for, so the extra reads reach no output.
    * - ``tou_reset_sync.sv``: the scan-mode input of the register-port reset synchronizer stuck at 0
      - It acts only while ``scan_mode`` is 1. The interface holds ``scan_mode`` at 0 in functional mode, and the scan chains exist only after scan insertion, so no RTL run can show it.
+
+Unit benches
+------------
+
+``make unit`` builds a bench for each of four modules and runs it once. A bench passes when it prints ``UNIT PASS`` and no ``ERROR`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bench
+     - Contents
+   * - ``tou_voter_tb``
+     - the voter with its register slices
+   * - ``tou_regs_tb``
+     - the register file
+   * - ``tou_reg_port_tb``
+     - the register port with ordinary traffic and both resets in mid-transfer, at a ``reg_clk`` slightly off 20 MHz so that its phase sweeps against ``clk``
+   * - ``tou_reg_port_reset_tb``
+     - the register port with delays on the two leaves of the core reset, its own and the register file's, which clears ``access_rdata`` and CONTROL as ``tou_regs`` does. Each trial writes CONTROL, reads ID or CONTROL and writes CONTROL again, with ``rst_n`` falling in 0.1 ns steps from 3 ns before to 1 ns after the ``reg_clk`` edge at which the read completes without a reset, for the register file's leaf 0.5 ns ahead of the port's, both together and the port's 0.5 ns ahead, and then in 2.5 ns steps over the whole read. The read must be acknowledged before the reset, or at the edges after the fall that the interface document allows with the value read before the reset and no further access, or after the core leaves reset with the reset value and exactly one access. The following CONTROL write must be performed exactly once after the reset, with no access after it. The sweep must reach both outcomes.
 
 Running
 -------

@@ -22,6 +22,9 @@ const
   HEAD_ORDERED_DEVICE: true;
   OVERLAP_ORDERED: true;
   READ_RESERVE: true;
+  GENERAL_TURN: true;
+  TURN_ROTATES: true;
+  TURN_BELOW_LIMIT: true;
   FENCE_COMPLETES: true;
   PER_MASTER_AW_ORDER: true;
   FENCED_READ_WAITS: true;
@@ -30,6 +33,7 @@ const
   MAX_LEN: 2;
   SLOTS: 4;
   NO_TXN: MASTERS * SLOTS;
+  REQUESTERS: MASTERS * 2;
   MAX_VALUE: 8;
 
 type
@@ -39,6 +43,8 @@ type
   link_t: 0..ENTRIES;
   txn_t: 0..NO_TXN-1;
   txn_link_t: 0..NO_TXN;
+  requester_t: 0..REQUESTERS-1;
+  requester_link_t: 0..REQUESTERS;
   slot_t: 0..SLOTS-1;
   slot_count_t: 0..SLOTS;
   beat_t: 0..MAX_LEN-1;
@@ -69,6 +75,7 @@ type
     beats: count_t;
     taken: count_t;
     serviced: boolean;
+    passed: array [requester_t] of boolean;
   end;
 
   rob_beat_r: record
@@ -136,6 +143,7 @@ var
   errors_used: 0..ERROR_BUDGET;
   fences_used: 0..FENCE_BUDGET;
   other_writes_used: 0..OTHER_WRITES;
+  general_pointer: requester_t;
 
 -- common functions
 
@@ -224,6 +232,24 @@ begin
   return ENTRIES;
 end;
 
+function general_writes(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if e >= ISO_ENTRIES & entry[e].valid then
+      if txn[entry[e].txn].write then n := n + 1; endif;
+    endif;
+  end;
+  return n;
+end;
+
+-- writes stay below the general pool less the read-only reserve
+function write_below_limit(): boolean;
+begin
+  return !READ_RESERVE | general_writes() < ENTRIES - ISO_ENTRIES - READ_RESERVE_ENTRIES;
+end;
+
 function choose_entry(t: txn_t): link_t;
 var e: link_t;
 begin
@@ -231,10 +257,47 @@ begin
     e := lowest_free(0, ISO_ENTRIES - 1);
     if e != ENTRIES then return e; endif;
   endif;
-  if txn[t].write & READ_RESERVE then
-    if free_general() <= READ_RESERVE_ENTRIES then return ENTRIES; endif;
-  endif;
+  if txn[t].write & !write_below_limit() then return ENTRIES; endif;
   return lowest_free(ISO_ENTRIES, ENTRIES - 1);
+end;
+
+-- requesters as in the allocator: control AR, control AW, DMA AR, DMA AW
+function requester(t: txn_t): requester_t;
+begin
+  if txn[t].write then return owner(t) * 2 + 1; endif;
+  return owner(t) * 2;
+end;
+
+function waiting_request(r: requester_t): txn_link_t;
+var t: txn_t;
+begin
+  for s: slot_t do
+    t := (r / 2) * SLOTS + s;
+    if txn[t].phase = PRESENTED & requester(t) = r then return t; endif;
+  end;
+  return NO_TXN;
+end;
+
+function wants_general(t: txn_t): boolean;
+begin
+  if txn[t].phase != PRESENTED then return false; endif;
+  if txn[t].iso & lowest_free(0, ISO_ENTRIES - 1) != ENTRIES then return false; endif;
+  return !txn[t].write | !TURN_BELOW_LIMIT | write_below_limit();
+end;
+
+-- the requester whose turn it is to take a general entry
+function general_turn(): requester_link_t;
+var r: requester_t;
+var t: txn_link_t;
+begin
+  for k: requester_t do
+    r := (general_pointer + k) % REQUESTERS;
+    t := waiting_request(r);
+    if t != NO_TXN then
+      if wants_general(t) then return r; endif;
+    endif;
+  end;
+  return REQUESTERS;
 end;
 
 function overlaps_earlier(t: txn_t): boolean;
@@ -524,6 +587,7 @@ begin
   errors_used := 0;
   fences_used := 0;
   other_writes_used := 0;
+  general_pointer := 0;
 end;
 
 -- masters
@@ -547,6 +611,7 @@ ruleset m: master_t; id: id_t; iso: boolean; location: location_t; len: length_t
     txn[t].len := len;
     txn[t].beats := 0;
     txn[t].serviced := false;
+    for r: requester_t do txn[t].passed[r] := false; end;
   end;
 end;
 
@@ -572,6 +637,7 @@ ruleset m: master_t; id: id_t; iso: boolean; len: length_t; waits: boolean do
     if waits then txn[t].source := latest_open_read(m); endif;
     txn[t].beats := 0;
     txn[t].taken := 0;
+    for r: requester_t do txn[t].passed[r] := false; end;
   end;
 end;
 
@@ -620,6 +686,7 @@ end;
 ruleset t: txn_t do
   rule "allocate"
     txn[t].phase = PRESENTED & choose_entry(t) != ENTRIES
+    & (choose_entry(t) < ISO_ENTRIES | !GENERAL_TURN | general_turn() = requester(t))
   ==>
   var e: entry_t;
   begin
@@ -627,6 +694,24 @@ ruleset t: txn_t do
     if !txn[t].iso then
       assert e >= ISO_ENTRIES "general request in an isochronous entry";
     endif;
+    -- a general grant passes every other request that wants a general entry, and each requester
+    -- may pass it once; a request that does not want one at this grant starts afresh
+    if GENERAL_TURN & e >= ISO_ENTRIES then
+      for u: txn_t do
+        if u != t & txn[u].phase = PRESENTED then
+          if wants_general(u) then
+            assert !txn[u].passed[requester(t)] "request passed twice by one requester";
+            txn[u].passed[requester(t)] := true;
+          else
+            for r: requester_t do txn[u].passed[r] := false; end;
+          endif;
+        endif;
+      end;
+      if TURN_ROTATES then
+        general_pointer := (requester(t) + 1) % REQUESTERS;
+      endif;
+    endif;
+    for r: requester_t do txn[t].passed[r] := false; end;
     entry[e].valid := true;
     entry[e].txn := t;
     entry[e].next := ENTRIES;
@@ -863,18 +948,6 @@ end;
 
 -- invariants
 
-function general_writes(): 0..ENTRIES;
-var n: 0..ENTRIES;
-begin
-  n := 0;
-  for e: entry_t do
-    if e >= ISO_ENTRIES & entry[e].valid then
-      if txn[entry[e].txn].write then n := n + 1; endif;
-    endif;
-  end;
-  return n;
-end;
-
 invariant "entry and request agree"
   forall e: entry_t do
     entry[e].valid -> txn[entry[e].txn].phase = OPEN & txn[entry[e].txn].entry = e
@@ -956,6 +1029,17 @@ cover "write held back by the read-only reserve"
   !WRITES | !READ_RESERVE
   | exists t: txn_t do
       txn[t].phase = PRESENTED & txn[t].write & free_general() > 0 & choose_entry(t) = ENTRIES
+    end;
+
+cover "read waits while a write has the turn for a free general entry"
+  !WRITES | !GENERAL_TURN
+  | free_general() > 0 & general_turn() != REQUESTERS & general_turn() % 2 = 1
+    & exists r: requester_t do r % 2 = 0 & waiting_request(r) != NO_TXN end;
+
+cover "write waits after a general grant to another requester"
+  !WRITES
+  | exists t: txn_t do
+      txn[t].phase = PRESENTED & txn[t].write & exists r: requester_t do txn[t].passed[r] end
     end;
 
 cover "issued write waits for data that depends on a read"

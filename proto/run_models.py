@@ -13,6 +13,8 @@ READS = {"WRITES": "false", "FENCE_BUDGET": "0", "OTHER_WRITES": "1", "DMA_BUDGE
 WRITES = {"DEVICE": "false", "MAX_READ_LEN": "1", "ERROR_BUDGET": "0", "DMA_BUDGET": "1"}
 RESERVE = {"DEVICE": "false", "MAX_READ_LEN": "1", "MAX_WRITE_LEN": "1", "ERROR_BUDGET": "0",
            "FENCE_BUDGET": "0", "CONTROL_BUDGET": "0", "DMA_BUDGET": "4"}
+TURN = {"DEVICE": "false", "MAX_READ_LEN": "1", "MAX_WRITE_LEN": "1", "ERROR_BUDGET": "0",
+        "FENCE_BUDGET": "0", "CONTROL_BUDGET": "3", "DMA_BUDGET": "1"}
 SHORT = {"MAX_LEN": "2"}
 LONG = {"ENTRIES": "2"}
 
@@ -21,6 +23,7 @@ RUNS = [
     ("messages-reads", "messages", READS, None),
     ("messages-writes", "messages", WRITES, None),
     ("messages-reserve", "messages", RESERVE, None),
+    ("messages-turn", "messages", TURN, None),
     ("release-short", "release", SHORT, None),
     ("release-long", "release", LONG, None),
 ]
@@ -32,7 +35,11 @@ CASES = [
      ["location went backwards for one ID"]),
     ("case-s3", "messages", {**WRITES, "FENCE_COMPLETES": "false"},
      ["deadlock", "W beat carries another burst's data"]),
-    ("case-s4", "messages", {**RESERVE, "READ_RESERVE": "false"},
+    ("case-s4", "messages", {**RESERVE, "READ_RESERVE": "false", "GENERAL_TURN": "false"},
+     ["deadlock"]),
+    ("case-write-wait", "messages", {**RESERVE, "TURN_ROTATES": "false"},
+     ["request passed twice by one requester"]),
+    ("case-turn-limit", "messages", {**TURN, "TURN_BELOW_LIMIT": "false"},
      ["deadlock"]),
     ("case-r1", "messages", {**WRITES, "PER_MASTER_AW_ORDER": "false"},
      ["master W beat steered to another burst", "deadlock"]),

@@ -322,6 +322,7 @@ module tou #(
   logic [1:0][3:0] aw_cache;
   logic [1:0][2:0] aw_prot;
   logic [1:0][3:0] aw_qos;
+  logic [1:0] aw_fenced;
   logic [1:0] w_valid;
   logic [1:0] w_ready;
   logic [1:0][31:0] w_data;
@@ -338,6 +339,7 @@ module tou #(
   logic [1:0][3:0] ar_cache;
   logic [1:0][2:0] ar_prot;
   logic [1:0][3:0] ar_qos;
+  logic [1:0] ar_fenced;
   logic [1:0] b_valid;
   logic [1:0] b_ready;
   logic [1:0][3:0] b_id;
@@ -408,6 +410,7 @@ module tou #(
     .aw_cache       (aw_cache[0]),
     .aw_prot        (aw_prot[0]),
     .aw_qos         (aw_qos[0]),
+    .aw_fenced      (aw_fenced[0]),
     .w_valid        (w_valid[0]),
     .w_ready        (w_ready[0]),
     .w_data         (w_data[0]),
@@ -424,6 +427,7 @@ module tou #(
     .ar_cache       (ar_cache[0]),
     .ar_prot        (ar_prot[0]),
     .ar_qos         (ar_qos[0]),
+    .ar_fenced      (ar_fenced[0]),
     .b_valid        (b_valid[0]),
     .b_ready        (b_ready[0]),
     .r_valid        (r_valid[0]),
@@ -484,6 +488,7 @@ module tou #(
     .aw_cache       (aw_cache[1]),
     .aw_prot        (aw_prot[1]),
     .aw_qos         (aw_qos[1]),
+    .aw_fenced      (aw_fenced[1]),
     .w_valid        (w_valid[1]),
     .w_ready        (w_ready[1]),
     .w_data         (w_data[1]),
@@ -500,6 +505,7 @@ module tou #(
     .ar_cache       (ar_cache[1]),
     .ar_prot        (ar_prot[1]),
     .ar_qos         (ar_qos[1]),
+    .ar_fenced      (ar_fenced[1]),
     .b_valid        (b_valid[1]),
     .b_ready        (b_ready[1]),
     .r_valid        (r_valid[1]),
@@ -769,6 +775,7 @@ module tou #(
     .ar_cache             (ar_cache),
     .ar_prot              (ar_prot),
     .ar_qos               (ar_qos),
+    .ar_fenced            (ar_fenced),
     .aw_valid             (aw_valid),
     .aw_ready             (aw_ready),
     .aw_id                (aw_id),
@@ -779,6 +786,7 @@ module tou #(
     .aw_cache             (aw_cache),
     .aw_prot              (aw_prot),
     .aw_qos               (aw_qos),
+    .aw_fenced            (aw_fenced),
     .read_retire_valid    (read_retire_valid),
     .read_retire_entry    (read_retire_entry),
     .write_retire_valid   (write_retire_valid),

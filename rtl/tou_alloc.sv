@@ -19,6 +19,7 @@ module tou_alloc #(
   input  logic [1:0][3:0] ar_cache,
   input  logic [1:0][2:0] ar_prot,
   input  logic [1:0][3:0] ar_qos,
+  input  logic [1:0] ar_fenced,
   input  logic [1:0] aw_valid,
   output logic [1:0] aw_ready,
   input  logic [1:0][3:0] aw_id,
@@ -29,6 +30,7 @@ module tou_alloc #(
   input  logic [1:0][3:0] aw_cache,
   input  logic [1:0][2:0] aw_prot,
   input  logic [1:0][3:0] aw_qos,
+  input  logic [1:0] aw_fenced,
 
   // retires
   input  logic read_retire_valid,
@@ -99,6 +101,7 @@ module tou_alloc #(
   logic [3:0][3:0] cache;
   logic [3:0][2:0] prot;
   logic [3:0][3:0] qos;
+  logic [3:0] marked;
 
   always_comb begin
     for (int master = 0; master < 2; master++) begin
@@ -111,6 +114,7 @@ module tou_alloc #(
       cache[2*master]     = ar_cache[master];
       prot[2*master]      = ar_prot[master];
       qos[2*master]       = ar_qos[master];
+      marked[2*master]    = ar_fenced[master];
       valid[2*master+1]   = aw_valid[master];
       id[2*master+1]      = aw_id[master];
       addr[2*master+1]    = aw_addr[master];
@@ -120,6 +124,7 @@ module tou_alloc #(
       cache[2*master+1]   = aw_cache[master];
       prot[2*master+1]    = aw_prot[master];
       qos[2*master+1]     = aw_qos[master];
+      marked[2*master+1]  = aw_fenced[master];
     end
   end
 
@@ -220,12 +225,26 @@ module tou_alloc #(
   assign take_general = granted && !granted_uses_iso;
 
   logic general_left;
-  logic general_three_left;
   logic iso_left;
 
   assign general_left = general_free > 7'(take_general);
-  assign general_three_left = general_free >= 7'd3 + 7'(take_general);
   assign iso_left = iso_free > 7'(take_iso);
+
+  // general entries held by writes, which stay two short of the pool so that reads always have two
+  logic granted_general_write;
+  logic [6:0] general_writes;
+  logic write_below_limit;
+
+  assign granted_general_write = take_general && (grant[1] || grant[3]);
+  assign write_below_limit = general_writes + 7'(granted_general_write) < 7'(DEPTH - tou_pkg::ISO_ENTRIES - 2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      general_writes <= '0;
+    end else begin
+      general_writes <= general_writes + 7'(granted_general_write) - 7'(give_general[1]);
+    end
+  end
 
   // Queue room after the pushes of the second stage and of the granted request. The pushes of the
   // second stage have their own flops, apart from those that fan out to the tracker.
@@ -253,13 +272,14 @@ module tou_alloc #(
     assign descriptor_room[q] = descriptor_free[q] > 7'(second_descriptor[q]) + 7'(granted_descriptor[q]);
   end
 
-  // request checks; a fenced request is only known as such when it is taken, so it needs room like
-  // any other
+  // request checks; a request is fenced when its slice entry was marked or its master is fenced in
+  // the grant cycle. That is only known when it is taken, so a fenced request needs room like any other.
   logic [3:0] iso;
   logic [3:0] check_error;
   logic [3:0] synthetic;
   logic [3:0] request_fenced;
-  logic [3:0] can_allocate;
+  logic [3:0] eligible;
+  logic [3:0] wants_general;
   logic [3:0] entry_available;
 
   always_comb begin
@@ -272,10 +292,9 @@ module tou_alloc #(
       master = r[1];
       iso[r] = qos[r] >= threshold;
       check_error[r] = len[r] > 8'd15 || size[r] > 3'd2;
-      request_fenced[r] = fenced[master];
+      request_fenced[r] = fenced[master] || marked[r];
       synthetic[r] = check_error[r] || request_fenced[r];
-      // a write leaves two general entries for reads
-      entry_available[r] = (write ? general_three_left : general_left) || (iso[r] && iso_left);
+      entry_available[r] = general_left || (iso[r] && iso_left);
       if (write) begin
         queue_ok = check_error[r] || write_room[master];
         descriptor_ok = descriptor_room[master];
@@ -283,7 +302,30 @@ module tou_alloc #(
         queue_ok = check_error[r] || (iso[r] ? read_room[1] : read_room[0]);
         descriptor_ok = 1'b1;
       end
-      can_allocate[r] = init_done && valid[r] && !grant[r] && entry_available[r] && queue_ok && descriptor_ok;
+      eligible[r] = init_done && valid[r] && !grant[r] && queue_ok && descriptor_ok;
+      wants_general[r] = eligible[r] && !(iso[r] && iso_left) && (!write || write_below_limit);
+    end
+  end
+
+  // general entries go round-robin over the requesters that want one, by a pointer that only
+  // general grants move, so a request waits for at most three general grants to others. A read held
+  // back for a write cannot deadlock, because a write wants an entry only below its limit: when none
+  // is free, at least three are then held by reads, which retire without waiting for write data.
+  logic [1:0] general_pointer;
+  logic [3:0] general_turn;
+  logic [3:0] can_allocate;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (2'(other - int'(general_pointer)) < 2'(r - int'(general_pointer))) begin
+          ahead = ahead | wants_general[other];
+        end
+      end
+      general_turn[r] = wants_general[r] && !ahead;
+      can_allocate[r] = eligible[r] && iso[r] && iso_left || general_turn[r] && general_left;
     end
   end
 
@@ -312,12 +354,16 @@ module tou_alloc #(
       granted_iso         <= 1'b0;
       granted_check_error <= 1'b0;
       priority_pointer    <= '0;
+      general_pointer     <= '0;
     end else begin
       grant               <= next_grant;
       granted_iso         <= |(next_grant & iso);
       granted_check_error <= |(next_grant & check_error);
       if (|next_grant) begin
         priority_pointer <= next_winner + 2'd1;
+      end
+      if (|(next_grant & general_turn)) begin
+        general_pointer <= next_winner + 2'd1;
       end
     end
   end

@@ -138,23 +138,27 @@ module tou_bresp (
 
   // A downstream B that belongs to a fenced write behind a held head is removed from the queue and
   // counted against its stream, so that the other master's responses do not wait behind it. When
-  // the head retires, one counted B is given to the next head, which is then held the same way.
+  // the head retires, one counted B is given to the next head if that head was issued, which is then
+  // held the same way. A head never sent leaves the count for the issued write behind it.
   assign head_ahead = match_ahead[read_slot];
 
   logic [31:0][5:0] ahead_count;
   logic [31:0] ahead_pending;
   logic [31:0] ahead_add;
+  logic [31:0] ahead_due;
   logic [31:0] ahead_use;
   logic credit_valid;
   logic [4:0] credit_stream;
   logic [5:0] credit_entry;
+  logic credit_issued;
   logic take_ahead;
 
   // counts of each write stream
   for (genvar stream = 0; stream < 32; stream++) begin : g_stream
     assign ahead_pending[stream] = ahead_count[stream] != '0;
     assign ahead_add[stream] = take_ahead && response_stream == 5'(stream);
-    assign ahead_use[stream] = write_retire_valid && ahead_pending[stream] && write_retire_stream == 5'(stream);
+    assign ahead_due[stream] = write_retire_valid && ahead_pending[stream] && write_retire_stream == 5'(stream);
+    assign ahead_use[stream] = credit_issued && credit_stream == 5'(stream);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -171,12 +175,13 @@ module tou_bresp (
       credit_valid  <= 1'b0;
       credit_stream <= '0;
     end else begin
-      credit_valid  <= |ahead_use;
+      credit_valid  <= |ahead_due;
       credit_stream <= write_retire_stream;
     end
   end
 
   assign credit_entry = stream_head[{1'b1, credit_stream}];
+  assign credit_issued = credit_valid && entry_issued[credit_entry];
 
   // B made here for writes never issued (rejected or fenced), and for fenced writes whose
   // downstream B was taken early
@@ -288,8 +293,8 @@ module tou_bresp (
       retired             <= 1'b0;
       retired_entry       <= '0;
     end else begin
-      retiring            <= credit_valid || (take_match && !head_ahead) || take_pick;
-      retiring_held       <= credit_valid || (take_match && head_held);
+      retiring            <= credit_issued || (take_match && !head_ahead) || take_pick;
+      retiring_held       <= credit_issued || (take_match && head_held);
       retiring_entry      <= credit_valid ? credit_entry : take_match ? head_match_entry : chosen;
       write_retire_stream <= take_match ? slot_data[read_slot][6:2] : {chosen_master, chosen_id};
       retired             <= retiring;

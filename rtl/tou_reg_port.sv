@@ -29,17 +29,16 @@ module tou_reg_port (
     .rst_out_n (port_rst_n)
   );
 
-  // core ready falls as soon as the core reset is asserted and rises two
-  // reg_clk edges after it is released. an acknowledge still in its
-  // synchronizer when the core resets is thereby ignored, and the request
-  // is performed again once the core is back.
-  logic core_ready;
+  // the core reset reaches the port only through core_live. The core clears it, and sets it again
+  // only once the port has seen it low and the request is low, so the port sees every core reset.
+  logic core_live;
+  logic core_active;
 
-  tou_sync u_core_ready (
+  tou_sync u_core_active (
     .clk   (reg_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (core_ready)
+    .rst_n (port_rst_n),
+    .d     (core_live),
+    .q     (core_active)
   );
 
   // acknowledge from the core
@@ -54,26 +53,32 @@ module tou_reg_port (
   );
 
   // four-phase handshake
+  logic pending;
   logic request;
   logic hold_write;
   logic [7:0] hold_address;
   logic [31:0] hold_wdata;
+  logic [31:0] read_data;
   logic start_transfer;
   logic finish_transfer;
 
-  assign start_transfer = reg_req & ~request & ~reg_ack & ~ack_sync;
-  assign finish_transfer = request & ack_sync & core_ready;
+  assign start_transfer = reg_req & ~pending & ~reg_ack;
+  assign finish_transfer = request & ack_sync & core_active;
 
+  // the request is withdrawn while the core is seen in reset and raised again once the old
+  // acknowledge has gone, so the core performs it once after the reset.
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
+      pending <= 1'b0;
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (start_transfer) begin
-        request <= 1'b1;
+        pending <= 1'b1;
       end else if (finish_transfer) begin
-        request <= 1'b0;
+        pending <= 1'b0;
       end
+      request <= (start_transfer | pending) & ~finish_transfer & core_active & (request | ~ack_sync);
       if (finish_transfer) begin
         reg_ack <= 1'b1;
       end else if (!reg_req) begin
@@ -96,33 +101,63 @@ module tou_reg_port (
     if (!port_rst_n) begin
       reg_rdata <= '0;
     end else if (finish_transfer) begin
-      reg_rdata <= access_rdata;
+      reg_rdata <= read_data;
     end
   end
 
-  // request into the core
+  // request into the core. The synchronizer resets to 1, so a request still high after a core
+  // reset is not taken until it has been low.
   logic request_sync;
   logic request_seen;
   logic access_start;
+  logic access_loaded;
+  logic data_ready;
+  logic port_sees_core;
 
-  tou_sync u_request_sync (
+  tou_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_active),
+    .q     (port_sees_core)
+  );
+
+  tou_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign access_start = request_sync & ~request_seen;
+  assign access_start = request_sync & ~request_seen & core_live;
 
+  // the read data is copied into a register without reset, and the acknowledge rises one cycle
+  // after the copy, so a core reset can neither clear the data under the acknowledge nor meet an
+  // acknowledge whose copy it may have disturbed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_seen <= 1'b0;
-      access_valid <= 1'b0;
-      core_ack     <= 1'b0;
+      core_live     <= 1'b0;
+      request_seen  <= 1'b1;
+      access_valid  <= 1'b0;
+      access_loaded <= 1'b0;
+      data_ready    <= 1'b0;
+      core_ack      <= 1'b0;
     end else begin
-      request_seen <= request_sync;
-      access_valid <= access_start;
-      core_ack     <= access_valid | (core_ack & request_sync);
+      core_live     <= core_live | (~request_sync & ~port_sees_core);
+      request_seen  <= request_sync;
+      access_valid  <= access_start;
+      access_loaded <= access_valid;
+      data_ready    <= access_loaded;
+      core_ack      <= data_ready | (core_ack & request_sync);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_loaded) begin
+      read_data <= access_rdata;
     end
   end
 

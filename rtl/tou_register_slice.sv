@@ -6,13 +6,16 @@ module tou_register_slice #(
   input  logic in_valid,
   output logic in_ready,
   input  logic [WIDTH-1:0] in_data,
+  input  logic mark,
   output logic out_valid,
   input  logic out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic out_mark
 );
 
   logic skid_valid;
   logic [WIDTH-1:0] skid_data;
+  logic skid_mark;
   logic ready_seen;
   logic in_fire;
   logic out_free;
@@ -45,6 +48,21 @@ module tou_register_slice #(
       if (!skid_valid) begin
         skid_data <= in_data;
       end
+    end
+  end
+
+  // an entry taken or held in a cycle with mark high keeps its mark until it leaves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_mark  <= 1'b0;
+      skid_mark <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_mark <= (skid_valid && skid_mark) || mark;
+      end else begin
+        out_mark <= out_mark || mark;
+      end
+      skid_mark <= (skid_valid && skid_mark) || mark;
     end
   end
 

@@ -284,6 +284,8 @@ module tou_release #(
   assign release_row = {launch_index, launch_beat[3:0]};
 
   // dropping the current candidate drops a successor waiting behind it
+  // a candidate or standby loaded in a fence event cycle of its master is dropped as well, because
+  // its copy of the synthetic bit is taken before the tracker sets it. The pick finds it again.
   logic cand_dropped;
   logic fence_cand;
   logic fence_standby;
@@ -347,7 +349,7 @@ module tou_release #(
       cand_synthetic <= 1'b0;
       cand_issued    <= 1'b0;
     end else if (launch_standby) begin
-      cand_valid     <= !launch_final;
+      cand_valid     <= !launch_final && !fence_event[standby_master];
       cand_entry     <= standby_entry;
       cand_sent      <= launch_beat + 8'd1;
       cand_received  <= standby_received + 5'(standby_hit);
@@ -357,7 +359,7 @@ module tou_release #(
       cand_synthetic <= standby_synthetic;
       cand_issued    <= standby_issued && !(standby_hit && beat_last);
     end else if (launch_bypass) begin
-      cand_valid     <= !launch_final;
+      cand_valid     <= !launch_final && !fence_event[beat_master];
       cand_entry     <= beat_entry;
       cand_sent      <= launch_beat + 8'd1;
       cand_received  <= beat_index + 5'd1;
@@ -396,7 +398,7 @@ module tou_release #(
       standby_synthetic <= 1'b0;
       standby_issued    <= 1'b0;
     end else if (fill_from_pick || fill_from_successor) begin
-      standby_valid     <= 1'b1;
+      standby_valid     <= !fence_event[entry_master[fill_entry]];
       standby_chained   <= fill_from_successor && !(launch_cand && launch_final);
       standby_entry     <= fill_entry;
       standby_sent      <= entry_sent[fill_entry];

@@ -44,6 +44,7 @@ module tou_voter (
   output logic [3:0] aw_cache,
   output logic [2:0] aw_prot,
   output logic [3:0] aw_qos,
+  output logic aw_fenced,
   output logic w_valid,
   input  logic w_ready,
   output logic [31:0] w_data,
@@ -60,6 +61,7 @@ module tou_voter (
   output logic [3:0] ar_cache,
   output logic [2:0] ar_prot,
   output logic [3:0] ar_qos,
+  output logic ar_fenced,
 
   input  logic b_valid,
   output logic b_ready,
@@ -236,6 +238,8 @@ module tou_voter (
   end
 
   // register slices
+  // a request taken or held while the master is fenced is marked, and stays fenced when the fence
+  // is lifted before it is allocated. W beats need no mark, because their bursts are counted.
   tou_register_slice #(
     .WIDTH (AW_WIDTH)
   ) u_aw_slice (
@@ -244,9 +248,11 @@ module tou_voter (
     .in_valid  (aw_voted_valid),
     .in_ready  (awready),
     .in_data   (payload_voted[AW_BASE +: AW_WIDTH]),
+    .mark      (fenced),
     .out_valid (aw_valid),
     .out_ready (aw_ready),
-    .out_data  ({aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_lock, aw_cache, aw_prot, aw_qos})
+    .out_data  ({aw_id, aw_addr, aw_len, aw_size, aw_burst, aw_lock, aw_cache, aw_prot, aw_qos}),
+    .out_mark  (aw_fenced)
   );
 
   tou_register_slice #(
@@ -257,9 +263,11 @@ module tou_voter (
     .in_valid  (w_voted_valid),
     .in_ready  (wready),
     .in_data   (payload_voted[W_BASE +: W_WIDTH]),
+    .mark      (1'b0),
     .out_valid (w_valid),
     .out_ready (w_ready),
-    .out_data  ({w_data, w_strb, w_last})
+    .out_data  ({w_data, w_strb, w_last}),
+    .out_mark  ()
   );
 
   tou_register_slice #(
@@ -270,9 +278,11 @@ module tou_voter (
     .in_valid  (ar_voted_valid),
     .in_ready  (arready),
     .in_data   (payload_voted[AR_BASE +: AR_WIDTH]),
+    .mark      (fenced),
     .out_valid (ar_valid),
     .out_ready (ar_ready),
-    .out_data  ({ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_lock, ar_cache, ar_prot, ar_qos})
+    .out_data  ({ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_lock, ar_cache, ar_prot, ar_qos}),
+    .out_mark  (ar_fenced)
   );
 
 endmodule

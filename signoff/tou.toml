@@ -63,16 +63,14 @@ reason = "request and acknowledge levels of the four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_regs.access_rdata"]
-reason = "held stable by the handshake while the other side samples them"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_reg_port.read_data"]
+reason = "held stable by the handshake while the other side samples them; the read data copy has no reset, so a core reset cannot change it under the acknowledge"
 
-# the core-ready level of the register port: the synchronized core reset clears it at once, and
-# two reg_clk flops release it
+# the core reset enters reg_clk only as the core-live level, whose reg_clk flops the port reset alone clears
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage2"]
-modes = ["func"]
-reason = "the synchronized core reset clears the register port's core-ready flops asynchronously, and they release through two reg_clk stages"
+scheme = "synchroniser"
+from = ["u_reg_port.core_live", "u_reg_port.u_core_active.q"]
+reason = "the core clears core_live on reset and sets it again once the port has seen it low; an acknowledge already in the reg_clk synchronizer can still raise reg_ack at the first two reg_clk edges after rst_n falls, with the data read before the reset and no second access, and from the third edge reg_ack stays low until the transfer has been performed once after the reset"
 
 # resets
 [[crossing]]

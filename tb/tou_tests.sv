@@ -48,6 +48,10 @@ package tou_tests;
         "stream": test_stream();
         "tail": test_tail();
         "fence_b": test_fence_b();
+        "fence_slice": test_fence_slice();
+        "fence_burst": test_fence_burst();
+        "starve": test_starve();
+        "fence_order": test_fence_order();
         default: board.error($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -900,6 +904,447 @@ package tou_tests;
       check_memory(control_writes, "control writes beside the fenced DMA master");
       $display("FIGURE fence_control_b_wait_cycles %0d", control_wait_worst);
       check_quiescent("fence_b");
+    endtask
+
+    // traffic settings of the models back to their defaults, since a test may follow another in its run
+    function void plain_traffic();
+      memory.ar_ready_percent = 100;
+      memory.aw_ready_percent = 100;
+      memory.w_ready_percent = 100;
+      memory.read_latency_min = 8;
+      memory.read_latency_max = 8;
+      memory.write_latency_min = 4;
+      memory.write_latency_max = 4;
+      memory.r_gap_percent = 0;
+      memory.r_period = 0;
+      memory.in_order = 1;
+      memory.interleave = 0;
+      memory.hold_all_reads = 0;
+      memory.stall_ar = 0;
+      memory.stall_aw = 0;
+      memory.stall_w = 0;
+      for (int m = 0; m < 2; m++) begin
+        masters[m].ar_gap_percent = 0;
+        masters[m].aw_gap_percent = 0;
+        masters[m].w_gap_percent = 0;
+        masters[m].rready_percent = 100;
+        masters[m].bready_percent = 100;
+        masters[m].hold_w = 0;
+        masters[m].w_allowed = -1;
+        masters[m].max_reads = 0;
+        masters[m].max_writes = 0;
+      end
+    endfunction
+
+    // DMA copy 2 masked by a lone disagreement, with auto-mask on
+    task mask_dma(string what);
+      port_drive_t mask = '0;
+      mask.awvalid = 1;
+      reg_write(REG_CONTROL, CONTROL_RESET);
+      flip(DMA, 2, ON_ANY, mask, 1);
+      wait_flip(DMA, 2, 50, what);
+      wait_cycles(4);
+      reg_check(REG_VOTER, mask_bit(DMA, 2), {what, ", DMA copy 2 masked"}, 32'h0000_00F0);
+    endtask
+
+    // with copy 2 masked, copy 1 disagrees on arvalid for one cycle while the DMA master has no AR
+    // to present; gives the cycle of the disagreement
+    task fence_dma(string what, output int at_cycle);
+      port_drive_t mask = '0;
+      mask.arvalid = 1;
+      flip(DMA, 1, ON_ANY, mask, 1);
+      wait_flip(DMA, 1, 50, what);
+      at_cycle = flip_first[DMA][1];
+      board.fence(DMA, at_cycle, null, 0);
+    endtask
+
+    task lift_dma_fence(string what);
+      reg_write(REG_VOTER, fence_bit(DMA));
+      board.lift_fence(DMA);
+      reg_check(REG_VOTER, mask_bit(DMA, 2), {what, ", fence lifted"}, 32'h0000_00F0);
+    endtask
+
+    // every DMA bit of VOTER cleared, and the disagreement counter and the log emptied
+    task unmask_dma(string what);
+      reg_write(REG_VOTER, 32'h0000_70F0);
+      board.lift_fence(DMA);
+      reg_check(REG_VOTER, 32'h0, {what, ", DMA bits cleared"}, 32'h0000_70F0);
+      reg_write(REG_VOTE_DISAGREEMENTS, 32'h0);
+      log_clear();
+    endtask
+
+    function int aw_sent(logic [31:0] address, int from);
+      int count = 0;
+      for (int i = from; i < memory.aw_log.size(); i++)
+        count += int'(memory.aw_log[i].addr == address);
+      return count;
+    endfunction
+
+    function int ar_sent(logic [31:0] address, int from);
+      int count = 0;
+      for (int i = from; i < memory.ar_log.size(); i++)
+        count += int'(memory.ar_log[i].addr == address);
+      return count;
+    endfunction
+
+    // A DMA request waits in its register slice for a general entry, taken by control requests held
+    // downstream, while the DMA master is fenced. The fence is lifted 50 cycles later and the entries
+    // free 50 cycles after that. Accepted before the fence or during it, the request is answered
+    // SLVERR and never sent on mem_.
+    task fence_slice_case(bit write, bit accepted_fenced);
+      string what;
+      string kind = "read";
+      string moment = "before";
+      int fillers = write ? board.general_entries - READ_RESERVE : board.general_entries;
+      logic [31:0] filler_base = write ? 32'h2D00_0000 : 32'h1D00_0000;
+      logic [31:0] address = write ? 32'h2D10_0000 : 32'h000F_8000;
+      read_txn filler_reads [$];
+      write_txn filler_writes [$];
+      read_txn read;
+      write_txn write_request;
+      int base = write ? masters[DMA].aw_accepted : masters[DMA].ar_accepted;
+      int ar_from = memory.ar_log.size();
+      int aw_from = memory.aw_log.size();
+      int fence_at;
+      int accepted_at;
+      bit filled = 1;
+
+      // set apart, since Verilator pads the shorter literal of a string ternary
+      if (write)
+        kind = "write";
+      if (accepted_fenced)
+        moment = "during";
+      what = $sformatf("DMA %s accepted %s the fence and waiting for an entry", kind, moment);
+
+      // the control master takes every general entry a DMA request of this kind could use
+      for (int i = 0; i < fillers; i++) begin
+        logic [31:0] filler = filler_base + i * 64;
+        if (write) begin
+          memory.write_hold_rule[filler] = 1;
+          filler_writes.push_back(masters[CTL].write(make_request(4'(i % 16), filler, 0), $urandom()));
+        end else begin
+          memory.read_hold_rule[filler] = 0;
+          filler_reads.push_back(masters[CTL].read(make_request(4'(i % 16), filler, 0)));
+        end
+      end
+      wait_cycles(3 * fillers + 40);
+      foreach (filler_reads[i])
+        filled &= filler_reads[i].issued;
+      foreach (filler_writes[i])
+        filled &= filler_writes[i].issued;
+      if (!filled)
+        board.error($sformatf("%s: the %0d control requests holding the general entries were not all issued", what,
+                              fillers));
+
+      if (accepted_fenced) begin
+        fence_dma(what, fence_at);
+        wait_cycles(4);
+      end
+      if (write)
+        write_request = masters[DMA].write(make_request(4'd6, address, 1), $urandom());
+      else
+        read = masters[DMA].read(make_request(4'd6, address, 1));
+      wait_accepted(DMA, write, base + 1, 50, what);
+      accepted_at = cycle;
+      if (!accepted_fenced) begin
+        wait_cycles(4);
+        fence_dma(what, fence_at);
+      end
+      // the scoreboard is told the outcome the fence gives
+      if (write)
+        write_request.fenced = 1;
+      else
+        read.fenced = 1;
+
+      wait_cycles(10);
+      reg_check(REG_STATUS, expected_status(1, fillers), {what, ", request without an entry"});
+      wait_cycles(20);
+      lift_dma_fence(what);
+      wait_cycles(50);
+      foreach (filler_reads[i]) begin
+        memory.read_hold_rule.delete(filler_reads[i].ar.addr);
+        memory.release_reads(filler_reads[i].ar.addr);
+      end
+      foreach (filler_writes[i]) begin
+        memory.write_hold_rule.delete(filler_writes[i].aw.addr);
+        memory.release_responses(filler_writes[i].aw.addr);
+      end
+      if (write)
+        wait_write_done(write_request, 600, what);
+      else
+        wait_done(read, 600, what);
+      wait_idle(2000, what);
+
+      if (write)
+        $display("- %s: accepted in cycle %0d, fence in cycle %0d, sent on mem_ %0d, answered %s", what, accepted_at,
+                 fence_at, aw_sent(address, aw_from), response_name(write_request.up_bresp));
+      else
+        $display("- %s: accepted in cycle %0d, fence in cycle %0d, sent on mem_ %0d, first beat %s", what,
+                 accepted_at, fence_at, ar_sent(address, ar_from), response_name(read.up_resp[0]));
+      if (write) begin
+        if (write_request.issued || aw_sent(address, aw_from) != 0)
+          board.error($sformatf("%s: %s sent on mem_", what, write_request.name()));
+        if (!write_request.done || write_request.up_bresp != SLVERR)
+          board.error($sformatf("%s: %s answered %0d with %s, expected SLVERR", what, write_request.name(),
+                                write_request.done, response_name(write_request.up_bresp)));
+        else if (write_request.done_cycle <= write_request.w_done_cycle)
+          board.error($sformatf("%s: %s answered in cycle %0d, before its last W beat in cycle %0d", what,
+                                write_request.name(), write_request.done_cycle, write_request.w_done_cycle));
+        for (int b = 0; b < 2; b++)
+          if (memory.peek(address + 4 * b) != initial_word(30'((address >> 2) + b)))
+            board.error($sformatf("%s: beat %0d changed memory to %h", what, b, memory.peek(address + 4 * b)));
+      end else begin
+        if (read.issued || ar_sent(address, ar_from) != 0)
+          board.error($sformatf("%s: %s sent on mem_", what, read.name()));
+        if (read.released != 2)
+          board.error($sformatf("%s: %s released %0d beats, expected 2", what, read.name(), read.released));
+        foreach (read.up_resp[b])
+          if (read.up_resp[b] != SLVERR || read.up_data[b] != 32'h0)
+            board.error($sformatf("%s: %s beat %0d released %s data %h, expected SLVERR data 0", what, read.name(),
+                                  b, response_name(read.up_resp[b]), read.up_data[b]));
+      end
+    endtask
+
+    task test_fence_slice();
+      plain_traffic();
+      mask_dma("fence_slice");
+      fence_slice_case(0, 0);
+      fence_slice_case(0, 1);
+      fence_slice_case(1, 0);
+      fence_slice_case(1, 1);
+      unmask_dma("fence_slice");
+      check_quiescent("fence_slice");
+    endtask
+
+    // A 16-beat DMA read held downstream before beat first, paused there, then returned on mem_ one
+    // beat every period cycles (1 for 0). The DMA master is fenced by a disagreement offset cycles
+    // after beat first is accepted on mem_. Every beat accepted on mem_ after the disagreement cycle is
+    // launched after the fence takes effect, so it and every later beat must be SLVERR with data zero.
+    task fence_burst_case(int index, int first, int pause, int offset, int period, int rready_percent);
+      string what = $sformatf("fence %0d cycles after beat %0d of a 16-beat read reached mem_ (%0d-cycle pause, R period %0d, rready %0d%%)",
+                              offset, first, pause, period, rready_percent);
+      logic [31:0] address = 32'h1E00_0000 + index * 32'h1000;
+      read_txn txn;
+      int waited = 0;
+      int presented = -1;
+      int fence_at;
+      bit failed = 0;
+      int slverr_beat = -1;
+      int late_okay = 0;
+
+      memory.read_hold_rule[address] = 0;
+      txn = masters[DMA].read(make_request(4'(index % 16), address, 15));
+      wait_held(address, 200, what);
+      memory.read_hold_rule.delete(address);
+      if (first > 0) begin
+        foreach (memory.reads[i])
+          if (memory.reads[i].ar.addr == address)
+            memory.reads[i].hold_at = first;
+        wait_held(address, 200, what);
+      end
+      wait_cycles(pause);
+      masters[DMA].rready_percent = rready_percent;
+      memory.r_period = period;
+      memory.release_reads(address);
+
+      // beat first is on the mem_ pins in the cycle after memory.drive takes it
+      while (presented < 0 && waited < 100) begin
+        @(cycle_end);
+        waited++;
+        if (memory.drive.rvalid && memory.current_read != null && memory.current_read.ar.addr == address
+            && memory.current_read.beat == first)
+          presented = cycle + 1;
+      end
+      wait_cycles(offset);
+      fence_dma(what, fence_at);
+      wait_done(txn, 600, what);
+      memory.r_period = 0;
+      masters[DMA].rready_percent = 100;
+      wait_idle(1000, what);
+
+      if (presented < 0 || !txn.down_seen[first] || txn.down_cycle[first] != fence_at - offset)
+        board.error($sformatf("%s: beat %0d accepted on mem_ in cycle %0d, planned for cycle %0d", what, first,
+                              txn.down_cycle[first], fence_at - offset));
+      if (txn.released != 16)
+        board.error($sformatf("%s: %0d beats released with rlast on the last, expected 16", what, txn.released));
+      foreach (txn.up_resp[b]) begin
+        if (slverr_beat >= 0 && !failed && txn.up_resp[b] != SLVERR) begin
+          board.error($sformatf("%s: beat %0d released %s data %h after SLVERR beat %0d", what, b,
+                                response_name(txn.up_resp[b]), txn.up_data[b], slverr_beat));
+          failed = 1;
+        end
+        if (b < 16 && txn.down_cycle[b] > fence_at && !failed
+            && (txn.up_resp[b] != SLVERR || txn.up_data[b] != 32'h0)) begin
+          board.error($sformatf("%s: beat %0d accepted on mem_ %0d cycles after the disagreement released %s data %h, expected SLVERR data 0",
+                                what, b, txn.down_cycle[b] - fence_at, response_name(txn.up_resp[b]), txn.up_data[b]));
+          failed = 1;
+        end
+        if (txn.up_resp[b] == SLVERR && slverr_beat < 0)
+          slverr_beat = b;
+        late_okay += int'(b < 16 && txn.down_cycle[b] > fence_at && txn.up_resp[b] == OKAY);
+      end
+      $display("- %s: disagreement in cycle %0d, first SLVERR on beat %0d, %0d beats OKAY after the disagreement",
+               what, fence_at, slverr_beat, late_okay);
+      lift_dma_fence(what);
+    endtask
+
+    task test_fence_burst();
+      int index = 0;
+      plain_traffic();
+      mask_dma("fence_burst");
+      for (int offset = 0; offset < 4; offset++) begin
+        fence_burst_case(index++, 0, 0, offset, 0, 100);
+        fence_burst_case(index++, 4, 30, offset, 0, 100);
+      end
+      fence_burst_case(index++, 0, 0, 0, 3, 100);
+      fence_burst_case(index++, 2, 10, 1, 0, 50);
+      unmask_dma("fence_burst");
+      check_quiescent("fence_burst");
+    endtask
+
+    // A DMA engine reads a buffer in 16-beat bursts with four ARs always waiting and no limit of its
+    // own, beside single-beat control writes offered one at a time. Reads retire one every 16 cycles
+    // at most, since release takes one beat a cycle, so a write given one of the next three entries
+    // to free waits 48 cycles for it, and about 30 more through issue, W, the memory's B latency and
+    // the B path. The limit is twice that, rounded up.
+    localparam int WRITE_WAIT_LIMIT = 200;
+
+    int stream_serial;
+
+    task stream_step();
+      while (masters[DMA].read_queue.size() < 4) begin
+        void'(masters[DMA].read(make_request(4'(stream_serial % 16), 32'h3200_0000 + stream_serial * 64, 15)));
+        stream_serial++;
+      end
+      @(cycle_end);
+    endtask
+
+    task starve_case(string what, int writes);
+      int worst = 0;
+      int answered = 0;
+      write_txn txn;
+      memory.read_latency_min = 20;
+      memory.read_latency_max = 20;
+      repeat (200) stream_step();
+      for (int i = 0; i < writes && answered == i; i++) begin
+        int waited = 0;
+        txn = masters[CTL].write(make_request(4'd9, 32'h2F00_0000 + i * 64, 0), $urandom());
+        while (!txn.done && waited < WRITE_WAIT_LIMIT) begin
+          stream_step();
+          waited++;
+        end
+        if (txn.done) begin
+          answered++;
+          worst = waited > worst ? waited : worst;
+        end
+      end
+      if (answered < writes)
+        board.error($sformatf("%s: control write %0d of %0d not answered within %0d cycles (issued %0d) while the DMA master streams reads",
+                              what, answered + 1, writes, WRITE_WAIT_LIMIT, txn.issued));
+      $display("- %s: %0d control writes answered, the slowest in %0d cycles, beside %0d DMA reads", what, answered,
+               worst, masters[DMA].reads_done);
+      wait_idle(3000, what);
+      memory.read_latency_min = 8;
+      memory.read_latency_max = 8;
+    endtask
+
+    task test_starve();
+      int fence_at;
+      plain_traffic();
+      starve_case("writes beside streaming DMA reads", 6);
+      mask_dma("writes beside a fenced DMA master's reads");
+      fence_dma("writes beside a fenced DMA master's reads", fence_at);
+      wait_cycles(4);
+      starve_case("writes beside a fenced DMA master's reads", 6);
+      unmask_dma("starve");
+      check_quiescent("starve");
+    endtask
+
+    // Writes of one DMA stream, all of their W beats held back, are answered in stream order once
+    // the master is fenced and sends its beats, whichever of them reached mem_.
+    task fence_order_writes(string what, write_txn writes [$], int first_issued);
+      int waited = 0;
+      bit all_down;
+      do begin
+        @(cycle_end);
+        waited++;
+        all_down = 1;
+        for (int i = first_issued; i < writes.size(); i++)
+          all_down &= writes[i].rejected || writes[i].fenced || writes[i].down_b_seen;
+      end while (!all_down && waited < 300);
+      if (!all_down)
+        board.error($sformatf("%s: downstream B of the issued writes not seen within 300 cycles", what));
+      masters[DMA].hold_w = 0;
+      foreach (writes[i])
+        wait_write_done(writes[i], 600, what);
+      wait_idle(1000, what);
+      foreach (writes[i]) begin
+        if (!writes[i].done || writes[i].up_bresp != SLVERR)
+          board.error($sformatf("%s: write %0d of the stream (%s) answered %0d with %s, expected SLVERR", what, i,
+                                writes[i].name(), writes[i].done, response_name(writes[i].up_bresp)));
+        else if (writes[i].done_cycle <= writes[i].w_done_cycle)
+          board.error($sformatf("%s: write %0d of the stream answered in cycle %0d, before its last W beat in cycle %0d",
+                                what, i, writes[i].done_cycle, writes[i].w_done_cycle));
+        if (i > 0 && writes[i].done && writes[i - 1].done && writes[i].done_cycle <= writes[i - 1].done_cycle)
+          board.error($sformatf("%s: write %0d of the stream answered before write %0d", what, i, i - 1));
+        for (int b = 0; b <= int'(writes[i].aw.len) && !writes[i].rejected; b++)
+          if (memory.peek(writes[i].aw.addr + 4 * b) != initial_word(30'((writes[i].aw.addr >> 2) + b)))
+            board.error($sformatf("%s: beat %0d of write %0d changed memory", what, b, i));
+      end
+    endtask
+
+    task test_fence_order();
+      write_txn writes [$];
+      int lengths [4] = '{1, 20, 0, 3};
+      int fence_at;
+      int waited;
+      bit issued;
+      string what;
+      plain_traffic();
+      mask_dma("fence_order");
+
+      // issued, rejected, issued, issued, then the fence
+      what = "fenced DMA writes N P N N on one AWID";
+      masters[DMA].hold_w = 1;
+      foreach (lengths[i])
+        writes.push_back(masters[DMA].write(make_request(4'd5, 32'h2E00_0000 + i * 256, lengths[i]), $urandom()));
+      waited = 0;
+      do begin
+        @(cycle_end);
+        waited++;
+        issued = writes[0].issued && writes[2].issued && writes[3].issued;
+      end while (!issued && waited < 200);
+      if (!issued || writes[1].issued)
+        board.error($sformatf("%s: writes 0, 2 and 3 issued %0d %0d %0d, rejected write 1 issued %0d", what,
+                              writes[0].issued, writes[2].issued, writes[3].issued, writes[1].issued));
+      fence_dma(what, fence_at);
+      fence_order_writes(what, writes, 0);
+      lift_dma_fence(what);
+
+      // two writes taken while fenced, the fence lifted, a third issued, and the master fenced again
+      what = "DMA writes on one AWID taken while fenced, then one issued and fenced again";
+      writes.delete();
+      masters[DMA].hold_w = 1;
+      fence_dma(what, fence_at);
+      wait_cycles(4);
+      for (int i = 0; i < 2; i++)
+        writes.push_back(masters[DMA].write(make_request(4'd5, 32'h2E00_1000 + i * 256, 1), $urandom()));
+      wait_cycles(20);
+      lift_dma_fence(what);
+      writes.push_back(masters[DMA].write(make_request(4'd5, 32'h2E00_1200, 2), $urandom()));
+      waited = 0;
+      while (!writes[2].issued && waited < 200) begin
+        @(cycle_end);
+        waited++;
+      end
+      if (!writes[2].issued || writes[0].issued || writes[1].issued)
+        board.error($sformatf("%s: write 2 issued %0d, writes 0 and 1 taken while fenced issued %0d %0d", what,
+                              writes[2].issued, writes[0].issued, writes[1].issued));
+      fence_dma(what, fence_at);
+      fence_order_writes(what, writes, 2);
+
+      unmask_dma("fence_order");
+      check_quiescent("fence_order");
     endtask
 
     task inject(bit replay, int first, int second = -1);

@@ -40,6 +40,8 @@ module tou_reg_port_tb;
   int access_count = 0;
   int accesses_since_core_reset = 0;
   int core_resets = 0;
+  realtime core_reset_time = 0;
+  logic [31:0] last_read;
   logic previous_access_valid = 1'b0;
   logic current_write;
   logic [7:0] current_address;
@@ -49,8 +51,13 @@ module tou_reg_port_tb;
     return 32'hC0DE_0000 | 32'(index);
   endfunction
 
+  // the port takes the core reset through a synchronizer, so an acknowledge already on its way
+  // may still complete at the first two reg_clk edges after rst_n falls
+  localparam realtime REG_PERIOD = 49.8;
+
   always @(negedge rst_n) begin
     core_resets++;
+    core_reset_time = $realtime;
     accesses_since_core_reset = 0;
   end
 
@@ -75,6 +82,7 @@ module tou_reg_port_tb;
         access_count++;
         accesses_since_core_reset++;
         access_rdata <= memory[access_address[7:2]];
+        last_read = memory[access_address[7:2]];
         if (access_write) begin
           memory[access_address[7:2]] <= access_wdata;
         end
@@ -89,8 +97,8 @@ module tou_reg_port_tb;
   logic [31:0] locked_rdata;
 
   always @(posedge reg_ack) begin
-    if (!rst_n) begin
-      fail("reg_ack rose while the core was in reset");
+    if (!rst_n && $realtime - core_reset_time > 2 * REG_PERIOD) begin
+      fail("reg_ack rose while the core was in reset, after the second reg_clk edge");
     end
   end
 
@@ -122,6 +130,12 @@ module tou_reg_port_tb;
   // requester
   logic reg_reset_seen = 1'b0;
   int transfers = 0;
+  realtime ack_time;
+  logic early_completion = 1'b0;
+
+  always @(posedge reg_ack) begin
+    ack_time = $realtime;
+  end
 
   always @(negedge reg_rst_n) begin
     reg_reset_seen = 1'b1;
@@ -168,10 +182,22 @@ module tou_reg_port_tb;
       return;
     end
 
-    if (!write && reg_rdata !== memory[address[7:2]]) begin
+    // an acknowledge that completes after rst_n fell without an access since then belongs to the
+    // access made before the reset, and is allowed only at the first two reg_clk edges after the fall
+    early_completion = core_resets != start_resets && accesses_since_core_reset == 0;
+    if (early_completion) begin
+      if (ack_time - core_reset_time > 2 * REG_PERIOD) begin
+        fail($sformatf("acknowledged %0.1f ns after rst_n fell without an access after the reset",
+                       ack_time - core_reset_time));
+      end
+      if (!write && reg_rdata !== last_read) begin
+        fail($sformatf("read 0x%02h acknowledged across a core reset gave 0x%08h, expected 0x%08h", address,
+                       reg_rdata, last_read));
+      end
+    end else if (!write && reg_rdata !== memory[address[7:2]]) begin
       fail($sformatf("read 0x%02h gave 0x%08h, expected 0x%08h", address, reg_rdata, memory[address[7:2]]));
     end
-    if (core_resets != start_resets) begin
+    if (core_resets != start_resets && !early_completion) begin
       if (accesses_since_core_reset != 1) begin
         fail($sformatf("%0d accesses after the core reset, expected 1", accesses_since_core_reset));
       end
@@ -273,6 +299,10 @@ module tou_reg_port_tb;
           rst_n = 1'b1;
         end
       join
+      reg_tick(4);
+      if (early_completion && accesses_since_core_reset != 0) begin
+        fail("transfer performed again after it was acknowledged across a core reset");
+      end
       read_register(current_address);
       reg_tick($urandom % 3);
     end

@@ -1,10 +1,11 @@
 UNIT_BUILD ?= build/unit
 UNIT_JOBS ?= 2
-UNIT_TESTS := tou_voter tou_regs tou_reg_port
+UNIT_TESTS := tou_voter tou_regs tou_reg_port tou_reg_port_reset
 
 unit_sources_tou_voter := rtl/tou_voter.sv rtl/tou_register_slice.sv
 unit_sources_tou_regs := rtl/tou_regs.sv
 unit_sources_tou_reg_port := rtl/tou_reg_port.sv rtl/tou_sync.sv rtl/tou_reset_sync.sv
+unit_sources_tou_reg_port_reset := rtl/tou_reg_port.sv rtl/tou_sync.sv rtl/tou_reset_sync.sv
 
 .PHONY: unit
 unit: $(foreach test,$(UNIT_TESTS),$(UNIT_BUILD)/$(test)/$(test)_tb)
