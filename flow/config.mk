@@ -163,5 +163,9 @@ export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 20
 export GRT_MAX_WIRE_LENGTH = 500
 export GRT_CRITICAL_NETS ?= 0
+# resistance-aware global routing: on the clock tree database of the RTL of commit 147fdff, before
+# any repair, setup on global-route parasitics read -0.959 ns (TNS -43.0 ns) with it and -3.735 ns
+# (TNS -174.5 ns) without, for 0.6% less wire and no overflow either way (runs/closure.rst)
+export GRT_RESISTANCE_AWARE ?= 1
 export GRT_ANTENNA_ITERATIONS = 1
 export GRT_ANTENNA_MARGIN = 10

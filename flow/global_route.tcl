@@ -10,8 +10,16 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 
 # the adjustments keep part of met1 and met2 for pin access, the detailed router's hardest task in
 # the dense core; the few gcells that end over that reserve are left to the detailed router
+# resistance-aware layer assignment puts long and critical nets on met3 and met4
+set grt_arguments {}
+if {$::env(GRT_RESISTANCE_AWARE)} {
+  lappend grt_arguments -resistance_aware
+}
+if {$::env(GRT_CRITICAL_NETS) > 0} {
+  lappend grt_arguments -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
+}
 pin_access
-global_route -allow_congestion -verbose -congestion_report_file $reports/5_1_congestion.rpt
+global_route -allow_congestion -verbose {*}$grt_arguments -congestion_report_file $reports/5_1_congestion.rpt
 
 # every incremental route after this one would otherwise spend its 50 rip-up rounds on the same
 # few gcells, which took over 20 minutes for one round of antenna repair
@@ -42,10 +50,6 @@ proc report_round {label} {
   report_tns -max -digits 3
   utl::report [format "%s: %d slew, %d capacitance violations" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-set grt_arguments {}
-if {$::env(GRT_CRITICAL_NETS) > 0} {
-  lappend grt_arguments -critical_nets_percentage $::env(GRT_CRITICAL_NETS)
 }
 # an and2_0 that abuts an o21ai_0 breaks npc.2, since their nitride poly cuts meet at different
 # heights (one error in the GDS of commit 90d552e); the first legalisation after global route
