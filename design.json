@@ -89,7 +89,7 @@
       "+test=resets",
       "+test=protocol,fence_order",
       "+test=stream",
-      "+test=tail,starve"
+      "+test=tail,starve,reuse"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,7 +24,7 @@ The models and tests are classes, which compute every input value. The top modul
    * - ``tb/tou_harness.sv``
      - per-cycle work, copy and reset checks, disagreement injection, the four-phase register requester, resets and helpers
    * - ``tb/tou_tests.sv``
-     - the seventeen tests
+     - the eighteen tests
    * - ``tb/tou_stream_check.sv``
      - random data on ``stream_in`` at every ``stream_clk`` edge and comparison of ``stream_out``
    * - ``tb/tou_bench_if.sv``
@@ -84,7 +84,7 @@ Checks in every run
 Runs
 ----
 
-A run is selected with ``+test=NAME``, or with several names separated by commas, which run in turn after one reset. The bench has twelve runs, so five tests run after another one: ``fence_b`` after ``voter``, ``fence_burst`` after ``latency``, ``fence_slice`` after ``iso``, ``fence_order`` after ``protocol`` and ``starve`` after ``tail``. Each of these sets the model settings it needs, so it does not depend on the test before it. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
+A run is selected with ``+test=NAME``, or with several names separated by commas, which run in turn after one reset. The bench has twelve runs, so six tests run after another one: ``fence_b`` after ``voter``, ``fence_burst`` after ``latency``, ``fence_slice`` after ``iso``, ``fence_order`` after ``protocol``, and ``starve`` and then ``reuse`` after ``tail``. Each of these sets the model settings it needs, so it does not depend on the test before it. Every run first holds ``rst_n`` and ``reg_rst_n`` low for eight core cycles, waits for store initialisation and reads the depth from STATUS. Entry counts in the table are those at depth 64, and the bench derives them from the depth it reads.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,10 @@ A run is selected with ``+test=NAME``, or with several names separated by commas
    * - ``fence_order``
      - with one DMA copy masked and every W beat held back, four DMA writes on AWID 5 of 2, 21, 1 and 4 beats, the second rejected for its AWLEN and the others on ``mem_``, then the fence, and the W beats once the block has completed the three bursts and their downstream B responses have arrived; two writes on AWID 5 taken while the master is fenced, the fence lifted, a third sent on ``mem_``, the master fenced again, and the W beats after the third burst's downstream B
      - every write answered SLVERR, in stream order and after its last W beat; nothing taken while fenced reaches ``mem_``; memory unchanged
+     -
+   * - ``reuse``
+     - for each general entry in turn, a one-beat control read rejected for its ARSIZE 3, then as many one-beat writes of the same master and ID as there are general entries less one, and then a two-beat read, each step started once the one before has been answered, at a downstream latency of 2 cycles; free entries are taken in the order they were freed, so the valid read is given the entry that the rejected read left
+     - the rejected read answered SLVERR, and the valid read answered with its data within 200 cycles; the valid reads use all 48 general entries on ``mem_``; the writes' data in memory
      -
 
 Readings of the interface document
@@ -258,10 +262,6 @@ The mutants below survive the sign-off mutant check with the drawing of the curr
      - Allocation clears the count, and it is read only for allocated entries and for the entry of a downstream R beat, which is allocated because the downstream interconnect is reset together with the core.
    * - ``tou_release.sv``: ``standby_chained`` never reset
      - It is used only while ``standby_valid`` is set, which the reset clears, and every fill of the standby loads it.
-   * - ``tou_rob.sv``: ``group_write`` of lane 0 never reset
-     - Without its reset the flop still loads on each clock edge during reset, and then the initialisation counter is held at row 0, so it loads 1 and row 0 is written with the all-zero codeword as with the reset. The core stays in reset for two clock edges after ``rst_n`` rises, so this happens on every reset. The ``resets`` run, which leaves an error in the first row of every entry across a core reset, passes with the mutant.
-   * - ``tou_tracker.sv``: the launch of entry 22 never sets ``entry_all_sent``
-     - The bit is set when the last beat of the entry leaves the address stage and matters only until the entry retires at the end of the release pipeline. Meanwhile the pick leaves the entry out because its beat is still in the pipeline, and the bypass needs a further downstream beat of the entry, which cannot come after the last one. The ``order`` and ``voter`` runs, which leave and resume a read and release SLVERR beats of a held read in every entry, pass with the mutant.
    * - ``tou_sram_256x32.sv``: the read port of the upper replay half selected in every cycle
      - A read does not change the array, and the replay store captures the read port only in the cycle after a read that it asked for, so the extra reads reach no output.
    * - ``tou_reset_sync.sv``: the scan-mode input of the register-port reset synchronizer stuck at 0

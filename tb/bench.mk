@@ -2,7 +2,7 @@
 ROOT ?= $(abspath .)
 BUILD ?= $(ROOT)/build
 BENCH_DEPTH ?=
-BENCH_TESTS := workload latency,fence_burst order iso,fence_slice voter,fence_b ecc scrub regs resets protocol,fence_order stream tail,starve
+BENCH_TESTS := workload latency,fence_burst order iso,fence_slice voter,fence_b ecc scrub regs resets protocol,fence_order stream tail,starve,reuse
 BENCH_PERIOD_NS := 12.5
 BENCH_THREADS := 4
 TEST ?= workload

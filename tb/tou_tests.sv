@@ -52,6 +52,7 @@ package tou_tests;
         "fence_burst": test_fence_burst();
         "starve": test_starve();
         "fence_order": test_fence_order();
+        "reuse": test_reuse();
         default: board.error($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2342,6 +2343,41 @@ package tou_tests;
       end
       wait_idle(2000, "back-to-back same-ID requests");
       check_quiescent("tail");
+    endtask
+
+    // Each general entry in turn holds a rejected read and is then given to a valid read. The free
+    // entries leave in the order they came back, so the writes between the two, one fewer than the
+    // pool, bring the rejected read's entry round next, and no other read meets it on the way.
+    task test_reuse();
+      write_txn writes [$];
+      bit reused [int];
+      int general = board.general_entries;
+      memory.read_latency_min = 2;
+      memory.read_latency_max = 2;
+      memory.write_latency_min = 2;
+      memory.write_latency_max = 2;
+      for (int round = 0; round < general; round++) begin
+        read_txn rejected;
+        read_txn valid;
+        string what = $sformatf("read in the entry of a rejected read, round %0d", round);
+
+        rejected = masters[CTL].read(make_request(4'd9, 32'h1E00_0000 + round * 4096, 0, 3));
+        wait_done(rejected, 200, what);
+        for (int i = 0; i < general - 1; i++)
+          writes.push_back(masters[CTL].write(make_request(4'd9, 32'h2E00_0000 + round * 4096 + i * 64, 0),
+                                              $urandom()));
+        wait_idle(4000, what);
+        valid = masters[CTL].read(make_request(4'd9, 32'h1E00_0000 + round * 4096 + 64, 1));
+        wait_done(valid, 200, what);
+        if (valid.issued)
+          reused[valid.arid] = 1;
+      end
+      if (reused.num() != general)
+        board.error($sformatf("reads after a rejected read reached %0d of the %0d general entries", reused.num(),
+                              general));
+      check_memory(writes, "writes between rejected and valid reads");
+      log_clear();
+      check_quiescent("reuse");
     endtask
   endclass
 
