@@ -167,5 +167,9 @@ export GRT_CRITICAL_NETS ?= 0
 # any repair, setup on global-route parasitics read -0.959 ns (TNS -43.0 ns) with it and -3.735 ns
 # (TNS -174.5 ns) without, for 0.6% less wire and no overflow either way (runs/closure.rst)
 export GRT_RESISTANCE_AWARE ?= 1
+# a bound on repair_timing's moves in each round: on the RTL of commit a4c5f09 the first round's
+# setup repair reached -0.022 ns within 60 moves and then made no further gain, with the same 307
+# endpoints listed, for over 500 moves and about an hour
+export GRT_REPAIR_ITERATIONS ?= 300
 export GRT_ANTENNA_ITERATIONS = 1
 export GRT_ANTENNA_MARGIN = 10

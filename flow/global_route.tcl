@@ -59,7 +59,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
     -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
   repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin 0.12 \
-    -repair_tns 100 -verbose
+    -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
   detailed_placement
