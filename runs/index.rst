@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow in flow/ at ss_100C_1v60 with the func constraints (12.5 ns, 0.4 ns setup uncertainty, 5% derate, 10% on the SRAMs). Slack is from the placement estimate until the clock tree, and from global-route parasitics at global route. The record beside each row gives the cause and the fix.
 
-The RTL is frozen at commit 636dc94, whose RTL every run from the split macro rows on uses. A later change to it needs a reason from a report, a review or a failing test.
+The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 changes the RTL to repair five defects, each shown by a test that fails before the change, and the runs from the resistance-aware global route on use it. A later change to the RTL needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -587,4 +587,24 @@ The RTL is frozen at commit 636dc94, whose RTL every run from the split macro ro
      - none (no global route)
      - 41,223, 8,148, 3,215 and 464 after iteration 15
      - -
+     - closure.rst
+   * - resistance-aware global route, probes
+     - 147fdff (RTL of d7e24da), clock tree built anew (build folders exp/e0, e1, e3): plain global route with no repair, without and with ``-resistance_aware``, and with adjustments 0.45, 0.35, 0.1, 0.1
+     - global route, no repair
+     - -3.735, -0.959 and -16.148
+     - -174.5, -43.0 and -478.2
+     - -0.122, +0.073 and -0.190 (fast)
+     - none, none, and overflow after 50 rounds
+     - not run
+     - 7.36, 7.31 and 9.01 m of wire
+     - closure.rst
+   * - resistance-aware global route, whole stage
+     - 147fdff (RTL of d7e24da), the same clock tree database (build folders exp/g0 and g1): two repair rounds and one antenna iteration, without and with ``-resistance_aware``
+     - global route stage
+     - -1.378 and -1.050
+     - -101.5 and -7.3
+     - -0.119 and +0.117 (fast)
+     - none
+     - not run
+     - 208 and 202 antenna nets left
      - closure.rst

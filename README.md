@@ -1,12 +1,18 @@
 # Gardon-TOU
 
-Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made.**
+Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made. The RTL of this commit has been laid out to global route only.**
 
-![final routed layout: detailed route of commit 90d552e, repaired on the routed block by the repair stage of commit c10d522 and closed by the ECO stage (commits 8b62eab and a970a02; build folder flowS7); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
+![final routed layout, of the RTL of commit d7e24da before the repairs of commit a4c5f09: detailed route of commit 90d552e, repaired on the routed block by the repair stage of commit c10d522 and closed by the ECO stage (commits 8b62eab and a970a02; build folder flowS7); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
 
 ## Sign-off status
 
-The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off. The last whole sign-off run (the seventh, runs/signoff.rst) judged the final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, three runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths, at slew thresholds of 1.5, 1.3 and 1.0 ns), then fill, final and GDS (build folder flowS7). It ended:
+The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off.
+
+The RTL of commit a4c5f09 repairs five defects of the RTL from which the final database was built (commit d7e24da): a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst). The function checks of this commit pass (`signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 4`: 5 passed), and so does the size check on its synthesis.
+
+The layout of this RTL has been built to the global route stage only (build folder flow, runs/closure.rst): the stage's first global route has no overflow (7.59 m of wire; setup -1.145 ns and TNS -56.5 ns at the slow corner before repair, on global-route parasitics), and the stage's repair rounds and antenna repair had not ended when this commit was made. It has no detailed route, so no sign-off run has judged it. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+
+The last whole sign-off run (the seventh, runs/signoff.rst) judged that final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, three runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths, at slew thresholds of 1.5, 1.3 and 1.0 ns), then fill, final and GDS (build folder flowS7). It ended:
 
     SIGNOFF OPEN tou (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -16,7 +22,7 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs
 - slack: setup -0.683 ns at ss_100C_1v60 in func (18 of 19,263 endpoints, 3.25 ns in all), and the output `mem_bready` by 0.061 ns; hold is met (+0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95);
 - electrical: 462 slew and 30 capacitance misses at ss_100C_1v60.
 
-The final database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow (commits a8c7ffa and after) repairs at global route in two rounds and with one antenna iteration; it has not reached GDS from its own global route, so `make signoff` from a clean checkout of the present commit builds a database that no sign-off run has judged, and would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew). Release 1.0 is therefore not made: it needs a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+That database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow repairs at global route in two rounds and with one antenna iteration (commits a8c7ffa and after), with resistance-aware global routing (commit 23af7a5); it has not reached GDS from its own global route, and `make signoff` from a clean checkout would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew).
 
 The release bars were run on the same database and the tree of commit 492408f (`signoff run signoff/tou.toml -D results=build/flowS7/results -j 6 --release`), and ended:
 
@@ -26,19 +32,19 @@ Under the release bars an open check fails, since nothing may be open; the recor
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| read beats per cycle (workload) | at least 0.99 | 1.00 | seventh sign-off run (bench, RTL of commit d7e24da) |
+| read beats per cycle (workload) | at least 0.99 | 1.00 | function checks of commit a4c5f09 (`--only lock,design,bench,coverage,mutants`) |
 | write beats per cycle (workload) | at least 0.99 | 1.00 | same run |
 | release latency | at most 7 cycles | 7, of which the `mem_` R port register takes one | same run |
-| control B wait with the DMA master fenced and holding its W beats | at most 64 cycles (bench bound) | 36 (was 1,018 before the fix) | same run, test fence_b |
+| control B wait with the DMA master fenced and holding its W beats | at most 64 cycles (bench bound) | 32 | same run, test fence_b |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30 (93.3%) | same run |
-| mutants caught, control logic | at least 14 of 20 | 14 of 20 (70%) | same run |
+| mutants caught, control logic | at least 14 of 20 | 16 of 20 (80%) | same run, with test reuse (commit 18017bb) |
 | coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | same run |
-| die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | same run |
-| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,179 logic cells, buffers and ties aside (size check); 47,924 at synthesis; 59,429 placed cells in the final database | same run |
-| synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,179 | same run |
-| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.001 ns after the clock tree, placement parasitics | clock tree of commit 90d552e, runs/closure.rst |
-| global route overflow | none | none, 7.40 m of wire, at adjustments 0.3, 0.3, 0, 0 on met1 to met4 | flow run of commit 90d552e |
-| detailed route on met1 to met4 | no violation | none after the ECO stage's route; 0 opens of 60,073 signal nets, 0 shorts, 6.24 m of wire, 601,294 vias | seventh sign-off run |
+| die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | seventh sign-off run (final database, RTL of commit d7e24da) |
+| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,016 logic cells, buffers and ties aside (size check); 47,805 at synthesis; 59,429 placed cells in the final database of the RTL of commit d7e24da | size check on the synthesis of commit a4c5f09 (build folder flow) |
+| synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,016 | same run |
+| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.002 ns after the clock tree, placement parasitics | clock tree of the RTL of commit a4c5f09 (build folder flow) |
+| global route overflow | none | none, 7.59 m of wire in the stage's first global route, at adjustments 0.3, 0.3, 0, 0 on met1 to met4, resistance-aware | global route of the RTL of commit a4c5f09 (build folder flow) |
+| detailed route on met1 to met4 | no violation | none after the ECO stage's route; 0 opens of 60,073 signal nets, 0 shorts, 6.24 m of wire, 601,294 vias | seventh sign-off run (final database, RTL of commit d7e24da) |
 | setup slack, extracted, every mode and corner | not negative | -0.683 ns at ss_100C_1v60 in func, 18 of 19,263 endpoints; output mem_bready -0.061 ns (open) | same run |
 | hold slack, extracted, every mode and corner | not negative | +0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95 | same run |
 | slew and capacitance limits | met | 462 slew and 30 capacitance misses at ss_100C_1v60, 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95 (open) | same run |
@@ -48,7 +54,7 @@ Under the release bars an open check fails, since nothing may be open; the recor
 | DRC and LVS | clean | clean, both (SRAM macros as black boxes) | same run |
 | static IR drop | at most 3% per rail | 0.033% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
 | power at the workload | reported | 146.3 mW at tt_025C_1v80 (SRAM power from Liberty only, an estimate) | same run |
-| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists | same run |
+| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists of the RTL of commit d7e24da | same run |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
 `TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells; the RTL of commit d7e24da synthesizes to 47,924 cells (44,179 logic cells), and the outline is fixed at the 46% utilization that the frozen RTL gave.
@@ -57,6 +63,7 @@ The hand-off views of the final database (`make views`: filled GDS, LEF abstract
 
 Known limits of the flow, each with its record in runs/closure.rst:
 
+- Resistance-aware global routing (`GRT_RESISTANCE_AWARE`) took setup on global-route parasitics before repair from -3.735 to -0.959 ns on the clock-tree database of the RTL of commit d7e24da, and through the whole global route stage kept hold met and left 7.3 ns of total setup miss against 101.5 ns without it; the antenna iteration still costs setup (-1.050 ns after it). On the RTL of commit a4c5f09 the first round's setup repair stopped gaining after about 60 moves and went on for over 500 moves with the same 307 endpoints, so each round is bounded at 300 moves (`GRT_REPAIR_ITERATIONS`).
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
 - Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
 - The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
