@@ -54,7 +54,7 @@ Under the release bars an open check fails, since nothing may be open; the recor
 | DRC and LVS | clean | clean, both (SRAM macros as black boxes) | same run |
 | static IR drop | at most 3% per rail | 0.033% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
 | power at the workload | reported | 146.3 mW at tt_025C_1v80 (SRAM power from Liberty only, an estimate) | same run |
-| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists of the RTL of commit d7e24da | same run |
+| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists of the RTL of commit d7e24da (seventh sign-off run); 24 of 24 on the synthesized and clock-tree netlists of the RTL of commit a4c5f09 (gatesim check with the clock-tree database as the final one, runs/closure.rst) | as stated |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
 `TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells; the RTL of commit d7e24da synthesizes to 47,924 cells (44,179 logic cells), and the outline is fixed at the 46% utilization that the frozen RTL gave.
