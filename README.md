@@ -8,7 +8,7 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 
 The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off.
 
-The RTL of commit a4c5f09 repairs five defects of the RTL from which the final database was built (commit d7e24da): a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst). The function checks of this commit pass (`signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 4`: 5 passed), and so does the size check on its synthesis.
+The RTL of commit a4c5f09 repairs five defects of the RTL from which the final database was built (commit d7e24da): a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst). The function checks of this commit pass (`signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 4`: 5 passed), and so do the size check on its synthesis and the crossings, rtl, structure and gatesim checks on its clock-tree netlist (runs/closure.rst).
 
 The layout of this RTL has been built to the global route stage only (build folder flow, runs/closure.rst): the stage's first global route has no overflow (7.59 m of wire; setup -1.145 ns and TNS -56.5 ns at the slow corner before repair, on global-route parasitics), and the stage's repair rounds and antenna repair had not ended when this commit was made. It has no detailed route, so no sign-off run has judged it. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
