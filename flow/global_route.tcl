@@ -21,14 +21,6 @@ if {$::env(GRT_CRITICAL_NETS) > 0} {
 pin_access
 global_route -allow_congestion -verbose {*}$grt_arguments -congestion_report_file $reports/5_1_congestion.rpt
 
-# every incremental route after this one would otherwise spend its 50 rip-up rounds on the same
-# few gcells, which took over 20 minutes for one round of antenna repair
-grt::set_congestion_iterations 5
-
-# antennas are repaired on the detailed routes: diodes placed ahead of them crowded the pin access
-# of the densest bins, and the incremental route after each round spent many minutes on the
-# remaining overflow
-
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
@@ -38,10 +30,11 @@ foreach corner {slow fast} {
 }
 report_tns -max -digits 3
 
-# repair on global-route parasitics, in rounds: each incremental reroute detours some of the
-# repaired nets round the densest bins (routes up to five times their bounding box), which a
-# single round does not see; the next round repairs them on their new routes. Setup is repaired
-# with a margin for what extraction of the detailed routes takes away again.
+# repair on global-route parasitics, in rounds, each closed by a new global route of the whole
+# block: with the incremental router active, every move of the resizer reroutes its nets, and the
+# first round took over two hours; outside it the same repair takes about 20 minutes, and new nets
+# are timed on estimates until the next route. Setup is repaired with a margin for what extraction
+# of the detailed routes takes away again.
 proc report_round {label} {
   foreach corner {slow fast} {
     utl::report [format "%s, %s corner: setup slack %.3f ns, hold slack %.3f ns" $label $corner \
@@ -55,15 +48,15 @@ proc report_round {label} {
 # heights (one error in the GDS of commit 90d552e); the first legalisation after global route
 # gives every and2_0 a site of room on each side, as the tie cells have
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-  global_route -start_incremental {*}$grt_arguments
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
     -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
   repair_timing -setup -hold -setup_margin $::env(GRT_SETUP_MARGIN) -hold_margin 0.12 \
-    -repair_tns 100 -max_iterations $::env(GRT_REPAIR_ITERATIONS) -verbose
+    -repair_tns 100 -verbose
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
   detailed_placement
-  global_route -end_incremental {*}$grt_arguments \
+  pin_access
+  global_route -allow_congestion -verbose {*}$grt_arguments \
     -congestion_report_file $reports/5_1_congestion_repair$round.rpt
   estimate_parasitics -global_routing
   report_round "after repair round $round"
@@ -77,6 +70,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 # routes, which differ a little, start with few
 if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
   check_antennas -report_file $reports/5_1_antennas_before.rpt
+  grt::set_congestion_iterations 5
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) \
     -ratio_margin $::env(GRT_ANTENNA_MARGIN)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -608,3 +608,23 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - not run
      - 208 and 202 antenna nets left
      - closure.rst
+   * - global route stage, repaired RTL, variants
+     - a4c5f09 RTL, flow of 86df204, clock tree database of build folder flow (exp/q0 to q3): antenna iteration alone; one round of setup repair then the antenna iteration; one round, no antenna iteration; no repair
+     - global route stage (q2 stopped in its repair_timing after 7,224 s)
+     - -12.060, -8.861, not reached, -1.145
+     - -367.8, -39.5, not reached, -56.5
+     - +0.080, +0.100, not reached, +0.079 (fast)
+     - none
+     - not run
+     - 8,385 and 7,940 diodes in q0 and q1; 1,772 slew and 383 capacitance misses in q3
+     - closure.rst
+   * - repair round outside the incremental router
+     - a4c5f09 RTL, probe on exp/q3's global routes (exp/p2)
+     - global route, repaired, routed again
+     - -0.456
+     - -6.62
+     - +0.091 (fast)
+     - not measured
+     - not run
+     - 4,485 buffers, 924 cells resized; 86 slew and 23 capacitance misses
+     - closure.rst

@@ -63,10 +63,11 @@ The hand-off views of the final database (`make views`: filled GDS, LEF abstract
 
 Known limits of the flow, each with its record in runs/closure.rst:
 
-- Resistance-aware global routing (`GRT_RESISTANCE_AWARE`) took setup on global-route parasitics before repair from -3.735 to -0.959 ns on the clock-tree database of the RTL of commit d7e24da, and through the whole global route stage kept hold met and left 7.3 ns of total setup miss against 101.5 ns without it; the antenna iteration still costs setup (-1.050 ns after it). On the RTL of commit a4c5f09 the first round's setup repair stopped gaining after about 60 moves and went on for over 500 moves with the same 307 endpoints, so each round is bounded at 300 moves (`GRT_REPAIR_ITERATIONS`).
+- Resistance-aware global routing (`GRT_RESISTANCE_AWARE`) took setup on global-route parasitics before repair from -3.735 to -0.959 ns on the clock-tree database of the RTL of commit d7e24da, and through the whole global route stage kept hold met and left 7.3 ns of total setup miss against 101.5 ns without it.
+- Under the incremental global router every move of the resizer reroutes its nets: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). Outside it the same repair took 18 minutes and repair_timing 45 s, and a new global route of the whole block then read -0.456 ns (build folder exp/p2). The stage now repairs that way, each round closed by a new global route.
+- Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none (`GRT_ANTENNA_ITERATIONS = 0`), and the antenna check stays open.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
 - Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
-- The incremental global route after a repair at global route detours some nets round the dense bins. Repair in rounds brings setup on global-route parasitics to -0.295 ns, but the antenna repair that follows, even one iteration at a 10% margin, reroutes clock and data nets (a clock net at 0.732 pF) and leaves setup at -2.130 ns and hold at -0.761 ns (build folder flowE).
 - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
 - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
 - On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over `ECO_SETUP_SLEW` (-1.294 to -0.683 ns in three runs at 1.5, 1.3 and 1.0 ns, build folders flowS5, flowS6 and flowS7). The remaining worst paths lose their time in wires whose global-route corridors detour: on the worst path, the net of `gain612` has 4.2 kOhm and 0.54 pF for pins about 450 by 200 um apart, and a net routed again inside its own guides keeps the detour. Repeaters on such nets, moved onto their corridors, made setup worse (-1.525 ns, build folder flowS10), and repeaters on all the nets over the slew limit slowed the route until it was stopped (`POST_ROUTE_REPEATERS`, build folder flowS4; the ECO stage's repeaters, flowS8). The ECO stage can now route such nets anew on spanning-tree guides (`ECO_WIRE_FIX = guides`, off by default), and put a diode beside each gate pin over the antenna ratio (`ECO_ANTENNA_DIODES`); on the final database each of these, and the nets over the slew limit on spanning-tree guides, left the ECO route short of its end when the session's runs were stopped (build folders flowS11 to flowS15). On nets whose pins span 100 um or more, the final database has a median of 1.99 ohm per um of span at the slow corner, against 0.89 ohm/um on met1 and met2 and 0.16 on met3 and met4 in the platform's layer table: which points to long nets run mostly on met1 and met2 (layer use per net was not measured). The open slack, electrical and antenna items therefore point at the first global route (layer assignment of long and critical nets, which the flow leaves off with `GRT_CRITICAL_NETS = 0`) and at antenna repair within the first detailed route, rather than at further edits of the routed block.
