@@ -11,7 +11,8 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_5_detail_place.odb flow/cts.tcl
 global-route: $(FLOW_RESULTS)/5_1_global_route.odb
 detail-route: $(FLOW_RESULTS)/5_2_detail_route.odb
 
-$(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/global_route.tcl
+$(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/global_route.tcl flow/global_route_round.tcl \
+  flow/global_route_setup.tcl
 	$(STAGE) flow/global_route.tcl
 	$(CHECK_CELLS) $@
 

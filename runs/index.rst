@@ -628,3 +628,23 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - not run
      - 4,485 buffers, 924 cells resized; 86 slew and 23 capacitance misses
      - closure.rst
+   * - detailed route of the repaired RTL's unrepaired global routes
+     - a4c5f09 RTL, global route stage with no round (exp/q3), ``DETAIL_ROUTE_THREADS=14`` (build folder flowQ3)
+     - detailed route, stopped in iteration 18 after 4 h 16 min
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 483 after iteration 16, 1,284 after 17
+     - 59,280 nets
+     - closure.rst
+   * - global route stage in sessions of its own per round
+     - a4c5f09 RTL, flow of this record's commit, clock tree database of build folder flow (build folder flowG, 6 threads, 2,652 s)
+     - global route stage, two rounds
+     - -0.047
+     - -0.078
+     - +0.350 (slow), +0.094 (fast)
+     - none, 7.82 m of wire
+     - not run
+     - 97,168 instances; 17 slew and 9 capacitance misses; 1,572 antenna nets
+     - closure.rst

@@ -22,7 +22,7 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs
 - slack: setup -0.683 ns at ss_100C_1v60 in func (18 of 19,263 endpoints, 3.25 ns in all), and the output `mem_bready` by 0.061 ns; hold is met (+0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95);
 - electrical: 462 slew and 30 capacitance misses at ss_100C_1v60.
 
-That database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow repairs at global route in two rounds and with one antenna iteration (commits a8c7ffa and after), with resistance-aware global routing (commit 23af7a5); it has not reached GDS from its own global route, and `make signoff` from a clean checkout would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew).
+That database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow routes globally with resistance-aware layer assignment (commit 23af7a5) and repairs at global route in up to two rounds, each closed by a new global route of the whole block, with no antenna iteration (commit 0f531b0); it has not reached GDS from its own global route, and `make signoff` from a clean checkout would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew).
 
 The release bars were run on the same database and the tree of commit 492408f (`signoff run signoff/tou.toml -D results=build/flowS7/results -j 6 --release`), and ended:
 
@@ -65,7 +65,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 
 - Resistance-aware global routing (`GRT_RESISTANCE_AWARE`) took setup on global-route parasitics before repair from -3.735 to -0.959 ns on the clock-tree database of the RTL of commit d7e24da, and through the whole global route stage kept hold met and left 7.3 ns of total setup miss against 101.5 ns without it.
 - Under the incremental global router every move of the resizer reroutes its nets: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). Outside it the same repair took 18 minutes and repair_timing 45 s, and a new global route of the whole block then read -0.456 ns (build folder exp/p2). The stage now repairs that way, each round closed by a new global route.
-- Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none (`GRT_ANTENNA_ITERATIONS = 0`), and the antenna check stays open.
+- Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none, and the antenna check stays open.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
 - Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
 - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
