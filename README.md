@@ -10,7 +10,7 @@ The installed `signoff` command is the project's sign-off and a tool that the pr
 
 The RTL of commit a4c5f09 repairs five defects of the RTL from which the final database was built (commit d7e24da): a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst). The function checks of this commit pass (`signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 4`: 5 passed), and so do the size check on its synthesis and the crossings, rtl, structure and gatesim checks on its clock-tree netlist (runs/closure.rst).
 
-The layout of this RTL has been built to the global route stage only (build folder flow, runs/closure.rst): the stage's first global route has no overflow (7.59 m of wire; setup -1.145 ns and TNS -56.5 ns at the slow corner before repair, on global-route parasitics), and the stage's repair rounds and antenna repair had not ended when this commit was made. It has no detailed route, so no sign-off run has judged it. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+The layout of this RTL has been built through the global route stage (build folder flowG, commit 4d5d140, runs/closure.rst): after two repair rounds its global routes have no overflow (7.82 m of wire) and read setup -0.047 ns (TNS -0.078 ns) and hold +0.350 and +0.094 ns at the slow and fast corners on global-route parasitics, with 17 slew and 9 capacitance misses. That database has not been routed in detail. The one detailed route of this RTL, of the stage's routes with no repair (build folder flowQ3), was stopped in its iteration 18 after 4 hours 16 minutes at 1,284 violations (483 after iteration 16). No sign-off run has judged a layout of this RTL. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a routed layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
 The last whole sign-off run (the seventh, runs/signoff.rst) judged that final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, three runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths, at slew thresholds of 1.5, 1.3 and 1.0 ns), then fill, final and GDS (build folder flowS7). It ended:
 
@@ -22,7 +22,7 @@ Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs
 - slack: setup -0.683 ns at ss_100C_1v60 in func (18 of 19,263 endpoints, 3.25 ns in all), and the output `mem_bready` by 0.061 ns; hold is met (+0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95);
 - electrical: 462 slew and 30 capacitance misses at ss_100C_1v60.
 
-That database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow routes globally with resistance-aware layer assignment (commit 23af7a5) and repairs at global route in up to two rounds, each closed by a new global route of the whole block, with no antenna iteration (commit 0f531b0); it has not reached GDS from its own global route, and `make signoff` from a clean checkout would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew).
+That database comes from the global route stage of commit 90d552e (one repair, no antenna repair). The present flow routes globally with resistance-aware layer assignment (commit 23af7a5) and repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with no antenna repair (commits 0f531b0 and 4d5d140); it has not reached GDS from its own global route, and `make signoff` from a clean checkout would take longer than one working session (about 2 h 44 min of detailed routing and 4 h 30 min of the repair stage's route at the recorded thread counts). The ECO stage of the present commit buffers the drivers of the failing setup paths in one run, where the final database had it applied in four (its short, then setup buffers at 1.5, 1.3 and 1.0 ns of slew).
 
 The release bars were run on the same database and the tree of commit 492408f (`signoff run signoff/tou.toml -D results=build/flowS7/results -j 6 --release`), and ended:
 
@@ -43,7 +43,7 @@ Under the release bars an open check fails, since nothing may be open; the recor
 | planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,016 logic cells, buffers and ties aside (size check); 47,805 at synthesis; 59,429 placed cells in the final database of the RTL of commit d7e24da | size check on the synthesis of commit a4c5f09 (build folder flow) |
 | synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,016 | same run |
 | setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.002 ns after the clock tree, placement parasitics | clock tree of the RTL of commit a4c5f09 (build folder flow) |
-| global route overflow | none | none, 7.59 m of wire in the stage's first global route, at adjustments 0.3, 0.3, 0, 0 on met1 to met4, resistance-aware | global route of the RTL of commit a4c5f09 (build folder flow) |
+| global route overflow | none | none, 7.82 m of wire after the stage's two repair rounds, at adjustments 0.3, 0.3, 0, 0 on met1 to met4, resistance-aware | global route stage of the RTL of commit a4c5f09 (build folder flowG) |
 | detailed route on met1 to met4 | no violation | none after the ECO stage's route; 0 opens of 60,073 signal nets, 0 shorts, 6.24 m of wire, 601,294 vias | seventh sign-off run (final database, RTL of commit d7e24da) |
 | setup slack, extracted, every mode and corner | not negative | -0.683 ns at ss_100C_1v60 in func, 18 of 19,263 endpoints; output mem_bready -0.061 ns (open) | same run |
 | hold slack, extracted, every mode and corner | not negative | +0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95 | same run |
@@ -64,7 +64,7 @@ The hand-off views of the final database (`make views`: filled GDS, LEF abstract
 Known limits of the flow, each with its record in runs/closure.rst:
 
 - Resistance-aware global routing (`GRT_RESISTANCE_AWARE`) took setup on global-route parasitics before repair from -3.735 to -0.959 ns on the clock-tree database of the RTL of commit d7e24da, and through the whole global route stage kept hold met and left 7.3 ns of total setup miss against 101.5 ns without it.
-- Under the incremental global router every move of the resizer reroutes its nets: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). Outside it the same repair took 18 minutes and repair_timing 45 s, and a new global route of the whole block then read -0.456 ns (build folder exp/p2). The stage now repairs that way, each round closed by a new global route.
+- In the OpenROAD session that made the global routes, every move of the resizer reroutes the nets it changes, with or without the incremental router: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes, and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). On routes read from a database the same repair took 18 minutes and repair_timing 45 s (build folder exp/p2). The stage therefore runs each repair round in a session of its own, and on that RTL takes 44 minutes for two rounds (build folder flowG).
 - Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none, and the antenna check stays open.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
 - Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e).
