@@ -13,8 +13,8 @@ report_round "global route"
 # repair on global-route parasitics, in rounds, each in a session of its own that reads the
 # routes from the database and ends with a new global route of the whole block. In the session
 # that made the routes, every move of the resizer reroutes the nets it changes, and the first
-# round took over two hours; on routes read from the database it took about 20 minutes, with new
-# nets timed on estimates until the next route. Setup is repaired with a margin for what
+# round had not ended after two hours; on routes read from the database it took about 20 minutes,
+# with new nets timed on estimates until the next route. Setup is repaired with a margin for what
 # extraction of the detailed routes takes away again.
 set results [file dirname $::env(STAGE_OUTPUT)]
 set input $results/5_1_round0.odb
