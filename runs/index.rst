@@ -648,3 +648,13 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - not run
      - 97,168 instances; 17 slew and 9 capacitance misses; 1,572 antenna nets
      - closure.rst
+   * - detailed route of the stage's repaired global routes, first iterations
+     - a4c5f09 RTL, build folder flowG's global route stage, ``DETAIL_ROUTE_THREADS=14`` (build folder flow)
+     - detailed route, stopped in iteration 4
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 82,547 after iteration 0, 22,851 after 3
+     - 97,168 instances
+     - closure.rst
