@@ -658,3 +658,33 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - 82,547 after iteration 0, 22,851 after 3
      - 97,168 instances
      - closure.rst
+   * - detailed route of the stage's repaired global routes, run again
+     - a4c5f09 RTL, build folder flowG's global route stage, ``DETAIL_ROUTE_THREADS=14`` (build folder flow)
+     - detailed route, ended with the machine in iteration 14
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 2,581 after iteration 10, 985 after 13
+     - 97,168 instances
+     - closure.rst
+   * - placement density 0.45
+     - a4c5f09 RTL, ``PLACE_DENSITY=0.45`` from build folder flow's scan stage (build folder flowD45, 6 threads)
+     - global route stage, two rounds; its detailed route ended with the machine before its first count
+     - -0.151
+     - not read
+     - +0.391 (slow), +0.086 (fast)
+     - none, 7.81 m before repair
+     - not run
+     - 39.2% of the dense area at the clock tree
+     - closure.rst
+   * - placement density 0.40
+     - a4c5f09 RTL, ``PLACE_DENSITY=0.40`` from build folder flow's scan stage (build folder flowD40, 6 threads)
+     - global route stage, two rounds
+     - -2.974
+     - not read
+     - -0.064 (fast)
+     - none, 8.50 m after round 2
+     - not run
+     - 36.2% of the dense area at the clock tree
+     - closure.rst
