@@ -16,10 +16,10 @@ include tests/tests.mk
 function:
 	signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-function
 
-# what every landing runs: function checks, unit benches, the wire check's cases, the cell list,
+# what every landing runs: function checks, unit benches, the cell list,
 # placement and its checks, the scan and reset simulations of the placed netlist, and the early
 # sign-off checks
-ci: function unit wire-check-test cells-check place place-check gate-checks early
+ci: function unit cells-check place place-check gate-checks early
 
 # every stage to GDS and the hand-off views, the project's own checks of the final database, then the whole sign-off
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures)

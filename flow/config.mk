@@ -83,7 +83,12 @@ export SCAN_REGISTER_CHAIN = 7
 
 # placement
 export MAX_FANOUT = 40
-export PLACE_DENSITY = 0.50
+# target density 0.45: the dense band of tracker logic in the west half of the core (x 400 to
+# 1,000 um, y 600 to 1,000 um) holds 39% cell area at the clock tree against 43.5% at 0.50, and
+# its detailed route stood at 5,856 violations after iteration 5 against 10,807 at 0.50, with
+# setup +0.035 ns after the global route stage against -0.558 ns from the same scan database
+# (build folders flowD45 and flow, runs/closure.rst); 0.40 left -2.974 ns after that stage
+export PLACE_DENSITY = 0.45
 export PLACE_PAD = 1
 export PLACE_ROUTABILITY = 0
 export PLACE_TIMING_OVERFLOW = 30
@@ -97,59 +102,9 @@ export REPORT_CORNER = slow
 # stream bus across the core, keep no reserve
 export ROUTING_ADJUSTMENT = met1 0.3 met2 0.3 met3 0 met4 0
 
-# detailed routing to the router's own end, at a thread count of its own; antennas are repaired at
-# global route only: one round of repair on the routed block put 8,113 diodes on it, and its
-# incremental route stood at 28,043 violations after four iterations (build folder flowX), so the
-# repair stage runs no antenna round, and what the detailed route leaves over the ratio stays a
-# listed miss
-export ANTENNA_ROUNDS = 0
-
-# repair on the routed database
-export POST_ROUTE_HOLD_MARGIN = 0.05
-# the routed block is repaired on its extracted parasitics (1: design rules, setup by sizing and
-# cloning, hold by buffers, then the incremental route and the ECO of its last violations), or
-# passed on unedited (0)
-export POST_ROUTE_REPAIR ?= 1
-# repeaters (buf_8) on the nets that the extracted routes leave over the slew or capacitance limit
-# after repair_design: a buffer for each tile of loads, and repeaters no further apart than the span,
-# in um (flow/eco_repeaters.tcl)
-export POST_ROUTE_REPEATERS ?= 0
-# the ECO stage buffers, beside them, the drivers on failing setup paths (up to 50 an endpoint)
-# whose slew is over this many ns on the routed database's extracted parasitics (0: none); at
-# 1.5 ns, the limit, only two drivers qualified on the final database and setup moved from
-# -1.292 to -1.250 ns, as the next entry_valid bit took the worst path (build folder flowS5); at
-# 1.3 ns, 21 drivers, -0.995 ns (flowS6); at 1.0 ns on that, 42 drivers, -0.683 ns (flowS7, the
-# final database, seventh sign-off run)
-export ECO_SETUP_SLEW ?= 1.3
-# a net on a failing setup path whose load pin there is over ECO_SETUP_SLEW and over its driver's
-# slew by more than this many ns is slow in its wire; the ECO stage routes it anew on spanning-tree
-# guides (guides), gives it repeaters (repeaters) or leaves it (none), and the same for the nets
-# over the slew or capacitance limit (ECO_LIMIT_FIX); repeaters on those corridors made setup worse
-# (flowS10), and neither the slow wires (flowS12) nor the nets over the limits (flowS13, flowS15)
-# on spanning-tree guides routed to the end within a session, so both are off (none)
-export ECO_WIRE_SLEW ?= 0.3
-export ECO_WIRE_FIX ?= none
-export ECO_LIMIT_FIX ?= none
-# the ECO stage puts a diode_2 beside each gate pin over the antenna ratio on the detailed routes
-# (1); off, since on the final database 2,168 diodes left the ECO route short of its end when it
-# was stopped (build folder flowS11)
-export ECO_ANTENNA_DIODES ?= 0
-export POST_ROUTE_REPEATER_TILE ?= 300
-export POST_ROUTE_REPEATER_SPAN ?= 400
-# every net on a reset or set pin is routed anew ahead of each incremental route (1), or only those
-# that a stopped try names (0)
-export POST_ROUTE_RESET_WIRES ?= 1
-# guides of the nets that the repair changed: from an incremental global route (global), or their
-# own guides extended to each pin (pins)
-export POST_ROUTE_GUIDES ?= pins
-# gcells added on each side of every guide strip and pin box that the pins option makes, so that
-# the detailed router has room beside a one-gcell strip
-export POST_ROUTE_GUIDE_HALO ?= 0
-DETAIL_ROUTE_THREADS ?= 11
-# the repair stage's edit and route, and the ECO of the last violations, each at a pinned thread
-# count, since the router repeats a run exactly only at the same count
-POST_ROUTE_THREADS ?= 8
-ECO_THREADS ?= 4
+# detailed routing to the router's own end, at a thread count of its own, since the router repeats
+# a run exactly only at the same count; what it leaves over the antenna ratio stays a listed miss
+DETAIL_ROUTE_THREADS ?= 14
 
 # repair at global route: rounds of repair, each in a session of its own and followed by a new
 # global route, a setup margin for what extraction of the detailed routes takes away, slew and

@@ -1,4 +1,4 @@
-.PHONY: cts global-route detail-route post-route eco fill final gds clock-report route picture
+.PHONY: cts global-route detail-route fill final gds clock-report route picture
 
 # clock trees
 cts: $(FLOW_RESULTS)/4_1_cts.odb
@@ -21,57 +21,11 @@ $(FLOW_RESULTS)/5_2_detail_route.odb: $(FLOW_RESULTS)/5_1_global_route.odb flow/
 	$(subst -threads $(FLOW_THREADS),-threads $(DETAIL_ROUTE_THREADS),$(STAGE)) flow/detail_route.tcl
 	$(CHECK_CELLS) $@
 
-# repair on extracted parasitics of the routed database, then an incremental route and extraction
-# again; the route runs in sessions of its own from the edited database, up to four tries: after a
-# try that stops on DRT-1010 or DRT-1231, flow/stop_nets.py lists the pins and nets that its log
-# names for the next one to route anew, and the tries end when a try passes or the list stops
-# growing
-post-route: $(FLOW_RESULTS)/5_3_post_route.odb
-
-$(FLOW_RESULTS)/5_3_edited.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/post_route.tcl flow/eco_route.tcl \
-  flow/wire_check.py flow/extract.tcl flow/extract_routed.tcl flow/eco_guides.tcl flow/eco_repeaters.tcl
-	$(subst -threads $(FLOW_THREADS),-threads $(POST_ROUTE_THREADS),$(STAGE)) flow/post_route.tcl
-	$(CHECK_CELLS) $@
-
-DESTROY_LIST = $(FLOW_RESULTS)/5_3_destroy.txt
-ROUTE_TRY = $(FLOW_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ \
-            time -a -o $(FLOW_LOGS)/runtime.txt -f "$(notdir $@) %e s %M kB" \
-            openroad -exit -no_init -no_splash -threads $(ROUTE_TRY_THREADS) -log $(FLOW_LOGS)/$(basename $(notdir $@)).log
-
-$(FLOW_RESULTS)/5_3_post_route.odb: ROUTE_TRY_THREADS = $(POST_ROUTE_THREADS)
-$(FLOW_RESULTS)/5_3_post_route.odb: $(FLOW_RESULTS)/5_3_edited.odb flow/post_route_route.tcl flow/eco_route.tcl \
-  flow/extract.tcl flow/stop_nets.py
-	@rm -f $(DESTROY_LIST); for try in 1 2 3 4; do \
-	  echo "$(notdir $@) from $<, try $$try, $$(cat $(DESTROY_LIST) 2>/dev/null | wc -l) pins and nets listed"; \
-	  $(ROUTE_TRY) flow/post_route_route.tcl && exit 0; \
-	  grep -q "FLW-0063" $(FLOW_LOGS)/5_3_post_route.log || exit 1; \
-	  new=$$(python3 flow/stop_nets.py $(FLOW_LOGS)/5_3_post_route.log $(DESTROY_LIST)) || exit 1; \
-	  test "$$new" -gt 0 || exit 1; \
-	done; exit 1
-	$(CHECK_CELLS) $@
-
-# the ECO of the last routing violations: the nets in the repair stage's markers are given new
-# guides and routed again, with the same tries as the stage before; a route with no violation
-# passes through
-eco: $(FLOW_RESULTS)/5_4_eco.odb
-
-$(FLOW_RESULTS)/5_4_eco.odb: ROUTE_TRY_THREADS = $(ECO_THREADS)
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_post_route.odb flow/route_eco.tcl flow/eco_route.tcl \
-  flow/eco_guides.tcl flow/eco_repeaters.tcl flow/extract.tcl flow/stop_nets.py
-	@rm -f $(FLOW_RESULTS)/5_4_destroy.txt; for try in 1 2 3 4; do \
-	  echo "$(notdir $@) from $<, try $$try, $$(cat $(FLOW_RESULTS)/5_4_destroy.txt 2>/dev/null | wc -l) pins and nets listed"; \
-	  $(ROUTE_TRY) flow/route_eco.tcl && exit 0; \
-	  grep -q "FLW-0063" $(FLOW_LOGS)/5_4_eco.log || exit 1; \
-	  new=$$(python3 flow/stop_nets.py $(FLOW_LOGS)/5_4_eco.log $(FLOW_RESULTS)/5_4_destroy.txt) || exit 1; \
-	  test "$$new" -gt 0 || exit 1; \
-	done; exit 1
-	$(CHECK_CELLS) $@
-
 # fill and the final database, with its layout, netlist and parasitics at each corner
 fill: $(FLOW_RESULTS)/6_1_fill.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_4_eco.odb flow/fill.tcl
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_2_detail_route.odb flow/fill.tcl
 	$(STAGE) flow/fill.tcl
 	$(CHECK_CELLS) $@
 

@@ -111,25 +111,3 @@ reset-x-fail: $(RESET_NETLIST)
 	else \
 	  echo "reset-x-fail: FAIL, the flop without reset was not caught"; exit 1; fi
 
-# the repair stage's wire check (flow/wire_check.py) on four small DEFs written for it: a clean
-# one, one with a diagonal step, one with an extended point after two points of its path, and one
-# without a NETS section, which must fail; and the listing of a stopped route's pins and nets
-# (flow/stop_nets.py) on two short logs, one with a pin without access point named twice and an
-# unreadable wire, one with neither, which must fail
-.PHONY: wire-check-test
-wire-check-test:
-	@mkdir -p $(CHECKS_BUILD)/wire_check
-	@test "$$(python3 flow/wire_check.py tests/wire_check/good.def $(CHECKS_BUILD)/wire_check/good.txt)" = 0
-	@test "$$(python3 flow/wire_check.py tests/wire_check/diagonal.def $(CHECKS_BUILD)/wire_check/diagonal.txt)" = 1
-	@grep -qx 'a' $(CHECKS_BUILD)/wire_check/diagonal.txt
-	@test "$$(python3 flow/wire_check.py tests/wire_check/extension.def $(CHECKS_BUILD)/wire_check/extension.txt)" = 1
-	@grep -qxF 'b\[0\]' $(CHECKS_BUILD)/wire_check/extension.txt
-	@! python3 flow/wire_check.py tests/wire_check/no_nets.def $(CHECKS_BUILD)/wire_check/no_nets.txt 2>/dev/null
-	@rm -f $(CHECKS_BUILD)/wire_check/stop.txt
-	@test "$$(python3 flow/stop_nets.py tests/wire_check/stop.log $(CHECKS_BUILD)/wire_check/stop.txt)" = 2
-	@test "$$(python3 flow/stop_nets.py tests/wire_check/stop.log $(CHECKS_BUILD)/wire_check/stop.txt)" = 0
-	@grep -qxF 'pin u_tracker.entry_successor_valid\[11\]$$_DFFE_PN0P_/RESET_B' $(CHECKS_BUILD)/wire_check/stop.txt
-	@grep -qxF 'net u_replay.g_half\[0\].u_replay.select0_n' $(CHECKS_BUILD)/wire_check/stop.txt
-	@test "$$(wc -l < $(CHECKS_BUILD)/wire_check/stop.txt)" = 2
-	@! python3 flow/stop_nets.py tests/wire_check/no_stop.log $(CHECKS_BUILD)/wire_check/stop.txt 2>/dev/null
-	@echo "wire-check-test: PASS, 4 wire cases and 2 route-log cases"
