@@ -688,3 +688,33 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - not run
      - 36.2% of the dense area at the clock tree
      - closure.rst
+   * - global route stage at density 0.50, on a new machine
+     - a4c5f09 RTL, flow of commit 6870d86 (build folder flow, 6 threads, 3,710 s)
+     - global route stage, two rounds
+     - -0.558
+     - not read
+     - +0.517 (slow), +0.086 (fast)
+     - none, 7.93 m of wire
+     - not run
+     - 98,202 instances; 14 slew and 10 capacitance misses; 43.5% of the dense area at the clock tree
+     - closure.rst
+   * - global route stage at density 0.45
+     - a4c5f09 RTL, ``PLACE_DENSITY=0.45`` from the same scan-stage database (build folder flowD45, 6 threads, 3,231 s)
+     - global route stage, two rounds
+     - +0.035
+     - not read
+     - +0.458 (slow), +0.094 (fast)
+     - none, 7.96 m of wire
+     - not run
+     - 97,355 instances; 21 slew and 8 capacitance misses; 39.3% of the dense area at the clock tree
+     - closure.rst
+   * - detailed route at density 0.45
+     - a4c5f09 RTL, flowD45's global route stage, ``DETAIL_ROUTE_THREADS=14`` (build folder flowD45)
+     - detailed route, not ended when recorded
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 1,259 after iteration 10, 333 after 14
+     - 97,355 instances
+     - closure.rst
