@@ -58,6 +58,9 @@ export MACRO_TOP_GCELL_OFFSET = 0.8
 export STREAM_CHANNEL_MIN = 380
 export STREAM_WIDTH = 264
 export STREAM_STAGE_WIDTH = 60
+# span in um over which the resize stage spreads the repeaters of the stream nets from stage 1 to
+# stage 2 (flow/resize.tcl)
+export STREAM_REPEATER_SPREAD = 250
 # the west part of the stream channel, under ROB lane 1 and over lane 3, takes core logic: the
 # blockage starts 415 um east of the stage-2 strip (x 1,995.42 um, at lane 1's east edge plus its
 # halo), which relieves the core's west half, where met3 guides reached 86 to 109% of the tracks

@@ -710,11 +710,31 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - closure.rst
    * - detailed route at density 0.45
      - a4c5f09 RTL, flowD45's global route stage, ``DETAIL_ROUTE_THREADS=14`` (build folder flowD45)
-     - detailed route, not ended when recorded
+     - detailed route, ended by the landing in iteration 20
      - not measured
      - not measured
      - not measured
      - none
-     - 1,259 after iteration 10, 333 after 14
+     - 1,259 after iteration 10, 333 after 14, 133 after 19
      - 97,355 instances
+     - closure.rst
+   * - stream repeaters spread by the resize stage
+     - a4c5f09 RTL, flowD45's stitched global placement, ``STREAM_REPEATER_SPREAD=250`` (build folder flowR, 6 threads, 3,479 s for the global route stage)
+     - global route stage, two rounds
+     - -0.464
+     - not read
+     - +0.526 (slow), +0.115 (fast)
+     - none, 7.96 m of wire
+     - not run
+     - 97,463 instances; 17 slew and 7 capacitance misses; 59.0% cell area in the square at x 400 um, y 750 um (92.8% in flowD45)
+     - closure.rst
+   * - two sites of padding
+     - a4c5f09 RTL, ``PLACE_PAD=2`` from flowD45's scan-stage database (build folder flowP2, 6 threads)
+     - first global route, stopped in repair round 1
+     - -9.348
+     - not read
+     - +0.032 (slow)
+     - 9.13 m of wire
+     - not run
+     - 5.32 m HPWL; 33.7% of the dense area at the clock tree
      - closure.rst
