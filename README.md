@@ -10,7 +10,7 @@ The installed `signoff` command is the project's sign-off and a tool that the pr
 
 The RTL of commit a4c5f09 repairs five defects of the RTL from which the final database was built (commit d7e24da): a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst). The function checks of this commit pass (`signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 4`: 5 passed), and so do the size check on its synthesis and the crossings, rtl, structure and gatesim checks on its clock-tree netlist (runs/closure.rst).
 
-The layout of this RTL has been built through the global route stage at the flow's placement density of 0.45 (build folder flowD45, commit 3897761, runs/closure.rst): after two repair rounds its global routes have no overflow (7.96 m of wire) and read setup +0.035 ns and hold +0.458 and +0.094 ns at the slow and fast corners on global-route parasitics, with 21 slew and 8 capacitance misses. Its detailed route at 14 threads went from 86,891 violations after iteration 0 to 133 after iteration 19, in about 3 hours 50 minutes, its late iterations taking 20 to 28 minutes each on one or two threads, and it had not ended when this record was made; the last violations gathered where the resize stage had stacked the repeaters of the stream nets from stage 1 in one column. The resize stage now spreads those repeaters over 250 um (`STREAM_REPEATER_SPREAD`): from the same global placement (build folder flowR) the worst 50 um square fell from 92.8% to 59.0% cell area after the global route stage, which ended with no overflow and setup -0.464 ns, hold +0.526 and +0.115 ns on global-route parasitics; no detailed route of it has been run. No sign-off run has judged a layout of this RTL. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a routed layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+The layout of this RTL has been built through the global route stage at the flow's placement density of 0.45 (build folder flowD45, commit 3897761, runs/closure.rst): after two repair rounds its global routes have no overflow (7.96 m of wire) and read setup +0.035 ns and hold +0.458 and +0.094 ns at the slow and fast corners on global-route parasitics, with 21 slew and 8 capacitance misses. Its detailed route at 14 threads went from 86,891 violations after iteration 0 to 133 after iteration 19, in about 3 hours 45 minutes, its late iterations taking 20 to 28 minutes each on one or two threads, and it had not ended when this record was made; the last violations gathered where the resize stage had stacked the repeaters of the stream nets from stage 1 in one column. The resize stage now spreads those repeaters over 250 um (`STREAM_REPEATER_SPREAD`): from the same global placement (build folder flowR) the worst 50 um square fell from 92.8% to 59.0% cell area after the global route stage, which ended with no overflow and setup -0.464 ns, hold +0.526 and +0.115 ns on global-route parasitics; no detailed route of it has been run. No sign-off run has judged a layout of this RTL. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a routed layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
 The last whole sign-off run (the seventh, runs/signoff.rst) judged that final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, three runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths, at slew thresholds of 1.5, 1.3 and 1.0 ns), then fill, final and GDS (build folder flowS7). It ended:
 
@@ -67,7 +67,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - In the OpenROAD session that made the global routes, every move of the resizer reroutes the nets it changes, with or without the incremental router: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes, and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). On routes read from a database the same repair took 18 minutes and repair_timing 45 s (build folder exp/p2). The stage therefore runs each repair round in a session of its own, and on that RTL takes 44 minutes for two rounds (build folder flowG).
 - Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none, and the antenna check stays open.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
-- Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On the repaired RTL its late iterations ran on one or two threads for 20 to 28 minutes each, in the dense band of tracker logic and stream repeaters in the west half of the core, and the route had not ended after 19 iterations and about 3 hours 50 minutes (build folder flowD45).
+- Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On the repaired RTL its late iterations ran on one or two threads for 20 to 28 minutes each, in the dense band of tracker logic and stream repeaters in the west half of the core, and the route had not ended after 19 iterations and about 3 hours 45 minutes (build folder flowD45).
 - The repair and ECO stages of the routed block, now outside the build in flow/eco, were shaped by these limits of the routed block (final database of the RTL of commit d7e24da):
   - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
   - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
