@@ -710,12 +710,12 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - closure.rst
    * - detailed route at density 0.45
      - a4c5f09 RTL, flowD45's global route stage, ``DETAIL_ROUTE_THREADS=14`` (build folder flowD45)
-     - detailed route, ended by the landing in iteration 20
+     - detailed route, ended by the landing in iteration 21
      - not measured
      - not measured
      - not measured
      - none
-     - 1,259 after iteration 10, 333 after 14, 133 after 19
+     - 1,259 after iteration 10, 333 after 14, 133 after 19, 123 after 20
      - 97,355 instances
      - closure.rst
    * - stream repeaters spread by the resize stage
