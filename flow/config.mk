@@ -111,12 +111,7 @@ DETAIL_ROUTE_THREADS ?= 14
 
 # repair at global route: rounds of repair, each in a session of its own and followed by a new
 # global route, a setup margin for what extraction of the detailed routes takes away, slew and
-# capacitance margins, and a wire length above which nets are buffered. The stage repairs no
-# antennas: one iteration at 10% inserted 8,385 diodes on the unrepaired routes of the RTL of commit
-# a4c5f09 and took setup from -1.145 to -12.060 ns, 7,940 after a round of setup repair took it
-# from -0.881 to -8.861 ns (build folders exp/q0 and exp/q1), and five iterations at 30% on the
-# earlier RTL left the detailed route at 8 violations that it did not remove in 58 iterations
-# (runs/closure.rst)
+# capacitance margins, and a wire length above which nets are buffered
 export GRT_REPAIR_ROUNDS ?= 2
 export GRT_SETUP_MARGIN = 0.3
 export GRT_SLEW_MARGIN = 20
@@ -127,3 +122,9 @@ export GRT_CRITICAL_NETS ?= 0
 # any repair, setup on global-route parasitics read -0.959 ns (TNS -43.0 ns) with it and -3.735 ns
 # (TNS -174.5 ns) without, for 0.6% less wire and no overflow either way (runs/closure.rst)
 export GRT_RESISTANCE_AWARE ?= 1
+# antenna repair after the rounds, on their routes, in a session of its own: iterations (0: none)
+# and the margin on the antenna ratio. Repair on routes whose long nets were not yet buffered cost
+# 8 to 11 ns of setup on this RTL at density 0.50 (build folders exp/q0 and exp/q1), and on the
+# earlier RTL five iterations at 30% left the detailed route at 8 violations (runs/closure.rst)
+export GRT_ANTENNA_ITERATIONS ?= 0
+export GRT_ANTENNA_MARGIN = 30

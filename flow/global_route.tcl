@@ -18,7 +18,7 @@ report_round "global route"
 # extraction of the detailed routes takes away again.
 set results [file dirname $::env(STAGE_OUTPUT)]
 set input $results/5_1_round0.odb
-file delete -force {*}[glob -nocomplain $results/5_1_round*]
+file delete -force {*}[glob -nocomplain $results/5_1_round* $results/5_1_antenna.odb]
 report_stage
 write_db $input
 
@@ -37,5 +37,16 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   }
 }
 
-# the last round's database is the stage's
+# antenna repair on the last round's routes, in a session of its own, gives the stage's database;
+# without it the last round's database is the stage's
+if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
+  set output $results/5_1_antenna.odb
+  if {[catch {exec env STAGE_INPUT=$input STAGE_OUTPUT=$output \
+                openroad -exit -no_init -no_splash -threads $threads \
+                -log $::env(FLOW_BUILD)/logs/5_1_antenna.log flow/global_route_antenna.tcl \
+                >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 54 "antenna repair failed: $message"
+  }
+  set input $output
+}
 file copy -force $input $::env(STAGE_OUTPUT)

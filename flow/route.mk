@@ -12,7 +12,7 @@ global-route: $(FLOW_RESULTS)/5_1_global_route.odb
 detail-route: $(FLOW_RESULTS)/5_2_detail_route.odb
 
 $(FLOW_RESULTS)/5_1_global_route.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/global_route.tcl flow/global_route_round.tcl \
-  flow/global_route_setup.tcl
+  flow/global_route_setup.tcl flow/global_route_antenna.tcl
 	$(STAGE) flow/global_route.tcl
 	$(CHECK_CELLS) $@
 
