@@ -738,3 +738,13 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - not run
      - 5.32 m HPWL; 33.7% of the dense area at the clock tree
      - closure.rst
+   * - antenna repair after the rounds
+     - a4c5f09 RTL, flow of commit 8ca2707, ``GRT_ANTENNA_ITERATIONS=5`` on flowR's last round (build folder flowA, 6 threads)
+     - global route stage's antenna session; its detailed route stopped after iteration 2
+     - -0.456
+     - -0.595
+     - +0.550 (slow), +0.118 (fast)
+     - not measured
+     - 123,693 after iteration 0, 81,557 after 2
+     - 6,856 diodes and 1,425 jumpers; 76 slew and 5 capacitance misses; 0 nets over the antenna ratio on the global routes (1,544 before)
+     - closure.rst
