@@ -108,6 +108,9 @@ export ROUTING_ADJUSTMENT = met1 0.3 met2 0.3 met3 0 met4 0
 # detailed routing to the router's own end, at a thread count of its own, since the router repeats
 # a run exactly only at the same count; what it leaves over the antenna ratio stays a listed miss
 DETAIL_ROUTE_THREADS ?= 14
+# a number of iterations after which the router stops and the stage writes what it has, with its
+# violations counted (0: the router's own end)
+export DETAIL_ROUTE_END_ITERATION ?= 0
 
 # repair at global route: rounds of repair, each in a session of its own and followed by a new
 # global route, a setup margin for what extraction of the detailed routes takes away, slew and

@@ -8,6 +8,9 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {$::env(DETAIL_ROUTE_END_ITERATION) > 0} {
+  lappend route_arguments -droute_end_iter $::env(DETAIL_ROUTE_END_ITERATION)
+}
 detailed_route {*}$route_arguments
 
 # a route that is not clean is kept and goes on to the repair stage and sign-off; the counts are
