@@ -748,3 +748,13 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - 123,693 after iteration 0, 81,557 after 2
      - 6,856 diodes and 1,425 jumpers; 76 slew and 5 capacitance misses; 0 nets over the antenna ratio on the global routes (1,544 before)
      - closure.rst
+   * - larger global-route adjustments
+     - a4c5f09 RTL, ``ROUTING_ADJUSTMENT="met1 0.45 met2 0.35 met3 0.1 met4 0"`` from flowR's clock-tree database (build folder flowJ, 6 threads)
+     - first global route, stopped before repair round 1
+     - -5.828
+     - not read
+     - -0.216 (slow), -0.224 (fast)
+     - 7,668 gcell edges, 9.36 m of wire
+     - not run
+     - 3,542 slew and 596 capacitance misses before repair
+     - closure.rst
