@@ -758,3 +758,23 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - not run
      - 3,542 slew and 596 capacitance misses before repair
      - closure.rst
+   * - detailed route of the spread repeaters
+     - a4c5f09 RTL, flowR's global route stage, ``DETAIL_ROUTE_THREADS=14`` (build folder flowR)
+     - detailed route, stopped by the machine's shutdown in iteration 46 or later, no database
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 942 after iteration 10, 361 after 13, 53 after 20, 10 after 29, 1 after 42 to 45
+     - 97,463 instances
+     - closure.rst
+   * - detailed route ended after iteration 13
+     - a4c5f09 RTL, flowR's global route stage, ``DETAIL_ROUTE_END_ITERATION=13`` (build folder flowRe)
+     - detailed route, 2 h 8 min; fill; final stopped by the machine's shutdown
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 361 after iteration 13, as flowR
+     - 1,332 nets over the antenna ratio
+     - closure.rst
