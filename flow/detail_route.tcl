@@ -13,7 +13,7 @@ if {$::env(DETAIL_ROUTE_END_ITERATION) > 0} {
 }
 detailed_route {*}$route_arguments
 
-# a route that is not clean is kept and goes on to the repair stage and sign-off; the counts are
+# a route that is not clean is kept and goes on to fill, the final database and sign-off; the counts are
 # reported here and beside the database
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/5_2_antennas.rpt]
