@@ -3,7 +3,7 @@ Gardon-TOU integration
 
 Gardon-TOU is a flat hard block of 2,551.84 um by 1,600.32 um on sky130_fd_sc_hd, with seven SRAM macros inside. The top level sees it as the abstract ``tou`` with its pins on the die edge, two supply nets on met5 straps, and a timing model for each mode and corner. What the ports do is specified in the Gardon-TOU interface document.
 
-The figures below come from the final database (stages to detailed route of commit 90d552e, then the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab for its one short, three runs of the ECO stage's setup buffers of commit a970a02, fill, final and GDS; build folder flowS7) and from the seventh whole sign-off run on it (runs/signoff.rst). The block is not signed off, and the open items are listed at the end.
+The figures below come from the final database (stages to detailed route of commit 90d552e, then the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab for its one short, three runs of the ECO stage's setup buffers of commit a970a02, fill, final and GDS; build folder flowS7) and from the seventh whole sign-off run on it (runs/signoff.rst). That database was built from the RTL of commit d7e24da, before the repairs of commit a4c5f09; its pins, supplies, clocks and budgets are those of the present RTL, whose ports did not change, but its timing, skew, power and stage figures are not measured on the present RTL. The one layout of the present RTL (build folder flowT) has a detailed route stopped with 399 violations; the ninth whole sign-off run judged it, and its figures are in the README and the sign-off records, not here. The block is not signed off, and the open items of the seventh run are listed at the end.
 
 Pins
 ----

@@ -778,3 +778,33 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - 361 after iteration 13, as flowR
      - 1,332 nets over the antenna ratio
      - closure.rst
+   * - layout of the repaired RTL from a clean build folder
+     - a4c5f09 RTL, flow of commit 3fe63fa from synthesis (build folder flowT, 6 threads, 2,953 s for the global route stage)
+     - global route stage, two rounds
+     - -0.043
+     - -0.076
+     - +0.340 (slow), +0.052 (fast)
+     - none, 8.07 m of wire
+     - not run
+     - 97,814 instances; 14 slew and 14 capacitance misses
+     - closure.rst
+   * - detailed route ended after iteration 14, to GDS
+     - flowT's global route stage, ``DETAIL_ROUTE_END_ITERATION=14``, 14 threads (build folder flowT)
+     - detailed route (1 h 38 min), fill, final, GDS; eighth and ninth sign-off runs (slack on extracted parasitics)
+     - -1.263
+     - -58.07
+     - -0.015 (ss), -0.049 (tt), -0.013 (ff)
+     - none at global route; 6.68 m of wire
+     - 87,386 after iteration 0, 1,215 after 10, 399 after 14
+     - 1,384 antenna nets; 147 slew and 43 capacitance misses at ss_100C_1v60; stream_clk port skew 0.532 ns
+     - closure.rst, signoff.rst
+   * - detailed route run again on the stopped route
+     - flowT's routed database, wires of the 169 marker nets and the reset nets removed (602 nets), 4 threads (build folder flowC)
+     - detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - none
+     - 11,664 after iteration 0, 1,422 after 6, 1,415 after 7
+     - guides of the global route kept in the database (65,445 nets)
+     - closure.rst

@@ -375,3 +375,77 @@ Own checks on the final database (``make gate-checks`` on build folder flowS7): 
     SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The record check passes there (19 of 19 items) against the figures written by the seventh run. Release 1.0 is not made.
+
+Eighth whole sign-off
+=====================
+
+The eighth run judged the first layout of the RTL of commit a4c5f09 to reach GDS: the flow of commit 3fe63fa from synthesis in a new build folder (build folder flowT), its detailed route ended after iteration 14 by ``DETAIL_ROUTE_END_ITERATION=14`` with 399 router violations, then fill, final and GDS (runs/closure.rst). Before it, the pending list got rows for routing, drc and lvs, whose misses the stopped route leaves, and antenna, slack and electrical were rewritten for this database. Beside it, ``make views`` built the hand-off views and read them back (four timing models, each linked under a wrapper with 2,134 pins), ``make gate-checks`` ran on the final netlist and ``make clock-report`` on the final database. The run, at 8 checks at a time, renewed runs/signoff.csv::
+
+    signoff run signoff/tou.toml -D results=build/flowT/results -j 8 --record --out build/signoff-T
+
+It failed on one item that was not on the pending list::
+
+    FAIL  clocks       21 of 22 items passed, 818 s
+            fail port_skew/func/ss_100C_1v60/stream_clk: 0.53168 ns (at most 0.5), u_stream.stage1[81]$_DFF_P_/CLK at 5.272, mean 4.74; 37 of 528 port registers over
+    ...
+    SIGNOFF FAIL tou (not signed off): 22 passed; failed: clocks; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The open items:
+
+- routing: 98 shorts by sign-off's own count, and in the router's report 226 met1, 40 met2 and 1 met3 short markers, 85 met1 and 18 met2 spacing and 2 mcon cut spacing violations (sign-off reads 372 in the router's report, which counted 399 at the end of its route; 352 of those 399 lie in the dense band of tracker logic at x 500 to 950 um, y 650 to 950 um); 0 opens of 65,561 signal nets;
+- drc: 101 errors, 72 m1.2 and 22 m2.2 spacing, 3 m1.1 width, 2 m1.7 area and 2 ct.2 mcon spacing, all at the router's markers;
+- lvs: 46 shorts, the same wires; 266,310 instances, 66,477 nets and 2,134 ports compared, no open, and the GDS holds every shape and cell of the database;
+- antenna: 1,384 nets over the ratio;
+- slack: setup -1.263 ns at ss_100C_1v60 in func (``u_release.pick_valid`` to ``u_release.standby_id[3]``, 184 of 19,406 endpoints, 58.07 ns in all), the output ``mem_bready`` -0.196 ns (from ``u_rob.init_count[10]``), and hold -0.015 ns at ss_100C_1v60, -0.049 ns at tt_025C_1v80 and -0.013 ns at ff_n40C_1v95 on scan-data paths between stream stage-2 flops (``u_stream.stage2[8]`` to the SCD pin of ``u_stream.stage2[12]``; 2, 8 and 4 endpoints); shift mode meets setup (+5.334 ns at ss_100C_1v60) and misses hold on the same paths;
+- electrical: 147 slew and 43 capacitance misses at ss_100C_1v60 (worst 5.2 ns at ``_64830_/B`` and ``_66621_/B``, ``_64829_`` driving 703.5 fF against 227.1), 7 and 4 at tt_025C_1v80, 3 and 3 at ff_n40C_1v95, among them the reorder buffer's ``dout1`` pins of lane 3.
+
+Port-register skew at ss_100C_1v60 is 0.381 ns on ``clk``, 0.532 ns on ``stream_clk`` (the miss) and 0.010 ns on ``reg_clk``; at tt_025C_1v80 and ff_n40C_1v95 every port skew is met (0.277 and 0.164 ns on ``stream_clk``). Figures of the passing checks: 47,805 cells at synthesis (44,016 logic cells, 9,248 registers); 64,882 placed cells at 56.7% utilization; 6.68 m of wire and 627,855 vias; 153.6 mW at the workload at tt_025C_1v80 (49.3 mW in the macros, from Liberty only); static IR drop 0.033% on VDD and 0.035% on VSS with ideal feeds at the met5 pin shapes; clock slew 102.2 ps at tt_025C_1v80; bench 17 of 17 runs, coverage 100% of lines and branches, mutants 93.3% and 80% of control mutants, 24 of 24 gate-level runs; equivalence, structure, crossings, rtl, sdc, constrained and exceptions pass.
+
+Own checks on the final database (build folder flowT): the placement check passes and fails on its damaged copy; the scan shift simulation of the final netlist passes through all eight chains (1,397 or 1,398 flops on each of the six clk chains) and catches a chain with one flop skipped; the four-state reset simulation passes and catches the dropped reset of ``ctl0_rlast``. ``make clock-report`` reads, over the port registers at the slow corner with extracted parasitics, a spread of 0.726 ns and an offset of 0.379 ns on ``clk`` and 0.905 and 0.482 ns on ``stream_clk``.
+
+Ninth whole sign-off
+====================
+
+The skew miss of the eighth run was added to the pending list (row tou:clocks, with the arrivals that a reading of the stream_clk port registers on the slow extracted parasitics gave: stage-1 flops at the west edge at 5.16 ns on average, stage-3 flops at the east edge at 4.40 ns), and the same database was judged again, which renewed runs/signoff.csv with the same figures::
+
+    signoff run signoff/tou.toml -D results=build/flowT/results -j 8 --record --out build/signoff-T9
+
+Every item read as in the eighth run, and the run ended open, with every miss on the pending list::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  bench        17 of 17 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 110 s
+    OPEN  antenna      0 of 1 items passed, 143 s
+    PASS  crossings    7 of 7 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  placement    4 of 4 items passed, 181 s
+    PASS  coverage     5 of 5 items passed, 205 s
+    PASS  parasitics   3 of 3 items passed, 211 s
+    OPEN  electrical   7 of 19 items passed, 212 s
+    OPEN  slack        37 of 45 items passed, 218 s
+    PASS  macros       11 of 11 items passed, 224 s
+    PASS  corners      12 of 12 items passed, 240 s
+    OPEN  routing      4 of 11 items passed, 578 s
+    PASS  gatesim      24 of 24 items passed, 579 s
+    PASS  power        5 of 5 items passed, 633 s
+    PASS  ir           2 of 2 items passed, 684 s
+    PASS  exceptions   3 of 3 items passed, 717 s
+    OPEN  clocks       21 of 22 items passed, 718 s
+    PASS  constrained  19 of 19 items passed, 718 s
+    PASS  sdc          24 of 24 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 863 s
+    PASS  rtl          7 of 7 items passed, 881 s
+    OPEN  lvs          10 of 11 items passed, 1004 s
+    OPEN  drc          3 of 8 items passed, 1758 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tou (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures of the eighth run above hold for this run: only the RTL simulation's time differs. After the run, the texts of the pending rows were rewritten with these figures; their names, which the verdict reads, did not change. The release bars were not run on this database, since seven checks are open. Release 1.0 is not made.

@@ -1,65 +1,65 @@
 # Gardon-TOU
 
-Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made. The RTL of this commit has been laid out to global route, and its detailed route has not ended.**
+Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made. The RTL of this commit has been laid out to GDS once, with a detailed route stopped after iteration 14 that leaves 399 router violations; sign-off judged that layout open on routing, drc, lvs, antenna, slack, electrical and the stream clock's port skew.**
 
-![final routed layout, of the RTL of commit d7e24da before the repairs of commit a4c5f09: detailed route of commit 90d552e, repaired on the routed block by the repair stage of commit c10d522 and closed by the ECO stage (commits 8b62eab and a970a02; build folder flowS7); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
+![layout of the RTL of this commit: flow of commit 3fe63fa from synthesis, detailed route ended after iteration 14 with 399 violations, fill, final and GDS (build folder flowT); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
 
 ## Sign-off status
 
 The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off.
 
-The RTL of commit a4c5f09 repairs five defects of the RTL from which the final database was built (commit d7e24da): a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst). The function checks of this commit pass (`signoff run signoff/tou.toml --only lock,design,bench,coverage,mutants -j 4`: 5 passed), and so do the size check on its synthesis and the crossings, rtl, structure and gatesim checks on its clock-tree netlist (runs/closure.rst).
+The RTL of commit a4c5f09 repairs five defects of the RTL of commit d7e24da: a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst).
 
-The layout of this RTL has been built through the global route stage at the flow's placement density of 0.45 (build folder flowD45, commit 3897761, runs/closure.rst): after two repair rounds its global routes have no overflow (7.96 m of wire) and read setup +0.035 ns and hold +0.458 and +0.094 ns at the slow and fast corners on global-route parasitics, with 21 slew and 8 capacitance misses. Its detailed route at 14 threads went from 86,891 violations after iteration 0 to 133 after iteration 19, in about 3 hours 45 minutes, its late iterations taking 20 to 28 minutes each on one or two threads, and it had not ended when this record was made; the last violations gathered where the resize stage had stacked the repeaters of the stream nets from stage 1 in one column. The resize stage now spreads those repeaters over 250 um (`STREAM_REPEATER_SPREAD`): from the same global placement (build folder flowR) the worst 50 um square fell from 92.8% to 59.0% cell area after the global route stage, which ended with no overflow and setup -0.464 ns, hold +0.526 and +0.115 ns on global-route parasitics; no detailed route of it has been run. No sign-off run has judged a layout of this RTL. The sign-off verdict and the layout figures below belong to the final database of the earlier RTL, which does not contain the repairs. The block is therefore not signed off, and release 1.0 is not made: it needs a routed layout of this RTL, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+The layout of this RTL was built by the flow of commit 3fe63fa from synthesis (build folder flowT, 6 threads, 14 for the detailed route; runs/closure.rst). After the global route stage's two repair rounds the global routes have no overflow (8.07 m of wire) and read setup -0.043 ns, hold +0.340 and +0.052 ns at the slow and fast corners on global-route parasitics. The detailed route was ended after iteration 14 (`DETAIL_ROUTE_END_ITERATION=14`, 1 hour 38 minutes) with 399 violations, 352 of them in the band of tracker logic at x 500 to 950 um, y 650 to 950 um, where the global routes fill met1 to met3: a route of this RTL to the router's own end takes longer than the working session in which the route, fill, final, GDS and the sign-off run had to end (build folder flowR, from another placement of the same flow, fell to 1 violation after iteration 42, about 4 hours 40 minutes from its start, and had not ended after iteration 46). Fill, final and GDS followed. This layout is not a hand-off: its GDS holds the router's shorts.
 
-The last whole sign-off run (the seventh, runs/signoff.rst) judged that final database: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block (sizing, cloning, design-rule and hold buffers, and an incremental route of the changed nets), the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, three runs of the ECO stage's setup buffers of commit a970a02 (beside the slowest drivers on the failing setup paths, at slew thresholds of 1.5, 1.3 and 1.0 ns), then fill, final and GDS (build folder flowS7). It ended:
+The ninth whole sign-off run judged it (runs/signoff.rst):
 
-    SIGNOFF OPEN tou (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN tou (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Passed, among others: routing (0 router violations, 0 opens, 0 shorts), drc, lvs, clocks (clock slew 115.1 ps; port-register skew 0.418 ns on clk and 0.494 ns on stream_clk at ss_100C_1v60), hold at every corner and mode, the function checks, gate-level simulation, power and IR drop. Open, each in signoff/pending with its cause:
+Passed, among others: the function checks (bench 17 of 17 runs, coverage 100% of lines and branches, mutants 28 of 30 and 16 of 20 control mutants), gate-level simulation (24 of 24), equivalence, structure, crossings, placement, the power grid, power (153.6 mW at the workload at tt_025C_1v80) and IR drop. Open, each in signoff/pending with its cause:
 
-- antenna: 1,713 nets over the ratio;
-- slack: setup -0.683 ns at ss_100C_1v60 in func (18 of 19,263 endpoints, 3.25 ns in all), and the output `mem_bready` by 0.061 ns; hold is met (+0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95);
-- electrical: 462 slew and 30 capacitance misses at ss_100C_1v60.
+- routing, drc and lvs: the stopped route's 372 violations in sign-off's reading of the router's report (98 shorts by sign-off's own count), 101 drc errors (spacing, width and area on met1 and met2, mcon spacing) and 46 shorts in the lvs comparison;
+- antenna: 1,384 nets over the ratio;
+- slack: setup -1.263 ns at ss_100C_1v60 in func (184 of 19,406 endpoints, 58.07 ns in all), the output `mem_bready` by 0.196 ns, and hold -0.015, -0.049 and -0.013 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 on scan-data paths between stream stage-2 flops;
+- electrical: 147 slew and 43 capacitance misses at ss_100C_1v60;
+- clocks: port-register skew on `stream_clk` 0.532 ns at ss_100C_1v60 against 0.5 ns (met at tt_025C_1v80 and ff_n40C_1v95; 0.381 ns on `clk`).
 
-That database comes from the global route stage of commit 90d552e (one repair, no antenna repair), at placement density 0.50. The present flow places at density 0.45, spreads the stream repeaters in the resize stage, routes globally with resistance-aware layer assignment (commit 23af7a5), repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with no antenna repair (commits 0f531b0 and 4d5d140), and goes from the detailed route straight to fill and the final database. The repair and ECO stages of the routed block, with which the final database was made, are kept in flow/eco, outside the build and CI; flow/eco/eco.mk holds their rules and settings, and they run at commit 6870d86, where `make post-route`, `make eco` and `make wire-check-test` run them. The present flow has not reached GDS.
+The eighth run, on the same database with the pending list before its clocks row, ended `SIGNOFF FAIL` on that skew item alone.
 
-The release bars were run on the same database and the tree of commit 492408f (`signoff run signoff/tou.toml -D results=build/flowS7/results -j 6 --release`), and ended:
+The earlier RTL (commit d7e24da), which lacks the five repairs, was laid out to a clean route: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, and three runs of the ECO stage's setup buffers of commit a970a02 (build folder flowS7). The seventh whole sign-off run judged that database open on antenna (1,713 nets), slack (setup -0.683 ns) and electrical (462 slew and 30 capacitance misses at ss_100C_1v60), with routing, drc, lvs and clocks passed; the release bars on it ended `SIGNOFF FAIL` on the same three checks (runs/signoff.rst). doc/integration.rst still gives that database's figures, and says so. The repair and ECO stages are kept in flow/eco, outside the build and CI; flow/eco/eco.mk holds their rules and settings, and they run at commit 6870d86, where `make post-route`, `make eco` and `make wire-check-test` run them.
 
-    SIGNOFF FAIL tou (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
-
-Under the release bars an open check fails, since nothing may be open; the record check passes against runs/signoff.csv.
+The present flow places at density 0.45, spreads the stream repeaters in the resize stage, routes globally with resistance-aware layer assignment, repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with no antenna repair (optional: `GRT_ANTENNA_ITERATIONS`), routes in detail to the router's own end or to `DETAIL_ROUTE_END_ITERATION`, and goes from the detailed route straight to fill and the final database. Release 1.0 needs a routed layout of this RTL with no router violation, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| read beats per cycle (workload) | at least 0.99 | 1.00 | function checks of commit a4c5f09 (`--only lock,design,bench,coverage,mutants`) |
+| read beats per cycle (workload) | at least 0.99 | 1.00 | ninth sign-off run (RTL of commit a4c5f09, build folder flowT) |
 | write beats per cycle (workload) | at least 0.99 | 1.00 | same run |
 | release latency | at most 7 cycles | 7, of which the `mem_` R port register takes one | same run |
 | control B wait with the DMA master fenced and holding its W beats | at most 64 cycles (bench bound) | 32 | same run, test fence_b |
 | mutants caught, all modules | at least 26 of 30 | 28 of 30 (93.3%) | same run |
 | mutants caught, control logic | at least 14 of 20 | 16 of 20 (80%) | same run, with test reuse (commit 18017bb) |
 | coverage of lines and branches | at least 90% each | 100% and 100%, three points excluded with reasons | same run |
-| die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | seventh sign-off run (final database, RTL of commit d7e24da) |
-| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,016 logic cells, buffers and ties aside (size check); 47,805 at synthesis; 59,429 placed cells in the final database of the RTL of commit d7e24da | size check on the synthesis of commit a4c5f09 (build folder flow) |
+| die area | at most 4,090,000 um2 | 4,083,760 um2, a fixed outline of 2,551.84 by 1,600.32 um | same run |
+| planned size (`cells`, the lock's ceiling on it) | at most 70,000 | 44,016 logic cells, buffers and ties aside (size check); 47,805 at synthesis; 64,882 placed cells at 56.7% utilization | same run |
 | synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,016 | same run |
-| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.008 ns after the clock tree, placement parasitics | clock tree of the RTL of commit a4c5f09 at density 0.45 (build folder flowD45) |
-| global route overflow | none | none, 7.96 m of wire after the stage's two repair rounds, at adjustments 0.3, 0.3, 0, 0 on met1 to met4, resistance-aware | global route stage of the RTL of commit a4c5f09 at density 0.45 (build folder flowD45) |
-| detailed route on met1 to met4 | no violation | none after the ECO stage's route; 0 opens of 60,073 signal nets, 0 shorts, 6.24 m of wire, 601,294 vias | seventh sign-off run (final database, RTL of commit d7e24da) |
-| setup slack, extracted, every mode and corner | not negative | -0.683 ns at ss_100C_1v60 in func, 18 of 19,263 endpoints; output mem_bready -0.061 ns (open) | same run |
-| hold slack, extracted, every mode and corner | not negative | +0.119 ns at ss_100C_1v60, +0.005 ns at tt_025C_1v80, +0.031 ns at ff_n40C_1v95 | same run |
-| slew and capacitance limits | met | 462 slew and 30 capacitance misses at ss_100C_1v60, 65 and 4 at tt_025C_1v80, 14 and 2 at ff_n40C_1v95 (open) | same run |
-| clock slew | at most 150 ps | 115.1 ps at tt_025C_1v80 | same run |
-| port-register skew | at most 0.5 ns in func | 0.418 ns on clk, 0.494 ns on stream_clk, 0.007 ns on reg_clk at ss_100C_1v60 | same run |
-| antenna rules | no violation | 1,713 nets (open) | same run |
-| DRC and LVS | clean | clean, both (SRAM macros as black boxes) | same run |
+| setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.005 ns after the clock tree, placement parasitics | clock tree stage (build folder flowT) |
+| global route overflow | none | none, 8.07 m of wire after the stage's two repair rounds, at adjustments 0.3, 0.3, 0, 0 on met1 to met4, resistance-aware | global route stage (build folder flowT) |
+| detailed route on met1 to met4 | no violation | 399 after iteration 14, where the route was ended; sign-off reads 372 in the router's report and counts 98 shorts; 0 opens of 65,561 signal nets; 6.68 m of wire, 627,855 vias (open) | ninth sign-off run |
+| setup slack, extracted, every mode and corner | not negative | -1.263 ns at ss_100C_1v60 in func, 184 of 19,406 endpoints; output mem_bready -0.196 ns (open) | same run |
+| hold slack, extracted, every mode and corner | not negative | -0.015 ns at ss_100C_1v60, -0.049 ns at tt_025C_1v80, -0.013 ns at ff_n40C_1v95, on scan-data paths between stream stage-2 flops (open) | same run |
+| slew and capacitance limits | met | 147 slew and 43 capacitance misses at ss_100C_1v60, 7 and 4 at tt_025C_1v80, 3 and 3 at ff_n40C_1v95 (open) | same run |
+| clock slew | at most 150 ps | 102.2 ps at tt_025C_1v80 | same run |
+| port-register skew | at most 0.5 ns in func | 0.381 ns on clk, 0.532 ns on stream_clk (open), 0.010 ns on reg_clk at ss_100C_1v60 | same run |
+| antenna rules | no violation | 1,384 nets (open) | same run |
+| DRC and LVS | clean | 101 drc errors and 46 lvs shorts, at the stopped route's violations; no open (open; SRAM macros as black boxes) | same run |
 | static IR drop | at most 3% per rail | 0.033% on VDD, 0.035% on VSS, fed at all 58 met5 pin shapes, so an optimistic figure | same run |
-| power at the workload | reported | 146.3 mW at tt_025C_1v80 (SRAM power from Liberty only, an estimate) | same run |
-| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists of the RTL of commit d7e24da (seventh sign-off run); 24 of 24 on the synthesized and clock-tree netlists of the RTL of commit a4c5f09 (gatesim check with the clock-tree database as the final one, runs/closure.rst) | as stated |
+| power at the workload | reported | 153.6 mW at tt_025C_1v80 (SRAM power from Liberty only, an estimate) | same run |
+| gate-level bench | passes | 24 of 24 runs on the synthesized and final netlists | same run |
 | cells outside the approved list | 0 | 0 | scripts/check_cells.py on the synthesized netlist, the placed database and each later stage |
 
-`TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells; the RTL of commit d7e24da synthesizes to 47,924 cells (44,179 logic cells), and the outline is fixed at the 46% utilization that the frozen RTL gave.
+`TRACKER_DEPTH` is 32, the lowest value the plan allows. The plan first estimated 35,000 placed cells; the RTL of commit d7e24da synthesized to 47,924 cells (44,179 logic cells), and the outline is fixed at the 46% utilization that it gave; the RTL of this commit synthesizes to 47,805 cells (44,016 logic cells).
 
-The hand-off views of the final database (`make views`: filled GDS, LEF abstract, Liberty for func and shift at the slow and fast corners, netlists with and without physical cells, SPEF at each corner, the SDC of each mode) are built and read back into OpenROAD; doc/integration.rst lists them.
+The hand-off views of the judged database (build folder flowT; `make views`: filled GDS, LEF abstract, Liberty for func and shift at the slow and fast corners, netlists with and without physical cells, SPEF at each corner, the SDC of each mode) are built and read back into OpenROAD; doc/integration.rst lists them.
 
 Known limits of the flow, each with its record in runs/closure.rst:
 
@@ -67,7 +67,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - In the OpenROAD session that made the global routes, every move of the resizer reroutes the nets it changes, with or without the incremental router: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes, and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). On routes read from a database the same repair took 18 minutes and repair_timing 45 s (build folder exp/p2). The stage therefore runs each repair round in a session of its own, and on that RTL takes 44 minutes for two rounds (build folder flowG).
 - Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none, and the antenna check stays open.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
-- Detailed routing needs about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On the repaired RTL its late iterations ran on one or two threads for 20 to 28 minutes each, in the dense band of tracker logic and stream repeaters in the west half of the core, and the route had not ended after 19 iterations and about 3 hours 45 minutes (build folder flowD45).
+- Detailed routing of the earlier RTL needed about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On this RTL the late iterations run on one to three threads, in the dense band of tracker logic in the west half of the core, where the global routes fill met1 to met3 and leave met4 at about 31%: the route of build folder flowR fell to 1 violation after iteration 42, about 4 hours 40 minutes from its start, and flowT's stood at 399 after iteration 14 (1 hour 38 minutes). `DETAIL_ROUTE_END_ITERATION` ends a route after a given iteration and writes its database with the violations counted, so that a working session can carry a layout to sign-off. A detailed route run again on the stopped route, after the wires of the nets in its markers and of the reset nets were removed, started again at 11,664 violations and stood at 1,422 after its iteration 6 (build folder flowC, 4 threads).
 - The repair and ECO stages of the routed block, now outside the build in flow/eco, were shaped by these limits of the routed block (final database of the RTL of commit d7e24da):
   - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
   - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
