@@ -392,7 +392,7 @@ It failed on one item that was not on the pending list::
 
 The open items:
 
-- routing: 98 shorts by sign-off's own count, and in the router's report 226 met1, 40 met2 and 1 met3 short markers, 85 met1 and 18 met2 spacing and 2 mcon cut spacing violations (sign-off reads 372 in the router's report, which counted 399 at the end of its route; 352 of those 399 lie in the dense band of tracker logic at x 500 to 950 um, y 650 to 950 um); 0 opens of 65,561 signal nets;
+- routing: 372 violations of the router's rules in sign-off's own check of the final database (226 met1, 40 met2 and 1 met3 shorts, 85 met1 and 18 met2 spacing and 2 mcon cut spacing) and 98 shorts by its net count, where the router counted 399 when it was stopped (352 of those in the dense band of tracker logic at x 500 to 950 um, y 650 to 950 um); 0 opens of 65,561 signal nets;
 - drc: 101 errors, 72 m1.2 and 22 m2.2 spacing, 3 m1.1 width, 2 m1.7 area and 2 ct.2 mcon spacing, all at the router's markers;
 - lvs: 46 shorts, the same wires; 266,310 instances, 66,477 nets and 2,134 ports compared, no open, and the GDS holds every shape and cell of the database;
 - antenna: 1,384 nets over the ratio;

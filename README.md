@@ -18,7 +18,7 @@ The ninth whole sign-off run judged it (runs/signoff.rst):
 
 Passed, among others: the function checks (bench 17 of 17 runs, coverage 100% of lines and branches, mutants 28 of 30 and 16 of 20 control mutants), gate-level simulation (24 of 24), equivalence, structure, crossings, placement, the power grid, power (153.6 mW at the workload at tt_025C_1v80) and IR drop. Open, each in signoff/pending with its cause:
 
-- routing, drc and lvs: the stopped route's 372 violations in sign-off's reading of the router's report (98 shorts by sign-off's own count), 101 drc errors (spacing, width and area on met1 and met2, mcon spacing) and 46 shorts in the lvs comparison;
+- routing, drc and lvs: 372 violations of the router's rules in sign-off's own check of the final database (98 shorts by its net count), where the router counted 399 when it was stopped, 101 drc errors (spacing, width and area on met1 and met2, mcon spacing) and 46 shorts in the lvs comparison;
 - antenna: 1,384 nets over the ratio;
 - slack: setup -1.263 ns at ss_100C_1v60 in func (184 of 19,406 endpoints, 58.07 ns in all), the output `mem_bready` by 0.196 ns, and hold -0.015, -0.049 and -0.013 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 on scan-data paths between stream stage-2 flops;
 - electrical: 147 slew and 43 capacitance misses at ss_100C_1v60;
@@ -44,7 +44,7 @@ The present flow places at density 0.45, spreads the stream repeaters in the res
 | synthesized netlist against the planned size | at most 1.5 times it (size check) | 44,016 | same run |
 | setup slack at placement, ss_100C_1v60 | no worse than -0.63 ns | +0.005 ns after the clock tree, placement parasitics | clock tree stage (build folder flowT) |
 | global route overflow | none | none, 8.07 m of wire after the stage's two repair rounds, at adjustments 0.3, 0.3, 0, 0 on met1 to met4, resistance-aware | global route stage (build folder flowT) |
-| detailed route on met1 to met4 | no violation | 399 after iteration 14, where the route was ended; sign-off reads 372 in the router's report and counts 98 shorts; 0 opens of 65,561 signal nets; 6.68 m of wire, 627,855 vias (open) | ninth sign-off run |
+| detailed route on met1 to met4 | no violation | 399 after iteration 14, where the route was ended; sign-off's own check of the router's rules finds 372, and 98 shorts; 0 opens of 65,561 signal nets; 6.68 m of wire, 627,855 vias (open) | ninth sign-off run |
 | setup slack, extracted, every mode and corner | not negative | -1.263 ns at ss_100C_1v60 in func, 184 of 19,406 endpoints; output mem_bready -0.196 ns (open) | same run |
 | hold slack, extracted, every mode and corner | not negative | -0.015 ns at ss_100C_1v60, -0.049 ns at tt_025C_1v80, -0.013 ns at ff_n40C_1v95, on scan-data paths between stream stage-2 flops (open) | same run |
 | slew and capacitance limits | met | 147 slew and 43 capacitance misses at ss_100C_1v60, 7 and 4 at tt_025C_1v80, 3 and 3 at ff_n40C_1v95 (open) | same run |
