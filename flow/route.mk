@@ -74,3 +74,19 @@ $(FLOW_REPORTS)/6_layout.png: $(FLOW_RESULTS)/6_final.odb flow/report_final.tcl
 	$(STAGE) flow/report_final.tcl
 
 route: gds picture
+
+# a detailed route run again on a stopped one, whose build folder CONTINUE_FROM names, into this
+# build folder's detailed-route database (flow/continue_route.tcl), up to DETAIL_ROUTE_END_ITERATION
+# at DETAIL_ROUTE_THREADS; the earlier stages' results are linked from CONTINUE_FROM, and fill and
+# the later stages then run in this build folder with make -o $(FLOW_RESULTS)/5_2_detail_route.odb
+CONTINUE_FROM ?=
+.PHONY: continue-route
+continue-route:
+	@test -n "$(CONTINUE_FROM)" || { echo "CONTINUE_FROM must name the build folder of a stopped route"; exit 1; }
+	@test "$(abspath $(CONTINUE_FROM))" != "$(abspath $(FLOW_BUILD))" || { echo "FLOW_BUILD must differ from CONTINUE_FROM"; exit 1; }
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	ln -f $(wildcard $(CONTINUE_FROM)/results/[1-4]_* $(CONTINUE_FROM)/results/5_1_*) $(FLOW_RESULTS)/
+	$(FLOW_ENV) STAGE_INPUT=$(CONTINUE_FROM)/results/5_2_detail_route.odb STAGE_OUTPUT=$(FLOW_RESULTS)/5_2_detail_route.odb \
+	  CONTINUE_MARKERS=$(CONTINUE_FROM)/reports/5_2_route_drc.rpt \
+	  openroad -exit -no_init -no_splash -threads $(DETAIL_ROUTE_THREADS) -log $(FLOW_LOGS)/5_2_detail_route.log flow/continue_route.tcl
+	$(CHECK_CELLS) $(FLOW_RESULTS)/5_2_detail_route.odb

@@ -800,11 +800,11 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - closure.rst, signoff.rst
    * - detailed route run again on the stopped route
      - flowT's routed database, wires of the 169 marker nets and the reset nets removed (602 nets), 4 threads (build folder flowC)
-     - detailed route, stopped
+     - detailed route, stopped by the end of the session in iteration 14
      - not measured
      - not measured
      - not measured
      - none
-     - 11,664 after iteration 0, 1,422 after 6, 1,415 after 7
+     - 11,664 after iteration 0, 793 after 10, 315 after 13
      - guides of the global route kept in the database (65,445 nets)
      - closure.rst

@@ -67,7 +67,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 - In the OpenROAD session that made the global routes, every move of the resizer reroutes the nets it changes, with or without the incremental router: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes, and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). On routes read from a database the same repair took 18 minutes and repair_timing 45 s (build folder exp/p2). The stage therefore runs each repair round in a session of its own, and on that RTL takes 44 minutes for two rounds (build folder flowG).
 - Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none, and the antenna check stays open.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
-- Detailed routing of the earlier RTL needed about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On this RTL the late iterations run on one to three threads, in the dense band of tracker logic in the west half of the core, where the global routes fill met1 to met3 and leave met4 at about 31%: the route of build folder flowR fell to 1 violation after iteration 42, about 4 hours 40 minutes from its start, and flowT's stood at 399 after iteration 14 (1 hour 38 minutes). `DETAIL_ROUTE_END_ITERATION` ends a route after a given iteration and writes its database with the violations counted, so that a working session can carry a layout to sign-off. A detailed route run again on the stopped route, after the wires of the nets in its markers and of the reset nets were removed, started again at 11,664 violations and stood at 1,422 after its iteration 6 (build folder flowC, 4 threads).
+- Detailed routing of the earlier RTL needed about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On this RTL the late iterations run on one to three threads, in the dense band of tracker logic in the west half of the core, where the global routes fill met1 to met3 and leave met4 at about 31%: the route of build folder flowR fell to 1 violation after iteration 42, about 4 hours 40 minutes from its start, and flowT's stood at 399 after iteration 14 (1 hour 38 minutes). `DETAIL_ROUTE_END_ITERATION` ends a route after a given iteration and writes its database with the violations counted, so that a working session can carry a layout to sign-off. A detailed route run again on the stopped route, after the wires of the nets in its markers and of the reset nets were removed, started again at 11,664 violations and stood at 315 after its iteration 13, about 1 hour 37 minutes later, when the session ended (build folder flowC, 4 threads): a stopped route can be carried on, at the cost of about ten iterations to come back to its count. `make continue-route CONTINUE_FROM=<build folder of the stopped route> FLOW_BUILD=<new build folder>` runs that route, up to `DETAIL_ROUTE_END_ITERATION`; fill and the later stages then run in the new build folder with `make -o <its results>/5_2_detail_route.odb`.
 - The repair and ECO stages of the routed block, now outside the build in flow/eco, were shaped by these limits of the routed block (final database of the RTL of commit d7e24da):
   - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
   - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
@@ -77,7 +77,7 @@ Known limits of the flow, each with its record in runs/closure.rst:
 
 Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and rumur for the models.
 
-The test command is `make ci`: sign-off's lock, design, bench and mutant checks with the locked limits, the unit benches, the cell-list check, synthesis and placement, the floorplan and scan check of the placed database, the scan shift and four-state reset simulations of its netlist, and `signoff run --early` on it. `make place` runs synthesis and the placement stages, `make place-check`, `make gate-checks` and `make early` check the placed design, `make congestion` routes the placement globally without keeping it, `make cts` and `make route` continue through global and detailed routing, fill and the final database to GDS and the routed layout picture, `make views` writes the hand-off views and reads them back, and `make model` runs the protocol models. `make signoff` builds every stage to GDS and the hand-off views, runs the project's own checks on the final database and then the whole sign-off.
+The test command is `make ci`: sign-off's lock, design, bench and mutant checks with the locked limits, the unit benches, the cell-list check, synthesis and placement, the floorplan and scan check of the placed database, the scan shift and four-state reset simulations of its netlist, and `signoff run --early` on it. `make place` runs synthesis and the placement stages, `make place-check`, `make gate-checks` and `make early` check the placed design, `make congestion` routes the placement globally without keeping it, `make cts` and `make route` continue through global and detailed routing, fill and the final database to GDS and the routed layout picture, `make continue-route` routes again on a stopped detailed route into a new build folder, `make views` writes the hand-off views and reads them back, and `make model` runs the protocol models. `make signoff` builds every stage to GDS and the hand-off views, runs the project's own checks on the final database and then the whole sign-off.
 
 Runs: runs/index.rst holds the table of flow runs, with a record of each.
 
