@@ -94,11 +94,19 @@ export MAX_FANOUT = 40
 export PLACE_DENSITY = 0.45
 export PLACE_PAD = 1
 export PLACE_ROUTABILITY = 0
+# placement blockage strips over a region: x0 y0 x1 y1 pitch width in um, or empty (flow/global_place.tcl)
+export PLACE_BAND_STRIPS ?=
 export PLACE_TIMING_OVERFLOW = 30
 export PLACE_SETUP_MARGIN = 0.1
 
 # timing report
 export REPORT_CORNER = slow
+
+# a delay cell ahead of each stream_clk leaf of stage-3 flops (flow/cts.tcl), or empty. On the
+# placement of build folder flowV, at the slow corner on placement parasitics, it moves stage 3's
+# mean arrival from 3.545 to 3.891 ns (clkbuf_2: 3.738 ns), stage 1 staying at 3.670 ns, against
+# the 0.76 ns by which stage 1 came later than stage 3 once routed and extracted (build folder flowT)
+export STREAM_CLOCK_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s15_2
 
 # global routing
 # met1 and met2 keep 30% for the detailed router's pin access; met3 and met4, which carry the
@@ -120,6 +128,11 @@ export GRT_SETUP_MARGIN = 0.3
 export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 20
 export GRT_MAX_WIRE_LENGTH = 500
+# 1: the stream nets from the stage-1 repeaters to stage 2 are kept from repair (flow/global_route_setup.tcl).
+# From one clock-tree database (build folder flowV), the stage's round 1 inserted 3,587 buffers
+# with it against 4,670 without, and the stage ended at setup -0.124 ns against -0.311 ns on
+# global-route parasitics (build folders flowW and flowV); the dense band's guides were the same
+export GRT_STREAM_KEEP ?= 1
 export GRT_CRITICAL_NETS ?= 0
 # resistance-aware global routing: on the clock tree database of the RTL of commit 147fdff, before
 # any repair, setup on global-route parasitics read -0.959 ns (TNS -43.0 ns) with it and -3.735 ns

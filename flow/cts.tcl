@@ -72,6 +72,56 @@ foreach net [$block getNets] {
 }
 utl::report "$leaf_buffers leaf buffers for wide leaves"
 
+# stream_clk's tree reaches stage 1 at the west edge through a level-2 net that spans the core
+# logic of the channel, and stage 3 at the east edge through the empty east channel; routed, the
+# west branch came later (extracted arrivals at the slow corner 5.16 ns on stage 1 against 4.40 ns
+# on stage 3, port-register skew 0.532 ns, build folder flowT). Each leaf whose sinks are all
+# stage-3 flops, the tree builder's dummy loads aside, gets a delay cell ahead of its driver
+# (STREAM_CLOCK_DELAY_CELL, empty: none)
+if {[info exists ::env(STREAM_CLOCK_DELAY_CELL)] && $::env(STREAM_CLOCK_DELAY_CELL) ne ""} {
+  set delayed 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    set stage3 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[string match {clkload*} $name]} {
+        continue
+      }
+      incr sinks
+      if {![string match {u_stream.data_out*} $name]} {
+        set stage3 0
+        break
+      }
+    }
+    if {!$stage3 || $sinks == 0} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+      utl::error FLW 57 "stage-3 clock leaf driver [$buffer getName] has no input A"
+    }
+    incr delayed
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell $::env(STREAM_CLOCK_DELAY_CELL) \
+      -load_pins [get_pins "[$buffer getName]/A"] \
+      -buffer_name streamdelay_$delayed -net_name streamdelaynet_$delayed \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+  if {$delayed == 0} {
+    utl::error FLW 58 "no stream_clk leaf drives stage-3 flops alone"
+  }
+  utl::report "$delayed stage-3 stream_clk leaves delayed by $::env(STREAM_CLOCK_DELAY_CELL)"
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

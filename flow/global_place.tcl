@@ -85,6 +85,20 @@ foreach {stage west} [list stage1 [$core xMin] stage2 $channel_west data_out [ex
   utl::report "stream stage $stage: [llength $flops] flops from x [expr {$west / double($units)}] um"
 }
 
+# placement blockages in strips over a region (PLACE_BAND_STRIPS: x0 y0 x1 y1 pitch width, in um),
+# so that the placer spreads the logic of that region over more room; the strips stay free of
+# cells in every later legalisation
+if {[info exists ::env(PLACE_BAND_STRIPS)] && [llength $::env(PLACE_BAND_STRIPS)] == 6} {
+  lassign $::env(PLACE_BAND_STRIPS) x0 y0 x1 y1 pitch width
+  set strips 0
+  for {set x $x0} {$x + $width <= $x1} {set x [expr {$x + $pitch}]} {
+    odb::dbBlockage_create $block [expr {round($x * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round(($x + $width) * $units)}] [expr {round($y1 * $units)}]
+    incr strips
+  }
+  utl::report "$strips placement blockage strips of $width um every $pitch um over x $x0 to $x1 um, y $y0 to $y1 um"
+}
+
 # one timing-driven pass once the cells have spread, since each pass rebuffers the whole design and
 # takes many minutes at this size; its buffers are not kept, because the resize stage repairs the
 # spread placement

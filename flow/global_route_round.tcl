@@ -8,6 +8,9 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 report_round "before repair round $round"
+if {[info exists ::env(GRT_STREAM_KEEP)] && $::env(GRT_STREAM_KEEP)} {
+  keep_stream_nets
+}
 
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
   -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)

@@ -37,3 +37,39 @@ proc report_stage {} {
   report_round "stage"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# the stream nets from the stage-1 repeaters to stage 2 cross the core logic of the channel on
+# met3; repair at global route would cut each into pieces of GRT_MAX_WIRE_LENGTH and put the
+# buffers between them in that logic, each with its own pin access on met1 and met2. With
+# GRT_STREAM_KEEP set they keep the one repeater that the resize stage gave them: every net driven
+# by a buffer with a stage-2 flop among its loads and spanning more than 400 um is kept from repair
+proc keep_stream_nets {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set kept 0
+  foreach net [$block getNets] {
+    set stage2 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver [[$inst getMaster] getName]
+      } elseif {[string match {u_stream.stage2*} [$inst getName]]} {
+        set stage2 1
+      }
+    }
+    if {!$stage2 || ![string match {sky130_fd_sc_hd__*buf_*} $driver]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] < 400 * $units && [$box dy] < 400 * $units} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+  }
+  if {$kept < $::env(STREAM_WIDTH)} {
+    utl::error FLW 56 "kept $kept stream nets from repair, fewer than the $::env(STREAM_WIDTH) stream nets"
+  }
+  utl::report "kept $kept stream nets from repair"
+}
