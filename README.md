@@ -1,6 +1,6 @@
 # Gardon-TOU
 
-Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made. The RTL of this commit has been laid out to GDS once, with a detailed route stopped after iteration 14 that leaves 399 router violations; sign-off judged that layout open on routing, drc, lvs, antenna, slack, electrical and the stream clock's port skew.**
+Gardon-TOU is the transaction ordering unit of a space payload processor. Two lockstep master triplets are voted 2 of 3, their requests are tracked and remapped onto one downstream AXI4 port, headers wait in an ECC replay store, and read data returns in per-ID order through an ECC reorder buffer. A 264-bit stream bus passes through on its own clock. It is built flat on sky130_fd_sc_hd with the approved cell list and seven SRAM macros, at 80 MHz at ss_100C_1v60. **The design is not signed off, and release 1.0 has not been made. No layout of the RTL of this commit has a clean detailed route: its one layout at GDS has a detailed route stopped after iteration 14 with 399 router violations, and sign-off judged it open on routing, drc, lvs, antenna, slack, electrical and the stream clock's port skew.**
 
 ![layout of the RTL of this commit: flow of commit 3fe63fa from synthesis, detailed route ended after iteration 14 with 399 violations, fill, final and GDS (build folder flowT); written by flow/report_final.tcl at 1,000 pixels from 6_final.odb](runs/route_final.png)
 
@@ -8,11 +8,9 @@ Gardon-TOU is the transaction ordering unit of a space payload processor. Two lo
 
 The installed `signoff` command is the project's sign-off and a tool that the project needs; only its SIGNOFF PASS signs the block off.
 
-The RTL of commit a4c5f09 repairs five defects of the RTL of commit d7e24da: a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst).
+The RTL of commit a4c5f09, which this commit holds unchanged, repairs five defects of the RTL of commit d7e24da: a fenced master's request waiting in the voter's register slice was sent after the lift; beats of a fenced read burst that arrived after the fence were released OKAY with data; a read-heavy or fenced master starved the other master's writes; a fenced stream with a never-sent write ahead of an issued write never answered the issued write; and a core reset asserted just before the completing `reg_clk` edge acknowledged a register read with cleared data or slipped the handshake. Each has a test that fails on the earlier RTL and passes on this one (doc/verification.rst).
 
-The layout of this RTL was built by the flow of commit 3fe63fa from synthesis (build folder flowT, 6 threads, 14 for the detailed route; runs/closure.rst). After the global route stage's two repair rounds the global routes have no overflow (8.07 m of wire) and read setup -0.043 ns, hold +0.340 and +0.052 ns at the slow and fast corners on global-route parasitics. The detailed route was ended after iteration 14 (`DETAIL_ROUTE_END_ITERATION=14`, 1 hour 38 minutes) with 399 violations, 352 of them in the band of tracker logic at x 500 to 950 um, y 650 to 950 um, where the global routes fill met1 to met3: a route of this RTL to the router's own end takes longer than the working session in which the route, fill, final, GDS and the sign-off run had to end (build folder flowR, from another placement of the same flow, fell to 1 violation after iteration 42, about 4 hours 40 minutes from its start, and had not ended after iteration 46). Fill, final and GDS followed. This layout is not a hand-off: its GDS holds the router's shorts.
-
-The ninth whole sign-off run judged it (runs/signoff.rst):
+The one layout of this RTL at GDS was built by the flow of commit 3fe63fa from synthesis (build folder flowT; runs/closure.rst). Its detailed route was ended after iteration 14 (`DETAIL_ROUTE_END_ITERATION=14`) with 399 violations, 352 of them in the band of tracker logic at x 500 to 950 um, y 650 to 950 um, where the global routes fill met1 to met3; fill, final and GDS followed. It is not a hand-off: its GDS holds the router's shorts. The ninth whole sign-off run judged it (runs/signoff.rst):
 
     SIGNOFF OPEN tou (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -24,11 +22,9 @@ Passed, among others: the function checks (bench 17 of 17 runs, coverage 100% of
 - electrical: 147 slew and 43 capacitance misses at ss_100C_1v60;
 - clocks: port-register skew on `stream_clk` 0.532 ns at ss_100C_1v60 against 0.5 ns (met at tt_025C_1v80 and ff_n40C_1v95; 0.381 ns on `clk`).
 
-The eighth run, on the same database with the pending list before its clocks row, ended `SIGNOFF FAIL` on that skew item alone.
+The last layout with a clean route is of the RTL of commit d7e24da, and so lacks all five repairs: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab and three runs of its setup buffers of commit a970a02 (build folder flowS7). The seventh whole sign-off run judged it open on antenna (1,713 nets), slack (setup -0.683 ns) and electrical (462 slew and 30 capacitance misses at ss_100C_1v60), with routing, drc, lvs and clocks passed (runs/signoff.rst). doc/integration.rst gives that database's figures and says so. The repair and ECO stages are kept in flow/eco, outside the build and CI; flow/eco/eco.mk holds their rules and settings, and they run at commit 6870d86, where `make post-route`, `make eco` and `make wire-check-test` run them.
 
-The earlier RTL (commit d7e24da), which lacks the five repairs, was laid out to a clean route: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab, which routed the one net that the repair stage's route had left in a short, and three runs of the ECO stage's setup buffers of commit a970a02 (build folder flowS7). The seventh whole sign-off run judged that database open on antenna (1,713 nets), slack (setup -0.683 ns) and electrical (462 slew and 30 capacitance misses at ss_100C_1v60), with routing, drc, lvs and clocks passed; the release bars on it ended `SIGNOFF FAIL` on the same three checks (runs/signoff.rst). doc/integration.rst still gives that database's figures, and says so. The repair and ECO stages are kept in flow/eco, outside the build and CI; flow/eco/eco.mk holds their rules and settings, and they run at commit 6870d86, where `make post-route`, `make eco` and `make wire-check-test` run them.
-
-The present flow places at density 0.45, spreads the stream repeaters in the resize stage, routes globally with resistance-aware layer assignment, repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with no antenna repair (optional: `GRT_ANTENNA_ITERATIONS`), routes in detail to the router's own end or to `DETAIL_ROUTE_END_ITERATION`, and goes from the detailed route straight to fill and the final database. Release 1.0 needs a routed layout of this RTL with no router violation, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+The flow places at density 0.45 and spreads the stream repeaters in the resize stage, delays the stream clock's stage-3 leaves by a delay cell each, routes globally with resistance-aware layer assignment and repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with the stream nets from the stage-1 repeaters to stage 2 kept from that repair and no antenna repair (optional: `GRT_ANTENNA_ITERATIONS`); it routes in detail to the router's own end or to `DETAIL_ROUTE_END_ITERATION`, and goes from the detailed route straight to fill and the final database. Release 1.0 needs a routed layout of this RTL with no router violation, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,15 +59,12 @@ The hand-off views of the judged database (build folder flowT; `make views`: fil
 
 Known limits of the flow, each with its record in runs/closure.rst:
 
-- Resistance-aware global routing (`GRT_RESISTANCE_AWARE`) took setup on global-route parasitics before repair from -3.735 to -0.959 ns on the clock-tree database of the RTL of commit d7e24da, and through the whole global route stage kept hold met and left 7.3 ns of total setup miss against 101.5 ns without it.
-- In the OpenROAD session that made the global routes, every move of the resizer reroutes the nets it changes, with or without the incremental router: on the RTL of commit a4c5f09 the first round's repair_design took about 70 minutes, and its repair_timing ran over 500 iterations without gain (neither `-max_iterations` nor `-max_passes` bounds that loop). On routes read from a database the same repair took 18 minutes and repair_timing 45 s (build folder exp/p2). The stage therefore runs each repair round in a session of its own, and on that RTL takes 44 minutes for two rounds (build folder flowG).
-- Antenna repair at global route costs more setup than the repair rounds gain in every run (-2.130 ns after two rounds on the earlier RTL, build folder flowE; -12.060 and -8.861 ns on the RTL of commit a4c5f09, exp/q0 and exp/q1), so the stage runs none, and the antenna check stays open.
+- A detailed route of this RTL to the router's own end takes about 4 hours 40 minutes at 14 threads (build folder flowR fell to 1 violation after iteration 42, on one to three threads in its late iterations), more than a working session leaves after the stages before it (about 1 hour 15 minutes from synthesis to the end of the global route stage). The dense band of tracker logic is short of tracks on every layer: in the global routes of build folder flowW, its guides, summed as track length, come to about 90% of the tracks on met1 and met2, 116% on met3 and 87% on met4 (a rough measure, since a guide is wider than its wire), at 41% cell area. `make continue-route` routes again on a stopped route in a new build folder, at the cost of about ten iterations to come back to its count.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
-- Detailed routing of the earlier RTL needed about 32 iterations, the router's own end (2 hours 44 minutes at 14 threads for the run of commit 90d552e). On this RTL the late iterations run on one to three threads, in the dense band of tracker logic in the west half of the core, where the global routes fill met1 to met3 and leave met4 at about 31%: the route of build folder flowR fell to 1 violation after iteration 42, about 4 hours 40 minutes from its start, and flowT's stood at 399 after iteration 14 (1 hour 38 minutes). `DETAIL_ROUTE_END_ITERATION` ends a route after a given iteration and writes its database with the violations counted, so that a working session can carry a layout to sign-off. A detailed route run again on the stopped route, after the wires of the nets in its markers and of the reset nets were removed, started again at 11,664 violations and stood at 315 after its iteration 13, about 1 hour 37 minutes later, when the session ended (build folder flowC, 4 threads): a stopped route can be carried on, at the cost of about ten iterations to come back to its count. `make continue-route CONTINUE_FROM=<build folder of the stopped route> FLOW_BUILD=<new build folder>` runs that route, up to `DETAIL_ROUTE_END_ITERATION`; fill and the later stages then run in the new build folder with `make -o <its results>/5_2_detail_route.odb`.
-- The repair and ECO stages of the routed block, now outside the build in flow/eco, were shaped by these limits of the routed block (final database of the RTL of commit d7e24da):
-  - A detailed route run again on the routed block stops with DRT-1231 at some RESET_B pins whose own net keeps its wire, even with no edit; routing only the reset nets that each stop names finds new pins at every try, so the repair stage routes every reset net anew, after which the route runs on. On the routed block the resizer can size and clone but not buffer (RSZ-0075).
-  - The incremental global route that closes an edit of the routed block rips up unchanged nets that cross overflowed edges (6,835 nets without a wire for 2,188 changed); with congestion allowed it keeps them, but routes the changed nets round the full grid's dense bins, and the repaired, routed database of build folder flowV read -15.011 ns of setup. The repair stage therefore gives the changed nets no incremental global route: it keeps their own guides, snapped to the global router's grid, with L-shaped strips to each pin and spanning-tree strips for new nets (commit c10d522, build folder flowS). That route takes 4 hours 27 minutes at 8 threads to the router's last iteration, and left one short where a new net's strips crossed an SRAM macro; the ECO stage (commit 8b62eab, build folder flowSe) routed that net again off the macros in 22 minutes, to the final database.
-  - On the routed block the resizer times the nets that it would buffer with no wire (EST-0027), so repair_design sizes the drivers of long nets and buffers few of them; a second round of the repair stage made setup worse (-1.475 ns, build folder flowS2) and left the slews. The ECO stage therefore puts a buf_16 beside each driver on the failing setup paths whose slew is over `ECO_SETUP_SLEW` (-1.294 to -0.683 ns in three runs at 1.5, 1.3 and 1.0 ns, build folders flowS5, flowS6 and flowS7). The remaining worst paths lose their time in wires whose global-route corridors detour: on the worst path, the net of `gain612` has 4.2 kOhm and 0.54 pF for pins about 450 by 200 um apart, and a net routed again inside its own guides keeps the detour. Repeaters on such nets, moved onto their corridors, made setup worse (-1.525 ns, build folder flowS10), and repeaters on all the nets over the slew limit slowed the route until it was stopped (`POST_ROUTE_REPEATERS`, build folder flowS4; the ECO stage's repeaters, flowS8). The ECO stage can route such nets anew on spanning-tree guides (`ECO_WIRE_FIX = guides`, off by default), and put a diode beside each gate pin over the antenna ratio (`ECO_ANTENNA_DIODES`); on the final database each of these, and the nets over the slew limit on spanning-tree guides, left the ECO route short of its end when the session's runs were stopped (build folders flowS11 to flowS15). On nets whose pins span 100 um or more, the final database has a median of 1.99 ohm per um of span at the slow corner, against 0.89 ohm/um on met1 and met2 and 0.16 on met3 and met4 in the platform's layer table: which points to long nets run mostly on met1 and met2 (layer use per net was not measured). The open slack, electrical and antenna items therefore point at the first global route (layer assignment of long and critical nets, which the flow leaves off with `GRT_CRITICAL_NETS = 0`) and at antenna repair within the first detailed route, rather than at further edits of the routed block.
+- Each repair round at global route runs in an OpenROAD session of its own on routes read from the database: in the session that made the routes, every move of the resizer reroutes the nets it changes, and the first round did not end.
+- Antenna repair at global route costs more setup than the repair rounds gain, or, after them, starts the detailed route about 45% worse, so the flow runs none and the antenna check stays open.
+- The flow runs no repair on the routed block. The repair and ECO stages in flow/eco could size, clone and add buffers beside drivers on the routed block of the earlier RTL, but not buffer long nets (RSZ-0075, EST-0027), and every edit of the routed block costs a detailed route of its changed nets and of every reset net (DRT-1231).
+
 
 ## Use
 
