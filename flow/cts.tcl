@@ -78,7 +78,7 @@ utl::report "$leaf_buffers leaf buffers for wide leaves"
 # on stage 3, port-register skew 0.532 ns, build folder flowT). Each leaf whose sinks are all
 # stage-3 flops, the tree builder's dummy loads aside, gets a delay cell ahead of its driver
 # (STREAM_CLOCK_DELAY_CELL, empty: none)
-if {[info exists ::env(STREAM_CLOCK_DELAY_CELL)] && $::env(STREAM_CLOCK_DELAY_CELL) ne ""} {
+if {$::env(STREAM_CLOCK_DELAY_CELL) ne ""} {
   set delayed 0
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]

@@ -8,7 +8,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_mode scan_en}]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 report_round "before repair round $round"
-if {[info exists ::env(GRT_STREAM_KEEP)] && $::env(GRT_STREAM_KEEP)} {
+if {$::env(GRT_STREAM_KEEP)} {
   keep_stream_nets
 }
 
