@@ -86,17 +86,17 @@ foreach {stage west} [list stage1 [$core xMin] stage2 $channel_west data_out [ex
 }
 
 # placement blockages in strips over a region (PLACE_BAND_STRIPS: x0 y0 x1 y1 pitch width, in um),
-# so that the placer spreads the logic of that region over more room; the strips stay free of
-# cells in every later legalisation
-if {[info exists ::env(PLACE_BAND_STRIPS)] && [llength $::env(PLACE_BAND_STRIPS)] == 6} {
+# so that the placer spreads the logic of that region over more room. They are removed after
+# global placement, since the tap cells under them fail the legaliser's row check (DPL-0004), so
+# legalisation and later repair may put cells back into the strips
+set strips {}
+if {[llength $::env(PLACE_BAND_STRIPS)] == 6} {
   lassign $::env(PLACE_BAND_STRIPS) x0 y0 x1 y1 pitch width
-  set strips 0
   for {set x $x0} {$x + $width <= $x1} {set x [expr {$x + $pitch}]} {
-    odb::dbBlockage_create $block [expr {round($x * $units)}] [expr {round($y0 * $units)}] \
-      [expr {round(($x + $width) * $units)}] [expr {round($y1 * $units)}]
-    incr strips
+    lappend strips [odb::dbBlockage_create $block [expr {round($x * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round(($x + $width) * $units)}] [expr {round($y1 * $units)}]]
   }
-  utl::report "$strips placement blockage strips of $width um every $pitch um over x $x0 to $x1 um, y $y0 to $y1 um"
+  utl::report "[llength $strips] placement blockage strips of $width um every $pitch um over x $x0 to $x1 um, y $y0 to $y1 um"
 }
 
 # one timing-driven pass once the cells have spread, since each pass rebuffers the whole design and
@@ -112,6 +112,9 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow $::env(PLAC
 
 foreach inst $stream_flops {
   $inst setPlacementStatus PLACED
+}
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
 }
 
 write_db $::env(STAGE_OUTPUT)
