@@ -102,11 +102,16 @@ export PLACE_SETUP_MARGIN = 0.1
 # timing report
 export REPORT_CORNER = slow
 
-# a delay cell ahead of each stream_clk leaf of stage-3 flops (flow/cts.tcl), or empty. On the
-# placement of build folder flowV, at the slow corner on placement parasitics, it moves stage 3's
-# mean arrival from 3.545 to 3.891 ns (clkbuf_2: 3.738 ns), stage 1 staying at 3.670 ns, against
-# the 0.76 ns by which stage 1 came later than stage 3 once routed and extracted (build folder flowT)
-export STREAM_CLOCK_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s15_2
+# stream_clk's tree: 1 moves the stage-2 leaves under the west branch to the east branch, and a
+# delay cell can go ahead of each leaf of stage-3 flops (empty: none; flow/cts.tcl). On the
+# placement of build folder flowV, at the slow corner on placement parasitics, the mean arrivals
+# of stage 1, stage 2 and stage 3 read 3.670, 3.589 and 3.545 ns as the tree builder leaves them;
+# with the move 3.319, 3.603 and 3.544 ns, stage 2 within 3.506 to 3.670 ns (build folder
+# exp/cts_s2b); a clkdlybuf4s15_2 ahead of the stage-3 leaves adds 0.35 ns to stage 3. Routed and
+# extracted, stage 1 came 0.76 ns after stage 3 (build folder flowT), with the west branch then
+# also serving part of stage 2 over 1.5 mm of wire; the flow moves the leaves and adds no delay
+export STREAM_STAGE2_EAST ?= 1
+export STREAM_CLOCK_DELAY_CELL ?=
 
 # global routing
 # met1 and met2 keep 30% for the detailed router's pin access; met3 and met4, which carry the

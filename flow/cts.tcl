@@ -77,7 +77,8 @@ utl::report "$leaf_buffers leaf buffers for wide leaves"
 # west branch came later (extracted arrivals at the slow corner 5.16 ns on stage 1 against 4.40 ns
 # on stage 3, port-register skew 0.532 ns, build folder flowT). Each leaf whose sinks are all
 # stage-3 flops, the tree builder's dummy loads aside, gets a delay cell ahead of its driver
-# (STREAM_CLOCK_DELAY_CELL, empty: none)
+# (STREAM_CLOCK_DELAY_CELL, empty: none; not used by the flow, whose move of the stage-2 leaves
+# below shortens the west branch)
 if {$::env(STREAM_CLOCK_DELAY_CELL) ne ""} {
   set delayed 0
   foreach net [$block getNets] {
@@ -120,6 +121,96 @@ if {$::env(STREAM_CLOCK_DELAY_CELL) ne ""} {
     utl::error FLW 58 "no stream_clk leaf drives stage-3 flops alone"
   }
   utl::report "$delayed stage-3 stream_clk leaves delayed by $::env(STREAM_CLOCK_DELAY_CELL)"
+}
+
+# stage 2 stands between the west and east branches of stream_clk's tree, and the tree builder
+# serves part of it from each; on global-route parasitics the stage-2 flops on the west branch
+# arrive 0.2 to 0.3 ns after those on the east branch (build folder flowW), and once routed the
+# scan-data paths between them missed hold (flowT). With STREAM_STAGE2_EAST set, each leaf driver
+# of stage-2 flops under the west branch takes its clock from the input net of the nearest leaf
+# driver of stage-2 flops under the east branch, and the clock buffers left without a load are removed
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+if {$::env(STREAM_STAGE2_EAST)} {
+  set port_net [[$block findBTerm stream_clk] getNet]
+  set root_loads [$port_net getITerms]
+  if {[llength $root_loads] != 1} {
+    utl::error FLW 59 "stream_clk drives [llength $root_loads] pins, not one root buffer"
+  }
+  set root [[lindex $root_loads 0] getInst]
+  set root_x [lindex [$root getLocation] 0]
+  set west {}
+  set east {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set stage2 0
+    foreach iterm [$net getITerms] {
+      if {[string match {u_stream.stage2*} [[$iterm getInst] getName]]} {
+        set stage2 1
+        break
+      }
+    }
+    if {!$stage2} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set branch $leaf
+    while {[set up [clock_driver $branch]] ne "" && $up ne $root} {
+      set branch $up
+    }
+    if {$up ne $root} {
+      utl::error FLW 63 "stage-2 clock leaf [$leaf getName] does not lead to the root [$root getName]"
+    }
+    if {[lindex [$branch getLocation] 0] < $root_x} {
+      lappend west $leaf
+    } else {
+      lappend east $leaf
+    }
+  }
+  if {[llength $east] == 0} {
+    utl::error FLW 64 "no stage-2 clock leaf under the east branch of stream_clk"
+  }
+  foreach leaf $west {
+    lassign [$leaf getLocation] x y
+    set best ""
+    foreach other $east {
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set input [$leaf findITerm A]
+    set old_net [$input getNet]
+    set new_net [[$best findITerm A] getNet]
+    $input disconnect
+    $input connect $new_net
+    # clock buffers whose output is left without a load, up the old branch
+    set net $old_net
+    while {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+      set buffer [[$net getFirstOutput] getInst]
+      set up_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $up_net
+    }
+  }
+  utl::report "[llength $west] stage-2 stream_clk leaves moved from the west branch to the east one, [llength $east] there before"
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
