@@ -24,7 +24,7 @@ Passed, among others: the function checks (bench 17 of 17 runs, coverage 100% of
 
 The last layout with a clean route is of the RTL of commit d7e24da, and so lacks all five repairs: stages to detailed route of commit 90d552e, the repair stage of commit c10d522 on the routed block, the ECO stage of commit 8b62eab and three runs of its setup buffers of commit a970a02 (build folder flowS7). The seventh whole sign-off run judged it open on antenna (1,713 nets), slack (setup -0.683 ns) and electrical (462 slew and 30 capacitance misses at ss_100C_1v60), with routing, drc, lvs and clocks passed (runs/signoff.rst). doc/integration.rst gives that database's figures and says so. The repair and ECO stages are kept in flow/eco, outside the build and CI; flow/eco/eco.mk holds their rules and settings, and they run at commit 6870d86, where `make post-route`, `make eco` and `make wire-check-test` run them.
 
-The flow places at density 0.45 and spreads the stream repeaters in the resize stage, delays the stream clock's stage-3 leaves by a delay cell each, routes globally with resistance-aware layer assignment and repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with the stream nets from the stage-1 repeaters to stage 2 kept from that repair and no antenna repair (optional: `GRT_ANTENNA_ITERATIONS`); it routes in detail to the router's own end or to `DETAIL_ROUTE_END_ITERATION`, and goes from the detailed route straight to fill and the final database. Release 1.0 needs a routed layout of this RTL with no router violation, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
+The flow places at density 0.45 and spreads the stream repeaters in the resize stage, hangs all of stream stage 2 from the east branch of the stream clock's tree, routes globally with resistance-aware layer assignment and repairs at global route in up to two rounds, each in an OpenROAD session of its own and closed by a new global route of the whole block, with the stream nets from the stage-1 repeaters to stage 2 kept from that repair and no antenna repair (optional: `GRT_ANTENNA_ITERATIONS`); it routes in detail to the router's own end or to `DETAIL_ROUTE_END_ITERATION`, and goes from the detailed route straight to fill and the final database. Release 1.0 needs a routed layout of this RTL with no router violation, a commit at which `make signoff` from a clean checkout gives the figures stated here, and a block that passes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
