@@ -808,3 +808,53 @@ The runs up to flowS15 use the RTL of commit d7e24da or earlier. Commit a4c5f09 
      - 11,664 after iteration 0, 793 after 10, 315 after 13
      - guides of the global route kept in the database (65,445 nets)
      - closure.rst
+   * - flow from synthesis
+     - bb8df72 (build folder flowV, 6 threads; detailed route 5 threads)
+     - global route stage (42 min); detailed route stopped by the end of the session
+     - -0.311
+     - -1.678
+     - +0.515 slow, +0.120 fast
+     - none, 8.00 m of wire
+     - 85,673 after iteration 0, 1,277 after 10, 831 after 11 (1 h 15 min)
+     - 97,466 instances
+     - closure.rst
+   * - stream nets kept from repair at global route
+     - 33d2575 on flowV's clock tree (build folder flowW, 6 threads; detailed route 5 threads)
+     - global route stage; detailed route stopped by the end of the session
+     - -0.124
+     - -0.425
+     - +0.570 slow, +0.122 fast
+     - none, 8.05 m of wire
+     - 84,476 after iteration 0, 974 after 10, 153 after 19, 96 after 24 (3 h 25 min)
+     - 96,329 instances
+     - closure.rst
+   * - density 0.42
+     - flowV's scan database, stream nets kept (build folder flowD42, 5 threads)
+     - global route stage; detailed route stopped after iteration 0
+     - -0.905
+     - -6.698
+     - -0.074 slow, +0.092 fast
+     - 5 edges, 8.55 m of wire
+     - 83,241 after iteration 0
+     - 97,064 instances; 39.6% cell area in the dense band
+     - closure.rst
+   * - placement blockage strips over the dense band
+     - flowV's scan database, strips of 10 um every 50 um over x 450 to 1,000 um, y 600 to 1,000 um (build folder flowB, 5 threads)
+     - first global route, stopped
+     - -9.606
+     - -1,074.7
+     - -0.607 slow
+     - 135 edges, 8.82 m of wire
+     - not run
+     - detailed placement failed with the strips in place (DPL-0004 on 599 taps); run again with them removed after global placement
+     - closure.rst
+   * - stage-2 stream_clk leaves moved to the east branch
+     - c5654ab clock tree stage on flowV's placement (build folders exp/cts_s2b, then flowX, 5 threads)
+     - global route stage; detailed route stopped by the end of the session
+     - -0.324
+     - -2.395
+     - +0.449 slow, +0.121 fast
+     - none, 8.08 m of wire
+     - 86,113 after iteration 0, 1,046 after 10, 761 after 11 (1 h 16 min)
+     - 96,318 instances; stream_clk stage 1, 2 and 3 at 3.685, 3.876 and 3.810 ns on global-route parasitics
+     - closure.rst

@@ -59,7 +59,7 @@ The hand-off views of the judged database (build folder flowT; `make views`: fil
 
 Known limits of the flow, each with its record in runs/closure.rst:
 
-- A detailed route of this RTL to the router's own end takes about 4 hours 40 minutes at 14 threads (build folder flowR fell to 1 violation after iteration 42, on one to three threads in its late iterations), more than a working session leaves after the stages before it (about 1 hour 15 minutes from synthesis to the end of the global route stage). The dense band of tracker logic is short of tracks on every layer: in the global routes of build folder flowW, its guides, summed as track length, come to about 90% of the tracks on met1 and met2, 116% on met3 and 87% on met4 (a rough measure, since a guide is wider than its wire), at 41% cell area. `make continue-route` routes again on a stopped route in a new build folder, at the cost of about ten iterations to come back to its count.
+- A detailed route of this RTL to the router's own end takes about 4 hours 40 minutes at 14 threads (build folder flowR fell to 1 violation after iteration 42, on one to three threads in its late iterations), more than a working session leaves after the stages before it (about 1 hour 15 minutes from synthesis to the end of the global route stage). The dense band of tracker logic is short of tracks on every layer: in the global routes of build folder flowW, its guides, summed as track length, come to about 90% of the tracks on met1 and met2, 116% on met3 and 87% on met4 (a rough measure, since a guide is wider than its wire), at 41% cell area. At 5 threads the route keeps about the pace it has at 14 (build folder flowW reached iteration 14 in 1 hour 55 minutes, flowT in 1 hour 38 minutes at 14 threads), so three placements can be routed side by side. `make continue-route` routes again on a stopped route in a new build folder, at the cost of about ten iterations to come back to its count.
 - The installed global placer does not repeat a run from a byte-identical database, so a clean `make` gives a placement close to, not equal to, any recorded one, and the figures of a record belong to the databases it names.
 - Each repair round at global route runs in an OpenROAD session of its own on routes read from the database: in the session that made the routes, every move of the resizer reroutes the nets it changes, and the first round did not end.
 - Antenna repair at global route costs more setup than the repair rounds gain, or, after them, starts the detailed route about 45% worse, so the flow runs none and the antenna check stays open.
